@@ -1,0 +1,180 @@
+greengage-ec interface
+======================
+
+This is what chip integration and the testbench see at the block's ports: signals, timing, the configuration packets, the registers, and the outcome wherever two requests meet on one address or resource.
+Numeric formats, the pipeline and LPI are in the specification (doc/spec.rst).
+
+Ports
+-----
+
+All data is two's complement, most significant bit first.
+Port budgets count from the mean clock arrival at the block's registers.
+
+=====================  =====  ========  ========  ====================================================
+port                   dir    width     clock     meaning
+=====================  =====  ========  ========  ====================================================
+clk_sym                in     1                   symbol clock, 125 MHz, west edge
+clk_mgmt               in     1                   management clock, 25 MHz, south edge
+clk_scan               in     1                   scan shift clock, 50 MHz, south edge
+rst_sym_n              in     1         async     clk_sym domain and all partitions
+rst_mgmt_n             in     1         async     clk_mgmt domain
+rst_pair_n             in     4         async     bit p resets partition p alone
+afe_sample0..3         in     10        clk_sym   ADC samples of pairs A..D, input delay 3.0 ns
+pcs_symbol0..3         in     3         clk_sym   transmit symbols of pairs A..D, input delay 4.0 ns
+pcs_symbol_valid       in     1         clk_sym   symbols are taken only while high
+pcs_lpi_quiet          in     1         clk_sym   LPI quiet request
+pcs_lpi_wake           in     1         clk_sym   LPI wake request
+dec_error0..3          in     8         clk_sym   decoder errors of pairs A..D, input delay 4.4 ns
+dec_error_valid        in     1         clk_sym   errors are applied only while high
+dec_sample0..3         out    12        clk_sym   cancelled samples, step A/4, output delay 3.6 ns
+dec_sample_valid       out    1         clk_sym   all four cancelled samples are valid
+cfg_in_data            in     8         clk_mgmt  request byte, input delay 16 ns
+cfg_in_valid           in     1         clk_mgmt  request byte is present
+cfg_in_ready           out    1         clk_mgmt  request byte is accepted
+cfg_out_data           out    8         clk_mgmt  response byte, output delay 16 ns
+cfg_out_valid          out    1         clk_mgmt  response byte is present
+cfg_out_ready          in     1         clk_mgmt  response byte is accepted
+scan_mode              in     1         static    test mode: clock muxes and reset bypass
+scan_en                in     1         clk_scan  shift enable
+scan_in                in     8         clk_scan  chain inputs
+scan_out               out    8         clk_scan  chain outputs (tied low in the RTL)
+=====================  =====  ========  ========  ====================================================
+
+In functional operation ``scan_mode`` and ``scan_en`` are low.
+
+Sample and symbol streams
+-------------------------
+
+A symbol and a sample are taken in every cycle in which they are accepted (the specification's LPI section gives accept).
+While ``pcs_symbol_valid`` is low, or while not accepted, the symbol is taken as 0.
+A symbol code of 3, -4 or -3 is taken as 0 and sets the pair's bit in STATUS.
+A sample's valid bit is accept in its cycle; ``dec_sample_valid`` is the AND of the four pairs' valid bits after their sample delays.
+``dec_sample_valid`` is low in reset, in the drain and in quiet, and high in every other cycle once the pipeline has filled.
+There is no back-pressure: each pair delivers one cancelled sample per cycle.
+
+``dec_error*`` are applied in the cycle that E2 holds them, as the specification describes, while ``dec_error_valid`` was high with them.
+
+After ``rst_sym_n`` rises, the top's synchronizer releases at the second clk_sym edge.
+The first cycle that starts after that edge is the first in which a symbol, sample or error is taken.
+Between the raw reset's fall and that edge nothing is taken, and ``dec_sample_valid`` is low.
+
+Configuration packets
+---------------------
+
+Both directions use byte-wide valid/ready on clk_mgmt.
+A byte moves at a rising edge at which valid and ready are both high.
+Data must hold while valid is high and ready low.
+
+A request is three bytes for a read and six for a write:
+
+====  =========================================================
+byte  content
+====  =========================================================
+0     header: bit 7 is 1 for a write, 0 for a read; bits 6:0 are ignored
+1     address [15:8]
+2     address [7:0]
+3     write data [23:16] (writes only)
+4     write data [15:8]
+5     write data [7:0]
+====  =========================================================
+
+A response is one byte for a write and four for a read:
+
+====  =========================================================
+byte  content
+====  =========================================================
+0     status: bit 7 repeats the header's bit 7, bits 1:0 give the outcome
+1     read data [23:16] (reads only; 0 unless the status is OK)
+2     read data [15:8]
+3     read data [7:0]
+====  =========================================================
+
+=======  ==========  ===============================================================
+outcome  name        meaning
+=======  ==========  ===============================================================
+0        OK          performed
+1        ADDRESS     no register or coefficient at the address; nothing changed
+2        REFUSED     coefficient access to a partition that is in reset, stopped,
+                     draining, or was reset during the access; nothing is known
+                     to have changed
+=======  ==========  ===============================================================
+
+One transfer is in flight at a time.
+``cfg_in_ready`` is high while the decoder collects a request and drops after the request's last byte.
+It stays low until the response's last byte has been accepted and the clk_sym side has finished the handshake.
+It is also low while either domain is in reset.
+
+Registers
+---------
+
+Registers are 24 bits wide and live in the clk_sym domain.
+Unused bits read 0, and writes to them are ignored.
+A written value takes effect in the cycle after the write.
+
+=======  ========  ======  ==========  =============================================================
+address  name      access  reset       fields
+=======  ========  ======  ==========  =============================================================
+0x0000   ID        RO      0xEC00 tt   [7:0] TAIL_TAPS, [23:8] 0xEC00
+0x0001   CONTROL   RW      0           [0] echo LMS enable, [1] NEXT LMS enable
+0x0002   DELAY     RW      0           [1:0] symbol delay d, [7:4] sample delay s of pairs A..D,
+                                       [12:8] loop delay L
+0x0003   ADAPT     RW      0           [2:0] echo step mu, [6:4] NEXT step mu, [14:8] dead zone
+0x0004   STATUS    RO/W1C  0           [3:0] illegal symbol seen on pair A..D (write 1 to clear),
+                                       [7:4] partition ready (first refresh pass done),
+                                       [11:8] partition out of reset, [13:12] LPI state
+                                       (0 RUN, 1 DRAIN, 2 QUIET)
+=======  ========  ======  ==========  =============================================================
+
+Coefficients of partition p (pair A..D as p = 0..3) are at 0x1000 + 0x100 p + i:
+
+==============  ===============================  ==============================================
+index i         coefficient                      format in the 24-bit data
+==============  ===============================  ==============================================
+0 .. 7+T        echo tap i (T = TAIL_TAPS)       20-bit signed, sign-extended on read; write
+                                                 takes [19:0]
+64 + 8(v-1) + k NEXT victim v = 1..3, tap k 0..7 14-bit signed, sign-extended on read; write
+                                                 takes [13:0]
+==============  ===============================  ==============================================
+
+Any other address answers ADDRESS.
+Coefficient accesses are answered REFUSED while the LPI controller is not in RUN, and while the target partition is in reset; they are also REFUSED if the partition reports reset in any cycle of the access.
+
+A coefficient access takes three clk_sym cycles.
+The top registers the request in cycle a; the partition registers it at the end of a, writes the coefficient at the end of a+1 or captures its value as it stands in a+1, and presents the read data in a+2.
+
+Where requests meet
+-------------------
+
+==================================================  ========================================================================
+case                                                outcome
+==================================================  ========================================================================
+refresh write and table read on one address,        the read returns the new word (bypass); addresses 0 and 312 alike
+same edge
+refresh write at one edge, read at a later edge     the read returns the new word from the macro
+configuration write and LMS update on one           the configuration write wins; the update of that edge is lost
+coefficient, same edge
+refresh or tail reading a coefficient that is       it uses the value as it stands in the cycle, before the write
+written at the end of the cycle
+configuration read and LMS update, same cycle       the read returns the value before the update
+illegal-symbol flag set and W1C clear, same cycle   the flag stays set
+wake during a drain                                 the drain is cancelled; the symbol with wake is taken
+wake in the closing cycle                           histories are cleared at the closing edge, the gates stay open,
+                                                    the symbol with wake is taken
+quiet and wake in one cycle                         wake wins
+quiet request in DRAIN or QUIET                     ignored
+partition reset during LPI quiet                    taken at wake; zero estimates until the first refresh pass
+partition reset during a coefficient access         REFUSED, unless the access completed before the partition
+                                                    reported reset
+coefficient access while DRAIN or QUIET             REFUSED
+rst_mgmt_n alone during a transfer                  the request is performed exactly or not at all; its response is
+                                                    dropped; ready returns once the clk_sym side is idle
+rst_sym_n alone during a transfer                   registers return to reset values; the request held on the clk_mgmt
+                                                    side is then performed once more, exactly, and its response sent
+both resets                                         no transfer is performed; both sides start idle
+==================================================  ========================================================================
+
+The crossing uses a four-phase request and acknowledge.
+The clk_mgmt side loads its held header, address and data (no reset), then raises req.
+The clk_sym side performs the access when its synchronized req is high and ack is low, loads its held status and read data (no reset), and raises ack.
+The clk_mgmt side takes the response when its synchronized ack is high, and drops req; the clk_sym side drops ack when its synchronized req is low.
+After rst_mgmt_n the clk_mgmt side takes ack as high until it has seen it low, so it never pairs an old acknowledge with a new request.

@@ -1,0 +1,361 @@
+greengage-ec specification
+==========================
+
+greengage-ec is the echo and near-end crosstalk (NEXT) canceller of a 1000BASE-T PHY in IHP SG13G2 at 125 MHz.
+It subtracts echo and NEXT estimates from the four receive pairs' ADC samples and hands cancelled samples to the decoder.
+The block is one transmit-pair partition, ``ec_pair``, placed four times (``u_pair0`` to ``u_pair3`` for pairs A to D), and a top, ``greengage_ec``, that holds the shared datapath, the configuration registers and the reset and clock-stop controller.
+
+Ports, packets and registers are in the interface description (doc/interface.rst).
+This document fixes the numeric formats, the pipeline, clocks, resets, low-power idle (LPI) and the floorplan.
+
+Numbers and units
+-----------------
+
+We count three units of amplitude.
+
+========  ======================  ============================================
+unit      value                   used by
+========  ======================  ============================================
+A         one ADC step            ``afe_sample*`` (10-bit two's complement)
+A/4       output step             ``dec_sample*`` (12-bit), estimates at the boundary
+u = A/64  echo table step         echo partial sums (16-bit)
+v = A/16  NEXT table step         NEXT partial sums (10-bit)
+========  ======================  ============================================
+
+Symbols are 3-bit two's complement in -2..+2.
+A code outside that range (3, -4, -3) is replaced by 0 at the symbol input register and sets the pair's sticky status bit.
+
+Coefficients
+~~~~~~~~~~~~
+
+* Echo coefficient ``c`` of tap k (k = 0 .. 7+TAIL_TAPS): 20-bit signed, step u/16.
+  The datapath uses ``ce = c[19:4]`` (16-bit, step u, the arithmetic shift floors).
+* NEXT coefficient of victim v (v = 1..3) and tap k (k = 0..7): 14-bit signed, step v/16.
+  The datapath uses ``cn = c[13:4]`` (10-bit, step v).
+
+Every coefficient resets to 0.
+Symmetric saturation is written ``satN(x)``, which clamps x to plus or minus (2^(N-1) - 1).
+
+Table words
+~~~~~~~~~~~
+
+A table address a in 0..312 stands for the symbol window w_0..w_3 (w_0 newest) with w_k = digit_k(a) - 2, where digit_k is the k-th base-5 digit of a.
+Address 312 is the all-zero window, whose words are always 0.
+
+=====  ==========  ================================================
+macro  bits        content
+=====  ==========  ================================================
+0      [15:0]      P03 = sat16(sum over k=0..3 of ce_k * w_k)
+0      [31:16]     P47 = sat16(sum over k=0..3 of ce_(4+k) * w_k)
+1      [10v-1:10v-10]  N03(v) = sat10(sum over k=0..3 of cn_(v,k) * w_k), v = 1..3
+1      [31:30]     0
+2      [10v-1:10v-10]  N47(v) = sat10(sum over k=0..3 of cn_(v,4+k) * w_k)
+2      [31:30]     0
+=====  ==========  ================================================
+
+The widest intermediate is the echo sum, 4 x 2 x 32768 = 262144, which fits 20 bits before saturation.
+Saturation is symmetric so that the sign fold can negate every stored word exactly.
+
+Fold
+~~~~
+
+The read window is the partition's symbol line y_0..y_3 (y_0 newest).
+Its index is i = sum over k of (y_k + 2) * 5^k, in 0..624.
+For i <= 312 the address is i and the sign is positive.
+For i > 312 the address is 624 - i and the sign is negative, since that address holds the negated window.
+The partial sums of the read are the stored fields, negated when the sign is negative.
+
+Estimates
+~~~~~~~~~
+
+* Tail: T = sum over k = 8..7+TAIL_TAPS of ce_k * y_k. It is at most 56 x 65536 in magnitude and is kept in 24 bits without saturation.
+* Echo estimate: E = sat14((P03 + P47' + T + 8) >>> 4), step A/4, where P47' is the P47 of the read four cycles earlier.
+  The sum fits 24 bits (two table words and the tail).
+* NEXT estimate into victim v: N(v) = (N03(v) + N47'(v) + 2) >>> 2, step A/4, in 10 bits. It cannot overflow (at most 256 in magnitude).
+* Cancelled sample of pair q, at the top:
+  z = 4 x_q - E_q - sum over v = 1..3 of N(v) of partition (q - v) mod 4, and ``dec_sample`` = z clamped to -2048..2047.
+  z fits 15 bits.
+
+Pipeline
+--------
+
+All latencies count from the cycle in which a value is on an input port to the cycle in which its result is at the subtractor or on an output port.
+
+=====  =======================  ==========================================================================
+stage  where                    what
+=====  =======================  ==========================================================================
+S0     top centre, free clock   symbol input register, illegal-code replacement, then d = 0..3 delay stages
+S1     partition                symbol line y_0 .. y_(7+TAIL_TAPS)
+S2     partition                fold, macro address (captured by the macro's own input register), ready bit
+S3     partition, macro pins    ``B_DOUT`` capture, sign, ready and bypass registers
+S4     partition                bypass select, sign, zero if not ready, P47/N47 chains, tail, estimate registers
+S5     top centre               four-estimate sum, subtract, saturate
+S6     top east                 ``dec_sample`` output register
+=====  =======================  ==========================================================================
+
+A symbol on the port in cycle t is in S0 in cycle t+1, on the partition's y_0 in cycle t+2+d, and its tap-0 estimate is at the subtractor in cycle t+5+d (at most 8).
+A sample on the port in cycle u is in the west register in cycle u+1, after the sample delay s (0 or 1) at the subtractor in cycle u+1+s, and on ``dec_sample`` in cycle u+3+s (at most 4).
+The two meet at the subtractor when the AFE's transmit-to-receive delay is 4+d-s cycles, which covers 3 to 7.
+There is no stall, so every pair gives one cancelled sample per cycle.
+
+Read timing in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let m be the cycle in which y_0..y_3 hold a window.
+
+* Cycle m: fold and address. The read's ready bit is the first-pass flag as it stands in cycle m. The macro edge is the end of m.
+* Cycle m+1: ``B_DOUT`` is valid late in the cycle and is captured at the end of m+1, with no logic in front of the register.
+* Cycle m+2: bypass select, sign, zero if not ready. The P03 and N03 terms of this read, the P47 and N47 terms of the read of cycle m-4, and the tail term are added, and the estimate registers load at the end of m+2.
+* The estimate is on the partition's outputs in cycle m+3.
+
+The P47 and N47 chains are four registers each, loaded from S4 with the signed and ready-zeroed value.
+The tail term used in cycle m+2 is sum over k of ce_k(m) * y_k(m): the products and sums of eight taps are registered at the end of m, the total at the end of m+1.
+
+Refresh
+~~~~~~~
+
+The refresh counter runs 0, 1, .., 312, 0, .. one step per partition clock, from 0 after a partition reset.
+In the cycle n in which the counter holds r, the three words of address r are computed from the coefficients as they stand in cycle n and registered at the end of n.
+They are written through port A at the edge ending n+1.
+A read whose macro edge is the write edge of the same address returns the new word: the wrapper compares the addresses in cycle n+1, registers the write data, and its output takes the registered data in place of ``B_DOUT``.
+A read at any later edge returns the new word from the macro.
+
+The first-pass flag is set at the edge that writes address 312 for the first time after a partition reset, so the first read marked ready has its macro edge one cycle later.
+Reads before it carry a clear ready bit and contribute 0, including their P47 and N47 terms four cycles later.
+A full refresh takes 313 cycles.
+
+Adaptation
+~~~~~~~~~~
+
+Sign-error LMS adapts every coefficient.
+The decoder's errors pass an east input register (E0, free clock), a centre register (E1, gated clock) and the partition's error register (E2), which holds the error valid bit and, for each of the four errors, sg = 0 when |e| <= dead_zone and the sign of e (+1 or -1) otherwise.
+At the edge ending cycle n, when E2's valid bit is set and adaptation is enabled, each coefficient becomes
+
+    c <- sat(c + sg * h_k(n) * 2^mu)
+
+with sat at plus or minus (2^19 - 1) for echo and (2^13 - 1) for NEXT.
+Echo taps use the pair's own error, NEXT victim v uses the error of pair (p+v) mod 4.
+h_k(n) = y_0(n - L - k) is the symbol history delayed by the loop delay L (0..31).
+With a decoder that returns the error of a cancelled sample D cycles after the sample is on ``dec_sample``, the right setting is L = 8 + D, for every d and s.
+A configuration write to a coefficient at the same edge wins over the update.
+Refresh and tail read the coefficient registers as they stand in the cycle, before that edge's update or write.
+
+Clocks
+------
+
+========  =======  ====================================================================
+clock     period   use
+========  =======  ====================================================================
+clk_sym   8 ns     symbol clock from the AFE; gated per partition and for the top's datapath
+clk_mgmt  40 ns    management reference, asynchronous to clk_sym, always on
+clk_scan  20 ns    scan shift only, from a test pad
+========  =======  ====================================================================
+
+``clk_sym`` enters at the west edge, passes the scan clock mux (``ec_clock_mux``) and a trunk to the centre, and splits into a free-running branch and five gated ones.
+The free-running branch clocks the LPI controller, the configuration registers, the top's reset synchronizers and every input port register (west samples, north symbols and the S0 delay line, east errors).
+One clock gate (``ec_clock_gate``, an sg13g2_slgcp_1) sits beside each partition's clock pin, and one feeds the top's gated datapath (sample delay, S5, S6, E1).
+In ``shift`` the muxes select ``clk_scan`` and the gates' test enable is ``scan_en``.
+
+Insertion is at most 2.7 ns from a partition's clock pin and 5.1 ns from the port, which leaves 2.4 ns from the port to the partition pins.
+Skew is at most 0.5 ns inside a partition and 0.8 ns over all registers of the block.
+The top's own registers are delayed by the partitions' internal insertion, taken from their routed views, so that the two levels balance.
+Inside a partition, each macro's clock pins get their own branch, built 0.2 to 0.3 ns ahead of the capture registers, because the read path has less slack than the skew limit (see Timing budget).
+
+Resets
+------
+
+Every reset port asserts asynchronously (active low) and is released through a synchronizer in its own domain.
+
+=============  ==========================  =======================================================================
+port           synchronizer                effect
+=============  ==========================  =======================================================================
+rst_mgmt_n     clk_mgmt, top               packet decoder and encoder idle, request dropped, response dropped
+rst_sym_n      clk_sym free branch, top    configuration registers to defaults, LPI controller to RUN, every
+                                           top clk_sym register cleared, and all four partitions as below
+rst_pair_n[p]  inside partition p          partition p only: coefficients 0, refresh from 0, first-pass flag
+                                           clear, every register cleared; table contents undefined
+=============  ==========================  =======================================================================
+
+Partition p's raw reset is ``rst_sym_n`` AND ``rst_pair_n[p]``.
+Inside the partition it passes the two-flop synchronizer ``ec_reset_sync`` (asynchronous assertion, release at the second edge) and then two plain flops, whose output is the partition's reset.
+Every partition register takes that reset, so a partition reset asserts and releases at a clock edge, and no register of the partition changes between edges.
+This keeps a partition reset from reaching the top's S5, which samples the running pairs' estimates, in the middle of a cycle.
+The partition's reset therefore acts three to four partition clock edges after the raw reset falls, and releases four edges after it rises.
+The partition outputs ``pair_alive`` (0 while in reset) so that the top can refuse coefficient accesses.
+
+The top's registers are cleared asynchronously by their synchronized reset.
+The clk_mgmt side also synchronizes ``rst_sym_n`` with its own clock, so that ``cfg_in_ready`` is low while either domain is in reset.
+
+Every reset must be held low for at least 40 ns, one clk_mgmt period.
+Each flop's reset pin needs far less, and no reset needs a clock edge while it is low, since every synchronizer asserts asynchronously.
+The release then takes two edges of the synchronizer's clock, and four for a partition.
+A partition whose clock is stopped in LPI quiet takes its reset at wake (see below).
+
+The configuration registers live in clk_sym only.
+The held address, data and response registers of the crossing have no reset, so a transfer in flight at a one-sided reset either completes exactly or is not performed, and is never performed with reset values (see the interface description).
+
+LPI quiet and wake
+------------------
+
+The controller (``ec_clock_ctrl``, free clock) has three states: RUN, DRAIN and QUIET, with a drain counter k.
+In each cycle t, with L the loop delay:
+
+* accept(t) = wake(t) or (state is RUN and not quiet(t)).
+  A symbol and a sample on the ports in cycle t are taken only if accept(t); otherwise S0 takes 0 and the sample is marked invalid.
+* The gate enables for cycle t are (state is not QUIET), decoded from the state register, so the edge that ends cycle t is a gated edge exactly when the state in t is not QUIET.
+* The history clear is (state is DRAIN and k = 0). The edge that ends that cycle is the closing edge.
+
+At the edge that ends cycle t:
+
+* with wake(t) the state becomes RUN, from any state;
+* otherwise, in RUN with quiet(t), the state becomes DRAIN with k = L + 4;
+* otherwise, in DRAIN with k = 0, it becomes QUIET, and in DRAIN with k > 0, k counts down;
+* quiet(t) outside RUN, and wake(t) in RUN, change nothing.
+
+The drain is L + 5 cycles long.
+The last valid sample is the one before the quiet request, so its error reaches E2 and is applied within the drain for any decoder latency that L matches.
+Refresh and LMS run through the drain.
+The drain is also longer than a coefficient access, which is refused outside RUN, so no access is left in flight when the gates close.
+
+At the closing edge every symbol history of the partitions is cleared to zero symbols, because the line is silent in quiet: the S1 line, the loop-delay line and the LMS history, the ready bits of reads in flight, the P47 and N47 chains, the tail pipeline, the estimate registers and E2's valid bit.
+Coefficients, tables, the first-pass flag and the refresh position are kept.
+
+Wake is honoured in every state.
+During a drain it cancels the stop.
+In the closing cycle the clear still happens, and the gates open again in the next cycle, so they are closed for no cycle.
+In QUIET the registered wake opens every gate for the next cycle.
+In each case the symbol and sample presented with wake are accepted and the free-running S0 hands the symbol to the first gated edge, so no symbol is lost.
+The first valid ``dec_sample`` follows wake by 3+s cycles, at most 4.
+
+A partition reset that starts and ends in quiet is taken at wake: the partition's synchronizer holds it until its clock runs again.
+That partition then drives zero estimates until its first refresh pass completes.
+
+Partition units
+---------------
+
+====================  ============================================================================================
+unit                  function
+====================  ============================================================================================
+ec_table_ram          wraps RM_IHPSG13_2P_512x32_c2_bm_bist: port A writes, port B reads, BIST inputs tied off,
+                      A_DLY and B_DLY tied to 1, same-address bypass
+ec_table_refresh      refresh counter and digit window, word computation, write registers, first-pass flag
+ec_table_read         fold, S3 capture, bypass select, sign, ready bits, P47 and N47 chains
+ec_table_coeffs       echo taps 0-7 and NEXT taps, with their LMS
+ec_tail               echo taps 8 .. 7+TAIL_TAPS: coefficients, products, pipelined tree, LMS
+ec_lms_error          E2 (dead zone and sign), the loop-delay line and the LMS history
+ec_estimate           estimate sums, rounding, saturation and output registers
+ec_coeff_access       one coefficient read or write at a time for the configuration path
+ec_reset_sync         two-flop reset synchronizer with scan bypass
+====================  ============================================================================================
+
+The partition's boundary:
+
+==================  ===  =====  ==============================================================
+port                dir  width  meaning
+==================  ===  =====  ==============================================================
+clk                 in   1      gated clk_sym in ``func``, clk_scan in ``shift``
+rst_n               in   1      raw partition reset, ``rst_sym_n`` AND ``rst_pair_n[p]``
+scan_mode           in   1      reset bypass
+scan_en             in   1      shift enable
+scan_in             in   2      chain inputs
+scan_out            out  2      chain outputs (tied low in the RTL)
+hist_clear          in   1      closing cycle: clear the histories at the end of it
+symbol              in   3      the pair's symbol after S0 and the delay d
+error_valid         in   1      E1 valid
+error_own           in   8      E1 error of pair p
+error_v1..3         in   8      E1 errors of pairs p+1, p+2, p+3 (mod 4)
+echo_lms_enable     in   1      CONTROL[0]
+next_lms_enable     in   1      CONTROL[1]
+mu_echo, mu_next    in   3      ADAPT steps
+dead_zone           in   7      ADAPT dead zone
+loop_delay          in   5      DELAY loop delay L
+coef_req            in   1      coefficient access in this cycle
+coef_write          in   1      write (1) or read (0)
+coef_index          in   7      coefficient index as in the interface description
+coef_wdata          in   20     write data ([13:0] for NEXT)
+coef_rdata          out  20     read data, sign-extended, valid two cycles after the request
+est_echo            out  14     echo estimate, step A/4
+est_next1..3        out  10     NEXT estimates into pairs p+1, p+2, p+3, step A/4
+pair_ready          out  1      first refresh pass done since reset
+pair_alive          out  1      the partition is out of reset
+==================  ===  =====  ==============================================================
+
+Every output is a register cleared by the partition's own reset.
+An index with no coefficient reads 0 and ignores writes; the top answers it with ADDRESS before it reaches the partition.
+
+``TAIL_TAPS`` is a package constant in 8..56 (planned 40), with no parameter override at instantiation.
+
+Top units
+---------
+
+================  ===============================================================================================
+unit              function
+================  ===============================================================================================
+ec_sample_align   west input registers (free clock) and the per-pair sample delay (gated)
+ec_symbol_dist    symbol input registers, illegal-code replacement, delay of 0..3, distribution to the partitions
+ec_error_dist     E0 at the east edge, E1 at the centre, rotated distribution
+ec_cancel         S5 at the centre and S6 at the east edge, with the valid pipeline
+ec_cfg_packet     clk_mgmt: packet decoder and encoder, request held for the crossing
+ec_cfg_regs       clk_sym free clock: registers, coefficient access, the crossing's clk_sym side
+ec_clock_ctrl     LPI controller, gate enables, history clear
+ec_clock_gate     wrapper of sg13g2_slgcp_1
+ec_clock_mux      scan clock select
+ec_sync           two-flop synchronizer
+================  ===============================================================================================
+
+Scan
+----
+
+Full scan uses sg13g2_sdfrbpq_1 wherever Q_N is unused.
+There are eight chains at the block ports, two through each partition (partition ports ``scan_in[1:0]`` and ``scan_out[1:0]``), each with a segment in the top.
+Scan flops are swapped in after the floorplan and stitched by location after the first global placement.
+In ``shift`` the clock muxes select ``clk_scan``, the gates are held open by ``scan_en``, and every synchronized reset is bypassed by its raw port (``scan_mode`` selects).
+Lockup latches (sg13g2_dllrq_1) sit where a chain leaves one clock tree for another, and no chain ends on a synchronizer's first stage.
+Scan ports are declared in the RTL and the outputs are tied low there.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 66% utilization, fixed at RTL freeze from the measured cell area.
+The partitions stand in the corners: ``u_pair0`` R0 (north-west), ``u_pair1`` MY (north-east), ``u_pair2`` MX (south-west), ``u_pair3`` R180 (south-east).
+Their width is a multiple of 0.48 um and their height a multiple of 3.78 um, and they are placed on those grids, so that the mirrored copies' pins land on the top's tracks.
+The top's logic is a central strip running west to east in the data's own direction, with samples entering at its west end and cancelled samples leaving at its east end.
+Channels of at most 30 um between the north and south pairs of partitions carry the north and south ports to the strip, and hold only wires and repeaters.
+
+In the partition's R0 frame, two macros stand on the outer north edge with their pins facing south, and the third stands on the outer west edge at the strip side, mirrored (MX) so that its pins face north.
+None is rotated.
+The read capture registers sit along the macro pin edges, and logic fills the rest.
+Partition pins all sit on the strip-facing (south) edge, east of the corner macro, with estimate outputs and symbol and error inputs nearest the die centre.
+
+Area budget
+~~~~~~~~~~~
+
+The macro is 685.49 x 219.77 um (0.1507 mm2), so a partition has 0.452 mm2 of macros.
+Cell areas come from the kit's Liberty: sg13g2_sdfrbpq_1 is 63.5 um2, sg13g2_dfrbpq_1 49.0 um2, two-input gates 7 to 18 um2.
+With about 3,500 scan flops, 25,500 other cells at about 10.5 um2 and 15% for the tree and repair, a partition is about 0.58 mm2 of cells, and at 66% about 1.55 mm2.
+The top is about 0.49 mm2, and the die about 3190 x 2130 um.
+These are planning figures.
+The outline is set from the measured area of the first synthesis and placement at 66%, and runs/ records the figures.
+
+Power
+-----
+
+Partitions have Metal1 rails, Metal5 straps across the logic and over the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps that are the partition's supply pins.
+The top has TopMetal1 in the strip and channels, TopMetal2 straps over the whole die joined to the partitions' TopMetal1, and supply pins on TopMetal2.
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+Static IR drop is held to 1.5% per rail at each level, 3% together.
+
+Timing budget
+-------------
+
+Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, hold at slow and fast with 0.05 ns.
+
+* Macro read. Clock to ``B_DOUT`` is 6.56 to 6.72 ns at slow, up to 7.06 ns with 5% OCV.
+  With 0.24 ns uncertainty and about 0.32 ns of flop setup, 0.38 ns is left, less than the 0.5 ns partition skew limit.
+  Only a register at the pins fits, so the macro clock branch is built early and the capture registers sit at the pins.
+* Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
+  Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
+* Reset trees. About 5,000 sinks per partition sit behind the partition reset, and recovery and removal are checked at slow and fast in both modes.
+* Long top wires. West inputs and east outputs are registered at their own edge.
+
+Port budgets count from the mean clock arrival at the registers, so chip integration balances its tree to the block's insertion.
