@@ -303,6 +303,29 @@ ec_clock_mux      scan clock select
 ec_sync           two-flop synchronizer
 ================  ===============================================================================================
 
+Configuration crossing
+----------------------
+
+Configuration requests cross from clk_mgmt to clk_sym as held data qualified by a four-phase request and acknowledge, each synchronized by two flops (``ec_sync``).
+
+The clk_mgmt side (``ec_cfg_packet``) has four states.
+
+* COLLECT: ``cfg_in_ready`` is high while both the clk_mgmt reset and its own view of ``rst_sym_n`` are released.
+  At the edge that takes a request's last byte, the held header, address and data load and req rises.
+* WAIT: ``cfg_in_ready`` is low. At the first edge at which the synchronized ack is high, the clk_sym side's held status and read data are copied into the encoder and req falls.
+* SEND: ``cfg_out_valid`` is high with the response's bytes in order, one per accepting edge.
+* DONE: after the last response byte, the decoder waits for the synchronized ack to be low, then returns to COLLECT.
+
+``rst_mgmt_n`` puts the decoder in DONE with its ack synchronizer set, so it never pairs an old acknowledge with a new request.
+Its view of ``rst_sym_n`` is an ``ec_reset_sync`` on clk_mgmt, so ``cfg_in_ready`` falls as soon as ``rst_sym_n`` falls and rises two clk_mgmt edges after the release.
+
+The clk_sym side (``ec_cfg_regs``, free clock) starts an access in a cycle c in which its synchronized req is high, ack is low and no access is running.
+
+* A register access, an ADDRESS answer and a REFUSED answer at the start are done at the end of c: the register is written or read, the held status and read data load, and ack rises.
+* A coefficient access drives the partition request in cycle a = c+1, captures the read data at the end of a+2, and then loads the held status and data and raises ack.
+  It is refused at the start if the controller is not in RUN or the partition's ``pair_alive`` is low in c, and answered REFUSED at the end if ``pair_alive`` is low in any of a, a+1, a+2.
+* ack falls at the end of the first cycle in which the synchronized req is low.
+
 Scan
 ----
 
