@@ -1,0 +1,29 @@
+THREADS ?= 4
+
+# SYNTHESIS
+# The script takes LEVEL, BUILD_DIR, RTL_FILES, SDC_FILE, PAIR_VIEW and THREADS from the environment.
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+# Appends the layout estimate of the run's closing note to the cell report.
+SYNTH_ESTIMATE = sed -n 's/^Note: \[FLOW-040\] /layout estimate: /p'
+
+# LINT
+# $(call LINT,TOP,CELL_STUBS,FILES). Kit cells are declared by port-only stubs.
+LINT = gatesyn lint --rules chip --empty-blackboxes --top $(1) --ours $(2) $(3)
+
+# EQUIVALENCE REFERENCE
+EQUIV_REF = gatesyn ref
+
+# PLACE AND ROUTE
+# Runs one OpenROAD Tcl script in batch: $(PNR) flow/pair/floorplan.tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_VERSION = laypnr --version
+
+# SIMULATION
+SIM = poppy sim --threads $(THREADS)
+SIM_VERSION = poppy --version
+
+# EQUIVALENCE
+# Runs one job file: $(EQUIV) --config JOB. The job sets its own thread count.
+EQUIV = eqcheck
+EQUIV_VERSION = eqcheck --version
