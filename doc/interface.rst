@@ -47,9 +47,9 @@ Sample and symbol streams
 
 A symbol and a sample are taken in every cycle in which they are accepted (the specification's LPI section gives accept).
 While ``pcs_symbol_valid`` is low, or while not accepted, the symbol is taken as 0.
-A symbol code of 3, -4 or -3 is taken as 0 and sets the pair's bit in STATUS.
+A symbol code of 3, -4 or -3 is taken as 0, and sets the pair's bit in STATUS if the symbol would have been taken.
 A sample's valid bit is accept in its cycle; ``dec_sample_valid`` is the AND of the four pairs' valid bits after their sample delays.
-``dec_sample_valid`` is low in reset, in the drain and in quiet, and high in every other cycle once the pipeline has filled.
+``dec_sample_valid`` is low in reset and for samples presented in the drain and in quiet, and high in every other cycle once the pipeline has filled.
 There is no back-pressure: each pair delivers one cancelled sample per cycle.
 
 ``dec_error*`` are applied in the cycle that E2 holds them, as the specification describes, while ``dec_error_valid`` was high with them.

@@ -1,0 +1,53 @@
+# CLOCKS
+# The partition's clock pin carries clk_scan in scan shift.
+create_clock -name clk_scan -period 20.0 [get_ports clk]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# MODE
+# Scan shift: the reset synchronizer is bypassed by the raw partition reset.
+set_case_analysis 1 [get_ports scan_mode]
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+# Timing views are written with SDC_NO_DRIVERS=1, because a driving cell would be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
+# CLK_SCAN PORTS
+set scan [at_mean_arrival clk_scan]
+
+# Scan chains
+# A lockup latch in front of scan_in opens on the falling edge, so the input
+# delay allows half a period plus the latch and the wire (12.0 ns).
+set_input_delay {*}$scan -max 12.0 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+
+# Functional ports
+# No flop takes functional data while scan_en is high. These ports still get a budget on clk_scan so that every path from and to them stays bounded.
+set functional_inputs [get_ports {hist_clear symbol* error_* echo_lms_enable next_lms_enable mu_* dead_zone* loop_delay* coef_req coef_write coef_index* coef_wdata*}]
+set functional_outputs [get_ports {coef_rdata* est_* pair_ready pair_alive}]
+set_input_delay {*}$scan -max 5.0 $functional_inputs
+set_input_delay {*}$scan -min 0.0 $functional_inputs
+set_output_delay {*}$scan -max 5.0 $functional_outputs
+set_output_delay {*}$scan -min 0.0 $functional_outputs
+
+# RESET
+# In shift rst_n reaches the flops through the synchronizer's scan bypass. It stays asynchronous, so one clk_scan period bounds it.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_scan]
+# rst_n is asynchronous at every flop it reaches, so there is no hold relation to check.
+set_false_path -hold -from [get_ports rst_n]

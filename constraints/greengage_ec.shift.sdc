@@ -1,0 +1,47 @@
+# CLOCKS
+create_clock -name clk_scan -period 20.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# MODE
+# Scan shift: both clock muxes pass clk_scan and every synchronized reset is bypassed by its raw port.
+set_case_analysis 1 [get_ports scan_mode]
+# Scan shift: the clock gates are held open and every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
+# CLK_SCAN PORTS
+set scan [at_mean_arrival clk_scan]
+
+# Scan chains, south
+set_input_delay {*}$scan -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+
+# Functional ports
+# No flop takes functional data while scan_en is high. These ports still get a budget on clk_scan so that every path from and to them stays bounded.
+set functional_inputs [get_ports {afe_* pcs_* dec_error* cfg_in_data* cfg_in_valid cfg_out_ready}]
+set functional_outputs [get_ports {dec_sample* cfg_in_ready cfg_out_data* cfg_out_valid}]
+set_input_delay {*}$scan -max 5.0 $functional_inputs
+set_input_delay {*}$scan -min 0.0 $functional_inputs
+set_output_delay {*}$scan -max 5.0 $functional_outputs
+set_output_delay {*}$scan -min 0.0 $functional_outputs
+
+# RESETS
+# In shift the raw resets reach the flops through the synchronizers' scan bypass. They stay asynchronous, so one clk_scan period bounds them.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}] -to [get_clocks clk_scan]
+# Raw resets are asynchronous at every flop they reach, so there is no hold relation to check.
+set_false_path -hold -from [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}]
