@@ -63,7 +63,7 @@ Configuration packets
 
 Both directions use byte-wide valid/ready on clk_mgmt.
 A byte moves at a rising edge at which valid and ready are both high.
-Data must hold while valid is high and ready low.
+Data must hold while valid is high and ready low. ``cfg_out_data`` is 0 while ``cfg_out_valid`` is low.
 
 A request is three bytes for a read and six for a write:
 

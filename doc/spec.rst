@@ -136,6 +136,7 @@ At the edge ending cycle n, when E2's valid bit is set and adaptation is enabled
 with sat at plus or minus (2^19 - 1) for echo and (2^13 - 1) for NEXT.
 Echo taps use the pair's own error, NEXT victim v uses the error of pair (p+v) mod 4.
 h_k(n) = y_0(n - L - k) is the symbol history delayed by the loop delay L (0..31).
+It is built as a line of y_0 delayed by 1 to 31 cycles, from which L selects h_0 (y_0 itself for L = 0), and a shift register that gives h_1 onwards, so a change of L reaches h_k after k cycles.
 With a decoder that returns the error of a cancelled sample D cycles after the sample is on ``dec_sample``, the right setting is L = 8 + D, for every d and s.
 A configuration write to a coefficient at the same edge wins over the update.
 Refresh and tail read the coefficient registers as they stand in the cycle, before that edge's update or write.
@@ -180,7 +181,8 @@ Partition p's raw reset is ``rst_sym_n`` AND ``rst_pair_n[p]``.
 Inside the partition it passes the two-flop synchronizer ``ec_reset_sync`` (asynchronous assertion, release at the second edge) and then two plain flops, whose output is the partition's reset.
 Every partition register takes that reset, so a partition reset asserts and releases at a clock edge, and no register of the partition changes between edges.
 This keeps a partition reset from reaching the top's S5, which samples the running pairs' estimates, in the middle of a cycle.
-The partition's reset therefore acts three to four partition clock edges after the raw reset falls, and releases four edges after it rises.
+The partition's reset therefore falls just after the second partition clock edge that follows the fall of the raw reset, and rises just after the fourth edge that follows its rise, so partition registers load normally again from the fifth edge.
+``pair_alive`` is a register that loads 1 and takes the partition reset, so it rises at that fifth edge.
 The partition outputs ``pair_alive`` (0 while in reset) so that the top can refuse coefficient accesses.
 
 The top's registers are cleared asynchronously by their synchronized reset.
@@ -202,6 +204,7 @@ In each cycle t, with L the loop delay:
 
 * accept(t) = wake(t) or (state is RUN and not quiet(t)).
   A symbol and a sample on the ports in cycle t are taken only if accept(t); otherwise S0 takes 0 and the sample is marked invalid.
+  The west register loads the sample in every cycle and only its valid bit follows accept, so ``dec_sample`` carries computed values while it is invalid.
 * The gate enables for cycle t are (state is not QUIET), decoded from the state register, so the edge that ends cycle t is a gated edge exactly when the state in t is not QUIET.
 * The history clear is (state is DRAIN and k = 0). The edge that ends that cycle is the closing edge.
 

@@ -60,12 +60,16 @@ module ec_cfg_packet (
 
   // RESPONSE BYTES
   always_comb begin
-    case (count[1:0])
-      2'd0: cfg_out_data = {out_write, 5'b00000, out_status};
-      2'd1: cfg_out_data = out_data[23:16];
-      2'd2: cfg_out_data = out_data[15:8];
-      default: cfg_out_data = out_data[7:0];
-    endcase
+    if (!cfg_out_valid) begin
+      cfg_out_data = 8'h00;
+    end else begin
+      case (count[1:0])
+        2'd0: cfg_out_data = {out_write, 5'b00000, out_status};
+        2'd1: cfg_out_data = out_data[23:16];
+        2'd2: cfg_out_data = out_data[15:8];
+        default: cfg_out_data = out_data[7:0];
+      endcase
+    end
   end
 
   // CONTROL

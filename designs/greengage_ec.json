@@ -1,0 +1,106 @@
+{
+  "top": "greengage_ec",
+  "files": [
+    "rtl/ec_pkg.sv",
+    "rtl/ec_reset_sync.sv",
+    "rtl/ec_table_ram.sv",
+    "rtl/ec_table_refresh.sv",
+    "rtl/ec_table_read.sv",
+    "rtl/ec_table_coeffs.sv",
+    "rtl/ec_tail.sv",
+    "rtl/ec_lms_error.sv",
+    "rtl/ec_estimate.sv",
+    "rtl/ec_coeff_access.sv",
+    "rtl/ec_pair.sv",
+    "rtl/ec_sync.sv",
+    "rtl/ec_clock_mux.sv",
+    "rtl/ec_clock_gate.sv",
+    "rtl/ec_clock_ctrl.sv",
+    "rtl/ec_sample_align.sv",
+    "rtl/ec_symbol_dist.sv",
+    "rtl/ec_error_dist.sv",
+    "rtl/ec_cancel.sv",
+    "rtl/ec_cfg_packet.sv",
+    "rtl/ec_cfg_regs.sv",
+    "rtl/greengage_ec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_sym",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_sym_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mgmt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pair_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "model/ec_model.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=lpi",
+      "+test=reset_write",
+      "+test=reset_read",
+      "+test=reset_traffic",
+      "+test=quiet_reset",
+      "+test=hazards",
+      "+test=bypass",
+      "+test=illegal",
+      "+test=fullscale"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ec_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "ec_pair"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/greengage_ec.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by readers who had no part in it.
+Each reader worked concrete cases through the plan and reported only faults that they could show with a failing case.
+A second reading of the plan added three cases (S1 to S3).
+The table keeps each case, its severity, the fix now in the specification, and the testbench run or layout run that covers it.
+Run names are the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Latency counted from the first register: with symbol delay 3 a symbol reached the subtractor 9 cycles after the port (limit 8), and with sample delay 1 a sample left 5 cycles after it (limit 4).
+     - serious
+     - Latency is counted port to port. Sum, subtract and saturate are one stage (S5) and there is no centre sample register, so tap 0 takes 5+d and the sample 3+s cycles.
+     - ``latency`` (figures at d = 3, s = 1); placed timing of S4 to S5 and of the west register to S5
+   * - R2
+     - After a partition reset, reads issued up to five cycles before the write of address 312 returned unwritten words, and their taps 4-7 halves reached the estimate after the ready flag rose.
+     - serious
+     - Every read carries its own ready bit through S3, S4 and the P47/N47 chains, and each partial sum is zero while its bit is clear.
+     - ``bypass`` (windows of addresses 308 to 312 held across the end of the first pass); gate-level runs from random memory contents
+   * - R3
+     - The gates closed one cycle after the last valid sample, so the last errors met stopped registers, and refresh moved during the drain against a model that paused.
+     - serious
+     - The drain lasts L + 5 cycles with LMS and refresh running, and the reference model performs the stop cycle by cycle.
+     - ``lpi`` (stops at refresh positions 0, 311 and 312 at the largest loop delay, coefficient read-back)
+   * - R4
+     - Symbol histories kept across quiet subtracted echo of symbols sent before the quiet period, and every wake pulled the coefficients toward zero.
+     - serious
+     - Every symbol history, the chains, the tail pipeline and the estimates are cleared at the closing edge. Coefficients, tables and the refresh position are kept.
+     - ``lpi`` (outputs after wake compared with the model)
+   * - R5
+     - A wake during the drain dropped symbols and gave the first valid sample 21 cycles after wake.
+     - serious
+     - Wake is honoured in every state and cancels a drain. The symbol presented with wake is accepted, and the free-running S0 hands it to the first gated edge.
+     - ``lpi`` (wake in every drain cycle, the closing cycle and the next one; ``wake_to_valid_cycles``)
+   * - R6
+     - A reset of one domain alone in mid-transfer wrote 0 to a coefficient that the host never addressed, or left the two domains with different copies of a register.
+     - serious
+     - Registers live in clk_sym only. The held registers of the crossing have no reset, so a transfer completes exactly or not at all. ``cfg_in_ready`` is low while either domain is in reset.
+     - ``reset_domains`` (each reset alone in every clk_sym cycle of a write and of a read, then a read-back)
+   * - R7
+     - A symbol code outside -2..+2 folded to an unwritten address and fed undefined products to the tail and LMS.
+     - serious
+     - Such a code becomes 0 at S0 and sets a sticky status bit.
+     - ``illegal`` (each illegal code at each window position and inside the tail span)
+   * - R8
+     - The partition's cells did not fit its area at 66% with the average cell size that the plan assumed.
+     - serious
+     - Area is budgeted from the kit's Liberty, sdfrbpq flops are used where Q_N is unused, and the outline is set from measured area at 66%.
+     - first synthesis and placement, recorded in runs/
+   * - R9
+     - The macro read left 0.38 ns at slow with OCV, less than the 0.5 ns register skew allowed in a partition.
+     - minor
+     - The macro clock pins get their own branch, built 0.2 to 0.3 ns early, and the capture registers sit at the pins.
+     - S2 to S3 timing after placement and after the clock tree
+   * - R10
+     - A partition width that is not a multiple of 0.48 um put the mirrored copies' pins off the top's tracks.
+     - minor
+     - Partition width is a multiple of 0.48 um and height of 3.78 um, placed on those grids.
+     - floorplan check script; the top's router
+   * - R11
+     - A partition reset cleared its estimate registers at an arbitrary time while S5 of the running pairs sampled them.
+     - minor
+     - Boundary outputs are cleared at a clock edge by the partition's own synchronized reset.
+     - ``reset_pair`` (one partition reset in mid-traffic while the others run)
+   * - R12
+     - Negating a saturated table word (-32768) gave -32768.
+     - minor
+     - Saturation is symmetric.
+     - ``fullscale``
+   * - R13
+     - A partition reset during quiet met two rules that contradicted each other.
+     - minor
+     - Gates stay closed in quiet, a reset released in quiet is taken at wake, and that partition drives zero estimates until its first refresh pass.
+     - ``reset_pair`` (a partition reset that starts and ends within quiet)
+   * - S1
+     - A raw partition reset just before a clock edge cleared registers asynchronously, so the estimate registers captured a half-cleared value while the other pairs' S5 used it.
+     - serious
+     - The partition's reset passes its synchronizer and two more flops, so it asserts and releases at clock edges. No register of the partition changes between edges.
+     - ``reset_pair``; recovery and removal timing of the partition reset tree
+   * - S2
+     - With a registered gate enable, S0 held the first symbol for an extra cycle after wake and the next symbol was lost; a wake during the drain lost the symbol presented with it.
+     - serious
+     - The gate enables decode the state register, which takes the registered wake, so the first gated edge ends the cycle after wake and S0 never holds. The symbol with wake is accepted in every state.
+     - ``lpi`` (outputs compared with the model for 48 samples after every wake position)
+   * - S3
+     - A coefficient access to a partition in reset or in quiet never completed, and blocked every later packet.
+     - serious
+     - The configuration registers are on the free-running branch, coefficient accesses take a fixed three cycles, and an access is answered REFUSED while the controller is not in RUN or the partition reports reset during it. The drain outlasts any access in flight.
+     - ``cfg_hazards`` (access during drain and quiet, to a partition in reset and reset during the access)

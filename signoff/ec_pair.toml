@@ -1,0 +1,82 @@
+include = "signoff/ec_pair.limits.toml"
+design = "designs/ec_pair.json"
+
+[files]
+synth = "build/ec_pair/synth.v"
+def = "build/ec_pair/final.def"
+gds = "build/ec_pair/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_pair.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's timing in the partition's own constraints.
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "symbol*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "error_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "dead_zone*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
