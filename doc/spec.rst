@@ -231,7 +231,7 @@ In each case the symbol and sample presented with wake are accepted and the free
 The first valid ``dec_sample`` follows wake by 3+s cycles, at most 4.
 
 A partition reset that starts and ends in quiet is taken at wake: the partition's synchronizer holds it until its clock runs again.
-That partition then drives zero estimates until its first refresh pass completes.
+That partition's table terms are then zero until its first refresh pass completes. Its tail term follows the tail coefficients, which are 0 after the reset until LMS or a configuration write changes them.
 
 Partition units
 ---------------
@@ -287,6 +287,8 @@ Every output is a register cleared by the partition's own reset.
 An index with no coefficient reads 0 and ignores writes; the top answers it with ADDRESS before it reaches the partition.
 
 ``TAIL_TAPS`` is a package constant in 8..56 (planned 40), with no parameter override at instantiation.
+The first synthesis gave 28,760, 29,050 and 29,643 cells for 38, 39 and 40 taps, so we set it to 39, which brings the partition nearest the planned 29,000 cells.
+The echo span is then 47 symbols.
 
 Top units
 ---------

@@ -2,7 +2,7 @@
 package ec_pkg;
 
   // SIZING
-  localparam int TAIL_TAPS = 40;            // echo taps 8 .. 7+TAIL_TAPS, range 8 to 56
+  localparam int TAIL_TAPS = 39;            // echo taps 8 .. 7+TAIL_TAPS, range 8 to 56; 39 brings ec_pair nearest 29,000 cells
   localparam int ECHO_TAPS = 8 + TAIL_TAPS;
 
   // TABLE
