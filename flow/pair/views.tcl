@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common timing.tcl]
+
+set build $::env(PAIR_DIR)
+set corner $::env(PAIR_CORNER)
+file mkdir $build/views
+set_thread_count $::env(THREADS)
+
+read_kit_lefs
+read_kit_libs $corner
+read_db $::env(PAIR_VIEW_DB)
+
+# A driving cell on the inputs would be counted into every arc of the view,
+# so the SDC leaves it out under SDC_NO_DRIVERS.
+set ::env(SDC_NO_DRIVERS) 1
+set channel [open $::env(PAIR_SDC)]
+set text [read $channel]
+close $channel
+if {[string match *set_driving_cell* $text] && ![string match *SDC_NO_DRIVERS* $text]} {
+  error "$::env(PAIR_SDC) sets a driving cell that SDC_NO_DRIVERS does not remove"
+}
+set tree [clock_tree_exists clk]
+read_block_sdc $::env(PAIR_SDC) $tree
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+set_kit_rc
+block_parasitics $::env(KIT_RCX_RULES)
+
+write_timing_model -library_name ec_pair_$corner -cell_name ec_pair $build/views/ec_pair_$corner.lib
