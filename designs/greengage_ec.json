@@ -38,7 +38,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 20,
       "target_ns": 20
     }
   ],

@@ -13,6 +13,10 @@ read_block_sdc $::env(PAIR_SDC) 0
 set_kit_rc
 set_kit_dont_use
 
+# ROUTING LAYERS
+# The partition keeps to Metal5 and below, so the top owns TopMetal1 and TopMetal2 above it.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
 

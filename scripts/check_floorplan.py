@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+PAIR_GRID_X = 0.48
+PAIR_GRID_Y = 3.78
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+UTILIZATION = (0.55, 0.72)        # placed, before the tree and repair add their share of the 66%
+CHANNEL_MAX_UM = 30.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.03
+TOP_LAYER = {"ec_pair": "Metal5", "greengage_ec": "TopMetal2"}
+PARTITION_ORIENT = {"u_pair0": "N", "u_pair1": "FN", "u_pair2": "FS", "u_pair3": "S"}
+PORT_SIDES = {
+    "west": [r"clk_sym$", r"afe_sample"],
+    "north": [r"pcs_"],
+    "east": [r"dec_"],
+    "south": [r"cfg_", r"rst_", r"scan_", r"clk_mgmt$", r"clk_scan$"],
+}
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dfrbp|sdfbb|dfrbpq|sdfrbp|dllr|dlh|dll|dfh)")
+SCAN_FLOP = re.compile(r"sg13g2_sdf")
+LATCH = re.compile(r"sg13g2_dll")
+BUFFER_PINS = {"A": "X"}
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+        self.passed = 0
+
+    def check(self, ok, text):
+        if ok:
+            self.passed += 1
+            print(f"ok    {text}")
+        else:
+            self.items.append(text)
+            print(f"FAIL  {text}")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def read_def(path):
+    text = open(path, errors="replace").read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    components = {}
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        location = None
+        if place:
+            location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+        components[name.replace("\\", "")] = (master, location)
+
+    pins = {}
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"LAYER\s+(\S+)", entry)
+        if match and place and not re.search(r"USE\s+(POWER|GROUND)", entry):
+            pins[match.group(1).replace("\\", "")] = (float(place.group(2)) / units, float(place.group(3)) / units,
+                                                      layer.group(1) if layer else None)
+
+    nets = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        body = match.group(2).split("+")[0]
+        nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+    return die, components, pins, nets
+
+
+def side_of(die, x, y, tolerance=1.0):
+    xlo, ylo, xhi, yhi = die
+    if abs(x - xlo) <= tolerance:
+        return "west"
+    if abs(x - xhi) <= tolerance:
+        return "east"
+    if abs(y - ylo) <= tolerance:
+        return "south"
+    if abs(y - yhi) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def on_grid(value, pitch):
+    steps = value / pitch
+    return abs(steps - round(steps)) < 1e-3
+
+
+def trace_chains(components, nets, count, failures):
+    net_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    scan_flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)}
+
+    # next_stage: from a net, through buffers only, to the next scan input or the chain's output port
+    def next_stage(net, out_port):
+        frontier = [net]
+        for _ in range(6):
+            following = []
+            for current in frontier:
+                connections = nets.get(current, [])
+                if ("PIN", out_port) in connections:
+                    return "end", None
+                for inst, pin in connections:
+                    if inst in scan_flops and pin == "SCD":
+                        return "flop", inst
+                for inst, pin in connections:
+                    master = components.get(inst, ("", None))[0]
+                    if pin == "A" and re.search(r"_(buf|inv|dlygate)", master):
+                        output = net_of.get((inst, "Y" if "_inv" in master else "X"))
+                        if output:
+                            following.append(output)
+                    elif pin == "D" and LATCH.match(master):
+                        output = net_of.get((inst, "Q"))
+                        if output:
+                            following.append(output)
+            frontier = following
+        return "lost", None
+
+    reached = set()
+    for chain in range(count):
+        port = f"scan_in[{chain}]"
+        out_port = f"scan_out[{chain}]"
+        net = next((name for name, connections in nets.items() if ("PIN", port) in connections), None)
+        length = 0
+        ended = False
+        while net is not None:
+            kind, inst = next_stage(net, out_port)
+            if kind == "end":
+                ended = True
+                break
+            if kind == "lost" or inst in reached:
+                break
+            reached.add(inst)
+            length += 1
+            net = net_of.get((inst, "Q"))
+        failures.check(ended and length > 0, f"scan chain {chain} runs from {port} to {out_port} through {length} flops")
+    failures.check(reached == scan_flops, f"every scan flop is on a chain ({len(reached)} of {len(scan_flops)})")
+
+
+def check_pair(args, die, components, pins, nets, sizes, failures):
+    xlo, ylo, xhi, yhi = die
+    width, height = xhi - xlo, yhi - ylo
+    failures.check(on_grid(width, PAIR_GRID_X) and on_grid(height, PAIR_GRID_Y),
+                   f"outline {width:.2f} x {height:.2f} um lies on the {PAIR_GRID_X} x {PAIR_GRID_Y} um grids")
+
+    macros = {name: location for name, (master, location) in components.items() if master == SRAM}
+    failures.check(len(macros) == 3, f"three table macros ({len(macros)})")
+    macro_w, macro_h = sizes[SRAM]
+    north = [name for name, (x, y, orient) in macros.items() if orient == "N" and abs(y + macro_h - yhi) < args.edge_um]
+    corner = [name for name, (x, y, orient) in macros.items() if orient == "FS" and abs(x - xlo) < args.edge_um and abs(y - ylo) < args.edge_um]
+    failures.check(len(north) == 2, f"two macros stand on the north edge in R0 with pins facing south ({len(north)})")
+    failures.check(len(corner) == 1, f"one macro stands at the south-west corner mirrored (MX) with pins facing north ({len(corner)})")
+
+    corner_east = max((x + macro_w for name, (x, y, orient) in macros.items() if name in corner), default=xlo)
+    wrong = [name for name, (x, y, layer) in pins.items() if side_of(die, x, y) != "south" or x < corner_east]
+    failures.check(not wrong, f"every pin is on the south edge east of the corner macro ({len(wrong)} elsewhere: {wrong[:4]})")
+
+    check_common(args, die, components, sizes, failures, macros)
+    trace_chains(components, nets, 2, failures)
+
+
+def check_top(args, die, components, pins, nets, sizes, failures):
+    xlo, ylo, xhi, yhi = die
+    width, height = xhi - xlo, yhi - ylo
+    failures.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE, f"die {width:.1f} x {height:.1f} um is 3:2 ({width / height:.3f})")
+
+    blocks = {name: location for name, (master, location) in components.items() if master == "ec_pair"}
+    for name, orient in PARTITION_ORIENT.items():
+        location = blocks.get(name)
+        failures.check(location is not None and location[2] == orient, f"{name} is placed in {orient} ({location[2] if location else 'missing'})")
+    if len(blocks) == 4 and "ec_pair" in sizes:
+        block_w, block_h = sizes["ec_pair"]
+        west = blocks["u_pair0"][0] + block_w
+        channel = blocks["u_pair1"][0] - west
+        failures.check(0 < channel <= CHANNEL_MAX_UM, f"north channel {channel:.2f} um wide (at most {CHANNEL_MAX_UM})")
+        channel = blocks["u_pair3"][0] - (blocks["u_pair2"][0] + block_w)
+        failures.check(0 < channel <= CHANNEL_MAX_UM, f"south channel {channel:.2f} um wide (at most {CHANNEL_MAX_UM})")
+        corners = {"u_pair0": (xlo, yhi - block_h), "u_pair1": (xhi - block_w, yhi - block_h), "u_pair2": (xlo, ylo), "u_pair3": (xhi - block_w, ylo)}
+        for name, (x, y) in corners.items():
+            bx, by, _ = blocks[name]
+            failures.check(abs(bx - x) < args.edge_um and abs(by - y) < args.edge_um, f"{name} stands in its corner")
+            failures.check(on_grid(bx, PAIR_GRID_X) and on_grid(by, PAIR_GRID_Y), f"{name} origin on the partition grids")
+
+    wrong = []
+    for name, (x, y, layer) in pins.items():
+        wanted = [side for side, patterns in PORT_SIDES.items() if any(re.match(pattern, name) for pattern in patterns)]
+        if wanted and side_of(die, x, y) not in wanted:
+            wrong.append(f"{name}:{side_of(die, x, y)}")
+    failures.check(not wrong, f"every port is on its interface's edge ({len(wrong)} elsewhere: {wrong[:4]})")
+
+    check_common(args, die, components, sizes, failures, blocks)
+    trace_chains(components, nets, 8, failures)
+
+
+def check_common(args, die, components, sizes, failures, macros):
+    xlo, ylo, xhi, yhi = die
+    cell_area = 0.0
+    macro_area = 0.0
+    unplaced = []
+    plain_flops = []
+    inside_macro = []
+    boxes = []
+    for name, location in macros.items():
+        master = components[name][0]
+        w, h = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        boxes.append((location[0], location[1], location[0] + w, location[1] + h))
+    for name, (master, location) in components.items():
+        if master not in sizes:
+            continue
+        w, h = sizes[master]
+        if name in macros:
+            macro_area += w * h
+            continue
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        cell_area += w * h
+        if location is None:
+            unplaced.append(name)
+            continue
+        if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master) and not LATCH.match(master):
+            plain_flops.append(name)
+        x, y, _ = location
+        if any(bx0 - 1e-3 < x + w / 2 < bx1 + 1e-3 and by0 - 1e-3 < y + h / 2 < by1 + 1e-3 for bx0, by0, bx1, by1 in boxes):
+            inside_macro.append(name)
+    core = args.core_area if args.core_area else (xhi - xlo) * (yhi - ylo)
+    utilization = (cell_area + macro_area) / core
+    failures.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                   f"placed utilization {100 * utilization:.1f}% within {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+    failures.check(not unplaced, f"every cell is placed ({len(unplaced)} unplaced)")
+    failures.check(not inside_macro, f"no cell stands on a macro ({len(inside_macro)})")
+    failures.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain: {plain_flops[:3]})")
+
+
+def check_settings(args, failures):
+    wanted = TOP_LAYER[args.level]
+    texts = "\n".join(open(path, errors="replace").read() for path in args.settings)
+    layers = re.findall(r"set_routing_layers\b[^\n]*-signal\s+\S+-(\S+)", texts)
+    failures.check(bool(layers) and all(layer == wanted for layer in layers), f"signal routing ends on {wanted} ({layers})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=TOP_LAYER, required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings", action="append", default=[])
+    parser.add_argument("--core-area", type=float, default=0.0)
+    parser.add_argument("--edge-um", type=float, default=5.0)
+    args = parser.parse_args()
+
+    failures = Failures()
+    for path in [args.def_file, *args.lef, *args.settings]:
+        if not os.path.isfile(path):
+            print(f"FAIL  missing input {path}")
+            print("0 passed, 1 failed")
+            return 1
+    sizes = read_lef_sizes([path for pattern in args.lef for path in glob.glob(pattern)])
+    die, components, pins, nets = read_def(args.def_file)
+    if args.level == "ec_pair":
+        check_pair(args, die, components, pins, nets, sizes, failures)
+    else:
+        check_top(args, die, components, pins, nets, sizes, failures)
+    check_settings(args, failures)
+    print(f"{failures.passed} passed, {len(failures.items)} failed")
+    return 1 if failures.items else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
