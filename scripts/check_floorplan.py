@@ -122,7 +122,7 @@ def trace_chains(components, nets, count, failures):
     # next_stage: from a net, through buffers only, to the next scan input or the chain's output port
     def next_stage(net, out_port):
         frontier = [net]
-        for _ in range(6):
+        for _ in range(60):
             following = []
             for current in frontier:
                 connections = nets.get(current, [])
@@ -131,6 +131,10 @@ def trace_chains(components, nets, count, failures):
                 for inst, pin in connections:
                     if inst in scan_flops and pin == "SCD":
                         return "flop", inst
+                for inst, pin in connections:
+                    chain = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+                    if chain and components.get(inst, ("", None))[0] == "ec_pair":
+                        return "block", net_of.get((inst, f"scan_out[{chain.group(1)}]"))
                 for inst, pin in connections:
                     master = components.get(inst, ("", None))[0]
                     if pin == "A" and re.search(r"_(buf|inv|dlygate)", master):
@@ -150,18 +154,24 @@ def trace_chains(components, nets, count, failures):
         out_port = f"scan_out[{chain}]"
         net = next((name for name, connections in nets.items() if ("PIN", port) in connections), None)
         length = 0
+        blocks = 0
         ended = False
         while net is not None:
             kind, inst = next_stage(net, out_port)
             if kind == "end":
                 ended = True
                 break
+            if kind == "block":
+                blocks += 1
+                net = inst
+                continue
             if kind == "lost" or inst in reached:
                 break
             reached.add(inst)
             length += 1
             net = net_of.get((inst, "Q"))
-        failures.check(ended and length > 0, f"scan chain {chain} runs from {port} to {out_port} through {length} flops")
+        through = f" and {blocks} partition" if blocks else ""
+        failures.check(ended and length + blocks > 0, f"scan chain {chain} runs from {port} to {out_port} through {length} flops{through}")
     failures.check(reached == scan_flops, f"every scan flop is on a chain ({len(reached)} of {len(scan_flops)})")
 
 
@@ -253,6 +263,12 @@ def check_common(args, die, components, sizes, failures, macros):
         if any(bx0 - 1e-3 < x + w / 2 < bx1 + 1e-3 and by0 - 1e-3 < y + h / 2 < by1 + 1e-3 for bx0, by0, bx1, by1 in boxes):
             inside_macro.append(name)
     core = args.core_area if args.core_area else (xhi - xlo) * (yhi - ylo)
+    if args.pair_def:
+        # A partition counts with what it holds, not its whole outline.
+        _, pair_components, _, _ = read_def(args.pair_def)
+        held = sum(sizes[master][0] * sizes[master][1] for master, _ in pair_components.values()
+                   if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+        macro_area = len(macros) * held
     utilization = (cell_area + macro_area) / core
     failures.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                    f"placed utilization {100 * utilization:.1f}% within {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
@@ -275,6 +291,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--core-area", type=float, default=0.0)
+    parser.add_argument("--pair-def", default="")
     parser.add_argument("--edge-um", type=float, default=5.0)
     args = parser.parse_args()
 

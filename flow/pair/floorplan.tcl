@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common outline.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports
@@ -44,11 +45,17 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 # every flop by about 30%.
 set growth 1.15
 set utilization 0.66
-set aspect 1.6
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($scan_area * $growth + $macro_area) / $utilization}]
-set width [snap_near [expr {sqrt($core_area * $aspect)}] $site_width]
+
+# The partition's aspect follows from the 3:2 die: with the channel, the strip
+# and the partition's own margins, width = a * height + k.
+set strip_height [expr {$plan_strip_rows * $plan_row_height}]
+set offset [expr {($die_aspect * (4 * $plan_pair_margin_y + $strip_height) - 4 * $plan_pair_margin_x - $plan_channel_width) / 2.0}]
+set height_guess [expr {(-$offset + sqrt($offset * $offset + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set height_guess [snap_near $height_guess $row_height]
+set width [snap_near [expr {$die_aspect * $height_guess + $offset}] $site_width]
 
 # Two macros side by side on the north edge, with a gap between them and a
 # strip of rows east of the second. Rows stop 12 um short of the pin edges,
@@ -96,8 +103,8 @@ set derivation [join [list \
   [format "cells       %d, %.0f um2 in the netlist, %.0f um2 with scan flops" $cell_count $cell_area $scan_area] \
   [format "macros      %d x %.2f x %.2f = %.0f um2" [llength $macros] $macro_width $macro_height $macro_area] \
   [format "core area   (%.0f x %.2f + %.0f) / %.2f = %.0f um2" $scan_area $growth $macro_area $utilization $core_area] \
-  [format "width       sqrt(%.0f x %.1f) = %.1f, on %.2f um sites: %.2f um (%d sites)" \
-    $core_area $aspect [expr {sqrt($core_area * $aspect)}] $site_width $derived_width \
+  [format "width       %.2f x %.2f + %.2f for a 3:2 die with a %.2f um channel and a %.2f um strip: %.2f um (%d sites)" \
+    $die_aspect $height_guess $offset $plan_channel_width $strip_height $derived_width \
     [expr {round($derived_width / $site_width)}]] \
   [format "height      %.0f / %.2f = %.1f, on %.2f um rows: %.2f um (%d rows)" \
     $core_area $derived_width [expr {$core_area / $derived_width}] $row_height $derived_height \
