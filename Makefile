@@ -94,6 +94,11 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/pair.mk
 -include flow/top.mk
 
+# CHECKS
+.PHONY: check
+check: ## the landing checks: testbench and mutants, the flow at full size, early sign-off, floorplan targets
+	scripts/check.sh
+
 # HELP
 .PHONY: help
 help: ## list the targets

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CHECK_JOBS:-8}
+function_checks=${CHECK_FUNCTION:-lock,design,bench,mutants}
+logs=build/check
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one step, its log under build/check
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# fails_as_expected COMMAND...: a check of our own must reject its bad case
+fails_as_expected() {
+  if "$@"; then
+    echo "the check passed a bad case"
+    return 1
+  fi
+  return 0
+}
+
+LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+      --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
+
+# FUNCTION
+step function-greengage_ec signoff run signoff/greengage_ec.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-greengage_ec
+step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-ec_pair
+
+# FLOW AT FULL SIZE
+step flow-ec_pair make place-pair views-pair
+step flow-greengage_ec make place-top
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUTS
+step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair
+step early-greengage_ec signoff run signoff/greengage_ec.toml --early build/greengage_ec/2_place.def -j "$jobs" --out build/signoff/early-greengage_ec
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \
+  --settings flow/pair/place.tcl
+step floorplan-greengage_ec python3 scripts/check_floorplan.py --level greengage_ec --def build/greengage_ec/2_place.def "${LEFS[@]}" \
+  --lef build/ec_pair/views/ec_pair.lef --pair-def build/ec_pair/2_place.def --settings flow/top/place.tcl
+step floorplan-rejects-bad-case fails_as_expected python3 scripts/check_floorplan.py --level ec_pair \
+  --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --settings tests/cases/floorplan_bad_pair.def
+
+echo
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
