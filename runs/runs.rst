@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow at full size that decided something.
+Slack is setup at the slow corner with 5% OCV and the clock's uncertainty, in ns; hold is at the fast corner.
+Area is standard-cell area in um2, without the macros or the partitions.
+A dash means the stage had not been reached, so the figure does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - 1
+     - 39c39b3
+     - ec_pair
+     - synthesis
+     - -0.67 (ideal, unbuffered)
+     - -472.6
+     - \-
+     - \-
+     - \-
+     - 29,050
+     - 377,098
+     - first_synthesis.rst
+   * - 1
+     - 39c39b3
+     - greengage_ec
+     - synthesis
+     - -1.94 (ideal, unbuffered)
+     - -53.8
+     - \-
+     - \-
+     - \-
+     - 2,287
+     - 41,732
+     - first_synthesis.rst
+   * - 2
+     - da65a13
+     - ec_pair
+     - placement
+     - +0.311
+     - 0
+     - \-
+     - \-
+     - \-
+     - 31,887
+     - 432,896
+     - first_placement.rst
+   * - 2
+     - da65a13
+     - greengage_ec
+     - placement
+     - +0.244
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,293 (synthesis)
+     - 60,552
+     - first_placement.rst
