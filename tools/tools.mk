@@ -18,9 +18,12 @@ EQUIV_REF = gatesyn ref
 # Runs one OpenROAD Tcl script in batch: $(PNR) flow/pair/floorplan.tcl
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION = laypnr --version
+# Options of the router's own tree builder, beyond OpenROAD's. Unbounded, it
+# spends skew on slack; the top's own balancing needs the leaf trees even.
+PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.25
 
 # SIMULATION
-SIM = poppy sim --threads $(THREADS)
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_VERSION = poppy --version
 
 # EQUIVALENCE
