@@ -93,6 +93,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 # LAYOUT
 -include flow/pair.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # CHECKS
 .PHONY: check
