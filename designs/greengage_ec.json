@@ -72,8 +72,9 @@
       "+test=workload",
       "+test=latency",
       "+test=lpi",
-      "+test=reset_write",
-      "+test=reset_read",
+      "+test=reset_mgmt",
+      "+test=reset_sym",
+      "+test=reset_both",
       "+test=reset_traffic",
       "+test=quiet_reset",
       "+test=hazards",

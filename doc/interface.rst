@@ -169,7 +169,9 @@ coefficient access while DRAIN or QUIET             REFUSED
 rst_mgmt_n alone during a transfer                  the request is performed exactly or not at all; its response is
                                                     dropped; ready returns once the clk_sym side is idle
 rst_sym_n alone during a transfer                   registers return to reset values; the request held on the clk_mgmt
-                                                    side is then performed once more, exactly, and its response sent
+                                                    side is then performed once more, exactly, and its response sent;
+                                                    a coefficient access is answered REFUSED, because the partitions
+                                                    leave reset two clk_sym edges after the top
 both resets                                         no transfer is performed; both sides start idle
 ==================================================  ========================================================================
 

@@ -317,7 +317,8 @@ The clk_mgmt side (``ec_cfg_packet``) has four states.
 
 * COLLECT: ``cfg_in_ready`` is high while both the clk_mgmt reset and its own view of ``rst_sym_n`` are released.
   At the edge that takes a request's last byte, the held header, address and data load and req rises.
-* WAIT: ``cfg_in_ready`` is low. At the first edge at which the synchronized ack is high, the clk_sym side's held status and read data are copied into the encoder and req falls.
+* WAIT: ``cfg_in_ready`` is low. At the first edge at which the synchronized ack is high and the clk_mgmt view of ``rst_sym_n`` is released, the clk_sym side's held status and read data are copied into the encoder and req falls.
+  The second condition keeps an acknowledge that a ``rst_sym_n`` has already cleared, but that still stands in the synchronizer, from being taken, so that the request is performed again after the reset.
 * SEND: ``cfg_out_valid`` is high with the response's bytes in order, one per accepting edge.
 * DONE: after the last response byte, the decoder waits for the synchronized ack to be low, then returns to COLLECT.
 
