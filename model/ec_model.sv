@@ -210,7 +210,7 @@ module ec_model
             end
           end
         WAIT:
-          if (ack_sync2) begin
+          if (ack_sync2 && sym_view2) begin
             response_status <= sym_held_status;
             response_data <= sym_held_data;
             response_count <= 2'd0;

@@ -27,6 +27,7 @@ module ec_cfg_packet (
   logic [1:0]  state;
   logic [2:0]  count;                        // request or response byte
   logic        ack_sync;
+  logic        take_ack;
   logic        take_in;
   logic        take_out;
   logic        last_in;
@@ -54,6 +55,11 @@ module ec_cfg_packet (
   assign cfg_in_ready = (state == COLLECT) & sym_rst_n;
   assign cfg_out_valid = (state == SEND);
   assign take_in = cfg_in_valid & cfg_in_ready;
+
+  // An acknowledge is taken only while the clk_sym side is out of reset. A
+  // rst_sym_n that falls after the acknowledge rose leaves a stale one in the
+  // synchronizer, and the request must be performed again after the reset.
+  assign take_ack = ack_sync & sym_rst_n;
   assign take_out = cfg_out_ready & cfg_out_valid;
   assign last_in = collect_write ? (count == 3'd5) : (count == 3'd2);
   assign last_out = out_write | (count == 3'd3);
@@ -92,7 +98,7 @@ module ec_cfg_packet (
           end
         end
         WAIT: begin
-          if (ack_sync) begin
+          if (take_ack) begin
             state <= SEND;
             req <= 1'b0;
           end
@@ -155,7 +161,7 @@ module ec_cfg_packet (
       out_write <= 1'b0;
       out_status <= '0;
       out_data <= '0;
-    end else if (state == WAIT && ack_sync) begin
+    end else if (state == WAIT && take_ack) begin
       out_write <= held_write;
       out_status <= held_status;
       out_data <= held_rdata;
