@@ -45,7 +45,7 @@ Run names are the testbench's ``+test=`` names.
      - A reset of one domain alone in mid-transfer wrote 0 to a coefficient that the host never addressed, or left the two domains with different copies of a register.
      - serious
      - Registers live in clk_sym only. The held registers of the crossing have no reset, so a transfer completes exactly or not at all. ``cfg_in_ready`` is low while either domain is in reset.
-     - ``reset_domains`` (each reset alone in every clk_sym cycle of a write and of a read, then a read-back)
+     - ``reset_mgmt``, ``reset_sym`` and ``reset_both`` (each reset alone and both together in every clk_sym cycle of a write and of a read, then a read-back)
    * - R7
      - A symbol code outside -2..+2 folded to an unwritten address and fed undefined products to the tail and LMS.
      - serious
@@ -70,7 +70,7 @@ Run names are the testbench's ``+test=`` names.
      - A partition reset cleared its estimate registers at an arbitrary time while S5 of the running pairs sampled them.
      - minor
      - Boundary outputs are cleared at a clock edge by the partition's own synchronized reset.
-     - ``reset_pair`` (one partition reset in mid-traffic while the others run)
+     - ``reset_traffic`` (each partition reset in mid-traffic while the others run)
    * - R12
      - Negating a saturated table word (-32768) gave -32768.
      - minor
@@ -80,19 +80,24 @@ Run names are the testbench's ``+test=`` names.
      - A partition reset during quiet met two rules that contradicted each other.
      - minor
      - Gates stay closed in quiet, a reset released in quiet is taken at wake, and that partition drives zero estimates until its first refresh pass.
-     - ``reset_pair`` (a partition reset that starts and ends within quiet)
+     - ``quiet_reset`` (a partition reset that starts and ends within quiet)
    * - S1
      - A raw partition reset just before a clock edge cleared registers asynchronously, so the estimate registers captured a half-cleared value while the other pairs' S5 used it.
      - serious
      - The partition's reset passes its synchronizer and two more flops, so it asserts and releases at clock edges. No register of the partition changes between edges.
-     - ``reset_pair``; recovery and removal timing of the partition reset tree
+     - ``reset_traffic``; recovery and removal timing of the partition reset tree
    * - S2
      - With a registered gate enable, S0 held the first symbol for an extra cycle after wake and the next symbol was lost; a wake during the drain lost the symbol presented with it.
      - serious
      - The gate enables decode the state register, which takes the registered wake, so the first gated edge ends the cycle after wake and S0 never holds. The symbol with wake is accepted in every state.
-     - ``lpi`` (outputs compared with the model for 48 samples after every wake position)
+     - ``lpi`` (outputs compared with the model after every wake position, and the symbol taken with wake seen through its illegal-code flag)
    * - S3
      - A coefficient access to a partition in reset or in quiet never completed, and blocked every later packet.
      - serious
      - The configuration registers are on the free-running branch, coefficient accesses take a fixed three cycles, and an access is answered REFUSED while the controller is not in RUN or the partition reports reset during it. The drain outlasts any access in flight.
-     - ``cfg_hazards`` (access during drain and quiet, to a partition in reset and reset during the access)
+     - ``hazards`` (access during drain and quiet, to a partition in reset and reset during the access)
+   * - S4
+     - A rst_sym_n that fell after the clk_sym side had raised its acknowledge, but before the clk_mgmt side took it, left a stale acknowledge in the synchronizer. The host was told OK for a write that the reset had wiped, or given the value from before the reset.
+     - serious
+     - The clk_mgmt side takes an acknowledge only while its own view of rst_sym_n is released, so the held request is performed again after the reset. Found by the testbench, not by the review.
+     - ``reset_sym``
