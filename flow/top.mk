@@ -28,12 +28,12 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# top_run: log name, script
+# top_run: log name, script, extra environment
 define top_run
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo "$(2) -> $(TOP_DIR)/logs/$(1).log"
 	@start=$$(date +%s); \
-	  $(TOP_ENV) $(PNR) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  $(TOP_ENV) $(3) $(PNR) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -40 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/$(1).log
 endef
@@ -71,3 +71,92 @@ $(TOP_DIR)/reports/place.png: $(TOP_DIR)/stamps/image
 	  IMAGE_DEF=$(TOP_DIR)/2_place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/top/image.tcl > $(TOP_DIR)/logs/2_place_image.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/2_place_image.log; exit 1; }
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+TOP_CELL_LIB_FAST ?= $(TOP_KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TOP_PAIR_LIB_FAST ?= $(or $(BUILD),build)/ec_pair/views/ec_pair_fast.lib
+TOP_RCX_RULES ?= $(TOP_KIT_DIR)/rcx_patterns.rules
+TOP_SHIFT_SDC ?= constraints/greengage_ec.shift.sdc
+TOP_CELL_GDS ?= $(TOP_KIT_DIR)/gds/sg13g2_stdcell.gds
+TOP_KLAYOUT_TECH ?= $(TOP_KIT_DIR)/sg13g2.lyt
+TOP_PAIR_GDS ?= $(or $(BUILD),build)/ec_pair/final.gds
+# Set to ec_pair to stream the top while the partition has no GDS yet; its
+# abstract then stands in, and the result is for looking at, not for sign-off.
+TOP_GDS_ALLOW_MISSING ?=
+KLAYOUT ?= klayout
+
+TOP_CORNER_ENV = CELL_LIB_FAST=$(TOP_CELL_LIB_FAST) PAIR_LIB_FAST=$(TOP_PAIR_LIB_FAST) RCX_RULES=$(TOP_RCX_RULES) \
+  TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
+TOP_STAGE_COMMON = flow/top/stage.tcl $(TOP_SDC) $(TOP_CELL_LIB) $(TOP_CELL_LIB_FAST) \
+  $(TOP_PAIR_LIB) $(TOP_PAIR_LIB_FAST) $(TOP_PAIR_LEF) $(TOP_RC_TCL)
+
+.PHONY: cts-top route-top final-top gds-top clock-report-top
+
+$(TOP_DIR)/stamps/final_image: top-stamps $(TOP_DIR)/final.def
+	$(call top_stamp,$(TOP_DIR)/final.def flow/top/image.tcl $(TOP_PAIR_LEF))
+
+$(TOP_DIR)/stamps/cts: top-stamps $(TOP_DIR)/2_place.odb
+	$(call top_stamp,$(TOP_DIR)/2_place.odb flow/top/cts.tcl tools/tools.mk $(TOP_STAGE_COMMON))
+
+$(TOP_DIR)/stamps/route: top-stamps $(TOP_DIR)/3_cts.odb
+	$(call top_stamp,$(TOP_DIR)/3_cts.odb flow/top/route.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_COMMON))
+
+$(TOP_DIR)/stamps/final: top-stamps $(TOP_DIR)/4_route.odb
+	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
+
+$(TOP_DIR)/stamps/gds: top-stamps $(TOP_DIR)/final.def
+	$(call top_stamp,$(TOP_DIR)/final.def flow/top/gds.py $(TOP_CELL_GDS) $(TOP_KLAYOUT_TECH) \
+	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_PAIR_LEF) $(wildcard $(TOP_PAIR_GDS)))
+
+# CLOCK TREE
+cts-top: $(TOP_DIR)/3_cts.odb ## build the top's clock trees and repair setup and hold at slow and fast
+
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_run,3_cts,flow/top/cts.tcl,$(TOP_CORNER_ENV))
+
+# ROUTING
+route-top: $(TOP_DIR)/4_route.odb ## route the top with antenna diodes and fill
+
+$(TOP_DIR)/4_route.odb: $(TOP_DIR)/stamps/route
+	$(call top_run,4_route,flow/top/route.tcl,$(TOP_CORNER_ENV))
+
+# FINAL VIEWS
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png ## final database, DEF, netlist and SPEF at slow and fast
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final
+	$(call top_run,5_final,flow/top/final.tcl,$(TOP_CORNER_ENV))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/stamps/final_image
+	@echo "flow/top/image.tcl -> $@"
+	@THREADS=$(THREADS) TECH_LEF=$(TOP_TECH_LEF) CELL_LEF=$(TOP_CELL_LEF) PAIR_LEF=$(TOP_PAIR_LEF) \
+	  IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/top/image.tcl > $(TOP_DIR)/logs/5_final_image.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_final_image.log; exit 1; }
+
+# GDS
+gds-top: $(TOP_DIR)/final.gds ## stream the top with the kit's cells and the partition's GDS
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
+	@echo "flow/top/gds.py -> $@"
+	@$(KLAYOUT) -zz -r flow/top/gds.py -rd def_file=$(TOP_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(TOP_KLAYOUT_TECH) -rd "lefs=$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_PAIR_LEF)" \
+	  -rd cells=$(TOP_CELL_GDS) -rd "blocks=$(wildcard $(TOP_PAIR_GDS))" \
+	  -rd allow_missing=$(TOP_GDS_ALLOW_MISSING) > $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	@tail -3 $(TOP_DIR)/logs/6_gds.log
+
+# CLOCK REPORT
+# Flat where the partition's routed netlist and SPEF exist, else the top alone.
+TOP_PAIR_FINAL_NETLIST ?= $(or $(BUILD),build)/ec_pair/final.v
+TOP_PAIR_SPEF_STEM ?= $(or $(BUILD),build)/ec_pair/views/ec_pair
+TOP_SRAM_LIB_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TOP_SRAM_LIB ?= $(TOP_SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_LIB_FAST ?= $(TOP_SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+clock-report-top: $(TOP_DIR)/final.odb ## insertion and skew of clk_sym over every register of the block
+	$(call top_run,7_clock_report,flow/top/clock_report.tcl,$(TOP_CORNER_ENV) \
+	  PAIR_FINAL_NETLIST=$(TOP_PAIR_FINAL_NETLIST) PAIR_SPEF_SLOW=$(TOP_PAIR_SPEF_STEM)_slow.spef \
+	  PAIR_SPEF_FAST=$(TOP_PAIR_SPEF_STEM)_fast.spef SRAM_LIB=$(TOP_SRAM_LIB) SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST))
+	@cat $(TOP_DIR)/reports/clock_report.rpt

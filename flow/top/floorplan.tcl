@@ -190,7 +190,10 @@ note "partition pins off the top's tracks: [llength $off_track] [lrange $off_tra
 
 # ROWS
 # One free row along each partition edge keeps the partition pins reachable.
-cut_rows -halo_width_x 0 -halo_width_y $row_height
+# The channel rows stop two sites short of the partitions: the abstract
+# closes Metal1 up to its edge, and a rail or cell that abuts it is a short.
+set pair_gap [expr {2 * $site_width}]
+cut_rows -halo_width_x $pair_gap -halo_width_y $row_height
 set strip_bottom $pair_height
 set strip_top $north_y
 set channel_left $pair_width
@@ -268,7 +271,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_gap \
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-define_pdn_grid -name pairs -macro -cells ec_pair -halo {0 2.0 0 2.0}
+define_pdn_grid -name pairs -macro -cells ec_pair -halo [list $pair_gap 2.0 $pair_gap 2.0]
 add_pdn_connect -grid pairs -layers {TopMetal1 TopMetal2}
 
 # A partition view whose TopMetal1 pins come without an obstruction on that

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+set results $::env(TOP_DIR)
+set reports $results/reports
+file mkdir $reports
+open_stage $results/4_route.odb 1
+open_summary $reports/final.rpt
+
+# DATABASE AND NETLIST
+# Both are written ahead of the extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
+step_done "database"
+
+# PARASITICS
+read_routed_parasitics $results/final
+step_done "extraction"
+
+# REPORTS
+dict for {scene figures} [report_clock_balance $reports/final_clock.rpt] {
+  note [format "clk_sym at %s: insertion %.3f ns, skew %.3f ns" $scene {*}$figures]
+}
+note_slack "final"
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -scenes slow \
+  -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes fast \
+  -fields {slew cap fanout} -digits 3 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+report_design_area
+close_summary
