@@ -2,7 +2,10 @@
 PAIR_DIR     ?= $(or $(BUILD),build)/ec_pair
 PAIR_NETLIST ?= $(PAIR_DIR)/synth.v
 PAIR_SDC     ?= constraints/ec_pair.func.sdc
-PAIR_VIEW_DB ?= $(PAIR_DIR)/2_place.odb
+PAIR_SHIFT_SDC ?= constraints/ec_pair.shift.sdc
+PAIR_VIEW_DB ?= $(PAIR_DIR)/final.odb
+PAIR_VIEW_SPEF ?= $(if $(filter %/final.odb,$(PAIR_VIEW_DB)),$(PAIR_DIR)/views/ec_pair)
+PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corner).spef)
 PAIR_CORE_SIZE ?=
 PAIR_CORNERS := slow fast typ
 
@@ -21,15 +24,23 @@ KIT_LIBS_TYP   ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_SRAM_DIR
 KIT_RC_TCL     ?= $(KIT_DIR)/setRC.tcl
 KIT_RCX_RULES  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 KIT_DONT_USE   ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+KIT_LYT        ?= $(KIT_DIR)/sg13g2.lyt
+KIT_GDS        ?= $(KIT_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAM_DIR)/gds/$(KIT_SRAM).gds
 
 # TOOLS
-# PNR and THREADS come from tools/tools.mk. PNR runs one Tcl script in batch.
+# PNR, PNR_CTS_ARGS and THREADS come from tools/tools.mk. PNR runs one Tcl
+# script in batch, and PNR_CTS_ARGS holds the router's own options of the
+# tree builder.
 PNR      ?= $(error PNR is not set, include tools/tools.mk ahead of flow/pair.mk)
 THREADS  ?= 4
+PAIR_CTS_ARGS ?= $(PNR_CTS_ARGS)
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PAIR_ENV = THREADS=$(THREADS) PAIR_DIR=$(PAIR_DIR) PAIR_NETLIST=$(PAIR_NETLIST) PAIR_SDC=$(PAIR_SDC) \
-  PAIR_VIEW_DB=$(PAIR_VIEW_DB) PAIR_CORE_SIZE='$(PAIR_CORE_SIZE)' KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
+  PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_VIEW_DB=$(PAIR_VIEW_DB) PAIR_VIEW_SPEF=$(PAIR_VIEW_SPEF) \
+  PAIR_CTS_ARGS='$(PAIR_CTS_ARGS)' \
+  PAIR_CORE_SIZE='$(PAIR_CORE_SIZE)' KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
   KIT_MACRO_LEFS='$(KIT_MACRO_LEFS)' KIT_LIBS_SLOW='$(KIT_LIBS_SLOW)' KIT_LIBS_FAST='$(KIT_LIBS_FAST)' \
   KIT_LIBS_TYP='$(KIT_LIBS_TYP)' KIT_RC_TCL=$(KIT_RC_TCL) KIT_RCX_RULES=$(KIT_RCX_RULES) \
   KIT_DONT_USE='$(KIT_DONT_USE)'
@@ -58,7 +69,7 @@ define pair_run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(PAIR_DIR)/logs/$(1).log
 endef
 
-.PHONY: floorplan-pair place-pair views-pair pair-stamps
+.PHONY: floorplan-pair place-pair cts-pair route-pair final-pair views-pair pair-stamps
 pair-stamps:
 
 $(PAIR_DIR)/stamps/floorplan: pair-stamps $(PAIR_NETLIST)
@@ -70,8 +81,26 @@ $(PAIR_DIR)/stamps/place: pair-stamps
 $(PAIR_DIR)/stamps/image: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/2_place.def flow/pair/image.tcl $(PAIR_LEFS))
 
+$(PAIR_DIR)/stamps/cts: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/2_place.odb flow/pair/cts.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS))
+
+$(PAIR_DIR)/stamps/route: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/3_cts.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS) \
+	  $(KIT_RCX_RULES))
+
+$(PAIR_DIR)/stamps/route_image: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/4_route.def flow/pair/image.tcl $(PAIR_LEFS))
+
+$(PAIR_DIR)/stamps/final: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/4_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS) \
+	  $(KIT_RCX_RULES))
+
+$(PAIR_DIR)/stamps/gds: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/final.def flow/pair/gds.py $(KIT_LYT) $(PAIR_LEFS) $(KIT_GDS))
+
 $(PAIR_DIR)/stamps/views: pair-stamps
-	$(call pair_stamp,$(PAIR_VIEW_DB) flow/pair/views.tcl flow/pair/abstract.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_LIBS))
+	$(call pair_stamp,$(PAIR_VIEW_DB) $(if $(PAIR_VIEW_SPEF),$(PAIR_SPEFS)) \
+	  flow/pair/views.tcl flow/pair/abstract.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_LIBS) $(KIT_RCX_RULES))
 
 # FLOORPLAN
 floorplan-pair: $(PAIR_DIR)/1_floorplan.odb ## outline, macros, pins, scan flops and power grid of ec_pair
@@ -99,17 +128,67 @@ $(PAIR_DIR)/reports/place.png: $(PAIR_DIR)/stamps/image
 	  $(OPENROAD) -exit flow/pair/image.tcl > $(PAIR_DIR)/logs/2_place_image.log 2>&1 \
 	  || { tail -20 $(PAIR_DIR)/logs/2_place_image.log; exit 1; }
 
+# CLOCK TREE
+cts-pair: $(PAIR_DIR)/3_cts.odb ## clock tree of ec_pair with its macro branches, then setup and hold repair
+
+$(PAIR_DIR)/stamps/cts: $(PAIR_DIR)/2_place.odb
+
+$(PAIR_DIR)/3_cts.odb: $(PAIR_DIR)/stamps/cts
+	$(call pair_run,3_cts,flow/pair/cts.tcl)
+
+$(PAIR_DIR)/3_cts.def: $(PAIR_DIR)/3_cts.odb
+
+# ROUTING
+route-pair: $(PAIR_DIR)/4_route.odb $(PAIR_DIR)/reports/route.png ## route ec_pair on Metal2 to Metal5, fill and check it
+
+$(PAIR_DIR)/stamps/route: $(PAIR_DIR)/3_cts.odb
+
+$(PAIR_DIR)/4_route.odb: $(PAIR_DIR)/stamps/route
+	$(call pair_run,4_route,flow/pair/route.tcl)
+
+$(PAIR_DIR)/4_route.def: $(PAIR_DIR)/4_route.odb
+
+$(PAIR_DIR)/stamps/route_image: $(PAIR_DIR)/4_route.def
+
+$(PAIR_DIR)/reports/route.png: $(PAIR_DIR)/stamps/route_image
+	@mkdir -p $(@D)
+	@echo "flow/pair/image.tcl -> $@"
+	@$(PAIR_ENV) PAIR_IMAGE_DEF=$(PAIR_DIR)/4_route.def PAIR_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/pair/image.tcl > $(PAIR_DIR)/logs/4_route_image.log 2>&1 \
+	  || { tail -20 $(PAIR_DIR)/logs/4_route_image.log; exit 1; }
+
+# FINAL
+PAIR_FINAL := $(PAIR_DIR)/final.odb $(PAIR_DIR)/final.def $(PAIR_DIR)/final.v $(PAIR_DIR)/final.gds $(PAIR_SPEFS)
+
+final-pair: $(PAIR_FINAL) ## final database, DEF, netlist, GDS and SPEF of ec_pair
+
+$(PAIR_DIR)/stamps/final: $(PAIR_DIR)/4_route.odb
+
+$(PAIR_DIR)/final.odb: $(PAIR_DIR)/stamps/final
+	$(call pair_run,5_final,flow/pair/final.tcl)
+
+$(PAIR_DIR)/final.def $(PAIR_DIR)/final.v $(PAIR_SPEFS): $(PAIR_DIR)/final.odb
+
+$(PAIR_DIR)/stamps/gds: $(PAIR_DIR)/final.def
+
+# KLayout streams the DEF with the kit's cell and SRAM layouts.
+$(PAIR_DIR)/final.gds: $(PAIR_DIR)/stamps/gds
+	@echo "flow/pair/gds.py -> $@"
+	@$(PYTHON_EXE) flow/pair/gds.py --def $(PAIR_DIR)/final.def --tech $(KIT_LYT) \
+	  $(foreach lef,$(PAIR_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) --top ec_pair -o $@ \
+	  > $(PAIR_DIR)/logs/5_gds.log 2>&1 || { tail -20 $(PAIR_DIR)/logs/5_gds.log; exit 1; }
+
 # VIEWS
 PAIR_VIEWS := $(PAIR_DIR)/views/ec_pair.lef $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corner).lib)
 
 views-pair: $(PAIR_VIEWS) ## abstract LEF and one Liberty view per corner of ec_pair
 
-$(PAIR_DIR)/stamps/views: $(PAIR_VIEW_DB)
+$(PAIR_DIR)/stamps/views: $(PAIR_VIEW_DB) $(if $(PAIR_VIEW_SPEF),$(PAIR_SPEFS))
 
 $(PAIR_DIR)/views/ec_pair.lef: $(PAIR_DIR)/stamps/views
-	$(call pair_run,3_abstract,flow/pair/abstract.tcl)
+	$(call pair_run,6_abstract,flow/pair/abstract.tcl)
 
 # One session a corner: with several corners loaded, every view would get the
 # slow corner's clock-to-output.
 $(PAIR_DIR)/views/ec_pair_%.lib: $(PAIR_DIR)/stamps/views
-	$(call pair_run,3_view_$*,flow/pair/views.tcl,PAIR_CORNER=$*)
+	$(call pair_run,6_view_$*,flow/pair/views.tcl,PAIR_CORNER=$*)

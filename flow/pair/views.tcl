@@ -19,12 +19,22 @@ close $channel
 if {[string match *set_driving_cell* $text] && ![string match *SDC_NO_DRIVERS* $text]} {
   error "$::env(PAIR_SDC) sets a driving cell that SDC_NO_DRIVERS does not remove"
 }
+
+# PARASITICS
+# The final stage leaves a SPEF for each corner, with the capacitance of
+# its extraction corner.
+set_kit_rc
+if {$::env(PAIR_VIEW_SPEF) ne ""} {
+  read_spef $::env(PAIR_VIEW_SPEF)_$corner.spef
+} else {
+  block_parasitics $::env(KIT_RCX_RULES)
+}
+
+# The SDC picks its reference register from these wires.
 set tree [clock_tree_exists clk]
 read_block_sdc $::env(PAIR_SDC) $tree
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-set_kit_rc
-block_parasitics $::env(KIT_RCX_RULES)
 
 write_timing_model -library_name ec_pair_$corner -cell_name ec_pair $build/views/ec_pair_$corner.lib

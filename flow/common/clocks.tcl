@@ -1,0 +1,271 @@
+# ARRIVALS
+# A clock pin's rising arrival in a scene, midway between early and late as
+# sign-off takes it, in ns.
+proc clock_arrival {pin scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+proc is_macro_pin {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_macro_pin $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The registers that capture a macro's read data.
+proc capture_clock_pins {macro} {
+  set pins {}
+  foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
+    if {[is_macro_pin $end] || [$end is_top_level_port]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [$end instance] -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrivals {pins scene} {
+  set values {}
+  foreach pin $pins {
+    set value [clock_arrival $pin $scene]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# How far a macro's clock leads its capture registers, in ns.
+proc macro_lead {macro scene} {
+  set capture [mean [arrivals [capture_clock_pins $macro] $scene]]
+  set macro_pin [tcl::mathfunc::max {*}[arrivals [get_pins $macro/*_CLK] $scene]]
+  return [expr {$capture - $macro_pin}]
+}
+
+# MACRO BRANCH
+# Each macro's two clock pins get a driver of their own beside them. It is
+# fed from the net of the tree that its leaf hung on or from one further up,
+# directly or through a buffer at that net's driver, and it is a buffer or an
+# inverter as the net's polarity asks. Every size is tried, and the branch
+# that puts the lead nearest the middle of the window is kept.
+proc inverting {inst} {
+  return [string match *inv* [[$inst getMaster] getName]]
+}
+
+# {net parity} for each net above a leaf, parity 1 where it is inverted
+# with respect to the leaf.
+proc tree_above {leaf} {
+  set found {}
+  set net $leaf
+  set parity 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $found
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $found
+    }
+    set parity [expr {$parity ^ [inverting $inst]}]
+    set net [$input getNet]
+    lappend found [list $net $parity]
+  }
+}
+
+proc net_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex [$net getITerms] 0]
+  }
+  return [[$driver getInst] getLocation]
+}
+
+proc branch_cell {name master location input output pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [$master getName]} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      $inst swapMaster $master
+    } else {
+      odb::dbInst_destroy $inst
+      set inst NULL
+    }
+  }
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $pin] connect $output
+  }
+  $inst setLocation {*}$location
+  set a [$inst findITerm A]
+  if {[$a getNet] ne $input} {
+    $a disconnect
+    $a connect $input
+  }
+  return $inst
+}
+
+# The branch is a driver at the macro, fed from the tree net directly or,
+# with a feed size, through a buffer that stands beside that net's driver.
+proc set_branch {stem net parity size feed location output} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set input $net
+  if {$feed} {
+    set input [$block findNet ${stem}_feed]
+    if {$input eq "NULL"} {
+      set input [odb::dbNet_create $block ${stem}_feed]
+      $input setSigType CLOCK
+    }
+    branch_cell ${stem}_feed [$db findMaster sg13g2_buf_$feed] [net_location $net] $net $input X
+  } elseif {[$block findInst ${stem}_feed] ne "NULL"} {
+    odb::dbInst_destroy [$block findInst ${stem}_feed]
+    odb::dbNet_destroy [$block findNet ${stem}_feed]
+  }
+  set family [expr {$parity ? "sg13g2_inv" : "sg13g2_buf"}]
+  set pin [expr {$parity ? "Y" : "X"}]
+  return [branch_cell ${stem}_clock [$db findMaster ${family}_$size] $location $input $output $pin]
+}
+
+proc tune_macro_branch {macro scene low high} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $macro]
+  set stem [string map {. _} $macro]
+  set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+  set leaf [[lindex $pins 1] getNet]
+  set old [[lindex $pins 0] getNet]
+  set old_name [$old getName]
+  set location [[[$leaf getFirstOutput] getInst] getLocation]
+
+  # A leaf that clocks registers as well may feed the branch itself.
+  set candidates [tree_above $leaf]
+  if {[llength [$leaf getITerms]] > 3 || $old ne $leaf} {
+    set candidates [linsert $candidates 0 [list $leaf 0]]
+  }
+  set names [lmap candidate $candidates {list [[lindex $candidate 0] getName] [lindex $candidate 1]}]
+
+  # The tree cells that fed only the macro go before the trials, so that
+  # their loads are not counted against the fanout limit.
+  set output [odb::dbNet_create $block ${stem}_clock]
+  $output setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  remove_dead_drivers $leaf
+  if {$old ne $leaf && [$block findNet $old_name] ne "NULL"} {
+    remove_dead_drivers $old
+  }
+
+  set target [expr {($low + $high) / 2.0}]
+  set best ""
+  foreach pair $names {
+    lassign $pair name parity
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_loads $net ${stem}] >= 8} {
+      continue
+    }
+    foreach feed {0 1 2 4 8 16} {
+      foreach size {1 2 4 8 16} {
+        set_branch $stem $net $parity $size $feed $location $output
+        estimate_parasitics -placement
+        set lead [macro_lead $macro $scene]
+        set miss [expr {abs($lead - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $lead $name $parity $size $feed]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clocks: every net above $macro already drives 8 loads"
+  }
+  lassign $best miss lead name parity size feed
+  set driver [set_branch $stem [$block findNet $name] $parity $size $feed $location $output]
+  estimate_parasitics -placement
+  set lead [macro_lead $macro $scene]
+  puts [format "clocks: %s on %s (%s%s) from %s, %.3f ns ahead of its capture registers at %s" \
+    $macro [$driver getName] [[$driver getMaster] getName] [expr {$feed ? ", fed by sg13g2_buf_$feed" : ""}] \
+    $name $lead $scene]
+  if {$lead < $low || $lead > $high} {
+    error "clocks: no branch puts $macro between $low and $high ns ahead at $scene"
+  }
+  return $lead
+}
+
+# Loads of a net other than the cells of the named branch; the kit allows
+# 8 a driver, clock nets too.
+proc net_loads {net stem} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ${stem}_* [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Takes out the tree cells that drive nothing once a macro branch has left
+# them.
+proc remove_dead_drivers {net} {
+  while {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# REPORT
+proc report_clock_tree {path scenes macros} {
+  set registers [register_clock_pins]
+  set channel [open $path w]
+  puts $channel [format "%-8s %8s %8s %8s %8s   %s" scene min mean max skew "registers, ns from the clock pin"]
+  foreach scene $scenes {
+    set values [arrivals $registers $scene]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $channel [format "%-8s %8.3f %8.3f %8.3f %8.3f   %d registers" $scene $low [mean $values] $high \
+      [expr {$high - $low}] [llength $values]]
+  }
+  puts $channel ""
+  puts $channel [format "%-28s %-8s %8s %8s %8s" macro scene clock capture lead]
+  foreach macro $macros {
+    set capture [capture_clock_pins $macro]
+    foreach scene $scenes {
+      set macro_pin [tcl::mathfunc::max {*}[arrivals [get_pins $macro/*_CLK] $scene]]
+      set capture_mean [mean [arrivals $capture $scene]]
+      puts $channel [format "%-28s %-8s %8.3f %8.3f %8.3f   %d capture registers" $macro $scene $macro_pin \
+        $capture_mean [expr {$capture_mean - $macro_pin}] [llength $capture]]
+    }
+  }
+  puts $channel ""
+  close $channel
+  sta::redirect_file_append_begin $path
+  report_clock_latency
+  report_clock_skew
+  sta::redirect_file_end
+}
