@@ -96,6 +96,10 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/checks.mk
 
 # CHECKS
+.PHONY: check signoff
+signoff: ## every level to GDS, the whole sign-off command at each level, then the own checks
+	scripts/signoff_all.sh
+
 .PHONY: check
 check: ## the landing checks: testbench and mutants, the flow at full size, early sign-off, floorplan targets
 	scripts/check.sh

@@ -43,13 +43,27 @@ LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcel
 step function-greengage_ec signoff run signoff/greengage_ec.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-greengage_ec
 step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-ec_pair
 
-# FLOW AT FULL SIZE
-step flow-ec_pair make place-pair views-pair
-step flow-greengage_ec make place-top
+# FLOW AT FULL SIZE, THROUGH DETAILED ROUTING
+step flow-ec_pair make final-pair views-pair
+step flow-greengage_ec make final-top gds-top
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair
 step early-greengage_ec signoff run signoff/greengage_ec.toml --early build/greengage_ec/2_place.def -j "$jobs" --out build/signoff/early-greengage_ec
+
+# ROUTED LAYOUTS
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, router markers and negative slack.
+layout_checks=sdc,constrained,exceptions,slack,placement,macros,grid,routing,antenna
+step layout-ec_pair signoff run signoff/ec_pair.toml --only "$layout_checks" -j "$jobs" --out build/signoff/layout-ec_pair
+step layout-greengage_ec signoff run signoff/greengage_ec.toml --only "$layout_checks" -j "$jobs" --out build/signoff/layout-greengage_ec
+
+# SCAN SHIFT AND FOUR-STATE SIMULATION
+step scan-shift-ec_pair make scan-shift-pair
+step scan-shift-greengage_ec make scan-shift-top
+step scan-shift-rejects-bad-case make scan-shift-bad
+step four-state make four-state
+step four-state-rejects-bad-case make four-state-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+status=0
+
+# LAYOUTS FROM A CLEAN BUILD
+make final-pair views-pair gds-top final-top clock-report-top || exit 1
+
+# SIGN-OFF, PARTITION FIRST
+# The top's levels check reads the partition's run.
+signoff run signoff/ec_pair.toml -j "$jobs" --out build/signoff/ec_pair || status=1
+signoff run signoff/greengage_ec.toml -j "$jobs" --out build/signoff/greengage_ec || status=1
+
+# OWN CHECKS
+for target in scan-shift-pair scan-shift-top four-state $(make -s -qp 2>/dev/null | sed -n 's/^\(flat-timing\|tm2-spacing\|utilization\|equiv-pair\|equiv-top\):.*/\1/p' | sort -u); do
+  make "$target" || status=1
+done
+exit $status
