@@ -94,6 +94,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/pair.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/equiv.mk
 
 # CHECKS
 .PHONY: check signoff

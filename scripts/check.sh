@@ -65,6 +65,11 @@ step scan-shift-rejects-bad-case make scan-shift-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 
+# EQUIVALENCE OF THE ROUTED NETLISTS WITH THE RTL
+step equiv-ec_pair make equiv-pair
+step equiv-greengage_ec make equiv-top
+step equiv-rejects-bad-case make equiv-bad
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \
   --settings flow/pair/place.tcl
