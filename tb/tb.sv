@@ -36,6 +36,7 @@ module tb;
   localparam int EM_ZERO = 0;
   localparam int EM_CONST = 1;
   localparam int EM_RAND = 2;
+  localparam int EM_PULSE = 3;               // err_const only in cycles marked in ovr_err
 
   // RUN OPTIONS
   string test = "workload";
@@ -309,6 +310,7 @@ module tb;
   bit ovr_inv [HN];
   bit ovr_quiet [HN];
   bit ovr_wake [HN];
+  bit ovr_err [HN];
   int errq [4][HN];
   bit errv [HN];
 
@@ -316,7 +318,7 @@ module tb;
     for (int i = 0; i < HN; i++) begin
       symv_h[i] = 0; quiet_h[i] = 0; wake_h[i] = 0; acc_h[i] = 0; rstseen_h[i] = 1;
       vld_h[i] = 0; gnum_h[i] = 0; gcyc_h[i] = 0; pchk_h[i] = 0;
-      ovr_inv[i] = 0; ovr_quiet[i] = 0; ovr_wake[i] = 0; errv[i] = 0;
+      ovr_inv[i] = 0; ovr_quiet[i] = 0; ovr_wake[i] = 0; ovr_err[i] = 0; errv[i] = 0;
       for (int p = 0; p < 4; p++) begin
         sym_h[p][i] = 0; tx_h[p][i] = 0; eff_h[p][i] = 0; smp_h[p][i] = 0; out_h[p][i] = 0;
         prst_h[p][i] = 1; clr_h[p][i] = 1; r_h[p][i] = 0; fp_h[p][i] = 0;
@@ -840,45 +842,53 @@ module tb;
     for (int q = 0; q < 4; q++) errq[q][(c + dec_lat) & HM] = clamp(out_h[q][ci], -128, 127);
     errv[(c + dec_lat) & HM] = dut_valid;
 
-    // drive the inputs of this cycle
-    quiet = ovr_quiet[ci];
-    wake = ovr_wake[ci];
-    ovr_quiet[ci] = 1'b0;
-    ovr_wake[ci] = 1'b0;
-    pcs_lpi_quiet = quiet;
-    pcs_lpi_wake = wake;
-    quiet_h[ci] = quiet;
-    wake_h[ci] = wake;
-    silent = lpi_silence && !wake && (quiet || st != RUN);
-    valid = !ovr_inv[ci] && !(invalid_pm > 0 && rnd_range(0, 999) < invalid_pm);
-    ovr_inv[ci] = 1'b0;
-    pcs_symbol_valid = valid;
-    symv_h[ci] = valid;
-    for (int p = 0; p < 4; p++) begin
-      int code;
-      code = gen_code(p, c, silent);
-      pcs_symbol[p] = 3'(code);
-      sym_h[p][ci] = code;
-      tx_h[p][ci] = (valid && legal(code)) ? sx(code, 3) : 0;
-    end
-    for (int q = 0; q < 4; q++) begin
-      int x;
-      x = gen_sample(q, c);
-      afe_sample[q] = 10'(x);
-      smp_h[q][ci] = x;
-    end
-    if (dec_loop) begin
-      for (int q = 0; q < 4; q++) dec_error[q] = 8'(errq[q][ci]);
-      dec_error_valid = errv[ci];
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        case (err_mode)
-          EM_CONST: dec_error[q] = 8'(err_const[q]);
-          EM_RAND: dec_error[q] = 8'(rnd_range(-128, 127));
-          default: dec_error[q] = 8'd0;
-        endcase
+    // drive the inputs of this cycle, which the scan check does on clk_scan in scan mode
+    if (!scan_mode) begin
+      quiet = ovr_quiet[ci];
+      wake = ovr_wake[ci];
+      ovr_quiet[ci] = 1'b0;
+      ovr_wake[ci] = 1'b0;
+      pcs_lpi_quiet = quiet;
+      pcs_lpi_wake = wake;
+      quiet_h[ci] = quiet;
+      wake_h[ci] = wake;
+      silent = lpi_silence && !wake && (quiet || st != RUN);
+      valid = !ovr_inv[ci] && !(invalid_pm > 0 && rnd_range(0, 999) < invalid_pm);
+      ovr_inv[ci] = 1'b0;
+      pcs_symbol_valid = valid;
+      symv_h[ci] = valid;
+      for (int p = 0; p < 4; p++) begin
+        int code;
+        code = gen_code(p, c, silent);
+        pcs_symbol[p] = 3'(code);
+        sym_h[p][ci] = code;
+        tx_h[p][ci] = (valid && legal(code)) ? sx(code, 3) : 0;
       end
-      dec_error_valid = (err_mode != EM_ZERO);
+      for (int q = 0; q < 4; q++) begin
+        int x;
+        x = gen_sample(q, c);
+        afe_sample[q] = 10'(x);
+        smp_h[q][ci] = x;
+      end
+      if (dec_loop) begin
+        for (int q = 0; q < 4; q++) dec_error[q] = 8'(errq[q][ci]);
+        dec_error_valid = errv[ci];
+      end else begin
+        for (int q = 0; q < 4; q++) begin
+          case (err_mode)
+            EM_CONST: dec_error[q] = 8'(err_const[q]);
+            EM_RAND: dec_error[q] = 8'(rnd_range(-128, 127));
+            EM_PULSE: dec_error[q] = ovr_err[ci] ? 8'(err_const[q]) : 8'd0;
+            default: dec_error[q] = 8'd0;
+          endcase
+        end
+        dec_error_valid = err_mode == EM_PULSE ? ovr_err[ci] : (err_mode != EM_ZERO);
+        ovr_err[ci] = 1'b0;
+      end
+    end else begin
+      quiet_h[ci] = 1'b0;
+      wake_h[ci] = 1'b0;
+      symv_h[ci] = 1'b0;
     end
   end
 
@@ -1363,6 +1373,7 @@ module tb;
 
   task automatic run_latency();
     int value;
+    int checks0;
     pred_en = 1'b1;
     for (int p = 0; p < 4; p++) sym_mode[p] = SM_ZERO;
     smp_mode = XM_ZERO;
@@ -1385,6 +1396,82 @@ module tb;
     check(pred_checks > 600, "too few predicted samples");
     $display("FIGURE tap0_latency_cycles %0d", tap0_lat);
     $display("FIGURE sample_latency_cycles %0d", sample_lat);
+
+    scan_clocking();
+    checks0 = pred_checks;
+    start_traffic();
+    cycles(400);
+    check(pred_checks - checks0 > 300, "too few predicted samples after scan mode");
+  endtask
+
+  // SCAN CLOCK
+  // Partition B has no coefficients here and every other line is kept at zero
+  // symbols, so every estimate is 0 and dec_sample is 4x of the sample 3 + s clk_scan
+  // cycles earlier. The model has no scan, so it is not compared until a full reset
+  // after scan mode.
+  function automatic int scan_value(int q, int n);
+    return ((n * 37 + q * 101) % 1000) - 500;
+  endfunction
+
+  task automatic scan_clocking();
+    int seen;
+    for (int p = 0; p < 4; p++) sym_mode[p] = SM_ZERO;
+    smp_mode = XM_ZERO;
+    reg_write(A_DELAY, delay_word(3, 4'hf, 24));
+    reg_write(A_ADAPT, adapt_word(7, 7, 0));
+    reg_write(A_CONTROL, 3);
+    cycles(80);
+    cmp_on = 1'b0;
+    pred_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    pcs_symbol_valid = 1'b1;
+    dec_error_valid = 1'b0;
+    seen = 0;
+
+    // Partition B's line is filled with +2, then the partition is reset by a raw
+    // pulse between two clk_scan edges (scan mode bypasses its synchronizer). With
+    // L = 24 and errors valid from the release on, a line position that kept its
+    // symbol would move the tail coefficients ahead of the single +2 sent later.
+    for (int n = 0; n < 240; n++) begin
+      @(negedge clk_scan);
+      if (n >= 12) begin
+        for (int q = 0; q < 4; q++) begin
+          int expect_value;
+          expect_value = 4 * scan_value(q, n - 3 - sh_s[q]);
+          if (sx(32'(dut_sample[q]), 12) == expect_value) seen++;
+          else check(1'b0, $sformatf("scan cycle %0d: dec_sample%0d is %0d, expected %0d", n, q, sx(32'(dut_sample[q]), 12), expect_value));
+        end
+        check(dut_valid, "dec_sample_valid must stay high on clk_scan");
+      end
+      for (int q = 0; q < 4; q++) afe_sample[q] = 10'(scan_value(q, n));
+      pcs_symbol[1] = ((n >= 60 && n < 90) || n == 160) ? 3'd2 : 3'd0;
+      for (int q = 0; q < 4; q++) dec_error[q] = 8'd100;
+      dec_error_valid = n >= 100;
+      if (n == 100) begin
+        #(4.0) rst_pair_n[1] = 1'b0;
+        #(4.0) rst_pair_n[1] = 1'b1;
+      end
+    end
+    $display("scan mode: %0d samples followed clk_scan", seen);
+
+    // back to functional mode through a full reset
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    reset_edge(0);
+    rst_sym_n = 1'b0;
+    rst_mgmt_n = 1'b0;
+    rst_pair_n = 4'h0;
+    cycles(6);
+    cmp_on = 1'b1;
+    cycles(6);
+    #(1.52);
+    rst_mgmt_n = 1'b1;
+    rst_sym_n = 1'b1;
+    rst_pair_n = 4'hf;
+    wait_ready();
+    wait_idle();
+    pred_en = 1'b1;
   endtask
 
   // LPI STOP AND WAKE
@@ -1846,6 +1933,36 @@ module tb;
     cycles(400);
     for (int p = 0; p < 4; p++) coef_read(p, NEXT_INDEX_BASE + p, value);
     check(pred_checks > 300, "too few predicted samples");
+
+    // Each partition is reset in the middle of a refresh pass with its symbol line
+    // full and errors valid from the release on. The first LMS updates after the
+    // release and the words of the first pass, which are read in the second pass
+    // until they are rewritten, both show a line or a counter that kept its state.
+    dec_loop = 1'b0;
+    err_mode = EM_RAND;
+    smp_mode = XM_RAND;
+    smp_amp = 120;
+    for (int p = 0; p < 4; p++) sym_mode[p] = SM_RAND;
+    reg_write(A_DELAY, delay_word(rnd_range(0, 3), rnd_range(0, 15), 20));
+    reg_write(A_ADAPT, adapt_word(7, 7, 0));
+    reg_write(A_CONTROL, 3);
+    for (int p = 0; p < 4; p++) begin
+      int position;
+      position = rnd_range(100, 250);
+      while (rpos[p] != position) @(negedge clk_sym);
+      reset_edge(rnd_range(0, 7));
+      rst_pair_n[p] = 1'b0;
+      #(40.0);
+      rst_pair_n[p] = 1'b1;
+      cycles(8);
+      until_cycle(n0[p] + 30);
+      coef_read(p, 0, value);
+      coef_read(p, 8, value);
+      coef_read(p, NEXT_INDEX_BASE + 8 * (p % 3) + p, value);
+      until_cycle(n0[p] + 313 + 150);
+    end
+    reg_write(A_CONTROL, 0);
+    err_mode = EM_ZERO;
   endtask
 
   // PARTITION RESET IN QUIET
@@ -1974,6 +2091,10 @@ module tb;
     cycles(10);
   endtask
 
+  function automatic int next_pattern(int p, int i);
+    return (i % 2 ? -83 : 83) * (24 * p + i + 1);
+  endfunction
+
   task automatic run_hazards();
     int value;
     int target [3][2];
@@ -2050,6 +2171,17 @@ module tb;
       coef_write(0, NEXT_INDEX_BASE + 23, 24'h7f3abc);
       coef_read(0, NEXT_INDEX_BASE + 23, value);
       check(value == sx(24'h3abc, 14), "NEXT write takes [13:0]");
+    end
+
+    // every NEXT index of every partition, each with its own value
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 24; i++) coef_write(p, NEXT_INDEX_BASE + i, next_pattern(p, i));
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        coef_read(p, NEXT_INDEX_BASE + i, value);
+        check(value == next_pattern(p, i), $sformatf("partition %0d NEXT index %0d reads %0d, written %0d",
+                                                     p, NEXT_INDEX_BASE + i, value, next_pattern(p, i)));
+      end
     end
 
     // REFUSED: stopped
@@ -2305,44 +2437,63 @@ module tb;
   endtask
 
   // FULL SCALE
+  // the LMS rail of every coefficient follows the sign of the error it adapts on
+  function automatic int rail(int p, int idx);
+    int pair;
+    pair = idx < NEXT_INDEX_BASE ? p : (p + 1 + (idx - NEXT_INDEX_BASE) / 8) & 3;
+    return (err_const[pair] > 0 ? 1 : -1) * (idx < NEXT_INDEX_BASE ? 524287 : 8191);
+  endfunction
+
+  task automatic lms_to_rails(int span);
+    int lo;
+    err_mode = EM_CONST;
+    reg_write(A_CONTROL, 3);
+    cycles(span);
+    lo = cyc;
+    reg_write(A_CONTROL, 0);
+    err_mode = EM_ZERO;
+    for (int p = 0; p < 4; p++) begin
+      int v;
+      v = new_version(p, lo, cyc);
+      for (int k = 0; k < NIDX; k++) begin
+        cv_val[p][v][k] = rail(p, k);
+        cv_kn[p][v][k] = is_coef(k);
+        cv_chg[p][v][k] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic check_rails();
+    int value;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8 + 24; k++) begin
+        int idx;
+        idx = k < 8 ? k : NEXT_INDEX_BASE + k - 8;
+        coef_read(p, idx, value);
+        check(value == rail(p, idx), $sformatf("partition %0d coefficient %0d saturated at %0d, expected %0d", p, idx, value, rail(p, idx)));
+      end
+    end
+    coef_read(2, ECHO_TAPS - 1, value);
+    check(value == rail(2, ECHO_TAPS - 1), $sformatf("LMS saturates the tail at %0d, read %0d", rail(2, ECHO_TAPS - 1), value));
+  endtask
+
   task automatic run_fullscale();
     int value;
-    int lo;
     pred_en = 1'b1;
     for (int p = 0; p < 4; p++) begin
       sym_mode[p] = SM_CONST;
       sym_const[p] = 2;
     end
     smp_mode = XM_RAND;
-    err_mode = EM_CONST;
     err_const = '{100, 100, -100, -100};
     reg_write(A_ADAPT, adapt_word(7, 7, 0));
-    reg_write(A_CONTROL, 3);
-    cycles(2150);
-    lo = cyc;
-    reg_write(A_CONTROL, 0);
-    err_mode = EM_ZERO;
+    lms_to_rails(2150);
+    check_rails();
 
-    // every coefficient now sits on the LMS rail given by the sign of its error
-    for (int p = 0; p < 4; p++) begin
-      int v;
-      v = new_version(p, lo, cyc);
-      for (int k = 0; k < NIDX; k++) begin
-        int pair;
-        pair = k < NEXT_INDEX_BASE ? p : (p + 1 + (k - NEXT_INDEX_BASE) / 8) & 3;
-        cv_val[p][v][k] = (err_const[pair] > 0 ? 1 : -1) * (k < NEXT_INDEX_BASE ? 524287 : 8191);
-        cv_kn[p][v][k] = is_coef(k);
-        cv_chg[p][v][k] = 1'b1;
-      end
-    end
-    coef_read(0, 0, value);
-    check(value == 524287, $sformatf("LMS saturates echo at 2^19 - 1, read %0d", value));
-    coef_read(2, ECHO_TAPS - 1, value);
-    check(value == -524287, $sformatf("LMS saturates the tail at -(2^19 - 1), read %0d", value));
-    coef_read(1, NEXT_INDEX_BASE + 7, value);
-    check(value == -8191, $sformatf("LMS saturates NEXT at -(2^13 - 1), read %0d", value));
-    coef_read(3, NEXT_INDEX_BASE, value);
-    check(value == 8191, $sformatf("LMS saturates NEXT at 2^13 - 1, read %0d", value));
+    // back across the whole range, so that every tap also meets the other rail
+    for (int q = 0; q < 4; q++) err_const[q] = -err_const[q];
+    lms_to_rails(4200);
+    check_rails();
 
     for (int k = 0; k < 4; k++) coef_write(0, k, -524288);
     for (int k = 4; k < 8; k++) coef_write(1, k, -524288);
@@ -2370,6 +2521,43 @@ module tb;
     $display("saturated outputs: %0d at 2047, %0d at -2048", sat_hi, sat_lo);
     check(sat_hi > 20 && sat_lo > 20, "outputs must saturate at both ends");
     check(pred_checks > 1000, "too few predicted samples");
+
+    // single NEXT updates of +8 and -1, which take a tap on the negative rail to
+    // -8184, one step inside it
+    begin
+      int start_value [4][24];
+      bit known [4][24];
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 24; i++) known[p][i] = coef_at(p, NEXT_INDEX_BASE + i, cyc, start_value[p][i]);
+      for (int p = 0; p < 4; p++) begin
+        sym_mode[p] = SM_CONST;
+        sym_const[p] = 1;
+      end
+      smp_mode = XM_RAND;
+      err_mode = EM_PULSE;
+      reg_write(A_ADAPT, adapt_word(0, 3, 0));
+      reg_write(A_CONTROL, 2);
+      cycles(60);
+      err_const = '{100, 100, 100, 100};
+      ovr_err[(cyc + 2) & HM] = 1'b1;
+      cycles(20);
+      reg_write(A_ADAPT, adapt_word(0, 0, 0));
+      err_const = '{-100, -100, -100, -100};
+      ovr_err[(cyc + 2) & HM] = 1'b1;
+      cycles(20);
+      reg_write(A_CONTROL, 0);
+      err_mode = EM_ZERO;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 24; i++) begin
+          int expect_value;
+          coef_read(p, NEXT_INDEX_BASE + i, value);
+          expect_value = sat(sat(start_value[p][i] + 8, 14) - 1, 14);
+          if (known[p][i])
+            check(value == expect_value, $sformatf("partition %0d NEXT %0d: %0d after +8 and -1 from %0d, expected %0d",
+                                                   p, i, value, start_value[p][i], expect_value));
+        end
+      end
+    end
   endtask
 
   // MAIN
@@ -2385,7 +2573,9 @@ module tb;
       "reset_mgmt": watchdog_cycles = 24000;
       "reset_sym": watchdog_cycles = 24000;
       "reset_both": watchdog_cycles = 24000;
-      "hazards": watchdog_cycles = 20000;
+      "hazards": watchdog_cycles = 30000;
+      "reset_traffic": watchdog_cycles = 20000;
+      "fullscale": watchdog_cycles = 40000;
       default: watchdog_cycles = 16000;
     endcase
     $display("test %s seed %0d", test, seed);
