@@ -134,15 +134,15 @@ proc set_branch {stem net parity size feed location output} {
   set db [ord::get_db]
   set input $net
   if {$feed} {
-    set input [$block findNet ${stem}_feed]
+    set input [$block findNet ${stem}_feed_net]
     if {$input eq "NULL"} {
-      set input [odb::dbNet_create $block ${stem}_feed]
+      set input [odb::dbNet_create $block ${stem}_feed_net]
       $input setSigType CLOCK
     }
     branch_cell ${stem}_feed [$db findMaster sg13g2_buf_$feed] [net_location $net] $net $input X
   } elseif {[$block findInst ${stem}_feed] ne "NULL"} {
     odb::dbInst_destroy [$block findInst ${stem}_feed]
-    odb::dbNet_destroy [$block findNet ${stem}_feed]
+    odb::dbNet_destroy [$block findNet ${stem}_feed_net]
   }
   set family [expr {$parity ? "sg13g2_inv" : "sg13g2_buf"}]
   set pin [expr {$parity ? "Y" : "X"}]
@@ -168,7 +168,7 @@ proc tune_macro_branch {macro scene low high} {
 
   # The tree cells that fed only the macro go before the trials, so that
   # their loads are not counted against the fanout limit.
-  set output [odb::dbNet_create $block ${stem}_clock]
+  set output [odb::dbNet_create $block ${stem}_clock_net]
   $output setSigType CLOCK
   foreach pin $pins {
     $pin disconnect

@@ -294,8 +294,8 @@ proc add_lockup {chain count data_net clock_net location} {
   set name scan_lockup_${chain}_$count
   set latch [odb::dbInst_create $::block [$::db findMaster sg13g2_dllrq_1] $name]
   set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] scan_tie_${chain}_$count]
-  set tie_net [odb::dbNet_create $::block scan_tie_${chain}_$count]
-  set out_net [odb::dbNet_create $::block $name]
+  set tie_net [odb::dbNet_create $::block scan_tie_net_${chain}_$count]
+  set out_net [odb::dbNet_create $::block ${name}_q]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data_net
