@@ -95,6 +95,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/equiv.mk
+-include flow/own_checks.mk
 
 # CHECKS
 .PHONY: check signoff

@@ -70,6 +70,13 @@ step equiv-ec_pair make equiv-pair
 step equiv-greengage_ec make equiv-top
 step equiv-rejects-bad-case make equiv-bad
 
+# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION
+step flat-timing make flat-timing
+step tm2-spacing make tm2-spacing
+step tm2-spacing-rejects-bad-case make tm2-spacing-bad
+step utilization make utilization
+step utilization-rejects-bad-case make utilization-bad
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \
   --settings flow/pair/place.tcl

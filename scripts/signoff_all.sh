@@ -14,7 +14,7 @@ signoff run signoff/ec_pair.toml -j "$jobs" --out build/signoff/ec_pair || statu
 signoff run signoff/greengage_ec.toml -j "$jobs" --out build/signoff/greengage_ec || status=1
 
 # OWN CHECKS
-for target in scan-shift-pair scan-shift-top four-state $(make -s -qp 2>/dev/null | sed -n 's/^\(flat-timing\|tm2-spacing\|utilization\|equiv-pair\|equiv-top\):.*/\1/p' | sort -u); do
+for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization; do
   make "$target" || status=1
 done
 exit $status

@@ -1,0 +1,98 @@
+# FLAT TIMING, TOPMETAL2 SPACING AND UTILIZATION
+
+OWN_BUILD ?= $(or $(BUILD),build)
+OWN_DIR ?= $(OWN_BUILD)/own_checks
+OWN_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+OWN_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+OWN_THREADS ?= $(or $(THREADS),4)
+
+STA ?= sta
+PYTHON_EXE ?= python3
+
+OWN_PAIR_DIR = $(OWN_BUILD)/ec_pair
+OWN_TOP_DIR = $(OWN_BUILD)/greengage_ec
+
+# LIBERTY BY CORNER
+OWN_LIBS_slow = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_slow_1p08V_125C.lib
+OWN_LIBS_fast = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_fast_1p32V_m55C.lib
+
+# FLAT TIMING
+# One session a mode and corner, so that each reads only its own Liberty.
+# A session that stops leaves its exit code, and the summary counts it.
+# A check with no path fails, except those listed here for a mode. In shift
+# every reset pin is driven by a raw reset port, which the SDC releases from
+# hold, so shift has no removal check.
+FLAT_EMPTY_func =
+FLAT_EMPTY_shift = removal
+FLAT_DIR = $(OWN_DIR)/flat_timing
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+define flat_session
+	@rm -f $(FLAT_DIR)/$(1)_$(2).rpt $(FLAT_DIR)/$(1)_$(2).rc
+	@echo "flat timing, $(1) at $(2) -> $(FLAT_DIR)/$(1)_$(2).log"
+	@start=$$(date +%s); \
+	  MODE=$(1) CORNER=$(2) REPORT=$(FLAT_DIR)/$(1)_$(2).rpt THREADS=$(OWN_THREADS) \
+	  LIBS="$(OWN_LIBS_$(2))" EMPTY_ALLOWED="$(FLAT_EMPTY_$(1))" SDC=constraints/greengage_ec.$(1).sdc \
+	  PAIR_NETLIST=$(OWN_PAIR_DIR)/final.v PAIR_SPEF=$(OWN_PAIR_DIR)/views/ec_pair_$(2).spef \
+	  TOP_NETLIST=$(OWN_TOP_DIR)/final.v TOP_SPEF=$(OWN_TOP_DIR)/final_$(2).spef \
+	  $(STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
+	  code=$$?; echo $$code > $(FLAT_DIR)/$(1)_$(2).rc; \
+	  if [ $$code -ne 0 ]; then tail -5 $(FLAT_DIR)/$(1)_$(2).log; fi; \
+	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s"
+
+endef
+
+# Four checks a session. A missing, stopped or short report fails all four.
+define flat_summary
+	@for session in $(FLAT_SESSIONS); do \
+	  report=$(FLAT_DIR)/$$session.rpt; \
+	  code=$$(cat $(FLAT_DIR)/$$session.rc 2>/dev/null || echo missing); \
+	  if [ "$$code" = 0 ] && [ -s $$report ]; then cat $$report; else echo "$${session%_*} $${session#*_} FAIL: session exit $$code"; fi; \
+	done | awk ' \
+	  { print } \
+	  / session exit / { failed += 4; stopped[$$1 " " $$2] = 1; next } \
+	  $$NF == "PASS" { passed++; rows[$$1 " " $$2]++ } \
+	  $$NF == "FAIL" { failed++; rows[$$1 " " $$2]++ } \
+	  END { \
+	    split("$(FLAT_SESSIONS)", sessions, " "); \
+	    for (i in sessions) { \
+	      split(sessions[i], part, "_"); key = part[1] " " part[2]; \
+	      if (!(key in stopped) && rows[key] + 0 != 4) { print key ": " rows[key] + 0 " of 4 checks reported"; failed += 4 - rows[key] } \
+	    } \
+	    printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }'
+endef
+
+.PHONY: flat-timing
+flat-timing: ## setup, hold, recovery and removal of the flat block, both modes at slow and fast
+	@mkdir -p $(FLAT_DIR)
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
+	$(flat_summary)
+
+# TOPMETAL2 SPACING
+OWN_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TM2_SPACING = $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(OWN_LAYER_MAP)
+
+.PHONY: tm2-spacing tm2-spacing-bad
+tm2-spacing: ## TopMetal2 lines over 5 um wide keep 5 um apart along runs over 50 um (TM2.bR), top GDS
+	@mkdir -p $(OWN_DIR)
+	$(TM2_SPACING) $(OWN_TOP_DIR)/final.gds --report $(OWN_DIR)/tm2_spacing.lyrdb
+
+tm2-spacing-bad: ## the spacing check must reject two wide lines 3 um apart over 100 um
+	$(TM2_SPACING) $(OWN_DIR)/tm2_spacing_bad.gds --write-bad --expect-fail
+
+# UTILIZATION
+UTILIZATION = python3 scripts/utilization.py \
+  --lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  --lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --lef $(OWN_KIT)/sg13g2_sram/lef/$(OWN_SRAM).lef \
+  --lef $(OWN_PAIR_DIR)/views/ec_pair.lef
+
+.PHONY: utilization utilization-bad
+utilization: ## cell, macro and core areas per level, the partition held to 60% to 75%
+	$(UTILIZATION) --partition $(OWN_PAIR_DIR)/final.def --top $(OWN_TOP_DIR)/final.def
+
+utilization-bad: ## the utilization check must reject a partition DEF filled to about 90%
+	$(UTILIZATION) --partition $(OWN_DIR)/utilization_bad.def --write-bad --expect-fail
