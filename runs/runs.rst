@@ -69,3 +69,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 2,293 (synthesis)
      - 60,552
      - first_placement.rst
+   * - 3
+     - 371bc84
+     - ec_pair
+     - routed, whole sign-off
+     - +0.278
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 32,721
+     - 439,691
+     - first_signoff.rst
+   * - 3
+     - 371bc84
+     - greengage_ec
+     - routed, whole sign-off
+     - +1.025
+     - 0
+     - +0.094
+     - 6 gcell edges
+     - 0 router, 2,212 deck
+     - 4,496
+     - 67,369
+     - first_signoff.rst

@@ -30,12 +30,17 @@ The design is **not signed off**. The table gives each target against the last m
 | utilization | 66% | 63.4% (partition, routed) | sign-off placement |
 | die | 3:2 | 3055.68 x 2044.98 um, 1.494, 6.25 mm2 | floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | floorplan check |
-| static IR drop per rail | 1.5% per level | not yet measured by the sign-off command | open |
+| static IR drop per rail | 1.5% per level | within the limit at both levels | sign-off ir (workload activity) |
 | router DRC, antennas | none | 0 and 0 at both levels | sign-off groups |
-| DRC and LVS of the partition | clean | clean | sign-off decks |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC 2,212 well-spacing markers at the channel edges | sign-off decks |
 
-These figures come from commit 2f0c7bc and the runs recorded in runs/.
-The whole sign-off command has not yet passed at either level; `signoff/pending` lists what stays open.
+These figures come from the whole sign-off runs on commit 371bc84 (runs/first_signoff.rst).
+The whole sign-off command has not passed at either level; `signoff/pending` lists each open item with its cause.
+At the partition, 26 checks pass and gatesim (one run's scan section on the routed netlist), crossings (the reset entry) and record fail.
+At the top, 23 pass, and gatesim, equiv and rtl (the partitions' scan inputs), structure (lockup latches not listed), crossings, drc (well spacing at the channel edges, three rules) and levels fail.
+
+The RTL is frozen at commit 371bc84.
+Measured at that commit, the partition has 439,691 um2 of cells and 451,950 um2 of macros in a 1512.00 x 929.88 um core (63.4%), and the top 67,369 um2 of cells in its strip and channels; the outline at 66% follows from them (doc/spec.rst, Area budget).
 
 ## Building
 
