@@ -6,7 +6,11 @@ PAIR_SHIFT_SDC ?= constraints/ec_pair.shift.sdc
 PAIR_VIEW_DB ?= $(PAIR_DIR)/final.odb
 PAIR_VIEW_SPEF ?= $(if $(filter %/final.odb,$(PAIR_VIEW_DB)),$(PAIR_DIR)/views/ec_pair)
 PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corner).spef)
-PAIR_CORE_SIZE ?=
+# The frozen core: 891,641 um2 of routed cells and macros at the RTL freeze
+# (commit 371bc84) over 0.66 is 1,350,971 um2; the 3:2 die then gives 240 rows
+# of 3.78 um and 3091 sites of 0.48 um, 1483.68 x 907.20 um (66.2%).
+# Empty, the floorplan derives the core from the netlist instead.
+PAIR_CORE_SIZE ?= 1483.68 907.20
 PAIR_CORNERS := slow fast typ
 
 # KIT

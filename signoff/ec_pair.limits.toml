@@ -20,3 +20,9 @@ name = "clk_scan"              # the test clock on the same pin in scan shift
 modes = ["shift"]
 period_ns = 20.0               # 50 MHz
 uncertainty_ns = [0.05, 0.6]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 66% utilization: 891,641 um2 of routed cells and macros at the RTL freeze
+max = 1363100                  # over 0.66 is 1,350,971 um2 of core, plus one site and one row of margin on each side

@@ -70,3 +70,7 @@ max = 4
 [[goal]]
 figure = "bench_wake_to_valid_cycles"   # FIGURE wake_to_valid_cycles: LPI wake request to first valid cancelled sample
 max = 16
+
+[[goal]]
+figure = "die_area_um2"        # the 3:2 outline with the four partitions at 66% utilization
+max = 6018000                  # around them the 170.10 um strip and the 29.76 um channel of the first full layout

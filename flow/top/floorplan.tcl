@@ -190,9 +190,14 @@ note "partition pins off the top's tracks: [llength $off_track] [lrange $off_tra
 
 # ROWS
 # One free row along each partition edge keeps the partition pins reachable.
-# The channel rows stop two sites short of the partitions: the abstract
-# closes Metal1 up to its edge, and a rail or cell that abuts it is a short.
-set pair_gap [expr {2 * $site_width}]
+# The channel rows stop eight sites (3.84 um) short of the partitions. A
+# cell's N-well reaches 0.24 um past its left and right edges, on both sides
+# of the partition's edge alike, so the wells of the channel rows and of the
+# partition's outer cells stand 3.84 um apart, over the kit's 3.2 um between
+# wells of different nets (NBL.c; NW.b1 asks 1.8 and NBL.d 2.2). The deck
+# takes them as different nets, since they join only through the grid. At the
+# strip the free row and the partition's own row of margin give 6.78 um.
+set pair_gap [expr {8 * $site_width}]
 cut_rows -halo_width_x $pair_gap -halo_width_y $row_height
 set strip_bottom $pair_height
 set strip_top $north_y
