@@ -453,6 +453,16 @@ step_done "scan stitching"
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length 500 -case_ports
+
+# PORT NETS
+# Later timing repair removed the buffer behind cfg_in_valid and hung its
+# logic on the port. The port nets are kept as they are now, so that every
+# port meets a buffer, and hold buffers go behind it.
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  if {[get_full_name $port] ni {clk_sym clk_mgmt clk_scan}} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 step_done "repair_design"
 
 detailed_placement
