@@ -1,0 +1,27 @@
+# SCAN CLOCKING IN THE LATENCY RUN
+# SIM comes from tools/tools.mk.
+SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/scan_clock.mk)
+
+SCAN_CLOCK_BUILD ?= $(or $(BUILD),build)
+SCAN_CLOCK_KIT   ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+SCAN_CLOCK_SRAM  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Seconds for one latency run, which takes about one on the RTL. A run that
+# is stopped fails both targets.
+SCAN_CLOCK_TIMEOUT ?= 300
+
+SCAN_CLOCK = python3 scripts/scan_clock.py --design designs/greengage_ec.json --test latency \
+  --liberty $(SCAN_CLOCK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --sram-model $(SCAN_CLOCK_KIT)/sg13g2_sram/verilog/$(SCAN_CLOCK_SRAM).v \
+  --sram-model $(SCAN_CLOCK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  --sim "$(SIM)" --timeout $(SCAN_CLOCK_TIMEOUT)
+
+.PHONY: scan-clock-rtl scan-clock-bad
+scan-clock-rtl: ## latency run on the RTL, its scan section capturing on clk_scan
+	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock
+
+# The held mux leaves the datapath and the partitions on clk_sym, so dec_sample
+# runs ahead of the clk_scan count from the first compared cycle.
+scan-clock-bad: ## the latency run's scan section must reject the clk_sym mux held at clk_func
+	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock_bad \
+	  --hold-mux rtl/greengage_ec.sv:u_clock_mux_sym --expect-reject
