@@ -96,6 +96,8 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/checks.mk
 -include flow/equiv.mk
 -include flow/own_checks.mk
+-include flow/scan_clock.mk
+-include flow/handoff.mk
 
 # CHECKS
 .PHONY: check signoff

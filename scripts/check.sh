@@ -62,6 +62,8 @@ step layout-greengage_ec signoff run signoff/greengage_ec.toml --only "$layout_c
 step scan-shift-ec_pair make scan-shift-pair
 step scan-shift-greengage_ec make scan-shift-top
 step scan-shift-rejects-bad-case make scan-shift-bad
+step scan-clock-rtl make scan-clock-rtl
+step scan-clock-rejects-bad-case make scan-clock-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 
@@ -78,6 +80,8 @@ step utilization make utilization
 step utilization-rejects-bad-case make utilization-bad
 
 # FLOORPLAN AND SCAN TARGETS
+step handoff-rejects-bad-case make handoff-bad
+
 step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \
   --settings flow/pair/place.tcl
 step floorplan-greengage_ec python3 scripts/check_floorplan.py --level greengage_ec --def build/greengage_ec/2_place.def "${LEFS[@]}" \
