@@ -80,3 +80,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# CROSSINGS
+# The specification's sections are those of the echo and NEXT canceller specification.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_n", "u_reset_sync.sync_n"]
+modes = ["func"]
+stages = 2
+reason = "Specification, Resets: the raw partition reset (rst_sym_n AND rst_pair_n[p]) asserts asynchronously and is released through the two-flop synchronizer ec_reset_sync on the partition clock; the SDC bounds it by one clk_sym period (set_max_delay 8.0) and has no hold relation for it"
+
+# VIEWS
+[[rebuilt]]
+committed = "views/ec_pair/ec_pair.lef"
+built = "build/ec_pair/views/ec_pair.lef"
+
+[[rebuilt]]
+committed = "views/ec_pair/ec_pair_slow.lib"
+built = "build/ec_pair/views/ec_pair_slow.lib"
+
+[[rebuilt]]
+committed = "views/ec_pair/ec_pair_typ.lib"
+built = "build/ec_pair/views/ec_pair_typ.lib"
+
+[[rebuilt]]
+committed = "views/ec_pair/ec_pair_fast.lib"
+built = "build/ec_pair/views/ec_pair_fast.lib"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/one_stage_reset_sync.patch"
+build = "make final-pair"
+fails = "crossings"
