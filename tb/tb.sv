@@ -301,6 +301,8 @@ module tb;
   int r_h [4][HN];
   bit fp_h [4][HN];
   bit pchk_h [HN];
+  int st_h [HN];                             // controller state and drain count in the cycle
+  int k_h [HN];
 
   // scheduled stimulus for future cycles
   bit ovr_sym_on [4][HN];
@@ -317,7 +319,7 @@ module tb;
   initial begin
     for (int i = 0; i < HN; i++) begin
       symv_h[i] = 0; quiet_h[i] = 0; wake_h[i] = 0; acc_h[i] = 0; rstseen_h[i] = 1;
-      vld_h[i] = 0; gnum_h[i] = 0; gcyc_h[i] = 0; pchk_h[i] = 0;
+      vld_h[i] = 0; gnum_h[i] = 0; gcyc_h[i] = 0; pchk_h[i] = 0; st_h[i] = RUN; k_h[i] = 0;
       ovr_inv[i] = 0; ovr_quiet[i] = 0; ovr_wake[i] = 0; ovr_err[i] = 0; errv[i] = 0;
       for (int p = 0; p < 4; p++) begin
         sym_h[p][i] = 0; tx_h[p][i] = 0; eff_h[p][i] = 0; smp_h[p][i] = 0; out_h[p][i] = 0;
@@ -346,6 +348,7 @@ module tb;
   bit wr_on [4] = '{4{1'b0}};
   int n0 [4] = '{4{0}};                      // first cycle out of the last partition reset
   int raw_fall [4] = '{4{0}};
+  int raw_rise [4] = '{4{0}};
 
   function automatic bit raw_n(int p);
     return rst_sym_n & rst_pair_n[p];
@@ -385,6 +388,8 @@ module tb;
     a = !held && (wake_h[ci] || (st == RUN && !quiet_h[ci]));
     acc_h[ci] = a;
     rstseen_h[ci] = rst_c;
+    st_h[ci] = held ? RUN : st;
+    k_h[ci] = drain_k;
     for (int p = 0; p < 4; p++)
       eff_h[p][ci] = (a && symv_h[ci] && legal(sym_h[p][ci])) ? sx(sym_h[p][ci], 3) : 0;
     gated = held || (st != QUIET);
@@ -544,9 +549,27 @@ module tb;
   always @(rst_sym_n or rst_pair_n) begin
     for (int p = 0; p < 4; p++) begin
       if (raw_q[p] && !raw_n(p)) raw_fall[p] = cyc;
-      if (!raw_q[p] && raw_n(p)) coefs_cleared(p, raw_fall[p], cyc + 8);
+      if (!raw_q[p] && raw_n(p)) begin
+        raw_rise[p] = cyc;
+        coefs_cleared(p, raw_fall[p], cyc + 8);
+      end
       raw_q[p] = raw_n(p);
     end
+  end
+
+  // RESET PULSES
+  logic [5:0] rst_q = 6'h00;                 // rst_mgmt_n, rst_sym_n, rst_pair_n[0..3]
+  real rst_fall [6] = '{6{0.0}};
+  real rst_len [6] = '{6{0.0}};              // length of the last pulse on the port, ns
+
+  always @(rst_mgmt_n or rst_sym_n or rst_pair_n) begin
+    logic [5:0] now;
+    now = {rst_pair_n, rst_sym_n, rst_mgmt_n};
+    for (int i = 0; i < 6; i++) begin
+      if (rst_q[i] && !now[i]) rst_fall[i] = $realtime;
+      if (!rst_q[i] && now[i]) rst_len[i] = $realtime - rst_fall[i];
+    end
+    rst_q = now;
   end
 
   // SAMPLE PREDICTION FROM THE SPECIFICATION
@@ -1484,10 +1507,20 @@ module tb;
   int worst_wake = 0;
   int lpi_cases = 0;
 
+  function automatic string state_name(int state);
+    case (state)
+      RUN: return "RUN";
+      DRAIN: return "DRAIN";
+      QUIET: return "QUIET";
+      default: return "?";
+    endcase
+  endfunction
+
   task automatic lpi_case(int j, bit level, bit flags, int settle);
     int q;
     int tw;
     int w2v;
+    int invalid;
     int s;
     int value;
     s = sh_s[0];
@@ -1507,19 +1540,21 @@ module tb;
     ovr_wake[tw & HM] = 1'b1;
     until_cycle(tw + 30);
     w2v = -1;
+    invalid = 0;
     for (int c = tw; c <= tw + 28; c++) begin
-      if (vld_h[c & HM] && !vld_h[(c - 1) & HM]) begin
-        w2v = c - tw;
-        break;
-      end
+      if (vld_h[c & HM] && !vld_h[(c - 1) & HM] && w2v < 0) w2v = c - tw;
+      if (!vld_h[c & HM]) invalid++;
     end
     if (j == 0) begin
-      check(w2v < 0, "quiet and wake in one cycle must not stop the line");
+      check(w2v < 0 && invalid == 0, "quiet and wake in one cycle must not stop the line");
     end else begin
       check(w2v == 3 + s, $sformatf("wake %0d cycles after quiet: first valid sample after %0d cycles, expected %0d", j, w2v, 3 + s));
+      check(w2v >= 0 && w2v <= 16, $sformatf("wake %0d cycles after quiet: first valid sample after %0d cycles, limit 16", j, w2v));
       if (w2v > worst_wake) worst_wake = w2v;
       lpi_cases++;
     end
+    $display("TABLE lpi_wake loop=%0d s=%0d quiet=%s wake=%0d state=%s k=%0d first_valid=%0d invalid=%0d",
+             sh_L, s, level ? "level" : "pulse", j, state_name(st_h[tw & HM]), k_h[tw & HM], w2v, invalid);
     if (flags) begin
       reg_read(A_STATUS, value);
       check((value & 15) == 4, $sformatf("wake %0d cycles after quiet: illegal flags 0x%0h, only the code with wake is taken", j, value & 15));
@@ -1546,11 +1581,105 @@ module tb;
     coef_read(1, 5, value);
     coef_read(2, ECHO_TAPS - 1, value);
     coef_read(3, NEXT_INDEX_BASE + 13, value);
+    $display("TABLE lpi_stop lms=on loop=%0d position=%0d quiet=%0d reads=4", sh_L, target, quiet_len);
     cycles(100);
+  endtask
+
+  // STATE ACROSS A STOP
+  // With LMS off every coefficient is known, so the predictor checks each sample
+  // from 70 cycles after wake. One tap is rewritten shortly before the stop, so that
+  // partition closes with its tables partly refreshed. Every read after wake of a word
+  // written before the closing edge shows a kept table, and for the rewritten
+  // partition the old and new words show where the refresh went on.
+  function automatic int kept_tap(int p);
+    case (p)
+      0: return 1;
+      1: return 6;
+      2: return NEXT_INDEX_BASE + 2;
+      default: return NEXT_INDEX_BASE + 15;
+    endcase
+  endfunction
+
+  task automatic lpi_kept_state(int part, int target, int quiet_len);
+    int q;
+    int closing;
+    int tw;
+    int first;
+    int changed;
+    int written;
+    int value;
+    int predicted;
+    int kept;
+    int old_words;
+    int new_words;
+    written = coef_format(kept_tap(part), kept_tap(part) < NEXT_INDEX_BASE ? 210000 : -4900);
+
+    q = cyc + 240;
+    closing = q + sh_L + 5;
+    q += (target - (rpos[0] + (closing - cyc)) % 313 + 626) % 313;
+    closing = q + sh_L + 5;
+    tw = closing + quiet_len;
+    quiet_then(q, tw);
+    until_cycle(closing - 140);
+    first = cyc;
+    coef_write(part, kept_tap(part), written);
+    changed = cyc;
+    check(changed < q, "bench: the tap write must end before the quiet request");
+
+    until_cycle(tw + 330);
+    check(r_h[0][closing & HM] == target, $sformatf("stop placed at refresh position %0d instead of %0d", r_h[0][closing & HM], target));
+    predicted = 0;
+    kept = 0;
+    old_words = 0;
+    new_words = 0;
+    for (int c = tw + 70; c < tw + 330; c++) begin
+      if (!pchk_h[c & HM]) continue;
+      predicted++;
+      for (int p = 0; p < 4; p++) begin
+        int m;
+        int nw;
+        m = c - 5;
+        if (!fp_h[p][m & HM]) continue;
+        nw = word_cycle(p, m, table_addr(eff_h[p][(m - 2 - sh_d) & HM], eff_h[p][(m - 3 - sh_d) & HM],
+                                         eff_h[p][(m - 4 - sh_d) & HM], eff_h[p][(m - 5 - sh_d) & HM]));
+        if (nw < closing) kept++;
+        if (p == part && nw < first) old_words++;
+        if (p == part && nw > changed && nw < closing) new_words++;
+      end
+    end
+    check(predicted >= 200, $sformatf("only %0d of 260 samples predicted in the pass after wake", predicted));
+    check(old_words > 0 && new_words > 0,
+          $sformatf("partition %0d after wake: %0d reads of old and %0d of new words kept from before the stop", part, old_words, new_words));
+
+    coef_read(part, kept_tap(part), value);
+    check(value == written, $sformatf("partition %0d coefficient %0d is %0d after the stop, written %0d", part, kept_tap(part), value, written));
+    for (int p = 0; p < 4; p++) begin
+      int expect_value;
+      coef_read(p, 0, value);
+      if (coef_at(p, 0, cyc, expect_value)) check(value == expect_value, $sformatf("partition %0d tap 0 is %0d after the stop, written %0d", p, value, expect_value));
+    end
+    $display("TABLE lpi_state loop=%0d position=%0d quiet=%0d partition=%0d coefficient=%0d predicted=%0d kept=%0d kept_old=%0d kept_new=%0d reads=5",
+             sh_L, target, quiet_len, part, kept_tap(part), predicted, kept, old_words, new_words);
   endtask
 
   task automatic run_lpi();
     int loop;
+
+    // known coefficients across two stops
+    pred_en = 1'b1;
+    start_traffic();
+    lpi_silence = 1'b1;
+    reg_write(A_DELAY, delay_word(2, 4'b0101, 8));
+    for (int p = 0; p < 4; p++) begin
+      coef_write(p, 0, 150000 - 70000 * p);
+      coef_write(p, 8 + 9 * p, -120000 + 50000 * p);
+      coef_write(p, NEXT_INDEX_BASE + 8 * (p % 3) + 5, 3500 - 2000 * p);
+    end
+    cycles(330);
+    lpi_kept_state(0, 100, 40);
+    lpi_kept_state(3, 250, 150);
+    pred_en = 1'b0;
+
     dec_lat = 23;
     loop = 8 + dec_lat;
     for (int p = 0; p < 4; p++) sym_mode[p] = SM_RAND;
@@ -1657,8 +1786,28 @@ module tb;
         check(got == 0, "coefficients are 0 after both resets");
       end
     endcase
+    $display("TABLE reset_sweep reset=%s transfer=%s offset=%0d pulse_ns=%0.2f answer=%s status=%s value=%s",
+             kind == 0 ? "rst_mgmt_n" : kind == 1 ? "rst_sym_n" : "both", wr ? "write" : "read", j,
+             kind == 0 ? rst_len[0] : rst_len[1], !done ? "dropped" : after ? "after" : "before", status_name(status),
+             wr ? value_name(got, known, new_value) : done && status == OK ? value_name(sx(rdata, 24), known, new_value) : "-");
     known = got;
   endtask
+
+  function automatic string value_name(int value, int old_value, int new_value);
+    if (value == new_value) return "new";
+    if (value == 0) return "zero";
+    if (value == old_value) return "old";
+    return "other";
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      OK: return "OK";
+      ADDRESS: return "ADDRESS";
+      REFUSED: return "REFUSED";
+      default: return "none";
+    endcase
+  endfunction
 
   task automatic run_reset_sweep(int kind);
     int p;
@@ -1752,6 +1901,8 @@ module tb;
     int late_pair;
     int known [4];
     int c_r;
+    int adapt;
+    real mgmt_write_len;
     random_start();
     bp_en = 1'b1;
     gap_en = 1'b1;
@@ -1784,6 +1935,8 @@ module tb;
     $display("rst_sym_n alone: cfg_in_ready back after %0d clk_mgmt edges", edges);
     reg_write(A_STATUS, 15);
     check_defaults();
+    $display("TABLE reset_event reset=rst_sym_n pulse_ns=%0.2f against=\"ID read in flight\" outcome=\"answered %s with the ID, cfg_in_ready back after %0d clk_mgmt edges, registers at reset values\"",
+             rst_len[1], status_name(status), edges);
 
     flag_pair = rnd_range(0, 3);
     late_pair = (flag_pair + 2) & 3;
@@ -1808,6 +1961,8 @@ module tb;
     reg_read(A_STATUS, value);
     check((value & 15) == (1 << flag_pair), $sformatf("illegal flags 0x%0h after codes around the first taken cycle, expected 0x%0h", value & 15, 1 << flag_pair));
     reg_write(A_STATUS, 15);
+    $display("TABLE reset_event reset=rst_sym_n pulse_ns=%0.2f against=\"illegal codes in the cycles around the first one taken\" outcome=\"flags 0x%0h, only the code of the first cycle taken was seen\"",
+             rst_len[1], value & 15);
 
     // known coefficients, LMS off
     invalid_pm = 0;
@@ -1841,6 +1996,7 @@ module tb;
         rst_mgmt_n = 1'b1;
       end
     join
+    mgmt_write_len = rst_len[0];
     fork
       read_id_across(status, data);
       begin
@@ -1852,18 +2008,32 @@ module tb;
       end
     join
     check(status == OK && data == ('hEC00 << 8 | TAIL_TAPS), "ID read across rst_mgmt_n");
-    reg_read(A_ADAPT, value);
-    check(value == 0 || value == adapt_word(3, 3, 9), "ADAPT after rst_mgmt_n must be old or new");
+    reg_read(A_ADAPT, adapt);
+    check(adapt == 0 || adapt == adapt_word(3, 3, 9), "ADAPT after rst_mgmt_n must be old or new");
     reg_read(A_DELAY, value);
     check(value == delay_word(sh_d, sh_s[0] | sh_s[1] << 1 | sh_s[2] << 2 | sh_s[3] << 3, 4), "rst_mgmt_n must leave DELAY");
     for (int p = 0; p < 4; p++) begin
       coef_read(p, p, value);
       check(value == known[p], "rst_mgmt_n must leave coefficients");
     end
+    $display("TABLE reset_event reset=rst_mgmt_n pulse_ns=%0.2f against=\"ADAPT write in flight\" outcome=\"ADAPT %s, DELAY and coefficients kept\"",
+             mgmt_write_len, adapt == 0 ? "old" : "new");
+    $display("TABLE reset_event reset=rst_mgmt_n pulse_ns=%0.2f against=\"request byte held on the port\" outcome=\"answered %s with the ID once ready returned\"",
+             rst_len[0], status_name(status));
 
-    // each partition reset alone while the others run
+    // Retrain: each partition is reset and released alone while the others run, has
+    // its coefficients written again and finishes its first refresh pass before the
+    // next one goes.
     for (int p = 0; p < 4; p++) begin
+      int from;
+      int compares0;
+      int ready_at;
+      int predicted;
+      int low;
+      int kept;
       reset_edge(rnd_range(0, 7));
+      from = cyc;
+      compares0 = compares;
       rst_pair_n[p] = 1'b0;
       #(40.0);
       rst_pair_n[p] = 1'b1;
@@ -1874,15 +2044,33 @@ module tb;
       check(((value >> 8) & 15) == 15, "every partition is out of reset after a partition reset");
       check(((value >> 4) & 15) == (15 & ~(1 << p)), "only the reset partition lost its ready bit");
       coef_write(p, p, known[p]);
+      if (p == 1) coef_write(1, NEXT_INDEX_BASE + 2, 3000);
+      if (p == 3) coef_write(3, 20, -70000);
+      kept = 0;
       for (int o = 0; o < 4; o++) begin
         if (o != p) begin
           coef_read(o, o, value);
           check(value == known[o], "another partition's reset must leave this partition");
+          kept += value == known[o];
         end
       end
-      cycles(rnd_range(100, 200));
+      until_cycle(n0[p] + 330);
+      reg_read(A_STATUS, value);
+      check(((value >> 4) & 255) == 8'hff, "every partition is ready and out of reset after the retrain");
+
+      ready_at = -1;
+      predicted = 0;
+      low = 0;
+      for (int c = from; c < cyc; c++) begin
+        if (ready_at < 0 && c > n0[p] && fp_h[p][c & HM]) ready_at = c;
+        predicted += pchk_h[c & HM];
+        low += !vld_h[c & HM];
+      end
+      check(low == 0, $sformatf("dec_sample_valid low in %0d cycles while partition %0d retrained", low, p));
+      check(3 * predicted >= 2 * (cyc - from), $sformatf("only %0d of %0d samples predicted while partition %0d retrained", predicted, cyc - from, p));
+      $display("TABLE retrain partition=%0d pulse_ns=%0.2f cycles=%0d released=%0d ready=%0d compares=%0d predicted=%0d valid_low=%0d others_kept=%0d",
+               p, rst_len[2 + p], cyc - from, n0[p] - from, ready_at - from, compares - compares0, predicted, low, kept);
     end
-    until_cycle(n0[3] + 330);
 
     // all resets together, with a request byte waiting
     fork
@@ -1905,6 +2093,8 @@ module tb;
       coef_read(p, p, value);
       check(value == 0, "coefficients are 0 after all resets");
     end
+    $display("TABLE reset_event reset=\"all together\" pulse_ns=%0.2f against=\"request byte held on the port\" outcome=\"answered %s with the ID, registers at reset values, coefficients 0\"",
+             rst_len[1], status_name(status));
 
     // overlapping resets of different lengths, LMS running
     reg_write(A_DELAY, delay_word(rnd_range(0, 3), rnd_range(0, 15), 8 + dec_lat));
@@ -1924,6 +2114,8 @@ module tb;
     rst_sym_n = 1'b1;
     cycles(30);
     check_defaults();
+    $display("TABLE reset_event reset=\"rst_pair_n[2], then rst_sym_n\" pulse_ns=\"%0.2f, %0.2f\" against=\"LMS running, overlapping pulses\" outcome=\"registers at reset values, outputs compared\"",
+             rst_len[4], rst_len[1]);
     reg_write(A_CONTROL, 3);
     reg_write(A_ADAPT, adapt_word(6, 5, 1));
     cycles(100);
@@ -1939,6 +2131,8 @@ module tb;
     cycles(400);
     for (int p = 0; p < 4; p++) coef_read(p, NEXT_INDEX_BASE + p, value);
     check(pred_checks > 300, "too few predicted samples");
+    $display("TABLE reset_event reset=\"rst_pair_n[0] with rst_mgmt_n\" pulse_ns=\"%0.2f, %0.2f\" against=\"LMS running\" outcome=\"coefficients read back, outputs compared\"",
+             rst_len[2], rst_len[0]);
 
     // Each partition is reset in the middle of a refresh pass with its symbol line
     // full and errors valid from the release on. The first LMS updates after the
@@ -1966,6 +2160,8 @@ module tb;
       coef_read(p, 8, value);
       coef_read(p, NEXT_INDEX_BASE + 8 * (p % 3) + p, value);
       until_cycle(n0[p] + 313 + 150);
+      $display("TABLE reset_event reset=rst_pair_n[%0d] pulse_ns=%0.2f against=\"LMS and refresh at position %0d\" outcome=\"first pass and LMS from the release compared\"",
+               p, rst_len[2 + p], position);
     end
     reg_write(A_CONTROL, 0);
     err_mode = EM_ZERO;
@@ -2023,12 +2219,14 @@ module tb;
     $display("partition C out of reset at %0d, wake at %0d", n0[2], n_wake);
     begin
       int seen;
+      int seen_end;
       seen = 0;
       for (int c = tail_from; c < n0[2] + 310; c++) seen += pchk_h[c & HM];
       check(seen > 50, $sformatf("only %0d samples predicted with a tail coefficient before the first pass ended", seen));
-      seen = 0;
-      for (int m = n0[2] + 300; m <= n0[2] + 330; m++) seen += pchk_h[(m + 5) & HM];
-      check(seen > 15, $sformatf("only %0d samples predicted around the end of partition C's first pass", seen));
+      seen_end = 0;
+      for (int m = n0[2] + 300; m <= n0[2] + 330; m++) seen_end += pchk_h[(m + 5) & HM];
+      check(seen_end > 15, $sformatf("only %0d samples predicted around the end of partition C's first pass", seen_end));
+      quiet_reset_line("C", "off", tw, 2, rst_len[4], seen + seen_end);
     end
 
     // LMS running, two partitions reset in one quiet period
@@ -2057,6 +2255,9 @@ module tb;
     check(((value >> 12) & 3) == QUIET, "STATUS shows QUIET");
     until_cycle(tw + 400);
     for (int p = 0; p < 4; p++) coef_read(p, 2 * p, value);
+    check(n0[0] > tw && n0[3] > tw, "bench: partitions A and D left reset after wake");
+    quiet_reset_line("A", "on", tw, 0, rst_len[2], -1);
+    quiet_reset_line("D", "on", tw, 3, rst_len[5], -1);
 
     // rst_sym_n in quiet
     q = cyc + 5;
@@ -2071,6 +2272,23 @@ module tb;
     check_defaults();
     cycles(300);
     check(pred_checks > 300, "too few predicted samples");
+    quiet_reset_line("all, by rst_sym_n", "off", tw, 1, rst_len[1], -1);
+  endtask
+
+  // cycles counted from the wake request; the state is the controller's in the cycle
+  // of the raw reset's release
+  task automatic quiet_reset_line(string name, string lms, int tw, int p, real len_ns, int predicted);
+    int ready_at;
+    ready_at = -1;
+    for (int c = n0[p]; c < cyc; c++) begin
+      if (fp_h[p][c & HM]) begin
+        ready_at = c;
+        break;
+      end
+    end
+    $display("TABLE quiet_reset partition=\"%s\" lms=%s pulse_ns=%0.2f fall=%0d rise=%0d state=%s released=%0d ready=%0d predicted=%0d",
+             name, lms, len_ns, raw_fall[p] - tw, raw_rise[p] - tw, state_name(st_h[raw_rise[p] & HM]), n0[p] - tw,
+             ready_at < 0 ? -1 : ready_at - tw, predicted);
   endtask
 
   // CONFIGURATION HAZARDS
@@ -2253,6 +2471,8 @@ module tb;
       cycles(12);
       coef_read(2, 5, value);
       check(value == 0 || (wr && status == OK && value == 22222), "a partition reset leaves the coefficient 0 unless the write followed it");
+      $display("TABLE pair_access transfer=%s offset=%0d pulse_ns=%0.2f status=%s value=%s", wr ? "write" : "read", j, rst_len[4],
+               status_name(status), wr ? value_name(value, 11111 + j, 22222) : status == OK ? value_name(data, 11111 + j, -1) : "-");
     end
     $display("partition reset during an access: %0d OK, %0d REFUSED", n_ok, n_ref);
     check(n_ok > 0 && n_ref > 0, "the sweep must cover both outcomes");
@@ -2575,7 +2795,7 @@ module tb;
     case (test)
       "workload": watchdog_cycles = 12000;
       "latency": watchdog_cycles = 8000;
-      "lpi": watchdog_cycles = 14000;
+      "lpi": watchdog_cycles = 16000;
       "reset_mgmt": watchdog_cycles = 24000;
       "reset_sym": watchdog_cycles = 24000;
       "reset_both": watchdog_cycles = 24000;
