@@ -98,6 +98,9 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/own_checks.mk
 -include flow/scan_clock.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
+-include flow/bench_report.mk
+-include flow/figures.mk
 
 # CHECKS
 .PHONY: check signoff

@@ -62,6 +62,8 @@ step layout-greengage_ec signoff run signoff/greengage_ec.toml --only "$layout_c
 step scan-shift-ec_pair make scan-shift-pair
 step scan-shift-greengage_ec make scan-shift-top
 step scan-shift-rejects-bad-case make scan-shift-bad
+step bench-report make bench-report BENCH_REPORT_DOC=build/bench_report/stop_restart_reset_bench.rst
+step bench-report-rejects-bad-case make bench-report-bad
 step scan-clock-rtl make scan-clock-rtl
 step scan-clock-rejects-bad-case make scan-clock-bad
 step four-state make four-state

@@ -14,7 +14,8 @@ signoff run signoff/ec_pair.toml -j "$jobs" --out build/signoff/ec_pair || statu
 signoff run signoff/greengage_ec.toml -j "$jobs" --out build/signoff/greengage_ec || status=1
 
 # OWN CHECKS
-for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization; do
+for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization \
+    timing-figures timing-figures-bad pictures; do
   make "$target" || status=1
 done
 exit $status
