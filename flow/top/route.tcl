@@ -7,7 +7,8 @@ open_stage $results/3_cts.odb 1
 open_summary $reports/route.rpt
 
 # LAYERS
-# Over the partitions only TopMetal1 and TopMetal2 are free. Metal2 is kept
+# Over the partitions only TopMetal2 is free, since their abstract closes
+# TopMetal1, which carries their supply pins. Metal2 is kept
 # light for the cells' pins and Metal3 half full, which routes in a fraction
 # of the time of an even adjustment.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
