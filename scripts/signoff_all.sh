@@ -3,6 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_ARGS passes more options to both runs, such as --record or --release.
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 status=0
 
 # LAYOUTS FROM A CLEAN BUILD
@@ -10,8 +12,8 @@ make final-pair views-pair gds-top final-top clock-report-top || exit 1
 
 # SIGN-OFF, PARTITION FIRST
 # The top's levels check reads the partition's run.
-signoff run signoff/ec_pair.toml -j "$jobs" --out build/signoff/ec_pair || status=1
-signoff run signoff/greengage_ec.toml -j "$jobs" --out build/signoff/greengage_ec || status=1
+signoff run signoff/ec_pair.toml "${extra[@]}" -j "$jobs" --out build/signoff/ec_pair || status=1
+signoff run signoff/greengage_ec.toml "${extra[@]}" -j "$jobs" --out build/signoff/greengage_ec || status=1
 
 # OWN CHECKS
 for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization \
