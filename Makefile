@@ -101,6 +101,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/pictures.mk
 -include flow/bench_report.mk
 -include flow/figures.mk
+-include flow/integration.mk
 
 # CHECKS
 .PHONY: check signoff

@@ -83,6 +83,8 @@ step utilization-rejects-bad-case make utilization-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad
+step pin-table make pin-table PIN_TABLE_DOC=
+step pin-table-rejects-bad-case make pin-table-bad
 
 step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def build/ec_pair/2_place.def "${LEFS[@]}" \
   --settings flow/pair/place.tcl
