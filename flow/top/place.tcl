@@ -239,6 +239,7 @@ proc order_segment {flops point domain} {
         lappend others $flop
       }
     }
+    set tree_order {}
     while {[llength $members]} {
       set best 0
       set best_gap ""
@@ -252,17 +253,20 @@ proc order_segment {flops point domain} {
         incr index
       }
       set flop [lindex $members $best]
-      lappend order $flop
+      lappend tree_order $flop
       set point $::position($flop)
       set members [lreplace $members $best $best]
     }
+    set order [concat $order [keep_first_stage_inside $tree_order]]
+    set point $::position([lindex $order end])
     set flops $others
   }
   return $order
 }
 
-# A segment must not end on a synchronizer's first stage: the last flop of the
-# final tree that is not one changes places with the end.
+# No tree's walk may end on a synchronizer's first stage, since a lockup latch
+# or the partition's scan input follows it: the last flop of the tree that is
+# not one changes places with the end.
 proc keep_first_stage_inside {order} {
   set last [expr {[llength $order] - 1}]
   if {$last < 0 || ![first_stage [lindex $order end]]} {

@@ -479,7 +479,13 @@ proc balance_shift {{lead 0.0}} {
   }
   delete_clock [get_clocks scan_probe]
   note "shift: clk_mgmt registers at [times_text [group_times mgmt]], target [times_text $targets] ns"
-  return [delay_before [list [loads_of $mgmt_net]] $targets mgmt clk_mgmt]
+  # One delay cell drives at most eight of the tree's loads, the kit's fanout limit.
+  set loads [loads_of $mgmt_net]
+  set groups {}
+  for {set index 0} {$index < [llength $loads]} {incr index 8} {
+    lappend groups [lrange $loads $index [expr {$index + 7}]]
+  }
+  return [delay_before $groups $targets mgmt clk_mgmt]
 }
 
 # CLOCK REPORT
