@@ -102,6 +102,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/bench_report.mk
 -include flow/figures.mk
 -include flow/integration.mk
+-include flow/gate_report.mk
 
 # CHECKS
 .PHONY: check signoff

@@ -151,12 +151,19 @@ The sign-off command's own bench check passed all twelve runs at both levels on 
 Gate level
 ----------
 
-The tables of the gate-level runs will follow from the sign-off runs of the final netlists.
+The sign-off command's gatesim check runs the same bench on the synthesized and the final netlist of each level, from three random starts and from all ones, with cell functions from Liberty and no delays.
+The table below is read from its reports by ``make gate-table`` and names the runs it read.
+The partition is simulated in place, as the four copies inside the top's bench, so its rows show the same runs with the partition's netlist.
+
+.. include:: stop_restart_reset_gates.rst
 
 Timing
 ------
 
-The recovery, removal and crossing tables will follow from the timing script on the routed layouts.
+The tables below come from ``make timing-figures`` on the routed layouts, one timing session a level, mode and corner, on the flow's own extraction.
+Sign-off's slack figures, on its own extraction, are in the README.
+
+.. include:: stop_restart_reset_timing.rst
 
 Checks seen to fail
 -------------------

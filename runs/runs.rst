@@ -93,3 +93,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 4,496
      - 67,369
      - first_signoff.rst
+   * - 4
+     - 66d175c
+     - ec_pair
+     - frozen 66% outline, whole sign-off
+     - +0.335
+     - 0
+     - +0.129
+     - 1 gcell edge (global route)
+     - 0
+     - 32,687
+     - 439,540
+     - closure.rst
+   * - 4
+     - 66d175c
+     - greengage_ec
+     - frozen 66% outline, whole sign-off
+     - +0.723
+     - 0
+     - +0.096
+     - none reported
+     - 0
+     - 4,366
+     - 65,387
+     - closure.rst
