@@ -6,7 +6,12 @@ The block is one transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM 
 
 ![greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec.png)
 
-The design is **not signed off**. The table gives each target against the last measured figure; `runs/` records where each figure comes from.
+Release 1.0 is **signed off** at both levels: the whole sign-off command ends in SIGNOFF PASS at `ec_pair` and then at `greengage_ec` on one commit, with both die-area goals met.
+The figures below come from the release runs, named in the section Release 1.0; `runs/` records where each figure comes from.
+
+![ec_pair, routed: the three SRAM tables with their pins facing the logic (Metal2 to Metal4 shown)](doc/images/ec_pair.png)
+
+![ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the SRAM tables in grey](doc/images/ec_pair_density.png)
 
 ## Targets and results
 
@@ -15,32 +20,62 @@ The design is **not signed off**. The table gives each target against the last m
 | cancelled samples per pair per cycle | at least 1 | 1.0 | testbench `workload` |
 | tap-0 latency, symbol port to subtractor (d = 3) | at most 8 cycles | 8 | testbench `latency` |
 | sample latency, port to port (s = 1) | at most 4 cycles | 4 | testbench `latency` |
-| first valid sample after wake | at most 16 cycles | 4 | testbench `lpi` |
+| first valid sample after wake | at most 16 cycles | 4, over 49 wakes | testbench `lpi` |
 | state across a stop, against the reference model | bit-exact | bit-exact on every output, every cycle | testbench `lpi` |
-| partition setup at slow, 5% OCV, 0.24 ns uncertainty | no negative slack | +0.278 ns | sign-off groups on the routed partition |
-| partition hold at slow and fast, both modes | no negative slack | +0.138 ns (fast) | same |
-| top setup at slow | no negative slack | +1.025 ns | sign-off groups on the routed top |
-| top hold at slow and fast, both modes | no negative slack | +0.094 ns (shift, fast) | same |
-| recovery and removal on every reset endpoint | met | met at both corners, both modes | same |
-| clk_sym skew inside a partition | at most 0.5 ns | 0.069 ns registers, 0.30 ns with the early macro branches | sign-off, flat clock report |
-| clk_sym skew over the block | at most 0.8 ns | 0.307 ns (slow), 0.131 ns (fast) | flat clock report |
-| clk_sym insertion from a partition's clock pin | at most 2.7 ns | 0.93 ns (slow) | partition clock report |
-| clk_sym insertion from the block port | at most 5.1 ns | 2.34 ns (slow) | flat clock report |
-| macro clock branch ahead of its capture registers | 0.2 to 0.3 ns | 0.22 to 0.26 ns at slow, 0.10 to 0.13 ns at fast | partition clock report |
-| utilization | 66% | 63.4% (partition, routed) | sign-off placement |
-| die | 3:2 | 3055.68 x 2044.98 um, 1.494, 6.25 mm2 | floorplan report |
+| partition setup at slow, 5% OCV, 0.24 ns uncertainty | no negative slack | +0.482 ns | sign-off slack |
+| partition hold, both modes, every corner | no negative slack | +0.132 ns (fast) | sign-off slack |
+| top setup at slow | no negative slack | +0.946 ns | sign-off slack |
+| top hold, both modes, every corner | no negative slack | +0.100 ns (shift, fast) | sign-off slack |
+| flat block setup at slow, hold at fast | no negative slack | +0.155 ns, +0.066 ns | own timing figures |
+| recovery and removal on every reset endpoint | met | worst removal +0.263 ns (flat, fast) | own timing figures |
+| clk_sym skew inside a partition | at most 0.5 ns | 0.072 ns registers, SRAM branches 0.29 ns early | own timing figures |
+| clk_sym skew over the block | at most 0.8 ns | 0.211 ns (slow), 0.128 ns (fast) | own timing figures, flat |
+| clk_sym insertion from a partition's clock pin | at most 2.7 ns | 0.918 ns (slow) | own timing figures |
+| clk_sym insertion from the block port | at most 5.1 ns | 2.547 ns (slow) | own timing figures, flat |
+| macro clock branch ahead of its capture registers | 0.2 to 0.3 ns | 0.29 ns at slow, 0.13 ns at fast (means) | own timing figures, flat |
+| partition utilization | 66% | 66.3% (routed) | own utilization check |
+| partition die | at most 1,363,100 um2 | 1484.64 x 914.76 um, 1,358,089 um2 | sign-off goals |
+| block die | 3:2, at most 6,018,000 um2 | 2999.04 x 1999.62 um, 1.500, 5,996,940 um2 | sign-off goals |
 | channels between partitions | at most 30 um | 29.76 um | floorplan check |
-| static IR drop per rail | 1.5% per level | within the limit at both levels | sign-off ir (workload activity) |
-| router DRC, antennas | none | 0 and 0 at both levels | sign-off groups |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC 2,212 well-spacing markers at the channel edges | sign-off decks |
+| static IR drop per rail | 1.5% per level | partition VDD 0.101%, VSS 0.101%; top VDD 0.080%, VSS 0.083% | sign-off ir (workload activity) |
+| power at 125 MHz, typical | | 58.5 mW a partition, 240.3 mW the block | sign-off power |
+| router DRC, antennas | none | 0 and 0 at both levels | sign-off routing, antenna |
+| DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
 
-These figures come from the whole sign-off runs on commit 371bc84 (runs/first_signoff.rst).
-The whole sign-off command has not passed at either level; `signoff/pending` lists each open item with its cause.
-At the partition, 26 checks pass and gatesim (one run's scan section on the routed netlist), crossings (the reset entry) and record fail.
-At the top, 23 pass, and gatesim, equiv and rtl (the partitions' scan inputs), structure (lockup latches not listed), crossings, drc (well spacing at the channel edges, three rules) and levels fail.
+Slack per level, mode and corner is in `runs/signoff_figures.rst` (sign-off's own figures) and `runs/timing_figures.rst` (the project's timing sessions, with TNS and the clock-gating checks, which sign-off does not report).
+Every slack there is positive, so every TNS is 0.
+The reset trees, gate enables, clock arrivals per partition and the synchronizers' stages are in `doc/stop_restart_reset.rst`, with the testbench's stop, restart and reset results.
+The flow's own slack at the slow corner reads a few percent optimistic (runs/closure.rst, Flat timing at slow), so only sign-off's figures and the own timing sessions are quoted here.
 
-The RTL is frozen at commit 371bc84.
-Measured at that commit, the partition has 439,691 um2 of cells and 451,950 um2 of macros in a 1512.00 x 929.88 um core (63.4%), and the top 67,369 um2 of cells in its strip and channels; the outline at 66% follows from them (doc/spec.rst, Area budget).
+The RTL is frozen at commit 371bc84, unchanged since.
+
+## Release 1.0
+
+Release 1.0 is the block as laid out by the flow at commit caf1595, with the record of its figures added at the release commit named below.
+`doc/release_notes.rst` says what it contains and what changed since the first full layout.
+
+- A clean checkout of caf1595 ran `SIGNOFF_ARGS=--record make signoff` in 2128 s (35.5 minutes on 15 cores, sign-off with 12 jobs), layouts of both levels from an empty build folder included.
+  The partition ended in SIGNOFF PASS (31 checks). The top passed 31 checks and failed mutants, whose bench did not start ("prlimit: failed to execute ... Text file busy"), a failure to launch and not a finding on the design; the rerun below passed it.
+  Every own check of that run passed: scan shift at both levels, four-state, equivalence at both levels, flat timing, TopMetal2 spacing, utilization and the timing figures with their bad case.
+- The release runs are recorded in the section Release runs below.
+
+### Closed
+
+- Both levels pass the whole sign-off command on the frozen outline, with the die-area goals of both levels (runs/closure.rst).
+- The stop, restart and reset report, the hand-off target, the integration notes and two faults of the block's own (a one-stage partition reset synchronizer must fail crossings, gate enables decoded a cycle late must fail the bench).
+
+### Open
+
+- The two mutants of the refresh unit that survive at the top (`rtl/ec_table_refresh.sv` lines 36 and 42, digit 3 of the refresh address) are thought equivalent, because that digit never passes 2; see runs/refresh_digit_proof.rst for the state of the proof.
+- The flow's SPEF corners are scaled from one nominal extraction (capacitance times 1.12 and 0.88), since the kit's extraction rules are nominal only. Sign-off does the same.
+- The flow's two-corner timing session reads slow paths a few percent fast, for a cause not found. The partition is repaired to a 0.35 ns setup margin to cover it (runs/closure.rst).
+- The constraint files source the sign-off command's SDC helpers, so they do not stand alone off this machine.
+- Capture (`scan_mode` high, `scan_en` low) is simulated by the testbench but is not a timed mode.
+- The latency run's scan section does not see a fault in the clk_mgmt clock mux, and leaves the gates' scan-enable pins to the scan-shift simulation (runs/scan_clocking.rst).
+- At the top, the partition reset's crossing is listed as scheme other and not verified there, because the synchronizer lies inside the partition; the partition's own run verifies it.
+- The router's timer refers output hold budgets differently from sign-off in a flat session, so the own flat check runs on OpenSTA (`tools/README.rst`).
+- In the stop, restart and reset report, the count thresholds of the new bench sections were not run against a faulty copy (`doc/stop_restart_reset.rst`, Not covered).
+- `signoff/pending` is empty.
 
 ## Building
 
@@ -50,16 +85,25 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 | command | what it does |
 |---|---|
 | `make check` | the test command, as CI runs it: testbench, coverage and mutants at both levels, the flow at full size through routing and GDS, early and layout sign-off groups, equivalence, scan shift, four-state simulation, floorplan targets |
-| `make signoff` | every level to GDS, then the whole sign-off command at the partition and at the top, then the project's own checks |
+| `make signoff` | every level to GDS, then the whole sign-off command at the partition and at the top (`SIGNOFF_ARGS=--release` or `--record` are passed on), then the project's own checks, the timing figures and the pictures |
+| `make handoff` | both levels through the GDS merge, then the hand-off folder `build/handoff/` with a manifest |
+| `make bench-report` | the twelve testbench runs on the RTL and the tables of `doc/stop_restart_reset_bench.rst` |
+| `make gate-table`, `make signoff-figures` | the gate-level stop and reset table and the sign-off figures, read from the sign-off reports under `build/signoff/` |
 | `make help` | every stage of the flow, one target each |
 
 `build/` holds every output. A stage is redone when the content of its inputs changes, not their dates.
+The whole flow takes a few minutes; the sign-off runs take most of `make signoff`.
+
+`make handoff` builds both levels through the GDS merge and copies what leaves the team into `build/handoff/`, one folder per level.
+Each folder holds the routed database and DEF, the final netlist, the SPEF of each corner, the constraints of both modes and the GDS, and the partition's folder also holds its LEF and Liberty views.
+`scripts/handoff_manifest.py` writes `MANIFEST.tsv` with the size and sha256 of every file, records the top's missing typical SPEF as absent, and fails if any expected file is missing or empty.
+The partition's views are also committed under `views/ec_pair/`, and sign-off holds them equal to the ones just built.
 
 ## Contents
 
 | folder | content |
 |---|---|
-| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`) |
+| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), the stop, restart and reset report (`stop_restart_reset.rst`), the release notes |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the cycle-accurate reference model |
 | `tb/` | the self-checking top-level testbench, twelve runs |
@@ -70,4 +114,6 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | testbenches of the own checks, cases that each check must reject |
+| `tests/` | testbenches of the own checks, cases that each check must reject, the faults that sign-off plants |
+| `views/` | the partition's committed LEF and Liberty views, generated by the flow |
+| `proofs/` | the proof that the refresh address's top digit never passes 2 |
