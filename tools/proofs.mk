@@ -1,0 +1,70 @@
+# CHECKER ON THE REFRESH DIGIT SURVIVORS
+# EQUIV and EQUIV_REF are set in tools/tools.mk. The mutants are proved by the
+# open tools in flow/proofs.mk, because this checker ends with no answer on
+# them (tools/proofs.rst). The target repeats that attempt, and passes only
+# when the checker proves both.
+PROOF_CHECKER_BUDGET ?= 300
+PROOF_CHECKER_LIB = $(or $(CELL_LIB_SLOW),$(error CELL_LIB_SLOW is not set))
+PROOF_CHECKER_ROOT = $(shell realpath -m $(or $(BUILD),build))/proofs/refresh_digit_checker
+PROOF_CHECKER_SURVIVORS = constant_digit3 stuck_digit3
+EQUIV_VERDICT ?= $(error EQUIV_VERDICT is not set, include tools/equiv.mk ahead of tools/proofs.mk)
+
+# The copy is synthesized with every flop kept, so that the checker can pair
+# the copy's netlist with the copy's own RTL register by register.
+PROOF_CHECKER_SYNTH = gatesyn --top ec_table_refresh --lib $(PROOF_CHECKER_LIB) --threads $(THREADS) \
+  --period 8000 --registers keep --same-polarity --provable
+
+# $(call proof_checker_job,FOLDER,GOLDEN,MODE)
+define proof_checker_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(2).v', 'in/$(2).v.boxes']" \
+	  "  - ['in/netlist.v', 'in/$(2).v.boxes']" \
+	  "verilog_design1_top: 'ec_table_refresh'" \
+	  "verilog_design2_top: 'ec_table_refresh'" \
+	  "liberty_files: ['$(PROOF_CHECKER_LIB)']" \
+	  "mode: $(3)" \
+	  "reset: {reset_n: 0}" \
+	  "reset_cycles: 1" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(PROOF_CHECKER_BUDGET)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'check.log'" > $(1)/job.yaml
+endef
+
+# Two jobs a survivor: the netlist against its own copy, then against the original RTL.
+define proof_checker_run
+	@work=$(PROOF_CHECKER_ROOT)/$(1); rm -rf $$work; mkdir -p $$work/copy/in $$work/original/in; start=$$(date +%s); \
+	python3 proofs/refresh_digit/mutate.py rtl/ec_table_refresh.sv $(1) $$work/$(1).sv && \
+	$(EQUIV_REF) --top ec_table_refresh -o $$work/copy/in/copy.v rtl/ec_pkg.sv $$work/$(1).sv > $$work/copy/reference.log 2>&1 && \
+	$(EQUIV_REF) --top ec_table_refresh -o $$work/original/in/original.v rtl/ec_pkg.sv rtl/ec_table_refresh.sv > $$work/original/reference.log 2>&1 && \
+	$(PROOF_CHECKER_SYNTH) -o $$work/copy/in/netlist.v rtl/ec_pkg.sv $$work/$(1).sv > $$work/synth.log 2>&1 && \
+	cp $$work/copy/in/netlist.v $$work/original/in/netlist.v && \
+	$(call proof_checker_job,$$work/copy,copy,replace) && \
+	$(call proof_checker_job,$$work/original,original,reset) && \
+	for job in copy original; do \
+	  (cd $$work/$$job && timeout $$(( $(PROOF_CHECKER_BUDGET) + 120 )) $(EQUIV) --config job.yaml) > $$work/$$job/run.log 2>&1; \
+	  echo $$? > $$work/$$job/code; \
+	  $(EQUIV_VERDICT) $$work/$$job/run.log | sed "s/^/$(1) $$job: /"; \
+	done; \
+	if [ "$$(cat $$work/copy/code 2>/dev/null)" = 0 ] && [ "$$(cat $$work/original/code 2>/dev/null)" = 0 ]; then \
+	  result=pass; else result=fail; fi; \
+	echo $$result > $$work/result; \
+	echo "$(1): $$result, exit $$(cat $$work/copy/code 2>/dev/null || echo none) against its copy and" \
+	  "$$(cat $$work/original/code 2>/dev/null || echo none) against the original, $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: prove-refresh-digit-checker
+prove-refresh-digit-checker: ## the equivalence checker on the two refresh digit survivors, from reset
+	$(call proof_checker_run,constant_digit3)
+	$(call proof_checker_run,stuck_digit3)
+	@passed=0; failed=0; \
+	for survivor in $(PROOF_CHECKER_SURVIVORS); do \
+	  if [ "$$(cat $(PROOF_CHECKER_ROOT)/$$survivor/result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
