@@ -103,6 +103,8 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/figures.mk
 -include flow/integration.mk
 -include flow/gate_report.mk
+-include flow/proofs.mk
+-include tools/proofs.mk
 
 # CHECKS
 .PHONY: check signoff
