@@ -175,3 +175,18 @@ The shift balance delays the clk_mgmt tree behind its mux until its registers me
 With the new partition views it needed delay cells for the first time, and it put one cell in front of all 17 loads of the mux.
 The loads now go in groups of eight, one delay cell each.
 On the rebuilt top, crossings (8 of 8), electrical (19 of 19), structure, equiv, clocks and slack passed in a run with ``--only``.
+
+Release
+-------
+
+From a clean checkout of commit 637b4dd, which adds the record of the caf1595 layouts, ``make signoff`` and then ``--release`` at both levels gave these verdicts.
+
+::
+
+    SIGNOFF PASS ec_pair: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS greengage_ec: 33 passed; not applicable: frozen
+    SIGNOFF PASS ec_pair: 32 passed; not applicable: frozen, levels        (--release, 522 s)
+    SIGNOFF PASS greengage_ec: 33 passed; not applicable: frozen           (--release, 562 s)
+
+The record check compared 19 figures at each level with runs/signoff.csv and passed.
+runs/signoff_figures.rst holds sign-off's slack per mode and corner, IR drop per rail and the clock figures of that run, and doc/stop_restart_reset_gates.rst its gate-level stop and reset runs.

@@ -117,3 +117,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 4,366
      - 65,387
      - closure.rst
+   * - 5
+     - 637b4dd
+     - ec_pair
+     - release, clean checkout, whole sign-off and --release
+     - +0.482
+     - 0
+     - +0.132
+     - 1 gcell edge (global route)
+     - 0
+     - 32,859
+     - 440,999
+     - closure.rst, signoff_figures.rst
+   * - 5
+     - 637b4dd
+     - greengage_ec
+     - release, clean checkout, whole sign-off and --release
+     - +0.946
+     - 0
+     - +0.100
+     - none reported
+     - 0
+     - 4,433
+     - 66,690
+     - closure.rst, signoff_figures.rst

@@ -7,7 +7,7 @@ The block is one transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM 
 ![greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec.png)
 
 Release 1.0 is **signed off** at both levels: the whole sign-off command ends in SIGNOFF PASS at `ec_pair` and then at `greengage_ec` on one commit, with both die-area goals met.
-The figures below come from the release runs, named in the section Release 1.0; `runs/` records where each figure comes from.
+The figures below come from the release runs of commit 637b4dd (section Release 1.0); `runs/` records where each figure comes from.
 
 ![ec_pair, routed: the three SRAM tables with their pins facing the logic (Metal2 to Metal4 shown)](doc/images/ec_pair.png)
 
@@ -51,13 +51,14 @@ The RTL is frozen at commit 371bc84, unchanged since.
 
 ## Release 1.0
 
-Release 1.0 is the block as laid out by the flow at commit caf1595, with the record of its figures added at the release commit named below.
-`doc/release_notes.rst` says what it contains and what changed since the first full layout.
+Release 1.0 is commit 637b4dd: the block as laid out by the flow, with the record of its figures.
+Later commits add documents, generated tables and the refresh digit proof, and change no input of the layouts or of sign-off.
+`doc/release_notes.rst` says what the release contains and what changed since the first full layout.
 
-- A clean checkout of caf1595 ran `SIGNOFF_ARGS=--record make signoff` in 2128 s (35.5 minutes on 15 cores, sign-off with 12 jobs), layouts of both levels from an empty build folder included.
-  The partition ended in SIGNOFF PASS (31 checks). The top passed 31 checks and failed mutants, whose bench did not start ("prlimit: failed to execute ... Text file busy"), a failure to launch and not a finding on the design; the rerun below passed it.
-  Every own check of that run passed: scan shift at both levels, four-state, equivalence at both levels, flat timing, TopMetal2 spacing, utilization and the timing figures with their bad case.
-- The release runs are recorded in the section Release runs below.
+- From a clean checkout of 637b4dd with an empty build folder, `make signoff` took 2072 s (34.5 minutes on 15 cores, sign-off with 10 jobs). It ended in SIGNOFF PASS at `ec_pair` (32 checks, record included) and then at `greengage_ec` (33 checks, levels and both die-area goals included), and every own check passed.
+- In the same checkout, `signoff run signoff/ec_pair.toml --release` passed 32 checks in 522 s and `signoff run signoff/greengage_ec.toml --release` passed 33 checks in 562 s.
+- The landing checks (`make check`) passed 33 of 33 steps on a clean checkout of 6ed6f61 with an empty HOME, in 1699 s.
+- An earlier clean run of commit caf1595 (same layouts) passed the partition but failed the top's mutants check, whose bench did not start ("prlimit: failed to execute ... Text file busy"). That was a failure to launch, and the runs above passed the same check.
 
 ### Closed
 
