@@ -79,7 +79,7 @@ if {[llength $clock_cells]} {
 }
 puts "synth: [llength $clock_cells] clock gates and muxes kept"
 
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc -read_dir constraints $::env(SDC_FILE)
 
 # SYNTHESIS
 # Cells are chosen under a late derate of 10%, twice that of sign-off, to leave room for what
