@@ -21,6 +21,13 @@ modes = ["shift"]
 period_ns = 20.0               # 50 MHz
 uncertainty_ns = [0.05, 0.6]
 
+[[timing.clock]]
+name = "clk_scan"              # the same test clock in scan capture
+modes = ["capture"]
+optional = true                # binds once the capture mode is timed
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
 # GOALS
 
 [[goal]]
