@@ -17,7 +17,6 @@ SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 WIRE_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-SIGNOFF_SDC = /opt/signoff/sdc.tcl
 
 # RTL
 # The package goes first. Units of one level only are left out of the other level's list.
@@ -44,10 +43,10 @@ FORCE:
 
 # SYNTHESIS
 PAIR_SYNTH = LEVEL=ec_pair BUILD_DIR=$(BUILD)/ec_pair RTL_FILES="$(PAIR_RTL)" SDC_FILE=constraints/ec_pair.func.sdc THREADS=$(THREADS) $(SYNTH)
-PAIR_SYNTH_INPUTS = $(PAIR_RTL) constraints/ec_pair.func.sdc tools/synth.tcl tools/tools.mk $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(WIRE_RC) $(SIGNOFF_SDC)
+PAIR_SYNTH_INPUTS = $(PAIR_RTL) constraints/ec_pair.func.sdc tools/synth.tcl tools/tools.mk $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(WIRE_RC) constraints/clock_budget.tcl
 
 TOP_SYNTH = LEVEL=greengage_ec BUILD_DIR=$(BUILD)/greengage_ec RTL_FILES="$(TOP_RTL)" SDC_FILE=constraints/greengage_ec.func.sdc PAIR_VIEW=$(PAIR_VIEW) THREADS=$(THREADS) $(SYNTH)
-TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/greengage_ec.func.sdc tools/synth.tcl tools/tools.mk $(CELL_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(WIRE_RC) $(SIGNOFF_SDC) $(wildcard $(PAIR_VIEW))
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/greengage_ec.func.sdc tools/synth.tcl tools/tools.mk $(CELL_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(WIRE_RC) constraints/clock_budget.tcl $(wildcard $(PAIR_VIEW))
 
 $(BUILD)/ec_pair/synth.stamp: FORCE
 	$(call write_stamp,$(SYNTH_VERSION),$(PAIR_SYNTH),$(PAIR_SYNTH_INPUTS))

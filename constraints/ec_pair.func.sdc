@@ -24,7 +24,7 @@ if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_budget.tcl]
 
 # CLK_SYM PORTS
 # The budgets split each boundary path with the top. Both levels balance their
@@ -50,7 +50,7 @@ source /opt/signoff/sdc.tcl
 # coef_rdata, pair_ready, pair_alive: registers here, and the top selects one
 # partition or tests the access state before its own register, about 1.5 ns of
 # logic plus the wire. Output delay 3.0 ns gives the top that and more.
-set sym [at_mean_arrival clk_sym]
+set sym [budget_clock clk_sym]
 
 # Symbols, errors, dead zone and coefficient access
 set registered [get_ports {symbol* error_* dead_zone* coef_req coef_write coef_index* coef_wdata*}]

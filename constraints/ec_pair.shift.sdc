@@ -24,10 +24,10 @@ if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_budget.tcl]
 
 # CLK_SCAN PORTS
-set scan [at_mean_arrival clk_scan]
+set scan [budget_clock clk_scan]
 
 # Scan chains
 # A lockup latch in front of scan_in opens on the falling edge, so the input

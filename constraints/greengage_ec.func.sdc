@@ -20,14 +20,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written with SDC_NO_DRIVERS=1, because a driving cell would be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_budget.tcl]
 
 # CLK_SYM PORTS
-set sym [at_mean_arrival clk_sym]
+set sym [budget_clock clk_sym]
 
 # AFE samples, west
 set_input_delay {*}$sym -max 3.0 [get_ports afe_*]
@@ -51,7 +54,7 @@ set_output_delay {*}$sym -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$sym -min 0.0 [get_ports scan_out*]
 
 # CLK_MGMT PORTS
-set mgmt [at_mean_arrival clk_mgmt]
+set mgmt [budget_clock clk_mgmt]
 
 # Configuration packets, south
 set_input_delay {*}$mgmt -max 16.0 [get_ports cfg_* -filter "direction == input"]

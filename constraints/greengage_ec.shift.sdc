@@ -16,14 +16,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written with SDC_NO_DRIVERS=1, because a driving cell would be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_budget.tcl]
 
 # CLK_SCAN PORTS
-set scan [at_mean_arrival clk_scan]
+set scan [budget_clock clk_scan]
 
 # Scan chains, south
 set_input_delay {*}$scan -max 5.0 [get_ports scan_in*]

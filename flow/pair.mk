@@ -49,7 +49,7 @@ PAIR_ENV = THREADS=$(THREADS) PAIR_DIR=$(PAIR_DIR) PAIR_NETLIST=$(PAIR_NETLIST) 
   KIT_LIBS_TYP='$(KIT_LIBS_TYP)' KIT_RC_TCL=$(KIT_RC_TCL) KIT_RCX_RULES=$(KIT_RCX_RULES) \
   KIT_DONT_USE='$(KIT_DONT_USE)'
 
-PAIR_COMMON := $(wildcard flow/common/*.tcl)
+PAIR_COMMON := $(wildcard flow/common/*.tcl) constraints/clock_budget.tcl
 PAIR_LEFS   := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS)
 PAIR_LIBS   := $(KIT_LIBS_SLOW) $(KIT_LIBS_FAST) $(KIT_LIBS_TYP)
 

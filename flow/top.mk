@@ -3,6 +3,7 @@
 TOP_DIR ?= $(or $(BUILD),build)/greengage_ec
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_SDC ?= constraints/greengage_ec.func.sdc
+TOP_SDC_BUDGET ?= constraints/clock_budget.tcl
 TOP_PAIR_LEF ?= $(or $(BUILD),build)/ec_pair/views/ec_pair.lef
 TOP_PAIR_LIB ?= $(or $(BUILD),build)/ec_pair/views/ec_pair_slow.lib
 
@@ -47,7 +48,7 @@ $(TOP_DIR)/stamps/floorplan: top-stamps $(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_PAI
 
 $(TOP_DIR)/stamps/place: top-stamps $(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LIB)
 	$(call top_stamp,$(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) flow/top/place.tcl \
-	  $(TOP_SDC) $(TOP_CELL_LIB) $(TOP_RC_TCL))
+	  $(TOP_SDC) $(TOP_SDC_BUDGET) $(TOP_CELL_LIB) $(TOP_RC_TCL))
 
 $(TOP_DIR)/stamps/image: top-stamps $(TOP_DIR)/2_place.odb
 	$(call top_stamp,$(TOP_DIR)/2_place.def flow/top/image.tcl $(TOP_PAIR_LEF))
@@ -87,7 +88,7 @@ KLAYOUT ?= klayout
 
 TOP_CORNER_ENV = CELL_LIB_FAST=$(TOP_CELL_LIB_FAST) PAIR_LIB_FAST=$(TOP_PAIR_LIB_FAST) RCX_RULES=$(TOP_RCX_RULES) \
   TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
-TOP_STAGE_COMMON = flow/top/stage.tcl $(TOP_SDC) $(TOP_CELL_LIB) $(TOP_CELL_LIB_FAST) \
+TOP_STAGE_COMMON = flow/top/stage.tcl $(TOP_SDC) $(TOP_SDC_BUDGET) $(TOP_CELL_LIB) $(TOP_CELL_LIB_FAST) \
   $(TOP_PAIR_LIB) $(TOP_PAIR_LIB_FAST) $(TOP_PAIR_LEF) $(TOP_RC_TCL)
 
 .PHONY: cts-top route-top final-top gds-top clock-report-top
