@@ -5,6 +5,7 @@ INTEGRATION_DIR = $(INTEGRATION_BUILD)/integration
 INTEGRATION_TOP_DEF = $(INTEGRATION_BUILD)/greengage_ec/final.def
 INTEGRATION_PAIR_DEF = $(INTEGRATION_BUILD)/ec_pair/final.def
 INTEGRATION_PAIR_LEF = $(INTEGRATION_BUILD)/ec_pair/views/ec_pair.lef
+INTEGRATION_TOP_LEF = $(INTEGRATION_BUILD)/greengage_ec/views/greengage_ec.lef
 PIN_TABLE = python3 scripts/pin_table.py
 
 # PIN TABLE
@@ -16,7 +17,7 @@ PIN_TABLE_DOC ?= doc/integration_pins.rst
 .PHONY: pin-table pin-table-bad
 pin-table: ## pins of both levels by edge, layer and position, from the routed DEFs, into doc/integration_pins.rst
 	@mkdir -p $(INTEGRATION_DIR)
-	$(PIN_TABLE) $(INTEGRATION_TOP_DEF) $(INTEGRATION_PAIR_DEF) --lef $(INTEGRATION_PAIR_LEF) \
+	$(PIN_TABLE) $(INTEGRATION_TOP_DEF) $(INTEGRATION_PAIR_DEF) --lef $(INTEGRATION_PAIR_LEF) --lef $(INTEGRATION_TOP_LEF) \
 	  --out $(INTEGRATION_DIR)/integration_pins.rst --command "make pin-table"
 	$(if $(PIN_TABLE_DOC),cp $(INTEGRATION_DIR)/integration_pins.rst $(PIN_TABLE_DOC))
 
@@ -52,3 +53,57 @@ pin-table-bad: ## the pin table must reject a DEF without PINS, an unplaced pin 
 	  [ ! -e $(PIN_TABLE_BAD_DIR)/$$fault.rst ] || { echo "$$fault: a table was left behind"; exit 1; }; \
 	done
 	@echo "3 bad cases rejected"
+
+# VIEW CHECK
+# The top's Liberty views against the routed top, each corner in two sessions
+# under the functional SDC without drivers: the routed netlist with its SPEF,
+# then the view alone in a wrapper. The table goes into the notes as the pin
+# table does. The tolerance is half the hold uncertainty of every clock (see
+# doc/integration.rst, Block views).
+STA ?= sta
+VIEW_CHECK = python3 scripts/view_check.py
+VIEW_CHECK_DIR = $(INTEGRATION_DIR)/view_check
+VIEW_CHECK_CORNERS = slow fast
+VIEW_TOLERANCE = 0.025
+VIEW_TABLE_DOC ?= doc/integration_views.rst
+VIEW_CHECK_TOP = $(INTEGRATION_BUILD)/greengage_ec
+VIEW_CHECK_SDC = constraints/greengage_ec.func.sdc
+
+# view_windows: output folder, corner, Liberty view read as that corner
+define view_windows
+	@mkdir -p $(1)
+	@echo "port windows at $(2): routed top and $(3)"
+	@MODEL=routed LIBS="$(TOP_VIEW_LIBS_$(2))" NETLIST=$(VIEW_CHECK_TOP)/final.v DESIGN=greengage_ec \
+	  SPEF=$(VIEW_CHECK_TOP)/final_$(2).spef SDC=$(VIEW_CHECK_SDC) OUT=$(1)/routed_$(2).tsv \
+	  $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/routed_$(2).log 2>&1 \
+	  || { tail -20 $(1)/routed_$(2).log; exit 1; }
+	@$(VIEW_CHECK) wrapper $(3) --cell greengage_ec --module greengage_ec_view -o $(1)/view_$(2).v > /dev/null
+	@MODEL=view LIBS="$(3)" NETLIST=$(1)/view_$(2).v DESIGN=greengage_ec_view SPEF= SDC=$(VIEW_CHECK_SDC) \
+	  OUT=$(1)/view_$(2).tsv $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/view_$(2).log 2>&1 \
+	  || { tail -20 $(1)/view_$(2).log; exit 1; }
+
+endef
+
+.PHONY: view-check-top view-check-top-bad
+view-check-top: views-top ## the top's Liberty views against the routed top, per port group at slow and fast, into doc/integration_views.rst
+	rm -rf $(VIEW_CHECK_DIR)
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_windows,$(VIEW_CHECK_DIR),$(corner),$(VIEW_CHECK_TOP)/views/greengage_ec_$(corner).lib))
+	$(VIEW_CHECK) compare $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) \
+	  $(VIEW_CHECK_DIR)/routed_$(corner).tsv $(VIEW_CHECK_DIR)/view_$(corner).tsv) \
+	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_DIR)/integration_views.rst --make-command "make view-check-top"
+	$(if $(VIEW_TABLE_DOC),cp $(VIEW_CHECK_DIR)/integration_views.rst $(VIEW_TABLE_DOC))
+
+# The fast view read as the slow one must be rejected, and leave no table.
+VIEW_CHECK_BAD_DIR = $(VIEW_CHECK_DIR)_bad
+
+view-check-top-bad: views-top ## the view check must reject the fast view compared at the slow corner
+	rm -rf $(VIEW_CHECK_BAD_DIR)
+	$(call view_windows,$(VIEW_CHECK_BAD_DIR),slow,$(VIEW_CHECK_TOP)/views/greengage_ec_fast.lib)
+	@echo "$(VIEW_CHECK) compare --corner slow ... view_slow.tsv (the fast view) --tolerance $(VIEW_TOLERANCE)"
+	@if $(VIEW_CHECK) compare --corner slow $(VIEW_CHECK_BAD_DIR)/routed_slow.tsv $(VIEW_CHECK_BAD_DIR)/view_slow.tsv \
+	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_BAD_DIR)/integration_views.rst > $(VIEW_CHECK_BAD_DIR)/compare.log 2>&1; then \
+	  cat $(VIEW_CHECK_BAD_DIR)/compare.log; echo "the view check passed the fast view at the slow corner"; exit 1; fi
+	@grep -E '^FAIL|passed' $(VIEW_CHECK_BAD_DIR)/compare.log
+	@grep -q 'beyond $(VIEW_TOLERANCE)' $(VIEW_CHECK_BAD_DIR)/compare.log || { echo "rejected, but not for a difference"; exit 1; }
+	@[ ! -e $(VIEW_CHECK_BAD_DIR)/integration_views.rst ] || { echo "a table was left behind"; exit 1; }
+	@echo "the fast view at the slow corner was rejected"

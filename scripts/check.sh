@@ -45,7 +45,7 @@ step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks"
 
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING
 step flow-ec_pair make final-pair views-pair
-step flow-greengage_ec make final-top gds-top
+step flow-greengage_ec make final-top views-top gds-top
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair
@@ -85,6 +85,10 @@ step utilization-rejects-bad-case make utilization-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad
+step handoff-check make handoff-check
+step handoff-check-rejects-bad-case make handoff-check-bad
+step view-check-top make view-check-top VIEW_TABLE_DOC=
+step view-check-rejects-bad-case make view-check-top-bad
 step pin-table make pin-table PIN_TABLE_DOC=
 step pin-table-rejects-bad-case make pin-table-bad
 

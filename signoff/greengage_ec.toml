@@ -115,6 +115,22 @@ built = "build/ec_pair/views/ec_pair_typ.lib"
 committed = "views/ec_pair/ec_pair_fast.lib"
 built = "build/ec_pair/views/ec_pair_fast.lib"
 
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec.lef"
+built = "build/greengage_ec/views/greengage_ec.lef"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_slow.lib"
+built = "build/greengage_ec/views/greengage_ec_slow.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_typ.lib"
+built = "build/greengage_ec/views/greengage_ec_typ.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_fast.lib"
+built = "build/greengage_ec/views/greengage_ec_fast.lib"
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/late_gate_enable.patch"

@@ -14,7 +14,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 step_done "database"
 
 # PARASITICS
+# The kit's rules are nominal, so the extraction itself is the typical
+# corner. write_spef writes it again unscaled after the slow and fast reads.
 read_routed_parasitics $results/final
+write_spef $results/final_typ.spef
 step_done "extraction"
 
 # REPORTS

@@ -1,0 +1,32 @@
+set results $::env(TOP_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $results/views
+set_thread_count $::env(THREADS)
+
+# ONE CORNER
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, so this session holds the cells and the partition's view
+# of its own corner only.
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $results/final.odb
+
+# CONSTRAINTS
+# A driving cell on the inputs would be counted into every arc of the view,
+# so the SDC leaves it out under SDC_NO_DRIVERS.
+set ::env(SDC_NO_DRIVERS) 1
+set channel [open $::env(TOP_SDC)]
+set text [read $channel]
+close $channel
+if {[string match *set_driving_cell* $text] && ![string match *SDC_NO_DRIVERS* $text]} {
+  error "$::env(TOP_SDC) sets a driving cell that SDC_NO_DRIVERS does not remove"
+}
+source $::env(RC_TCL)
+read_spef $results/final_$corner.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name greengage_ec_$corner -cell_name greengage_ec $results/views/greengage_ec_$corner.lib
