@@ -366,6 +366,53 @@ The top is about 0.49 mm2, and the die about 3190 x 2130 um.
 These are planning figures.
 The outline is set from the measured area of the first synthesis and placement at 66%, and runs/ records the figures.
 
+Spare cells
+-----------
+
+Both levels carry spare gates for metal-only changes, about 1% of their cells, in small groups spread over the logic.
+Every group holds the same eleven gates, a mix for the usual gate-level fixes:
+
+=================  =====  ==========================================
+cell               count  use
+=================  =====  ==========================================
+sg13g2_inv_1       2      inversion, a missed polarity
+sg13g2_buf_2       1      a repeater or a delay on a mended net
+sg13g2_nand2_1     2      an added term or gate
+sg13g2_nor2_1      2      an added term or gate
+sg13g2_a21oi_1     1      an and-or term in one cell
+sg13g2_o21ai_1     1      an or-and term in one cell
+sg13g2_mux2_1      1      a select
+sg13g2_sdfrbpq_1   1      a register, with reset and scan like the rest
+=================  =====  ==========================================
+
+The gates have 25 input pins, which sit on four sg13g2_tielo cells, so that no tie drives more than the kit's fanout limit of 8.
+The flop is thereby held in reset, with its clock, data and scan pins low, so its state is known and it never switches.
+Every output is left open.
+A group takes 148.8 um2 of gates and 29.0 um2 of ties.
+
+Spares are created after the first global placement and legalized with the rest of the logic, and are marked dont_touch, so no later repair, tree or fill step removes or resizes them.
+The flop may be marked too, because its clock pin is on a tie net and the tree builder never reaches it.
+Names start with ``spare_``, then the group number: ``spare_07_nand20`` is group 7's first NAND, ``spare_07_tie1`` its second tie and ``spare_07_low1`` that tie's net.
+A metal-only change takes the gates nearest to it, moves their inputs from the tie nets to its own nets and joins their outputs.
+
+The count follows the routed cells of release 1.0 (commit 637b4dd): 1% of 32,858 is 329 gates in the partition, about 30 groups, and 1% of 4,425 is 44 gates at the top, 4 groups.
+
+* Partition. The logic lies below the north tables, 1483.68 x 667.43 um from the core's south edge to 20 um short of the tables, less the west table and its 20 um margin (about 706 x 240 um). That is about 821,000 um2, or 27,400 um2 for each of 30 groups, a pitch of about 165 um.
+  A grid of 9 columns by 4 rows over that band has a pitch of 164.85 x 166.86 um, and the 4 points on the west table fall away.
+* Top. The strip is 2999.04 x 170.10 um, and 4 groups take a pitch of 749.76 um along it.
+  They stand on the line a quarter of the strip's height above its south edge (42.5 um), because the clock trunk runs along its centre line.
+
+=============  ===============  ======  ===========  ====  ======  ==================
+level          routed cells     groups  spare gates  ties  area    grid pitch
+=============  ===============  ======  ===========  ====  ======  ==================
+ec_pair        32,858           32      352 (1.07%)  128   5,690   164.85 x 166.86 um
+greengage_ec   4,425            4       44 (0.99%)   16    711     749.76 um
+=============  ===============  ======  ===========  ====  ======  ==================
+
+Area is in um2, gates and ties together.
+The flow's area reports and the utilization check count spares and their ties apart from the logic, and count both in the utilization.
+``make spares`` fails if any listed spare is missing from a level's routed layout, has another master, has an input off its tie or drives a net.
+
 Power
 -----
 

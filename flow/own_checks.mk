@@ -1,4 +1,4 @@
-# FLAT TIMING, TOPMETAL2 SPACING AND UTILIZATION
+# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION AND SPARES
 
 OWN_BUILD ?= $(or $(BUILD),build)
 OWN_DIR ?= $(OWN_BUILD)/own_checks
@@ -96,3 +96,17 @@ utilization: ## cell, macro and core areas per level, the partition held to 60% 
 
 utilization-bad: ## the utilization check must reject a partition DEF filled to about 90%
 	$(UTILIZATION) --partition $(OWN_DIR)/utilization_bad.def --write-bad --expect-fail
+
+# SPARES
+# Each level lists its spares when the placement makes them.
+SPARE_CHECK = python3 scripts/spare_check.py --lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  --level $(OWN_PAIR_DIR)/final.def $(OWN_PAIR_DIR)/spares.tsv \
+  --level $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/spares.tsv
+
+.PHONY: spares spares-bad
+spares: ## every spare cell of both levels is in the routed layout, inputs on its ties, outputs open
+	$(SPARE_CHECK)
+
+spares-bad: ## the spare check must reject a layout with one spare flop removed, and one with a spare input untied
+	$(SPARE_CHECK) --bad-dir $(OWN_DIR)/spares_bad --write-bad missing --expect-fail
+	$(SPARE_CHECK) --bad-dir $(OWN_DIR)/spares_bad --write-bad untied --expect-fail

@@ -76,12 +76,14 @@ step equiv-ec_pair make equiv-pair
 step equiv-greengage_ec make equiv-top
 step equiv-rejects-bad-case make equiv-bad
 
-# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION
+# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION, SPARES
 step flat-timing make flat-timing
 step tm2-spacing make tm2-spacing
 step tm2-spacing-rejects-bad-case make tm2-spacing-bad
 step utilization make utilization
 step utilization-rejects-bad-case make utilization-bad
+step spares make spares
+step spares-rejects-bad-case make spares-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad

@@ -117,7 +117,9 @@ def trace_chains(components, nets, count, failures):
     for net, connections in nets.items():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
-    scan_flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)}
+    # Spare flops are held in reset with their scan inputs tied, off every chain.
+    spares = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    scan_flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)} - spares
 
     # next_stage: from a net, through buffers only, to the next scan input or the chain's output port
     def next_stage(net, out_port):
@@ -172,7 +174,8 @@ def trace_chains(components, nets, count, failures):
             net = net_of.get((inst, "Q"))
         through = f" and {blocks} partition" if blocks else ""
         failures.check(ended and length + blocks > 0, f"scan chain {chain} runs from {port} to {out_port} through {length} flops{through}")
-    failures.check(reached == scan_flops, f"every scan flop is on a chain ({len(reached)} of {len(scan_flops)})")
+    failures.check(reached == scan_flops, f"every scan flop is on a chain ({len(reached)} of {len(scan_flops)}, "
+                   f"{len(spares)} spare flops apart)")
 
 
 def check_pair(args, die, components, pins, nets, sizes, failures):

@@ -32,6 +32,7 @@ blocks = sizes.pop("#blocks", set())
 units = None
 die = None
 cells = []
+spares = 0
 in_components = False
 text = open(args.def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -48,6 +49,7 @@ for name, master, x, y, orient in pattern.findall(component_text):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     cells.append((float(x) / units, float(y) / units, width, height, master in blocks))
+    spares += name.startswith("spare_")
 if not cells:
     sys.exit("no placed cells in the DEF")
 
@@ -115,6 +117,6 @@ height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
 view.save_image(args.output, args.width, height)
 
 total = rows * columns
-print(f"{args.def_file}: {len(cells)} cells, bins of {step} um, {columns} x {rows}")
+print(f"{args.def_file}: {len(cells) - spares} cells and {spares} spares, bins of {step} um, {columns} x {rows}")
 for number in range(10):
     print(f"density {number * 10:3d}-{number * 10 + 10:3d}%: {counts[number]:6d} bins ({100 * counts[number] / total:.1f}%)")

@@ -609,12 +609,16 @@ def main():
         if record["end"] != expected_end:
             text += f", expected {expected_end}"
         verdict(record["end"] == expected_end, text, "trace")
+    # Spare flops are held in reset with their scan inputs tied, off every chain.
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    flops -= spares
     missing = sorted(flops - set(on_chains))
     doubled = sorted(flop for flop, bits in on_chains.items() if len(bits) > 1)
     verdict(not missing and not doubled,
             f"cover {len(on_chains)} of {len(flops)} scan flops on a chain"
             + (f", {len(missing)} on none (first {missing[0]})" if missing else "")
-            + (f", {len(doubled)} on two" if doubled else ""), "cover")
+            + (f", {len(doubled)} on two" if doubled else "")
+            + f", {len(spares)} spare flops apart", "cover")
 
     # SIMULATION
     if not args.sim:

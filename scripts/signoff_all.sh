@@ -16,7 +16,7 @@ signoff run signoff/ec_pair.toml "${extra[@]}" -j "$jobs" --out build/signoff/ec
 signoff run signoff/greengage_ec.toml "${extra[@]}" -j "$jobs" --out build/signoff/greengage_ec || status=1
 
 # OWN CHECKS
-for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization \
+for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization spares \
     timing-figures timing-figures-bad pictures; do
   make "$target" || status=1
 done

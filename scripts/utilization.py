@@ -5,6 +5,7 @@ import re
 import sys
 
 FILLERS = re.compile(r"^sg13g2_(fill|decap)_")
+SPARES = "spare_"
 
 
 # LEF
@@ -89,7 +90,8 @@ def core_area(design, sites):
 
 
 def areas(design, masters):
-    figures = {"cells": 0, "cell_area": 0.0, "fill": 0, "fill_area": 0.0, "macros": {}, "unknown": set()}
+    figures = {"cells": 0, "cell_area": 0.0, "spares": 0, "spare_area": 0.0, "fill": 0, "fill_area": 0.0,
+               "macros": {}, "unknown": set()}
     for name, master in design["components"]:
         if master not in masters or masters[master].get("size") is None:
             figures["unknown"].add(master)
@@ -101,6 +103,9 @@ def areas(design, masters):
         elif FILLERS.match(master):
             figures["fill"] += 1
             figures["fill_area"] += area
+        elif name.startswith(SPARES):
+            figures["spares"] += 1
+            figures["spare_area"] += area
         else:
             figures["cells"] += 1
             figures["cell_area"] += area
@@ -139,7 +144,7 @@ def main():
     partition = read_def(args.partition)
     pair = areas(partition, masters)
     pair_core = core_area(partition, sites)
-    pair_used = pair["cell_area"] + pair["macro_area"]
+    pair_used = pair["cell_area"] + pair["spare_area"] + pair["macro_area"]
     rows = [(partition["name"], "own", pair_core, pair, pair_used)]
 
     # TOP
@@ -147,21 +152,24 @@ def main():
         top = read_def(args.top)
         block = areas(top, masters)
         top_core = core_area(top, sites)
-        rows.append((top["name"], "outline", top_core, block, block["cell_area"] + block["macro_area"]))
+        top_used = block["cell_area"] + block["spare_area"] + block["macro_area"]
+        rows.append((top["name"], "outline", top_core, block, top_used))
         copies = len(block["macros"].get(partition["name"], []))
         if not copies:
             raise SystemExit(f"error: {top['name']} holds no {partition['name']}")
         outline = sum(block["macros"][partition["name"]])
-        contents = block["cell_area"] + block["macro_area"] - outline + copies * pair_used
+        contents = top_used - outline + copies * pair_used
         rows.append((top["name"], "contents", top_core, block, contents))
 
-    print(f"{'level':<14}{'partitions':>11}{'core um2':>13}{'cells':>8}{'cell um2':>12}"
+    print(f"{'level':<14}{'partitions':>11}{'core um2':>13}{'cells':>8}{'cell um2':>12}{'spares':>8}{'spare um2':>11}"
           f"{'fill':>8}{'fill um2':>12}{'macros':>7}{'macro um2':>12}{'used':>8}")
     for name, counted, core, figures, used in rows:
         macros = sum(len(sizes) for sizes in figures["macros"].values())
         print(f"{name:<14}{counted:>11}{core:>13.0f}{figures['cells']:>8}{figures['cell_area']:>12.0f}"
+              f"{figures['spares']:>8}{figures['spare_area']:>11.0f}"
               f"{figures['fill']:>8}{figures['fill_area']:>12.0f}{macros:>7}{figures['macro_area']:>12.0f}"
               f"{100 * used / core:>7.1f}%")
+    print("cells are the logic without the spares and their ties; used counts both")
 
     # CHECKS
     for name, counted, core, figures, used in rows:

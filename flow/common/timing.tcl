@@ -129,23 +129,30 @@ proc report_block_area {path} {
   }
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   set cells 0
+  set spares 0
   foreach inst [$block getInsts] {
     set area [box_area [$inst getBBox]]
     if {[[$inst getMaster] isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
   }
+  set used [expr {$cell_area + $spare_area}]
 
   set channel [open $path w]
   puts $channel [format "core          %10.0f um2" $core]
   puts $channel [format "macros        %10.0f um2" $macro_area]
   puts $channel [format "cells         %10.0f um2, %d cells" $cell_area $cells]
-  puts $channel [format "rows          %10.0f um2, %.1f%% filled by cells" $row_area [expr {100 * $cell_area / $row_area}]]
-  puts $channel [format "utilization   %.1f%% of the core, cells and macros" [expr {100 * ($cell_area + $macro_area) / $core}]]
+  puts $channel [format "spares        %10.0f um2, %d cells with their ties" $spare_area $spares]
+  puts $channel [format "rows          %10.0f um2, %.1f%% filled by cells and spares" $row_area [expr {100 * $used / $row_area}]]
+  puts $channel [format "utilization   %.1f%% of the core, cells, spares and macros" [expr {100 * ($used + $macro_area) / $core}]]
   puts $channel ""
   close $channel
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports
@@ -29,6 +30,8 @@ scan_stitch $chains 60 sg13g2_buf_2
 # tie of its own beside it before the fanout repair would buffer the net.
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+# The spares share their ties, so they come after the tie repair.
+add_pair_spares $build/spares.tsv
 estimate_parasitics -placement
 repair_design
 detailed_placement

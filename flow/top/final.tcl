@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 set results $::env(TOP_DIR)
 set reports $results/reports
@@ -31,4 +32,5 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   -fields {slew cap fanout} -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 report_design_area
+note [spare_summary]
 close_summary

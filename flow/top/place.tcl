@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. common spares.tcl]
 set start [clock seconds]
 set results $::env(TOP_DIR)
 set reports $results/reports
@@ -451,6 +452,10 @@ global_connect
 note "scan: [llength $flops] top flops in 8 chains, see scan_chains.rpt"
 step_done "scan stitching"
 
+# SPARE CELLS
+add_top_spares $results/spares.tsv
+step_done "spare cells"
+
 # REPAIR
 # Long wires from the north and south ports run up the channels, where the soft
 # blockages admit only these buffers.
@@ -515,6 +520,7 @@ foreach row [$block getRows] {
 }
 note "strip: [format %.0f $strip_cells] um2 of cells in [format %.0f $strip_rows] um2 of rows, [format %.1f [expr {100 * $strip_cells / $strip_rows}]]%"
 note "channels: $channel_count cells, [format %.0f $channel_cells] um2, [llength $channel_misfits] that are not buffers [lrange $channel_misfits 0 9]"
+note [spare_summary]
 report_design_area
 
 note "setup at [file rootname [file tail $::env(CELL_LIB)]], ideal clocks:"
