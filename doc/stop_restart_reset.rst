@@ -8,7 +8,7 @@ The specification gives the rules (sections Clocks, Resets, LPI quiet and wake, 
 
 These notes collect what the testbench shows of that behaviour on the RTL.
 The tables below are generated from the run logs.
-They were made by ``make bench-report`` on commit 66d175c with uncommitted bench changes.
+They were made by ``make bench-report`` on commit 5f6ec93 with uncommitted bench changes.
 
 What the bench compares
 -----------------------
@@ -184,12 +184,26 @@ Each fault went into the design and the model alike, so that the model compariso
    * - ``dec_sample_valid`` held low while any partition is in reset, with the valid prediction taken out of the bench, ``reset_traffic``
      - ``dec_sample_valid low in 8 cycles while partition 0 retrained``
 
-``make bench-report-bad`` shows the table script rejecting a failed run, a missing table line and a missing log.
+``make bench-report-bad`` gives the table script thirteen copies of the logs, each with one fault, and passes only if each copy is rejected for its own fault.
+The faults are a failed run, a missing table line, a missing log, and one value past each count or limit that the script checks:
+
+- a first valid sample 17 cycles after wake
+- a drain cycle with no wake
+- 199 of 260 samples predicted after a stop
+- no read of an old kept word
+- a missing offset in a reset sweep
+- a 39 ns pulse
+- partition accesses that were all answered OK
+- a partition left out of the retrain
+- a retrain that lost a running partition's coefficient
+- no partition reset released in quiet
+
+The failing lines are in ``runs/bench_report_thresholds.rst``.
 
 Not covered
 -----------
 
-- The coverage checks of the new sections (the counts of predicted samples and of kept words) and the quiet-reset lines were not run against a faulty copy.
+- The bench's own checks of the counts (predicted samples and kept words after a stop) and of the quiet-reset release were not run against a faulty design. Only the report's checks of the same counts were seen to fail, on faulty copies of the logs.
 - Reset pulses shorter than 40 ns are not tried, since the specification does not allow them.
 - Reset edges never meet a clock edge in simulation, so the synchronizers' metastability is not exercised.
 - With LMS moving, the state across a stop is judged by the model alone, because the bench cannot follow the coefficients.

@@ -47,17 +47,35 @@ $(BENCH_REPORT_LOGS): $(BENCH_REPORT_DIR)/logs/%.log: $(BENCH_REPORT_DIR)/files.
 bench-report: $(BENCH_REPORT_LOGS) ## the twelve testbench runs on the RTL, then the stop, restart and reset tables
 	$(BENCH_TABLES) $(BENCH_REPORT_DIR)/logs --out $(BENCH_REPORT_DOC) --command "make bench-report"
 
-# Three copies of the logs, each with one fault: a run that failed, the wake lines
-# of the quiet state removed, and a run without its log.
+# BAD CASES
+# Every case is a copy of the logs with one fault, and it passes only if the tables
+# reject it with the problem given. $(call BENCH_FAULT,CASE,RUN,SED SCRIPT,PROBLEM)
+# changes the log of one run. Neither the script nor the problem may hold a comma.
 BENCH_BAD_DIR = $(BENCH_REPORT_DIR)/bad
 
-bench-report-bad: $(BENCH_REPORT_LOGS) ## the tables must reject a failed run, a missing table line and a missing log
+define BENCH_FAULT
+	@echo "== $(1): $(2).log, $(3)"
+	@mkdir -p $(BENCH_BAD_DIR)/$(1) && cp $(BENCH_REPORT_LOGS) $(BENCH_BAD_DIR)/$(1)/
+	sed -i '$(3)' $(BENCH_BAD_DIR)/$(1)/$(2).log
+	$(BENCH_TABLES) $(BENCH_BAD_DIR)/$(1) --out $(BENCH_BAD_DIR)/$(1).rst --expect-reject '$(4)'
+endef
+
+bench-report-bad: $(BENCH_REPORT_LOGS) ## the tables must reject a failed run, missing lines or logs and counts past their limits
 	rm -rf $(BENCH_BAD_DIR)
-	for fault in failed line log; do mkdir -p $(BENCH_BAD_DIR)/$$fault && cp $(BENCH_REPORT_LOGS) $(BENCH_BAD_DIR)/$$fault/; done
-	sed -i 's/^BENCH PASS$$/BENCH FAIL cycle 4000 time 32000000: dut and model disagree/' $(BENCH_BAD_DIR)/failed/reset_sym.log
-	sed -i '/^TABLE lpi_wake .* state=QUIET /d' $(BENCH_BAD_DIR)/line/lpi.log
+	$(call BENCH_FAULT,failed,reset_sym,s/^BENCH PASS$$/BENCH FAIL cycle 4000 time 32000000: dut and model disagree/,BENCH FAIL)
+	$(call BENCH_FAULT,line,lpi,/^TABLE lpi_wake .* state=QUIET /d,no wake in quiet)
+	@echo "== log: quiet_reset.log removed"
+	@mkdir -p $(BENCH_BAD_DIR)/log && cp $(BENCH_REPORT_LOGS) $(BENCH_BAD_DIR)/log/
 	rm $(BENCH_BAD_DIR)/log/quiet_reset.log
-	for fault in failed line log; do \
-	  echo "== $$fault"; \
-	  $(BENCH_TABLES) $(BENCH_BAD_DIR)/$$fault --out $(BENCH_BAD_DIR)/$$fault.rst --expect-reject || exit 1; \
-	done
+	$(BENCH_TABLES) $(BENCH_BAD_DIR)/log --out $(BENCH_BAD_DIR)/log.rst --expect-reject 'quiet_reset: no log'
+
+	$(call BENCH_FAULT,wake_limit,lpi,/^TABLE lpi_wake loop=31 .* state=QUIET /s/ first_valid=[0-9]* / first_valid=17 /,limit 16)
+	$(call BENCH_FAULT,drain_wake,lpi,/^TABLE lpi_wake loop=31 .* state=DRAIN k=17 /d,no wake in the drain cycles with k = [17])
+	$(call BENCH_FAULT,predicted,lpi,/^TABLE lpi_state .* position=100 /s/ predicted=[0-9]* / predicted=199 /,predicted 199 of 260 samples)
+	$(call BENCH_FAULT,kept_words,lpi,/^TABLE lpi_state .* position=250 /s/ kept_old=[0-9]* / kept_old=0 /,read no old or no new kept word)
+	$(call BENCH_FAULT,sweep_offset,reset_mgmt,/^TABLE reset_sweep .* transfer=read offset=3 /d,the read sweep does not cover every offset)
+	$(call BENCH_FAULT,sweep_pulse,reset_both,/^TABLE reset_sweep .* transfer=write offset=2 /s/ pulse_ns=[0-9.]* / pulse_ns=39.00 /,pulse of 39.00 ns)
+	$(call BENCH_FAULT,access,hazards,/^TABLE pair_access /s/ status=REFUSED / status=OK /,both OK and REFUSED)
+	$(call BENCH_FAULT,retrain,reset_traffic,/^TABLE retrain partition=3 /d,does not reset each partition once)
+	$(call BENCH_FAULT,retrain_kept,reset_traffic,/^TABLE retrain partition=1 /s/ others_kept=[0-9]*/ others_kept=2/,dropped valid or lost)
+	$(call BENCH_FAULT,quiet_release,quiet_reset,/^TABLE quiet_reset .* state=QUIET /s/ released=[0-9]* / released=0 /,no partition reset released in quiet)

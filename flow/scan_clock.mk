@@ -20,8 +20,12 @@ SCAN_CLOCK = python3 scripts/scan_clock.py --design designs/greengage_ec.json --
 scan-clock-rtl: ## latency run on the RTL, its scan section capturing on clk_scan
 	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock
 
-# The held mux leaves the datapath and the partitions on clk_sym, so dec_sample
-# runs ahead of the clk_scan count from the first compared cycle.
-scan-clock-bad: ## the latency run's scan section must reject the clk_sym mux held at clk_func
-	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock_bad \
-	  --hold-mux rtl/greengage_ec.sv:u_clock_mux_sym --expect-reject
+# A held clk_sym mux leaves the datapath and the partitions on clk_sym, so
+# dec_sample runs ahead of the clk_scan count from the first compared cycle. A held
+# clk_mgmt mux leaves the configuration port on the stopped clk_mgmt, so the ID read
+# sent in scan mode is never answered.
+scan-clock-bad: ## the latency run's scan section must reject either clock mux held at clk_func
+	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock_bad/sym \
+	  --hold-mux rtl/greengage_ec.sv:u_clock_mux_sym --expect-reject dec_sample
+	$(SCAN_CLOCK) --work $(SCAN_CLOCK_BUILD)/checks/scan_clock_bad/mgmt \
+	  --hold-mux rtl/greengage_ec.sv:u_clock_mux_mgmt --expect-reject "the ID read"

@@ -12,6 +12,8 @@ FAILURE = re.compile(r"^(BENCH FAIL|CHECK FAILED|MISMATCH|PREDICTION)\b")
 TRAILER = re.compile(r"^run exit (\S+) wall (\d+) ms$")
 SUMMARY = re.compile(r"^compares (\d+), predicted samples (\d+) \(skipped (\d+)\)$")
 WAKE_LIMIT = 16
+PASS_SAMPLES = 260                           # cycles of the pass after wake that the bench checks
+PREDICTED_LIMIT = 200
 PULSE_NS = 40.0
 NEEDED = {
     "lpi": ["lpi_wake", "lpi_stop", "lpi_state"],
@@ -125,6 +127,9 @@ def check_rows(runs, problems):
     for row in runs.get("lpi", []):
         if row["table"] == "lpi_state" and not (row["kept_old"] and row["kept_new"]):
             problems.append(f"lpi: stop at position {row['position']} read no old or no new kept word")
+        if row["table"] == "lpi_state" and row["predicted"] < PREDICTED_LIMIT:
+            problems.append(f"lpi: stop at position {row['position']} predicted {row['predicted']} of "
+                            f"{PASS_SAMPLES} samples, fewer than {PREDICTED_LIMIT}")
     for name in ("reset_mgmt", "reset_sym", "reset_both"):
         sweep = [row for row in runs.get(name, []) if row["table"] == "reset_sweep"]
         for transfer in ("write", "read"):
@@ -307,8 +312,8 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "designs/greengage_ec.json")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
     parser.add_argument("--command", default="scripts/bench_tables.py", help="the command that made the logs")
-    parser.add_argument("--expect-reject", action="store_true",
-                        help="pass only if the logs are rejected; nothing is written")
+    parser.add_argument("--expect-reject", metavar="TEXT",
+                        help="pass only if the logs are rejected with a problem that contains TEXT; nothing is written")
     args = parser.parse_args()
 
     problems = []
@@ -329,7 +334,7 @@ def main():
                 problems.append(f"{name} is not a run of {args.design}")
         if not problems:
             check_rows(runs, problems)
-        text = None if problems or args.expect_reject else render(runs, summaries, order, origin(args.command))
+        text = None if problems or args.expect_reject is not None else render(runs, summaries, order, origin(args.command))
     except Rejected as error:
         problems.append(str(error))
     except (OSError, ValueError, KeyError, AttributeError, subprocess.CalledProcessError) as error:
@@ -338,9 +343,11 @@ def main():
 
     for problem in problems:
         print("FAIL  " + problem)
-    if args.expect_reject:
-        print("the bad logs were rejected" if problems else "the bad logs were not rejected")
-        sys.exit(0 if problems else 1)
+    if args.expect_reject is not None:
+        expected = any(args.expect_reject in problem for problem in problems)
+        print("the bad logs were rejected" if expected else
+              f"the bad logs were not rejected for \"{args.expect_reject}\"")
+        sys.exit(0 if expected else 1)
     if problems:
         print(f"{len(problems)} failed, {args.out} not written")
         sys.exit(1)

@@ -11,8 +11,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import CLOCK_GATES, cell_models  # noqa: E402
 
-SCAN_MISMATCH = re.compile(
-    r"CHECK FAILED cycle \d+ time \S+: scan cycle (\d+): dec_sample(\d) is (-?\d+), expected (-?\d+)")
+SCAN_FAILURE = re.compile(r"CHECK FAILED cycle \d+ time \S+: scan cycle (\d+): (.*)")
+SCAN_SAMPLES = re.compile(r"scan mode: (\d+) samples followed clk_scan")
+SCAN_READ = re.compile(r"scan mode: the ID read was answered on clk_scan")
 
 
 def hold_mux(source, instance, out):
@@ -61,8 +62,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds")
     parser.add_argument("--hold-mux", metavar="FILE:INSTANCE",
                         help="tie this clock mux's select to 0 in a copy of the RTL")
-    parser.add_argument("--expect-reject", action="store_true",
-                        help="pass only if the scan section is the first to fail")
+    parser.add_argument("--expect-reject", metavar="TEXT",
+                        help="pass only if the first failed check is one of the scan section's and contains TEXT")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -106,7 +107,7 @@ def main():
     failures = [line.strip() for line in lines if "CHECK FAILED" in line or "BENCH FAIL" in line]
     passed = any(line.strip() == "BENCH PASS" for line in lines)
     figures = [line.strip() for line in lines if line.startswith("FIGURE ")]
-    scan = [line.strip() for line in lines if re.match(r"scan mode: \d+ samples followed clk_scan", line)]
+    scan = [line.strip() for line in lines if SCAN_SAMPLES.match(line) or SCAN_READ.match(line)]
     for line in figures + scan + failures[:4]:
         print("      " + line)
 
@@ -116,22 +117,27 @@ def main():
     # VERDICT
     if args.expect_reject:
         ended = any(line.startswith("BENCH FAIL") for line in failures)
-        first = SCAN_MISMATCH.match(failures[0]) if failures else None
-        if ended and first and figures:
-            finish(True, f"{where}: the held mux was rejected, first at scan cycle {first.group(1)}, "
-                         f"dec_sample{first.group(2)} {first.group(3)} against {first.group(4)}")
-        reason = "no failed check" if not failures else f"first failure is not a scan cycle mismatch: {failures[0]}"
+        first = SCAN_FAILURE.match(failures[0]) if failures else None
+        if ended and first and args.expect_reject in first.group(2) and figures:
+            finish(True, f"{where}: the held mux was rejected, first at scan cycle {first.group(1)}: "
+                         f"{first.group(2)}")
+        reason = ("no failed check" if not failures else
+                  f"the first failure is not a scan check on {args.expect_reject}: {failures[0]}")
         if not figures:
             reason += ", no latency figure, so the scan section was not reached"
         if not ended:
             reason += ", no BENCH FAIL"
         finish(False, f"{where}: the held mux was not rejected, {reason}")
 
-    samples = int(re.search(r"\d+", scan[0]).group()) if scan else 0
-    if status == 0 and passed and not failures and samples > 0:
-        finish(True, f"{where}: BENCH PASS, {samples} samples followed clk_scan")
+    counts = [int(SCAN_SAMPLES.match(line).group(1)) for line in scan if SCAN_SAMPLES.match(line)]
+    samples = counts[0] if counts else 0
+    read = any(SCAN_READ.match(line) for line in scan)
+    if status == 0 and passed and not failures and samples > 0 and read:
+        finish(True, f"{where}: BENCH PASS, {samples} samples followed clk_scan, the ID read was answered on it")
     finish(False, f"{where}: " + (failures[0] if failures else
-                                  "no BENCH PASS" if not passed else "the scan section compared no sample"))
+                                  "no BENCH PASS" if not passed else
+                                  "the scan section compared no sample" if samples == 0 else
+                                  "the scan section did not answer its ID read"))
 
 
 if __name__ == "__main__":

@@ -84,6 +84,7 @@ module tb;
   logic clk_mgmt = 1'b0;
   logic clk_scan = 1'b0;
   event mgmt_strobe;                         // 10 ps before each clk_mgmt rising edge
+  bit mgmt_stopped = 1'b0;                   // clk_mgmt stays low from its next period on
 
   initial begin
     real period_ns;
@@ -99,9 +100,13 @@ module tb;
     #(1.45);
     forever begin
       #(20.09);
-      ->mgmt_strobe;
-      #(0.01) clk_mgmt = 1'b1;
-      #(20.0) clk_mgmt = 1'b0;
+      if (mgmt_stopped) begin
+        #(20.01);
+      end else begin
+        ->mgmt_strobe;
+        #(0.01) clk_mgmt = 1'b1;
+        #(20.0) clk_mgmt = 1'b0;
+      end
     end
   end
 
@@ -1438,17 +1443,29 @@ module tb;
   // symbols, so every estimate is 0 and dec_sample is 4x of the sample 3 + s clk_scan
   // cycles earlier. The model has no scan, so it is not compared until a full reset
   // after scan mode.
+  // clk_mgmt is stopped for the whole section and an ID read is sent on the
+  // configuration port, so only clk_scan through u_clock_mux_mgmt can answer it.
   function automatic int scan_value(int q, int n);
     return ((n * 37 + q * 101) % 1000) - 500;
   endfunction
 
+  localparam int SCAN_READ_FROM = 20;        // scan cycle of the first request byte
+  localparam int SCAN_READ_BY = 60;          // scan cycle by which the response must be complete
+
   task automatic scan_clocking();
     int seen;
+    logic [7:0] request [3];
+    logic [7:0] response [4];
+    int sent;
+    int received;
+    int answered;
+    bit ready_seen;
     for (int p = 0; p < 4; p++) sym_mode[p] = SM_ZERO;
     smp_mode = XM_ZERO;
     reg_write(A_DELAY, delay_word(3, 4'hf, 24));
     reg_write(A_ADAPT, adapt_word(7, 7, 0));
     reg_write(A_CONTROL, 3);
+    mgmt_stopped = 1'b1;
     cycles(80);
     cmp_on = 1'b0;
     pred_en = 1'b0;
@@ -1457,6 +1474,15 @@ module tb;
     pcs_symbol_valid = 1'b1;
     dec_error_valid = 1'b0;
     seen = 0;
+
+    // ID read on the configuration port
+    request = '{8'h00, 8'(A_ID >> 8), 8'(A_ID)};
+    sent = 0;
+    received = 0;
+    answered = -1;
+    ready_seen = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_out_ready = 1'b1;
 
     // Partition B's line is filled with +2, then the partition is reset by a raw
     // pulse between two clk_scan edges (scan mode bypasses its synchronizer). With
@@ -1477,16 +1503,39 @@ module tb;
       pcs_symbol[1] = ((n >= 60 && n < 90) || n == 160) ? 3'd2 : 3'd0;
       for (int q = 0; q < 4; q++) dec_error[q] = 8'd100;
       dec_error_valid = n >= 100;
+
+      // a byte shown here is taken at the next clk_scan rising edge if ready is high now
+      if (dut_out_valid && received < 4) begin
+        response[received] = dut_out_data;
+        received++;
+        if (received == 4) answered = n;
+      end
+      if (cfg_in_valid && ready_seen) sent++;
+      cfg_in_valid = n >= SCAN_READ_FROM && sent < 3;
+      cfg_in_data = sent < 3 ? request[sent] : 8'd0;
+      ready_seen = dut_in_ready;
+      if (n == SCAN_READ_BY) begin
+        if (received < 4)
+          check(1'b0, $sformatf("scan cycle %0d: the ID read got %0d of 4 response bytes with clk_mgmt stopped", n, received));
+        else
+          check(response[0] == 8'h00 && {response[1], response[2], response[3]} == 24'('hEC00 << 8 | TAIL_TAPS),
+                $sformatf("scan cycle %0d: the ID read answered %02h %02h%02h%02h, expected 00 %06h", n,
+                          response[0], response[1], response[2], response[3], 24'('hEC00 << 8 | TAIL_TAPS)));
+      end
+
       if (n == 100) begin
         #(4.0) rst_pair_n[1] = 1'b0;
         #(4.0) rst_pair_n[1] = 1'b1;
       end
     end
     $display("scan mode: %0d samples followed clk_scan", seen);
+    if (answered >= 0)
+      $display("scan mode: the ID read was answered on clk_scan with clk_mgmt stopped, last byte at scan cycle %0d", answered);
 
     // back to functional mode through a full reset
     scan_en = 1'b0;
     scan_mode = 1'b0;
+    mgmt_stopped = 1'b0;
     reset_edge(0);
     rst_sym_n = 1'b0;
     rst_mgmt_n = 1'b0;

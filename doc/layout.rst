@@ -1,0 +1,21 @@
+greengage-ec layout
+===================
+
+The block holds the four copies of ``ec_pair`` in its corners and the top's own logic in a strip across the middle.
+The pictures are drawn by ``make pictures`` from the routed GDS and the partition's placed DEF of a build.
+The routed pictures show Metal2 to Metal4 alone, so that the signal wiring stands out above the power grid.
+
+.. figure:: images/greengage_ec.png
+
+   greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown).
+
+.. figure:: images/ec_pair.png
+
+   ec_pair, routed: the three SRAM tables with their pins facing the logic (Metal2 to Metal4 shown).
+
+.. figure:: images/ec_pair_density.png
+
+   ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the SRAM tables in grey.
+
+The README shows the block at 480 pixels wide (``doc/images/greengage_ec_small.png``).
+That copy was drawn from the routed GDS of a build of commit 5f6ec93 (``make final-top gds-top``), by the command of ``make pictures`` with a width of 480 (``scripts/layout_picture.py build/greengage_ec/final.gds doc/images/greengage_ec_small.png 480``).

@@ -4,14 +4,12 @@ greengage-ec is the echo and near-end crosstalk canceller of a 1000BASE-T PHY, i
 It subtracts echo and NEXT estimates from the four receive pairs' ADC samples, one cancelled sample per pair per cycle, and adapts its coefficients by sign-error LMS on the decoder's errors.
 The block is one transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM tables, a 39-tap direct-form echo tail, about 29,000 cells), hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
 
-![greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec.png)
+![greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
+
+Larger pictures of the block, of the partition and of its placement density are in `doc/layout.rst`.
 
 Release 1.0 is **signed off** at both levels: the whole sign-off command ends in SIGNOFF PASS at `ec_pair` and then at `greengage_ec` on one commit, with both die-area goals met.
 The figures below come from the release runs of commit 637b4dd (section Release 1.0); `runs/` records where each figure comes from.
-
-![ec_pair, routed: the three SRAM tables with their pins facing the logic (Metal2 to Metal4 shown)](doc/images/ec_pair.png)
-
-![ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the SRAM tables in grey](doc/images/ec_pair_density.png)
 
 ## Targets and results
 
