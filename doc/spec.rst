@@ -193,6 +193,62 @@ Each flop's reset pin needs far less, and no reset needs a clock edge while it i
 The release then takes two edges of the synchronizer's clock, and four for a partition.
 A partition whose clock is stopped in LPI quiet takes its reset at wake (see below).
 
+Reset trees
+~~~~~~~~~~~
+
+Each synchronized reset reaches its flops through a buffer tree that is built at placement from the output of the synchronizer's scan-bypass mux, after scan stitching and before the first repair.
+Every sink sits behind the same number of levels, and no driver takes more than the kit's fanout limit of 8.
+The tree's buffers and nets are marked dont_touch, so the later repairs leave it as built and cannot chain buffers through it again.
+Sinks are clustered by location, top-down: each buffer takes one cluster more than the fewest that can hold its sinks, up to its level's fanout, and the clusters are found by k-means with that capacity, seeded by bisection.
+A branching buffer stands at the centroid of what it drives.
+A level of fanout 1 is a repeater, placed on the line from its driver to its load, so that no wire of a tree is longer than about 570 um.
+Where the first level below the root is a repeater, it stands beside the mux, because a long wire driven by the mux2_1 can be flipped by a switching neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (synchronizer)
+     - sinks
+     - levels from the root, cell and fanout
+     - buffers
+   * - ``ec_pair`` (``u_reset_sync``)
+     - 2,381
+     - buf_8 x1, buf_8 x1, buf_16 x8, buf_8 x1, buf_8 x8, buf_4 x8, buf_2 x8
+     - 407
+   * - top, clk_sym (``u_rst_sym``)
+     - 373
+     - buf_16 x8, buf_8 x1, buf_8 x1, buf_8 x8, buf_2 x8
+     - 74
+   * - top, clk_mgmt (``u_rst_mgmt``)
+     - 64
+     - buf_8 x8, buf_2 x8
+     - 9
+   * - top, clk_mgmt (``u_rst_sym_mgmt``)
+     - 3
+     - buf_2 x8
+     - 1
+
+The levels follow from the sink counts and the die:
+
+* Partition. With a fanout of 8, 8\ :sup:`3` = 512 < 2,381 <= 8\ :sup:`4`, so four branching levels are needed.
+  The first branch (buf_16) stands at the centroid of all reset flops, some 770 um from the mux at the south edge, so two repeaters carry the reset there.
+  Its six branches are up to 660 um long, and each gets a repeater halfway.
+  Below them buf_8 and buf_4 drive up to eight buffers each over 300 and 230 um, and each buf_2 leaf drives up to eight reset pins (4.8 fF each) within about 110 um.
+  At about 0.15 to 0.35 ns a level at slow, the expected insertion is 1.2 to 1.4 ns at slow and about 0.5 ns at fast.
+* Top, clk_sym. The 373 flops lie in three groups: about 40 at the west edge, 220 around the centre of the strip and 115 at the east edge.
+  8\ :sup:`2` = 64 < 373 <= 8\ :sup:`3`, so three branching levels are needed.
+  The branches from the first buffer at the centroid run up to 1,700 um to the edge groups, and two repeater levels cut each into thirds.
+  The expected insertion is 0.8 to 1.0 ns at slow.
+* Top, clk_mgmt. The 64 flops of ``rst_mgmt_sync_n`` take exactly 8 x 8, so one buf_8 drives eight buf_2 leaves.
+  ``rst_sym_mgmt_n`` drives three logic inputs of the ``cfg_in_ready`` decode, no reset pins, and gets one buffer.
+
+Removal is the check that a faster tree tightens.
+Its slack is the synchronizer's clock-to-output, the mux and the shortest path through the tree, less the clock skew between the synchronizer and the sink, the hold uncertainty and the removal time.
+At fast everything but the tree comes to about +0.2 ns in the partition, so the margin is the tree's shortest path.
+With every sink behind all seven levels that path is 0.46 ns, which leaves about 0.66 ns of removal slack.
+A tree that is shallower towards the near sinks gives that margin back, and with no tree at all only about 0.2 ns would be left.
+The top's trees are shallower, so their removal slack at fast is smaller, about 0.5 ns for clk_sym and 0.35 ns for clk_mgmt.
+
 The configuration registers live in clk_sym only.
 The held address, data and response registers of the crossing have no reset, so a transfer in flight at a one-sided reset either completes exactly or is not performed, and is never performed with reset values (see the interface description).
 
@@ -431,7 +487,7 @@ Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, ho
   Only a register at the pins fits, so the macro clock branch is built early and the capture registers sit at the pins.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
-* Reset trees. About 5,000 sinks per partition sit behind the partition reset, and recovery and removal are checked at slow and fast in both modes.
+* Reset trees. 2,381 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in both modes.
 * Long top wires. West inputs and east outputs are registered at their own edge.
 
 Port budgets count from the mean clock arrival at the registers, so chip integration balances its tree to the block's insertion.

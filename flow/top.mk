@@ -47,7 +47,7 @@ $(TOP_DIR)/stamps/floorplan: top-stamps $(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_PAI
 	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_CELL_LIB))
 
 $(TOP_DIR)/stamps/place: top-stamps $(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LIB)
-	$(call top_stamp,$(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) flow/top/place.tcl \
+	$(call top_stamp,$(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) flow/top/place.tcl flow/common/reset_tree.tcl \
 	  flow/common/spares.tcl $(TOP_SDC) $(TOP_SDC_BUDGET) $(TOP_CELL_LIB) $(TOP_RC_TCL))
 
 $(TOP_DIR)/stamps/image: top-stamps $(TOP_DIR)/2_place.odb
@@ -106,7 +106,7 @@ $(TOP_DIR)/stamps/route: top-stamps $(TOP_DIR)/3_cts.odb
 	$(call top_stamp,$(TOP_DIR)/3_cts.odb flow/top/route.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_COMMON))
 
 $(TOP_DIR)/stamps/final: top-stamps $(TOP_DIR)/4_route.odb
-	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl flow/common/spares.tcl $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
+	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl flow/common/spares.tcl flow/common/reset_tree.tcl $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
 
 $(TOP_DIR)/stamps/gds: top-stamps $(TOP_DIR)/final.def
 	$(call top_stamp,$(TOP_DIR)/final.def flow/top/gds.py $(TOP_CELL_GDS) $(TOP_KLAYOUT_TECH) \

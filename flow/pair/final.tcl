@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. common timing.tcl]
 source [file join [file dirname [info script]] .. common clocks.tcl]
 source [file join [file dirname [info script]] .. common modes.tcl]
 source [file join [file dirname [info script]] .. common extraction.tcl]
+source [file join [file dirname [info script]] .. common reset_tree.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports $build/views
@@ -35,3 +36,4 @@ file delete $build/final_nominal.spef
 report_scene_slacks $build/reports/final_timing.txt "ec_pair, final, extracted"
 report_block_setup $build/reports/final_setup.txt "ec_pair, final, extracted" [block_macros]
 report_clock_tree $build/reports/final_clocks.txt {slow fast} [block_macros]
+reset_tree_report $build/reports/final_reset_tree.txt pair

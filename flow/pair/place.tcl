@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common reset_tree.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports
@@ -24,6 +25,10 @@ global_placement -timing_driven -density 0.60
 # SCAN CHAINS
 set chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 scan_stitch $chains 60 sg13g2_buf_2
+
+# RESET TREE
+reset_tree_build pair {u_reset_sync.g_retime.retime_second_n*} \
+  {{sg13g2_buf_8 1} {sg13g2_buf_8 1} {sg13g2_buf_16 8} {sg13g2_buf_8 1} {sg13g2_buf_8 8} {sg13g2_buf_4 8} {sg13g2_buf_2 8}}
 
 # REPAIR
 # Synthesis ties every unused macro input to one tie cell. Each pin gets a

@@ -31,6 +31,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes fast \
   -fields {slew cap fanout} -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+source [file join [file dirname [info script]] .. common reset_tree.tcl]
+reset_tree_report $reports/final_reset_tree.rpt {sym mgmt sym_mgmt}
 report_design_area
 note [spare_summary]
 close_summary
