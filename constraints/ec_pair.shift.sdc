@@ -47,7 +47,10 @@ set_output_delay {*}$scan -max 5.0 $functional_outputs
 set_output_delay {*}$scan -min 0.0 $functional_outputs
 
 # RESET
-# In shift rst_n reaches the flops through the synchronizer's scan bypass. It stays asynchronous, so one clk_scan period bounds it.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_scan]
-# rst_n is asynchronous at every flop it reaches, so there is no hold relation to check.
-set_false_path -hold -from [get_ports rst_n]
+# In shift rst_n reaches every flop through the synchronizer's scan bypass
+# and is held high. The tester changes the top's reset ports 0 to 5.0 ns
+# after the rising edge, and the top adds up to 3.0 ns of buffers, gate and
+# wire on the way to the partition pin, so recovery and removal are timed
+# from 0 to 8.0 ns. The minimum takes no credit for the top's path.
+set_input_delay {*}$scan -max 8.0 [get_ports rst_n]
+set_input_delay {*}$scan -min 0.0 [get_ports rst_n]

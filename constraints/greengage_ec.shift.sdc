@@ -44,7 +44,9 @@ set_output_delay {*}$scan -max 5.0 $functional_outputs
 set_output_delay {*}$scan -min 0.0 $functional_outputs
 
 # RESETS
-# In shift the raw resets reach the flops through the synchronizers' scan bypass. They stay asynchronous, so one clk_scan period bounds them.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}] -to [get_clocks clk_scan]
-# Raw resets are asynchronous at every flop they reach, so there is no hold relation to check.
-set_false_path -hold -from [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}]
+# In shift the raw resets reach the flops through the synchronizers' scan
+# bypass and are held high. The tester changes them 0 to 5.0 ns after the
+# rising edge, like every other input, so recovery and removal are timed from
+# that window.
+set_input_delay {*}$scan -max 5.0 [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}]
+set_input_delay {*}$scan -min 0.0 [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}]

@@ -149,13 +149,13 @@ clock     period   use
 ========  =======  ====================================================================
 clk_sym   8 ns     symbol clock from the AFE; gated per partition and for the top's datapath
 clk_mgmt  40 ns    management reference, asynchronous to clk_sym, always on
-clk_scan  20 ns    scan shift only, from a test pad
+clk_scan  20 ns    scan shift and capture, from a test pad
 ========  =======  ====================================================================
 
 ``clk_sym`` enters at the west edge, passes the scan clock mux (``ec_clock_mux``) and a trunk to the centre, and splits into a free-running branch and five gated ones.
 The free-running branch clocks the LPI controller, the configuration registers, the top's reset synchronizers and every input port register (west samples, north symbols and the S0 delay line, east errors).
 One clock gate (``ec_clock_gate``, an sg13g2_slgcp_1) sits beside each partition's clock pin, and one feeds the top's gated datapath (sample delay, S5, S6, E1).
-In ``shift`` the muxes select ``clk_scan`` and the gates' test enable is ``scan_en``.
+In ``shift`` and ``capture`` the muxes select ``clk_scan``, and the gates' test enable is ``scan_en``.
 
 Insertion is at most 2.7 ns from a partition's clock pin and 5.1 ns from the port, which leaves 2.4 ns from the port to the partition pins.
 Skew is at most 0.5 ns inside a partition and 0.8 ns over all registers of the block.
@@ -312,7 +312,7 @@ The partition's boundary:
 ==================  ===  =====  ==============================================================
 port                dir  width  meaning
 ==================  ===  =====  ==============================================================
-clk                 in   1      gated clk_sym in ``func``, clk_scan in ``shift``
+clk                 in   1      gated clk_sym in ``func``, clk_scan in ``shift`` and ``capture``
 rst_n               in   1      raw partition reset, ``rst_sym_n`` AND ``rst_pair_n[p]``
 scan_mode           in   1      reset bypass
 scan_en             in   1      shift enable
@@ -394,9 +394,41 @@ Scan
 Full scan uses sg13g2_sdfrbpq_1 wherever Q_N is unused.
 There are eight chains at the block ports, two through each partition (partition ports ``scan_in[1:0]`` and ``scan_out[1:0]``), each with a segment in the top.
 Scan flops are swapped in after the floorplan and stitched by location after the first global placement.
-In ``shift`` the clock muxes select ``clk_scan``, the gates are held open by ``scan_en``, and every synchronized reset is bypassed by its raw port (``scan_mode`` selects).
+Two test modes are timed beside ``func``.
+
+=========  ===========  =========  ==================================================================
+mode       scan_mode    scan_en    registers
+=========  ===========  =========  ==================================================================
+shift      1            1          every scan flop loads its chain predecessor, the gates are held open
+capture    1            0          every flop loads its functional D, the gates follow the LPI controller
+=========  ===========  =========  ==================================================================
+
+In both the clock muxes select ``clk_scan`` and every synchronized reset is bypassed by its raw port (``scan_mode`` selects).
+In capture the registers of clk_mgmt and clk_sym therefore share one clock, and the configuration crossing's request, acknowledge and held words are paths of that clock, with setup and hold checked like any other.
 Lockup latches (sg13g2_dllrq_1) sit where a chain leaves one clock tree for another, and no chain ends on a synchronizer's first stage.
 Scan ports are declared in the RTL and the outputs are tied low there.
+
+Resets in scan
+~~~~~~~~~~~~~~
+
+With ``scan_mode`` high the reset ports reach the flops' reset pins directly, so in shift and capture they are inputs of clk_scan, driven by the tester like every other input.
+The tester changes a reset port only in the first 5.0 ns after a rising clk_scan edge, counted from the clock's mean arrival at the block's registers as every port budget is.
+The window holds the tester's edge placement and the skew between its channels, so the reset ports may change anywhere in it and in any order.
+
+* In shift every reset is held high for the whole load and unload.
+* In capture a reset may be asserted in one cycle's window and released in a later one.
+  A release then lies at least 15 ns ahead of the next rising edge (recovery), and after the edge that opens its window (removal), which the reset tree's own delay covers.
+
+=================================================  =========  ====================================================
+port                                               level      window after the rising clk_scan edge
+=================================================  =========  ====================================================
+``rst_sym_n``, ``rst_mgmt_n``, ``rst_pair_n[3:0]``  top        0 to 5.0 ns
+``rst_n``                                          partition  0 to 8.0 ns, the top's window and up to 3.0 ns from
+                                                              the ports through the AND gate and the channel wire
+=================================================  =========  ====================================================
+
+The partition's window takes no credit at its lower end for the top's path, which at both corners is longer than the lag of the partition's registers behind the top's reference register.
+Recovery and removal are timed from these windows on every reset pin, at slow and fast, in shift and in capture.
 
 Floorplan
 ---------
@@ -487,7 +519,7 @@ Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, ho
   Only a register at the pins fits, so the macro clock branch is built early and the capture registers sit at the pins.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
-* Reset trees. 2,381 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in both modes.
+* Reset trees. 2,381 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in every mode.
 * Long top wires. West inputs and east outputs are registered at their own edge.
 
 Port budgets count from the mean clock arrival at the registers, so chip integration balances its tree to the block's insertion.

@@ -22,12 +22,13 @@ OWN_LIBS_fast = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # One session a mode and corner, so that each reads only its own Liberty.
 # A session that stops leaves its exit code, and the summary counts it.
 # A check with no path fails, except those listed here for a mode. In shift
-# every reset pin is driven by a raw reset port, which the SDC releases from
-# hold, so shift has no removal check.
+# and capture the raw reset ports are inputs of clk_scan, so every mode has
+# recovery and removal paths.
 FLAT_EMPTY_func =
-FLAT_EMPTY_shift = removal
+FLAT_EMPTY_shift =
+FLAT_EMPTY_capture =
 FLAT_DIR = $(OWN_DIR)/flat_timing
-FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast capture_slow capture_fast
 
 define flat_session
 	@rm -f $(FLAT_DIR)/$(1)_$(2).rpt $(FLAT_DIR)/$(1)_$(2).rc
@@ -66,7 +67,7 @@ define flat_summary
 endef
 
 .PHONY: flat-timing
-flat-timing: ## setup, hold, recovery and removal of the flat block, both modes at slow and fast
+flat-timing: ## setup, hold, recovery and removal of the flat block, every mode at slow and fast
 	@mkdir -p $(FLAT_DIR)
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
 	$(flat_summary)

@@ -3,6 +3,7 @@ PAIR_DIR     ?= $(or $(BUILD),build)/ec_pair
 PAIR_NETLIST ?= $(PAIR_DIR)/synth.v
 PAIR_SDC     ?= constraints/ec_pair.func.sdc
 PAIR_SHIFT_SDC ?= constraints/ec_pair.shift.sdc
+PAIR_CAPTURE_SDC ?= constraints/ec_pair.capture.sdc
 PAIR_VIEW_DB ?= $(PAIR_DIR)/final.odb
 PAIR_VIEW_SPEF ?= $(if $(filter %/final.odb,$(PAIR_VIEW_DB)),$(PAIR_DIR)/views/ec_pair)
 PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corner).spef)
@@ -42,7 +43,8 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 PAIR_ENV = THREADS=$(THREADS) PAIR_DIR=$(PAIR_DIR) PAIR_NETLIST=$(PAIR_NETLIST) PAIR_SDC=$(PAIR_SDC) \
-  PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_VIEW_DB=$(PAIR_VIEW_DB) PAIR_VIEW_SPEF=$(PAIR_VIEW_SPEF) \
+  PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_CAPTURE_SDC=$(PAIR_CAPTURE_SDC) \
+  PAIR_VIEW_DB=$(PAIR_VIEW_DB) PAIR_VIEW_SPEF=$(PAIR_VIEW_SPEF) \
   PAIR_CTS_ARGS='$(PAIR_CTS_ARGS)' \
   PAIR_CORE_SIZE='$(PAIR_CORE_SIZE)' KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
   KIT_MACRO_LEFS='$(KIT_MACRO_LEFS)' KIT_LIBS_SLOW='$(KIT_LIBS_SLOW)' KIT_LIBS_FAST='$(KIT_LIBS_FAST)' \
@@ -86,17 +88,17 @@ $(PAIR_DIR)/stamps/image: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/2_place.def flow/pair/image.tcl $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/cts: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/2_place.odb flow/pair/cts.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS))
+	$(call pair_stamp,$(PAIR_DIR)/2_place.odb flow/pair/cts.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS))
 
 $(PAIR_DIR)/stamps/route: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/3_cts.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS) \
+	$(call pair_stamp,$(PAIR_DIR)/3_cts.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS) \
 	  $(KIT_RCX_RULES))
 
 $(PAIR_DIR)/stamps/route_image: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/4_route.def flow/pair/image.tcl $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/final: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/4_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBS) \
+	$(call pair_stamp,$(PAIR_DIR)/4_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS) \
 	  $(KIT_RCX_RULES))
 
 $(PAIR_DIR)/stamps/gds: pair-stamps

@@ -78,6 +78,7 @@ TOP_CELL_LIB_FAST ?= $(TOP_KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TOP_PAIR_LIB_FAST ?= $(or $(BUILD),build)/ec_pair/views/ec_pair_fast.lib
 TOP_RCX_RULES ?= $(TOP_KIT_DIR)/rcx_patterns.rules
 TOP_SHIFT_SDC ?= constraints/greengage_ec.shift.sdc
+TOP_CAPTURE_SDC ?= constraints/greengage_ec.capture.sdc
 TOP_CELL_GDS ?= $(TOP_KIT_DIR)/gds/sg13g2_stdcell.gds
 TOP_KLAYOUT_TECH ?= $(TOP_KIT_DIR)/sg13g2.lyt
 TOP_PAIR_GDS ?= $(or $(BUILD),build)/ec_pair/final.gds
@@ -87,7 +88,7 @@ TOP_GDS_ALLOW_MISSING ?=
 KLAYOUT ?= klayout
 
 TOP_CORNER_ENV = CELL_LIB_FAST=$(TOP_CELL_LIB_FAST) PAIR_LIB_FAST=$(TOP_PAIR_LIB_FAST) RCX_RULES=$(TOP_RCX_RULES) \
-  TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
+  TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_CAPTURE_SDC=$(TOP_CAPTURE_SDC) CTS_ARGS='$(PNR_CTS_ARGS)'
 TOP_STAGE_COMMON = flow/top/stage.tcl $(TOP_SDC) $(TOP_SDC_BUDGET) $(TOP_CELL_LIB) $(TOP_CELL_LIB_FAST) \
   $(TOP_PAIR_LIB) $(TOP_PAIR_LIB_FAST) $(TOP_PAIR_LEF) $(TOP_RC_TCL)
 
@@ -103,10 +104,10 @@ $(TOP_DIR)/stamps/cts: top-stamps $(TOP_DIR)/2_place.odb
 	$(call top_stamp,$(TOP_DIR)/2_place.odb flow/top/cts.tcl tools/tools.mk $(TOP_STAGE_COMMON))
 
 $(TOP_DIR)/stamps/route: top-stamps $(TOP_DIR)/3_cts.odb
-	$(call top_stamp,$(TOP_DIR)/3_cts.odb flow/top/route.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_COMMON))
+	$(call top_stamp,$(TOP_DIR)/3_cts.odb flow/top/route.tcl $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_STAGE_COMMON))
 
 $(TOP_DIR)/stamps/final: top-stamps $(TOP_DIR)/4_route.odb
-	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl flow/common/spares.tcl flow/common/reset_tree.tcl $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
+	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl flow/common/spares.tcl flow/common/reset_tree.tcl $(TOP_CAPTURE_SDC) $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
 
 $(TOP_DIR)/stamps/gds: top-stamps $(TOP_DIR)/final.def
 	$(call top_stamp,$(TOP_DIR)/final.def flow/top/gds.py $(TOP_CELL_GDS) $(TOP_KLAYOUT_TECH) \

@@ -15,6 +15,10 @@ sdc = ["constraints/ec_pair.func.sdc"]
 name = "shift"
 sdc = ["constraints/ec_pair.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ec_pair.capture.sdc"]
+
 # PORT BUDGETS
 # Derived from the top's timing in the partition's own constraints.
 [[timing.port]]
@@ -51,8 +55,13 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "*"
@@ -65,6 +74,14 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
@@ -90,6 +107,12 @@ to = ["u_reset_sync.meta_n", "u_reset_sync.sync_n"]
 modes = ["func"]
 stages = 2
 reason = "Specification, Resets: the raw partition reset (rst_sym_n AND rst_pair_n[p]) asserts asynchronously and is released through the two-flop synchronizer ec_reset_sync on the partition clock; the SDC bounds it by one clk_sym period (set_max_delay 8.0) and has no hold relation for it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "Specification, Resets in scan: with scan_mode high the synchronizer is bypassed and rst_n reaches every flop's reset pin. The tester changes the top's reset ports 0 to 5.0 ns after a rising clk_scan edge and the top adds up to 3.0 ns, so rst_n is an input of clk_scan and the SDC times recovery and removal on every reset pin from 0 to 8.0 ns"
 
 # VIEWS
 [[rebuilt]]

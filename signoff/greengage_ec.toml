@@ -15,6 +15,10 @@ sdc = ["constraints/greengage_ec.func.sdc"]
 name = "shift"
 sdc = ["constraints/greengage_ec.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/greengage_ec.capture.sdc"]
+
 # PORT BUDGETS
 [[timing.port]]
 name = "scan_*"
@@ -25,6 +29,12 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
@@ -58,7 +68,8 @@ reason = "Specification, Scan: lockup latches (sg13g2_dllrq_1) sit where a chain
 
 # CROSSINGS
 # The specification's sections are those of the echo and NEXT canceller specification.
-# Every raw reset is asynchronous (set_max_delay and a hold false path in the SDC).
+# In func every raw reset is asynchronous (set_max_delay and a hold false path in the SDC). In shift and
+# capture the resets bypass the synchronizers and are inputs of clk_scan.
 [[crossing]]
 scheme = "reset"
 from = ["rst_sym_n"]
@@ -81,6 +92,12 @@ from = ["rst_pair_n", "rst_sym_n"]
 to = ["u_pair*.rst_n"]
 modes = ["func"]
 reason = "Specification, Resets: partition p's raw reset is rst_sym_n AND rst_pair_n[p]; it enters the partition's rst_n pin and is released inside by the two-flop synchronizer ec_reset_sync on the partition clock, which the partition's own crossing check judges (scheme reset, 2 stages); here the partition is a macro, so the check sees no flop; the SDC bounds the path by one clk_sym period"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_mgmt_n", "rst_pair_n"]
+modes = ["shift", "capture"]
+reason = "Specification, Resets in scan: with scan_mode high every synchronizer is bypassed, and the raw resets reach the top's reset pins and the partitions' rst_n pins. The tester changes them 0 to 5.0 ns after a rising clk_scan edge, so they are inputs of clk_scan and the SDC times recovery and removal on every reset pin from that window"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,20 +1,22 @@
 # MODES
-# Both modes are timed together behind the tree: func on the slow and fast
-# scenes that read_kit_libs made, shift on two scenes of its own. The SDC
-# asks for the mean register arrival, so the scenes of a mode must stand
-# before its SDC is read.
-proc read_block_modes {func_sdc shift_sdc} {
+# The three modes are timed together behind the tree: func on the slow and
+# fast scenes that read_kit_libs made, shift and capture on two scenes each
+# of their own. The SDC asks for the mean register arrival, so the scenes of
+# a mode must stand before its SDC is read.
+proc read_block_modes {func_sdc shift_sdc capture_sdc} {
   set ::clock_tree_built 1
   set_mode func
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
 
-  set_mode shift
-  foreach corner {slow fast} {
-    define_scene shift_$corner -mode shift -liberty $::env(KIT_LIBS_[string toupper $corner])
+  foreach {mode sdc} [list shift $shift_sdc capture $capture_sdc] {
+    set_mode $mode
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env(KIT_LIBS_[string toupper $corner])
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
   }
-  read_sdc $shift_sdc
-  set_propagated_clock [all_clocks]
   set_mode func
 }
 

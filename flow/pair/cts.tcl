@@ -20,6 +20,10 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_block_ports sg13g2_buf_2
+# Removal in scan asks for delay between rst_n and the synchronizer, and hold
+# repair would put its delay cell between the port and its buffer. The port
+# net is kept as it is, so that the delay goes behind the buffer.
+set_dont_touch [get_nets -of_objects [get_ports rst_n]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -42,7 +46,7 @@ detailed_placement
 # TIMING BEHIND THE TREE
 # The port budgets now count from the mean register arrival.
 estimate_parasitics -placement
-read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC)
+read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC) $::env(PAIR_CAPTURE_SDC)
 estimate_parasitics -placement
 report_scene_slacks $build/reports/cts_timing_before.txt "ec_pair after the clock tree, before repair"
 

@@ -30,7 +30,7 @@ write_corner_spefs $build/final_nominal.spef $build/views/ec_pair {slow fast typ
 # TIMING
 # The SDC picks its reference register from the extracted tree.
 read_spef $build/final_nominal.spef
-read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC)
+read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC) $::env(PAIR_CAPTURE_SDC)
 read_corner_spefs $build/views/ec_pair
 file delete $build/final_nominal.spef
 report_scene_slacks $build/reports/final_timing.txt "ec_pair, final, extracted"

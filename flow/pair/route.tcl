@@ -16,7 +16,7 @@ read_db $build/3_cts.odb
 set_kit_rc
 set_kit_dont_use
 estimate_parasitics -placement
-read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC)
+read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC) $::env(PAIR_CAPTURE_SDC)
 
 # LAYERS
 # Signals and clocks stay on Metal2 to Metal5. TopMetal1 holds the supply

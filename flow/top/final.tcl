@@ -15,10 +15,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 step_done "database"
 
 # PARASITICS
-# The kit's rules are nominal, so the extraction itself is the typical
-# corner. write_spef writes it again unscaled after the slow and fast reads.
+read_capture_mode
 read_routed_parasitics $results/final
-write_spef $results/final_typ.spef
 step_done "extraction"
 
 # REPORTS
@@ -33,6 +31,18 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 source [file join [file dirname [info script]] .. common reset_tree.tcl]
 reset_tree_report $reports/final_reset_tree.rpt {sym mgmt sym_mgmt}
+
+# CAPTURE REPORTS
+note_slack "final, capture" {capture_slow capture_fast}
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -scenes capture_fast \
+  -fields {slew cap fanout} -digits 3 > $reports/final_capture_hold.rpt
+foreach scene {capture_slow capture_fast} {
+  foreach kind {recovery removal} {
+    with_output_to_variable text [list report_check_types -$kind -scenes $scene]
+    regexp {asynchronous\s+([-0-9.]+)} $text -> slack
+    note "final, capture $scene: $kind WNS $slack ns"
+  }
+}
 report_design_area
 note [spare_summary]
 close_summary

@@ -89,6 +89,13 @@ foreach group {top pairs mgmt} {
 }
 step_done "clock balance"
 
+# CAPTURE
+read_capture_mode
+estimate_parasitics -global_routing
+note_slack "global route, capture" {capture_slow capture_fast}
+report_checks -path_delay min -scenes capture_fast -group_path_count 5 -format full_clock_expanded -digits 3 \
+  > $reports/groute_capture_hold.rpt
+
 # TIMING AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design
@@ -113,6 +120,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 note_slack "global route repaired"
+note_slack "global route repaired, capture" {capture_slow capture_fast}
 step_done "repair at global route"
 
 # ANTENNAS
@@ -148,6 +156,7 @@ set_propagated_clock [all_clocks]
 note_slack "extracted, shift"
 repair_timing -hold -hold_margin 0.05
 note_slack "extracted, shift repaired"
+note_slack "extracted, capture repaired" {capture_slow capture_fast}
 read_sdc $::env(TOP_SDC)
 delete_clock [get_clocks clk_scan]
 set_propagated_clock [all_clocks]
@@ -158,6 +167,7 @@ global_route -end_incremental
 route_again
 read_routed_parasitics
 note_slack "extracted, repaired"
+note_slack "extracted, repaired, capture" {capture_slow capture_fast}
 step_done "balance and hold on extracted routes"
 
 # FILL

@@ -13,6 +13,7 @@ proc open_stage {database tree_built} {
   read_top_corners
   read_db $database
   set ::clock_tree_built $tree_built
+  set_mode func
   read_sdc $::env(TOP_SDC)
   if {$tree_built} {
     set_propagated_clock [all_clocks]
@@ -306,15 +307,21 @@ proc read_routed_parasitics {{stem ""}} {
   set channel [open ${stem}_nominal.spef]
   set text [read $channel]
   close $channel
-  foreach {scene scale} {slow 1.12 fast 0.88} {
-    set channel [open ${stem}_$scene.spef w]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open ${stem}_$corner.spef w]
     puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $channel
-    read_spef -corner $scene ${stem}_$scene.spef
   }
-  file delete ${stem}_nominal.spef
-  if {!$keep} {
-    file delete ${stem}_slow.spef ${stem}_fast.spef
+  # A scene takes the file of the corner that ends its name (capture_fast: fast).
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    read_spef -corner $name ${stem}_[lindex [split $name _] end].spef
+  }
+  # The rules are nominal, so the unscaled file is the typical corner.
+  if {$keep} {
+    file rename -force ${stem}_nominal.spef ${stem}_typ.spef
+  } else {
+    file delete ${stem}_nominal.spef ${stem}_slow.spef ${stem}_fast.spef
   }
 }
 
@@ -488,6 +495,20 @@ proc balance_shift {{lead 0.0}} {
   return [delay_before $groups $targets mgmt clk_mgmt]
 }
 
+# CAPTURE MODE
+# Capture is timed in a mode of its own beside the session's, on a slow and
+# a fast scene, so that every later repair holds it too. There the former
+# clk_mgmt and clk_sym registers share clk_scan, and the crossings' hold is
+# checked.
+proc read_capture_mode {} {
+  set_mode capture
+  define_scene capture_slow -mode capture -liberty [list $::env(CELL_LIB) $::env(PAIR_LIB)]
+  define_scene capture_fast -mode capture -liberty [list $::env(CELL_LIB_FAST) $::env(PAIR_LIB_FAST)]
+  read_sdc $::env(TOP_CAPTURE_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # CLOCK REPORT
 # Arrivals at every sink of clk_sym at each corner. A partition's registers
 # lie between its pin's arrival plus the view's min and max tree paths.
@@ -553,8 +574,8 @@ proc scene_slack {scene} {
   return $result
 }
 
-proc note_slack {stage} {
-  foreach scene {slow fast} {
+proc note_slack {stage {scenes {slow fast}}} {
+  foreach scene $scenes {
     lassign [scene_slack $scene] setup total hold hold_total
     note [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $scene $setup $total $hold $hold_total]
   }

@@ -68,7 +68,7 @@ Later commits add documents, generated tables and the refresh digit proof, and c
 - The sign-off command still counts two mutants of the refresh unit as survivors at the top (29 of 30 and 19 of 20 caught, above its bars). A proof on the refresh unit alone shows both equivalent, since digit 3 of the refresh address never passes 2 (runs/refresh_digit_proof.rst). It runs on open tools, because the equivalence checker left both undecided, and it is argued, not proved, that the unit's result carries over to the top.
 - The flow's SPEF corners are scaled from one nominal extraction (capacitance times 1.12 and 0.88), since the kit's extraction rules are nominal only. Sign-off does the same.
 - The flow's two-corner timing session reads slow paths a few percent fast, for a cause not found. The partition is repaired to a 0.35 ns setup margin to cover it (runs/closure.rst).
-- Capture (`scan_mode` high, `scan_en` low) is simulated by the testbench but is not a timed mode.
+- Capture (`scan_mode` high, `scan_en` low) is now timed at both levels, and the resets are timed to clk_scan in shift and capture (runs/capture_mode.rst).
 - The latency run's scan section does not see a fault in the clk_mgmt clock mux, and leaves the gates' scan-enable pins to the scan-shift simulation (runs/scan_clocking.rst).
 - At the top, the partition reset's crossing is listed as scheme other and not verified there, because the synchronizer lies inside the partition; the partition's own run verifies it.
 - The router's timer refers output hold budgets differently from sign-off in a flat session, so the own flat check runs on OpenSTA (`tools/README.rst`).
