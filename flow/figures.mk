@@ -15,9 +15,13 @@ FIG_PAIR_CROSSINGS = $(FIG_SIGNOFF)/ec_pair/crossings/crossings.tsv
 FIG_TOP_CROSSINGS = $(FIG_SIGNOFF)/greengage_ec/crossings/crossings.tsv
 
 # LIBERTY BY CORNER
-FIG_LIBS_slow = $(FIG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The cells' Liberty is the platform's copy, which the layout and sign-off
+# read. The kit's own copy is a later revision with cells 3 to 5% slower at
+# slow, and it read the partition's setup 0.2 to 0.35 ns short of sign-off.
+FIG_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+FIG_LIBS_slow = $(FIG_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FIG_KIT)/sg13g2_sram/lib/$(FIG_SRAM)_slow_1p08V_125C.lib
-FIG_LIBS_fast = $(FIG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FIG_LIBS_fast = $(FIG_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(FIG_KIT)/sg13g2_sram/lib/$(FIG_SRAM)_fast_1p32V_m55C.lib
 
 # INPUTS BY LEVEL

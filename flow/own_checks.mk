@@ -13,9 +13,11 @@ OWN_PAIR_DIR = $(OWN_BUILD)/ec_pair
 OWN_TOP_DIR = $(OWN_BUILD)/greengage_ec
 
 # LIBERTY BY CORNER
-OWN_LIBS_slow = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The cells' Liberty is the platform's copy, as in the layout and sign-off.
+OWN_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+OWN_LIBS_slow = $(OWN_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_slow_1p08V_125C.lib
-OWN_LIBS_fast = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+OWN_LIBS_fast = $(OWN_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_fast_1p32V_m55C.lib
 
 # FLAT TIMING

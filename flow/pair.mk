@@ -6,13 +6,13 @@ PAIR_SHIFT_SDC ?= constraints/ec_pair.shift.sdc
 PAIR_CAPTURE_SDC ?= constraints/ec_pair.capture.sdc
 PAIR_VIEW_DB ?= $(PAIR_DIR)/final.odb
 PAIR_VIEW_SPEF ?= $(if $(filter %/final.odb,$(PAIR_VIEW_DB)),$(PAIR_DIR)/views/ec_pair)
+PAIR_CORNERS := slow fast typ
 PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corner).spef)
 # The frozen core: 891,641 um2 of routed cells and macros at the RTL freeze
 # (commit 371bc84) over 0.66 is 1,350,971 um2; the 3:2 die then gives 240 rows
 # of 3.78 um and 3091 sites of 0.48 um, 1483.68 x 907.20 um (66.2%).
 # Empty, the floorplan derives the core from the netlist instead.
 PAIR_CORE_SIZE ?= 1483.68 907.20
-PAIR_CORNERS := slow fast typ
 
 # KIT
 FLOW_HOME      ?= /opt/orfs/flow
@@ -98,8 +98,14 @@ $(PAIR_DIR)/stamps/route_image: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/4_route.def flow/pair/image.tcl $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/final: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/4_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS) \
-	  $(KIT_RCX_RULES))
+	$(call pair_stamp,$(PAIR_DIR)/4_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_LIBS))
+
+$(PAIR_DIR)/stamps/extract: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/final.def flow/pair/extract.tcl $(PAIR_COMMON) $(PAIR_LEFS) $(KIT_RCX_RULES))
+
+$(PAIR_DIR)/stamps/final_timing: pair-stamps
+	$(call pair_stamp,$(PAIR_DIR)/final.odb $(PAIR_SPEFS) flow/pair/final_timing.tcl $(PAIR_COMMON) $(PAIR_SDC) \
+	  $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS))
 
 $(PAIR_DIR)/stamps/gds: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/final.def flow/pair/gds.py $(KIT_LYT) $(PAIR_LEFS) $(KIT_GDS))
@@ -164,16 +170,36 @@ $(PAIR_DIR)/reports/route.png: $(PAIR_DIR)/stamps/route_image
 	  || { tail -20 $(PAIR_DIR)/logs/4_route_image.log; exit 1; }
 
 # FINAL
-PAIR_FINAL := $(PAIR_DIR)/final.odb $(PAIR_DIR)/final.def $(PAIR_DIR)/final.v $(PAIR_DIR)/final.gds $(PAIR_SPEFS)
+PAIR_FINAL := $(PAIR_DIR)/final.odb $(PAIR_DIR)/final.def $(PAIR_DIR)/final.v $(PAIR_DIR)/final.gds $(PAIR_SPEFS) \
+  $(PAIR_DIR)/reports/final_timing.txt
 
-final-pair: $(PAIR_FINAL) ## final database, DEF, netlist, GDS and SPEF of ec_pair
+final-pair: $(PAIR_FINAL) ## final database, DEF, netlist, GDS, SPEF and timing reports of ec_pair
 
 $(PAIR_DIR)/stamps/final: $(PAIR_DIR)/4_route.odb
 
 $(PAIR_DIR)/final.odb: $(PAIR_DIR)/stamps/final
 	$(call pair_run,5_final,flow/pair/final.tcl)
 
-$(PAIR_DIR)/final.def $(PAIR_DIR)/final.v $(PAIR_SPEFS): $(PAIR_DIR)/final.odb
+$(PAIR_DIR)/final.def $(PAIR_DIR)/final.v: $(PAIR_DIR)/final.odb
+
+# The router's own extraction puts about 14% more capacitance on short nets
+# than sign-off's, so OpenROAD extracts the routed DEF as sign-off does.
+$(PAIR_DIR)/stamps/extract: $(PAIR_DIR)/final.def
+
+$(PAIR_DIR)/views/ec_pair_slow.spef: $(PAIR_DIR)/stamps/extract
+	@mkdir -p $(PAIR_DIR)/logs
+	@echo "flow/pair/extract.tcl -> $(PAIR_DIR)/logs/5_extract.log"
+	@start=$$(date +%s); \
+	  $(PAIR_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/pair/extract.tcl \
+	    > $(PAIR_DIR)/logs/5_extract.log 2>&1 || { tail -20 $(PAIR_DIR)/logs/5_extract.log; exit 1; }; \
+	  echo "5_extract: $$(( $$(date +%s) - start )) s" | tee -a $(PAIR_DIR)/logs/5_extract.log
+
+$(filter-out %_slow.spef,$(PAIR_SPEFS)): $(PAIR_DIR)/views/ec_pair_slow.spef
+
+$(PAIR_DIR)/stamps/final_timing: $(PAIR_DIR)/final.odb $(PAIR_SPEFS)
+
+$(PAIR_DIR)/reports/final_timing.txt: $(PAIR_DIR)/stamps/final_timing
+	$(call pair_run,5_final_timing,flow/pair/final_timing.tcl)
 
 $(PAIR_DIR)/stamps/gds: $(PAIR_DIR)/final.def
 

@@ -141,3 +141,15 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 4,433
      - 66,690
      - closure.rst, signoff_figures.rst
+   * - 6
+     - 5f6ec93 with the changes of correlation.rst
+     - ec_pair
+     - rebuilt with sign-off's extraction and a 0.05 ns setup margin, sign-off slack group only
+     - +0.421
+     - 0
+     - +0.127
+     - 1 gcell edge (global route)
+     - 0
+     - 32,602
+     - 439,226
+     - correlation.rst

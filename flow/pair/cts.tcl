@@ -53,13 +53,12 @@ report_scene_slacks $build/reports/cts_timing_before.txt "ec_pair after the cloc
 # REPAIR
 # The SRAM inputs ask up to 0.9 ns of hold at slow, so hold is repaired
 # with 0.1 ns in hand at every scene.
-# The two-corner session reads slow paths a few percent faster than a
-# session with the slow corner alone, which is how sign-off and the flat
-# check time them (u_table_refresh.write_echo[5]: +0.31 against -0.002 ns at
-# the first layout on the frozen outline). Setup is repaired to 0.35 ns here
-# for that reason.
+# Setup is repaired to 0.05 ns. The final session reads the worst
+# endpoints within 0.001 ns of sign-off, and endpoints under 1 ns here lost
+# at most 0.01 ns from these estimates to sign-off, one SRAM read aside
+# (runs/correlation.rst).
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 0.35
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -43,7 +43,7 @@ The figures below come from the release runs of commit 637b4dd (section Release 
 Slack per level, mode and corner is in `runs/signoff_figures.rst` (sign-off's own figures) and `runs/timing_figures.rst` (the project's timing sessions, with TNS and the clock-gating checks, which sign-off does not report).
 Every slack there is positive, so every TNS is 0.
 The reset trees, gate enables, clock arrivals per partition and the synchronizers' stages are in `doc/stop_restart_reset.rst`, with the testbench's stop, restart and reset results.
-The flow's own slack at the slow corner reads a few percent optimistic (runs/closure.rst, Flat timing at slow), so only sign-off's figures and the own timing sessions are quoted here.
+The figures of release 1.0 came from sessions that read two revisions of the cells' Liberty and two extractions, so the flow, the own timing sessions and sign-off disagreed by up to 0.33 ns at slow. They now read the same files and agree within 0.001 ns on the partition (runs/correlation.rst), but the figures above have not been made again.
 
 The RTL is frozen at commit 371bc84, unchanged since.
 
@@ -67,7 +67,7 @@ Later commits add documents, generated tables and the refresh digit proof, and c
 
 - The sign-off command still counts two mutants of the refresh unit as survivors at the top (29 of 30 and 19 of 20 caught, above its bars). A proof on the refresh unit alone shows both equivalent, since digit 3 of the refresh address never passes 2 (runs/refresh_digit_proof.rst). It runs on open tools, because the equivalence checker left both undecided, and it is argued, not proved, that the unit's result carries over to the top.
 - The flow's SPEF corners are scaled from one nominal extraction (capacitance times 1.12 and 0.88), since the kit's extraction rules are nominal only. Sign-off does the same.
-- The flow's two-corner timing session reads slow paths a few percent fast, for a cause not found. The partition is repaired to a 0.35 ns setup margin to cover it (runs/closure.rst).
+- The partition is now repaired to a 0.05 ns setup margin, and its SPEF is extracted as sign-off extracts it (runs/correlation.rst). The top's SPEF still comes from the router's own extraction. Synthesis still maps on the kit's later revision of the cells' Liberty, which reads cells 3 to 5% slower than the copy that the layout and sign-off read.
 - Capture (`scan_mode` high, `scan_en` low) is now timed at both levels, and the resets are timed to clk_scan in shift and capture (runs/capture_mode.rst).
 - The latency run's scan section does not see a fault in the clk_mgmt clock mux, and leaves the gates' scan-enable pins to the scan-shift simulation (runs/scan_clocking.rst).
 - At the top, the partition reset's crossing is listed as scheme other and not verified there, because the synchronizer lies inside the partition; the partition's own run verifies it.
