@@ -42,7 +42,7 @@ fig_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(FIG_LIBS_$(3))" SDC=$(call FI
   PAIR_CROSSINGS=$(FIG_PAIR_CROSSINGS) TOP_CROSSINGS=$(FIG_TOP_CROSSINGS)
 
 FIG_LEVELS = ec_pair greengage_ec flat
-FIG_MODES = func shift
+FIG_MODES = func shift capture
 FIG_CORNERS = slow fast
 FIG_SESSIONS = $(foreach level,$(FIG_LEVELS),$(foreach mode,$(FIG_MODES),$(foreach corner,$(FIG_CORNERS),$(level)_$(mode)_$(corner))))
 FIG_OUTPUTS = $(FIG_SESSIONS:%=$(FIG_DIR)/sessions/%.txt)

@@ -8,7 +8,7 @@ read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 status=0
 
 # LAYOUTS FROM A CLEAN BUILD
-make final-pair views-pair gds-top final-top clock-report-top || exit 1
+make final-pair views-pair gds-top final-top views-top clock-report-top || exit 1
 
 # SIGN-OFF, PARTITION FIRST
 # The top's levels check reads the partition's run.
@@ -17,7 +17,7 @@ signoff run signoff/greengage_ec.toml "${extra[@]}" -j "$jobs" --out build/signo
 
 # OWN CHECKS
 for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization spares \
-    timing-figures timing-figures-bad pictures; do
+    view-check-top handoff-check timing-figures timing-figures-bad pictures; do
   make "$target" || status=1
 done
 exit $status

@@ -59,7 +59,7 @@ set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set clock [expr {$mode eq "shift" ? "clk_scan" : "clk_sym"}]
+set clock [expr {$mode eq "func" ? "clk_sym" : "clk_scan"}]
 
 # CELL GROUPS
 set gate_pins [dict create]

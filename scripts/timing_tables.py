@@ -5,7 +5,7 @@ import re
 import sys
 
 LEVELS = ["ec_pair", "greengage_ec", "flat"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 CORNERS = ["slow", "fast"]
 CHECKS = ["setup", "hold", "recovery", "removal", "gating_setup", "gating_hold"]
 CHECK_NAMES = {
@@ -338,8 +338,8 @@ def reset_page(sessions, crossing_levels, crossing_paths, origin):
         "-----------",
         "",
         "Recovery and removal are counted on every asynchronous reset pin, each pin once with its worst path.",
-        "We split the top's registers by the clock mux that drives their tree, so in shift, where both muxes pass "
-        "clk_scan, the trees keep their functional names.",
+        "We split the top's registers by the clock mux that drives their tree, so in shift and capture, where both "
+        "muxes pass clk_scan, the trees keep their functional names.",
         "Launch and capture are the clock arrivals at the worst path's launching register and at its endpoint, as "
         "that path takes them. A path from a reset port launches at the port.",
     ]
@@ -415,7 +415,7 @@ def reset_page(sessions, crossing_levels, crossing_paths, origin):
         "Clock insertion and skew",
         "------------------------",
         "",
-        "Arrival of the rising edge of the mode's clock (clk_sym in func, clk_scan in shift) at each sink, taken "
+        "Arrival of the rising edge of the mode's clock (clk_sym in func, clk_scan in shift and capture) at each sink, taken "
         "from the clock port with the derates set to 1.0, so that an arrival is the nominal time of its corner.",
         "Registers are the edge-triggered cells, without the macros and the clock gates, and skew is the spread of "
         "their arrivals.",
