@@ -20,10 +20,20 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_block_ports sg13g2_buf_2
-# Removal in scan asks for delay between rst_n and the synchronizer, and hold
-# repair would put its delay cell between the port and its buffer. The port
-# net is kept as it is, so that the delay goes behind the buffer.
-set_dont_touch [get_nets -of_objects [get_ports rst_n]]
+# Hold repair would put a delay cell between a port and its buffer (rst_n,
+# for removal in scan) or turn the buffer itself into one (coef_write, in
+# the netlist of a planted fault). Every port net but the clock's, and its
+# buffer, is kept as it is, so that delay goes behind the buffer.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] in {POWER GROUND} || [$port getName] in [clock_ports]} {
+    continue
+  }
+  set net [$port getNet]
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
