@@ -126,12 +126,29 @@ $(TOP_DIR)/4_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_run,4_route,flow/top/route.tcl,$(TOP_CORNER_ENV))
 
 # FINAL VIEWS
-final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png ## final database, DEF, netlist and SPEF at slow, fast and typical
+final-top: $(TOP_DIR)/final.odb $(TOP_SPEFS) $(TOP_DIR)/reports/final.png ## final database, DEF, netlist and SPEF at slow, fast and typical
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final
 	$(call top_run,5_final,flow/top/final.tcl,$(TOP_CORNER_ENV))
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_SPEFS): $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+# The router's own extraction carries 2 ohm cuts and more capacitance on
+# short nets than sign-off's, so OpenROAD extracts the routed DEF as
+# sign-off does, as for the partition.
+$(TOP_DIR)/stamps/extract: top-stamps $(TOP_DIR)/final.def
+	$(call top_stamp,$(TOP_DIR)/final.def flow/top/extract.tcl flow/common/extraction.tcl $(TOP_TECH_LEF) $(TOP_CELL_LEF) \
+	  $(TOP_PAIR_LEF) $(TOP_RCX_RULES))
+
+$(TOP_DIR)/final_slow.spef: $(TOP_DIR)/stamps/extract
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "flow/top/extract.tcl -> $(TOP_DIR)/logs/5_extract.log"
+	@start=$$(date +%s); \
+	  $(TOP_ENV) RCX_RULES=$(TOP_RCX_RULES) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/top/extract.tcl \
+	    > $(TOP_DIR)/logs/5_extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/5_extract.log; exit 1; }; \
+	  echo "5_extract: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/5_extract.log
+
+$(filter-out %_slow.spef,$(TOP_SPEFS)): $(TOP_DIR)/final_slow.spef
 
 $(TOP_DIR)/reports/final.png: $(TOP_DIR)/stamps/final_image
 	@echo "flow/top/image.tcl -> $@"

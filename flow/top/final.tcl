@@ -16,7 +16,9 @@ step_done "database"
 
 # PARASITICS
 read_capture_mode
-read_routed_parasitics $results/final
+# The delivered SPEF comes from the extraction stage; these reports read
+# the router's own extraction.
+read_routed_parasitics
 step_done "extraction"
 
 # REPORTS
