@@ -1,6 +1,35 @@
 greengage-ec release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the block as chip integration takes it.
+The RTL and the outlines are those of release 1.0, and the block is signed off again at both levels with a third, timed mode.
+The README names the commit and the runs that its figures come from.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Block views of ``greengage_ec``: an abstract LEF, Liberty at slow, typical and fast, and the typical SPEF. The LEF and Liberty are committed under ``views/greengage_ec/``, and ``make view-check-top`` holds the Liberty to the routed top within 0.025 ns per port group at slow and fast.
+- Constraints that stand alone. The SDCs source the project's own port budget procedure from their own folder, the hand-off carries it beside them, and ``make handoff-check`` reads every delivered SDC in a plain timing session with only the hand-off folder and the kit.
+- A ``capture`` mode (``scan_mode`` high, ``scan_en`` low, clk_scan at 20 ns) at both levels, in the constraints, the flow's timing and hold repair, and sign-off. The configuration crossing's paths are timed as paths of one clock there.
+- Resets in scan. The tester changes every reset port within 5 ns after a rising clk_scan edge (specification, section Resets in scan), and the shift and capture SDCs time recovery and removal from that window on every reset pin.
+- Scripted reset trees. Each synchronized reset is a balanced buffer tree, built after placement and kept from later repair: 7 levels for the partition's 2,381 reset pins, 5 for the top's clk_sym reset, 2 for its clk_mgmt reset. The partition's worst recovery at slow went from +1.95 to +5.35 ns, and its removal at fast from +0.35 to +0.67 ns.
+- Spare cells at both levels, about 1% of the cells (352 gates in the partition, 44 at the top), with tied inputs and open outputs, checked after routing by ``make spares``.
+- Timing correlation. The flow, the project's timing sessions and sign-off now read the same cells' Liberty and the same extraction of both levels, and agree within a few picoseconds. The partition's setup repair margin fell from 0.35 to 0.05 ns.
+- The partition's port nets and port buffers are kept from timing repair, which had turned a port buffer into a delay cell in the build of a planted fault.
+- The latency run's scan section catches a held clk_mgmt clock mux, and the stop, restart and reset report's thresholds are run against faulty copies of the bench logs.
+- One small picture opens the README, and the larger ones are in ``doc/layout.rst``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SPEF corners are scaled from one nominal extraction (capacitance 1.12 and 0.88), as the kit's extraction rules are nominal only.
+- The block's views carry the functional mode only, and their clock-to-output arcs leave out the SDC's 5% derates (``doc/integration.rst``).
+- The partition reset crossing at the top and the scan-mode reset entries are listed as scheme other and are not verified by the crossing check.
+- Synthesis maps on the kit's later revision of the cells' Liberty, which is 3 to 5% slower than the copy that the layout and sign-off read.
+
 Release 1.0
 -----------
 

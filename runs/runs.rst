@@ -153,3 +153,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 32,602
      - 439,226
      - correlation.rst
+   * - 7
+     - 1cc4179
+     - ec_pair
+     - release 1.1 layouts, whole sign-off with --record (make signoff)
+     - +0.375
+     - 0
+     - +0.132
+     - 1 gcell edge (global route)
+     - 0
+     - 32,706 and 480 spares
+     - 446,560
+     - reset_tree.rst, spare_cells.rst, capture_mode.rst, signoff_figures.rst
+   * - 7
+     - 1cc4179
+     - greengage_ec
+     - release 1.1 layouts, whole sign-off with --record (make signoff)
+     - +1.142
+     - 0
+     - +0.078
+     - none reported
+     - 0
+     - 4,324 and 60 spares
+     - 67,066
+     - reset_tree.rst, spare_cells.rst, capture_mode.rst, signoff_figures.rst

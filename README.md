@@ -8,8 +8,9 @@ The block is one transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM 
 
 Larger pictures of the block, of the partition and of its placement density are in `doc/layout.rst`.
 
-Release 1.0 is **signed off** at both levels: the whole sign-off command ends in SIGNOFF PASS at `ec_pair` and then at `greengage_ec` on one commit, with both die-area goals met.
-The figures below come from the release runs of commit 637b4dd (section Release 1.0); `runs/` records where each figure comes from.
+Release 1.1 is **signed off** at both levels: the whole sign-off command ends in SIGNOFF PASS at `ec_pair` and then at `greengage_ec` on one commit, with the `func`, `shift` and `capture` modes timed and both die-area goals met.
+It adds to release 1.0 the block's own views, constraints that stand alone, a timed capture mode, resets timed in scan, scripted reset trees and spare cells (section Release 1.1).
+The figures below come from the recorded sign-off run of the release's layouts (runs/signoff.csv, row 7 of runs/runs.rst) and the project's own timing sessions on the same build; `runs/` records where each figure comes from.
 
 ## Targets and results
 
@@ -20,59 +21,66 @@ The figures below come from the release runs of commit 637b4dd (section Release 
 | sample latency, port to port (s = 1) | at most 4 cycles | 4 | testbench `latency` |
 | first valid sample after wake | at most 16 cycles | 4, over 49 wakes | testbench `lpi` |
 | state across a stop, against the reference model | bit-exact | bit-exact on every output, every cycle | testbench `lpi` |
-| partition setup at slow, 5% OCV, 0.24 ns uncertainty | no negative slack | +0.482 ns | sign-off slack |
-| partition hold, both modes, every corner | no negative slack | +0.132 ns (fast) | sign-off slack |
-| top setup at slow | no negative slack | +0.946 ns | sign-off slack |
-| top hold, both modes, every corner | no negative slack | +0.100 ns (shift, fast) | sign-off slack |
-| flat block setup at slow, hold at fast | no negative slack | +0.155 ns, +0.066 ns | own timing figures |
-| recovery and removal on every reset endpoint | met | worst removal +0.263 ns (flat, fast) | own timing figures |
-| clk_sym skew inside a partition | at most 0.5 ns | 0.072 ns registers, SRAM branches 0.29 ns early | own timing figures |
-| clk_sym skew over the block | at most 0.8 ns | 0.211 ns (slow), 0.128 ns (fast) | own timing figures, flat |
-| clk_sym insertion from a partition's clock pin | at most 2.7 ns | 0.918 ns (slow) | own timing figures |
-| clk_sym insertion from the block port | at most 5.1 ns | 2.547 ns (slow) | own timing figures, flat |
-| macro clock branch ahead of its capture registers | 0.2 to 0.3 ns | 0.29 ns at slow, 0.13 ns at fast (means) | own timing figures, flat |
-| partition utilization | 66% | 66.3% (routed) | own utilization check |
+| partition setup at slow, 5% OCV, 0.24 ns uncertainty | no negative slack | +0.375 ns | sign-off slack |
+| partition hold, every mode and corner | no negative slack | +0.132 ns (fast) | sign-off slack |
+| top setup at slow | no negative slack | +1.142 ns | sign-off slack |
+| top hold, every mode and corner | no negative slack | +0.078 ns (shift and capture, fast) | sign-off slack |
+| flat block setup at slow, hold at fast | no negative slack | +0.629 ns, +0.079 ns | own timing figures |
+| recovery on every reset endpoint, three modes, slow and fast | met | worst +5.349 ns (func, slow, partition) | sign-off slack, own timing figures |
+| removal on every reset endpoint, three modes, slow and fast | met | worst +0.169 ns (shift and capture, fast, partition `rst_n` to its synchronizer) | sign-off slack, own timing figures |
+| clock-gate enables, three modes | met | setup +4.650 ns (slow), hold +0.725 ns (fast) | own timing figures |
+| partition reset tree | balanced, before the clock tree | 2,381 pins behind 7 levels of 407 buffers, 1.22 to 1.44 ns at slow, worst slew 0.27 ns | flow report |
+| clk_sym skew inside a partition | at most 0.5 ns | 0.110 ns registers, SRAM branches 0.26 ns early | own timing figures |
+| clk_sym skew over the block | at most 0.8 ns | 0.196 ns (slow), 0.132 ns (fast) | own timing figures, flat |
+| clk_sym insertion from a partition's clock pin | at most 2.7 ns | 0.944 ns (slow, latest register) | own timing figures |
+| clk_sym insertion from the block port | at most 5.1 ns | 2.452 ns (slow, latest register) | own timing figures, flat |
+| macro clock branch ahead of its capture registers | 0.2 to 0.3 ns | 0.26 ns at slow, 0.11 ns at fast (means) | own timing figures |
+| partition utilization | 66% | 66.8% routed, spares included (0.4 points) | own utilization check |
+| cells, logic and spares | about 1% spares | partition 32,706 logic and 480 spare (352 gates, 128 ties); top 4,324 logic and 60 spare (44 gates, 16 ties) | own utilization and spare checks |
 | partition die | at most 1,363,100 um2 | 1484.64 x 914.76 um, 1,358,089 um2 | sign-off goals |
 | block die | 3:2, at most 6,018,000 um2 | 2999.04 x 1999.62 um, 1.500, 5,996,940 um2 | sign-off goals |
 | channels between partitions | at most 30 um | 29.76 um | floorplan check |
-| static IR drop per rail | 1.5% per level | partition VDD 0.101%, VSS 0.101%; top VDD 0.080%, VSS 0.083% | sign-off ir (workload activity) |
-| power at 125 MHz, typical | | 58.5 mW a partition, 240.3 mW the block | sign-off power |
+| static IR drop per rail | 1.5% per level | partition VDD 0.070%, VSS 0.085%; top VDD 0.080%, VSS 0.083% | sign-off ir (workload activity) |
+| power at 125 MHz, typical | | 58.3 mW a partition, 239.8 mW the block | sign-off power |
+| block views against the routed top | within 0.025 ns | worst 0.0078 ns (cfg input hold and cfg output latest, slow) | own view check |
 | router DRC, antennas | none | 0 and 0 at both levels | sign-off routing, antenna |
 | DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
 
 Slack per level, mode and corner is in `runs/signoff_figures.rst` (sign-off's own figures) and `runs/timing_figures.rst` (the project's timing sessions, with TNS and the clock-gating checks, which sign-off does not report).
-Every slack there is positive, so every TNS is 0.
+Every slack there is positive, so every TNS is 0, and no reset check reads "no path" in any mode.
+The flow, the project's sessions and sign-off now read the same Liberty and the same extraction, and the partition's setup at slow reads +0.372, +0.375 and +0.375 ns in the three (runs/correlation.rst).
 The reset trees, gate enables, clock arrivals per partition and the synchronizers' stages are in `doc/stop_restart_reset.rst`, with the testbench's stop, restart and reset results.
-The figures of release 1.0 came from sessions that read two revisions of the cells' Liberty and two extractions, so the flow, the own timing sessions and sign-off disagreed by up to 0.33 ns at slow. They now read the same files and agree within 0.001 ns on the partition (runs/correlation.rst), but the figures above have not been made again.
 
 The RTL is frozen at commit 371bc84, unchanged since.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 637b4dd: the block as laid out by the flow, with the record of its figures.
-Later commits add documents, generated tables and the refresh digit proof, and change no input of the layouts or of sign-off.
-`doc/release_notes.rst` says what the release contains and what changed since the first full layout.
+Release 1.1 is the block as chip integration takes it. `doc/release_notes.rst` lists the changes since release 1.0.
 
-- From a clean checkout of 637b4dd with an empty build folder, `make signoff` took 2072 s (34.5 minutes on 15 cores, sign-off with 10 jobs). It ended in SIGNOFF PASS at `ec_pair` (32 checks, record included) and then at `greengage_ec` (33 checks, levels and both die-area goals included), and every own check passed.
-- In the same checkout, `signoff run signoff/ec_pair.toml --release` passed 32 checks in 522 s and `signoff run signoff/greengage_ec.toml --release` passed 33 checks in 562 s.
-- The landing checks (`make check`) passed 33 of 33 steps on a clean checkout of 6ed6f61 with an empty HOME, in 1699 s.
-- An earlier clean run of commit caf1595 (same layouts) passed the partition but failed the top's mutants check, whose bench did not start ("prlimit: failed to execute ... Text file busy"). That was a failure to launch, and the runs above passed the same check.
+- The layouts and the figures above come from the recorded run of commit 1cc4179 (`make signoff SIGNOFF_ARGS=--record`, 42 minutes): SIGNOFF PASS at `ec_pair` (31 checks) and then at `greengage_ec` (32 checks, levels and both die-area goals included), and every own check passed.
+- Later commits hold the record, the generated pages and the documents, and change no input of the layouts or of sign-off.
+- Release 1.0 (commit 637b4dd) stays buildable from its own commit.
 
-### Closed
+### Closed in 1.1
 
-- Both levels pass the whole sign-off command on the frozen outline, with the die-area goals of both levels (runs/closure.rst).
-- The stop, restart and reset report, the hand-off target, the integration notes and two faults of the block's own (a one-stage partition reset synchronizer must fail crossings, gate enables decoded a cycle late must fail the bench).
+- The block's abstract LEF, Liberty at three corners and typical SPEF, committed under `views/greengage_ec/` and checked against the routed top per port group (`doc/integration.rst`).
+- Constraints that source nothing off the checkout, read in plain timing sessions from the hand-off alone (`make handoff-check`).
+- The capture mode, timed at both levels in the flow and at sign-off; its one hold miss (the configuration request into clk_sym, -0.070 ns before repair) is repaired by the flow (runs/capture_mode.rst).
+- Resets timed to clk_scan in shift and capture from the tester's window in the specification, so removal is checked in every mode.
+- Scripted, balanced reset trees at both levels (runs/reset_tree.rst) and spare cells at both levels (runs/spare_cells.rst).
+- The cause of the flow's optimism, two Liberty revisions and two extractions; the repair margin is now 0.05 ns (runs/correlation.rst).
+- A held clk_mgmt clock mux fails the latency run's scan section, and the report's count thresholds are run against 13 faulty copies (runs/scan_clocking.rst, runs/bench_report_thresholds.rst).
 
 ### Open
 
-- The sign-off command still counts two mutants of the refresh unit as survivors at the top (29 of 30 and 19 of 20 caught, above its bars). A proof on the refresh unit alone shows both equivalent, since digit 3 of the refresh address never passes 2 (runs/refresh_digit_proof.rst). It runs on open tools, because the equivalence checker left both undecided, and it is argued, not proved, that the unit's result carries over to the top.
-- The flow's SPEF corners are scaled from one nominal extraction (capacitance times 1.12 and 0.88), since the kit's extraction rules are nominal only. Sign-off does the same.
-- The partition is now repaired to a 0.05 ns setup margin, and its SPEF is extracted as sign-off extracts it (runs/correlation.rst). The top's SPEF still comes from the router's own extraction. Synthesis still maps on the kit's later revision of the cells' Liberty, which reads cells 3 to 5% slower than the copy that the layout and sign-off read.
-- Capture (`scan_mode` high, `scan_en` low) is now timed at both levels, and the resets are timed to clk_scan in shift and capture (runs/capture_mode.rst).
-- The latency run's scan section does not see a fault in the clk_mgmt clock mux, and leaves the gates' scan-enable pins to the scan-shift simulation (runs/scan_clocking.rst).
-- At the top, the partition reset's crossing is listed as scheme other and not verified there, because the synchronizer lies inside the partition; the partition's own run verifies it.
+- The sign-off command still counts two mutants of the refresh unit as survivors at the top, above its bars. A proof on the refresh unit alone shows both equivalent, since digit 3 of the refresh address never passes 2 (runs/refresh_digit_proof.rst). It runs on open tools, because the equivalence checker left both undecided, and it is argued, not proved, that the unit's result carries over to the top.
+- The SPEF corners are scaled from one nominal extraction (capacitance times 1.12 and 0.88), since the kit's extraction rules are nominal only. Sign-off does the same.
+- Synthesis maps on the kit's later revision of the cells' Liberty, which reads cells 3 to 5% slower than the copy that the layout and sign-off read. The flow's final-stage reports at the top still read the router's own extraction, while the delivered SPEF of both levels comes from OpenROAD's (`tools/README.rst`).
+- Keeping the partition's port buffers from repair cost 0.09 ns of setup on `loop_delay` into `u_table_coeffs.echo_coef[0]` (+0.458 to +0.372 ns in the flow).
+- The gates' scan-enable pins are left to the scan-shift simulation (runs/scan_clocking.rst), and the testbench's own count checks were not run against a faulty design.
+- At the top, the partition reset's crossing is listed as scheme other and not verified there, because the synchronizer lies inside the partition; the partition's own run verifies it. The scan-mode reset entries (scheme other, shift and capture) are listed and not verified by the crossing check; recovery and removal time them.
+- The block's views carry the functional mode only, and their clock-to-output arcs leave out the 5% derates (`doc/integration.rst`).
 - The router's timer refers output hold budgets differently from sign-off in a flat session, so the own flat check runs on OpenSTA (`tools/README.rst`).
-- In the stop, restart and reset report, the count thresholds of the new bench sections were not run against a faulty copy (`doc/stop_restart_reset.rst`, Not covered).
 - `signoff/pending` is empty.
 
 ## Building
@@ -104,11 +112,11 @@ Both levels' views are also committed under `views/`, and sign-off holds them eq
 
 | folder | content |
 |---|---|
-| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), the stop, restart and reset report (`stop_restart_reset.rst`), the release notes |
+| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), the layout pictures (`layout.rst`), the stop, restart and reset report (`stop_restart_reset.rst`), the release notes |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the cycle-accurate reference model |
 | `tb/` | the self-checking top-level testbench, twelve runs |
-| `constraints/` | constraints of each level in the `func` and `shift` modes |
+| `constraints/` | constraints of each level in the `func`, `shift` and `capture` modes, and the port budget procedure that they source |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts of each level |
 | `tools/` | the tools' command lines, the synthesis script and the equivalence job |
 | `scripts/` | the checks of the project's own and the landing checks |
