@@ -218,7 +218,7 @@ Where the first level below the root is a repeater, it stands beside the mux, be
    * - top, clk_sym (``u_rst_sym``)
      - 373
      - buf_16 x8, buf_8 x1, buf_8 x1, buf_8 x8, buf_2 x8
-     - 74
+     - 75
    * - top, clk_mgmt (``u_rst_mgmt``)
      - 64
      - buf_8 x8, buf_2 x8

@@ -172,7 +172,7 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - +1.142
      - 0
      - +0.078
-     - none reported
+     - 3 gcell edges over the adjusted capacity, with free tracks (global route)
      - 0
      - 4,324 and 60 spares
      - 67,066
