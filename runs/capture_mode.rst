@@ -174,3 +174,21 @@ Not run or not checked
 - The generated tables of doc/stop_restart_reset_timing.rst and the timing figures still cover func and shift only, and the hand-off folder still carries two constraint files a level.
 - The partition's reset tree is being rebuilt by another change. The worst scan removal in the partition is at the synchronizer, which ``rst_n`` reaches before the tree, so the windows were not set against the present tree.
 - Gatesim, the bench and the scan simulations were not run, since no RTL or bench changed.
+
+On the release 1.1 layouts
+--------------------------
+
+The whole sign-off run of commit 1cc4179 (runs/runs.rst, row 7), with the reset trees, the spares and the views committed, passed at both levels with all three modes.
+Its worst figures in the scan modes, in ns, shift and capture alike:
+
+============  ======  ======  ======  ========  =======
+level         corner  setup   hold    recovery  removal
+============  ======  ======  ======  ========  =======
+ec_pair       slow    +6.293  +0.363  +9.214    +0.493
+ec_pair       fast    +7.006  +0.132  +10.505   +0.169
+greengage_ec  slow    +6.126  +0.367  +11.154   +0.750
+greengage_ec  fast    +8.172  +0.078  +13.068   +0.300
+============  ======  ======  ======  ========  =======
+
+The timing figures and the stop, restart and reset tables now cover capture, and the hand-off carries the capture SDC of each level.
+The partition's worst scan removal stays at its synchronizer (``rst_n`` to ``u_reset_sync.sync_n``), as expected above.

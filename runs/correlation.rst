@@ -301,3 +301,22 @@ Not checked
 - Synthesis still reads the kit's revision 0.1.4 of the cells' Liberty. That only makes it more careful, and it was not changed.
 - The fast and typical corners, the shift mode and hold were compared only by their worst slack, not endpoint by endpoint.
 - The margin rests on two layouts of one netlist. A near-critical SRAM read that gets hold buffers at the route stage is not covered by it.
+
+On the release 1.1 layouts
+--------------------------
+
+The top's delivered SPEF now also comes from OpenROAD's extraction of its routed DEF (``flow/top/extract.tcl``), so the views, the project's sessions and the hand-off read the parasitics that sign-off extracts at both levels.
+The flow's own final-stage reports at the top still read the router's extraction.
+The partition's port nets and buffers were then kept from repair, which moved its worst setup path to ``loop_delay[3]`` into ``u_table_coeffs.echo_coef[0]``.
+On the build of commit 1cc4179, recorded by the whole sign-off run (runs/runs.rst, row 7):
+
+==============================================  =============  ============
+session                                         ec_pair setup  ec_pair hold
+==============================================  =============  ============
+flow, final timing stage (slow, fast)           +0.372         +0.131
+project's timing figures (OpenSTA, one corner)  +0.375         +0.132
+sign-off                                        +0.375         +0.132
+==============================================  =============  ============
+
+The flow reads 3 ps below the other two, within the 0.05 ns margin.
+The flat check now reads setup +0.629 ns at slow and hold +0.079 ns at fast.

@@ -246,3 +246,19 @@ Not run or open
 - The top's flow session times the functional constraints only. Shift at the top is covered by sign-off alone.
 - The k-means leaves some partition leaves with a single sink (fanout 1 to 8 at level 7), which costs a few buffers and no timing.
 - Whether the switching-neighbour warning matters to sign-off is unknown, since sign-off has no crosstalk check. It was removed by the tree's design, not waived.
+
+On the release 1.1 layouts
+--------------------------
+
+From the final reports of the build of commit 1cc4179, whose whole sign-off run passed (runs/runs.rst, row 7):
+
+==============  =====  ======  =======  ================  ================  =============
+tree            sinks  levels  buffers  insertion slow    insertion fast    slew slow/fast
+==============  =====  ======  =======  ================  ================  =============
+ec_pair         2,381  7       407      1.216 to 1.438    0.496 to 0.595    0.266/0.106
+top clk_sym     373    5       75       0.793 to 0.965    0.308 to 0.390    0.254/0.101
+top clk_mgmt    64     2       9        0.466 to 0.549    0.181 to 0.208    0.285/0.112
+==============  =====  ======  =======  ================  ================  =============
+
+Sign-off's worst recovery is +5.349 ns (partition, func, slow) and its worst removal +0.169 ns (partition, shift and capture, fast, at the synchronizer, which ``rst_n`` reaches ahead of the tree).
+Behind the trees, removal at fast is +0.669 ns in the partition and +0.464 ns at the top in func.

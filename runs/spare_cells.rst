@@ -136,3 +136,9 @@ Not run and open
 - The partition's cell area is 1.8% above the figure in ``runs/signoff.csv``, near the 2% of the check ``record``, which was not run.
 - The flat timing, the timing figures and the pictures were not made again. The README's figures remain those of release 1.0.
 - A metal-only change that uses spares takes their inputs off the ties, so ``make spares`` will fail on that layout until the used spares come off the list. No change has been made with them yet.
+
+On the release 1.1 layouts
+--------------------------
+
+On the build of commit 1cc4179 ``make spares`` found all 480 spares of the partition (352 gates, 128 ties) and all 60 of the top (44 gates, 16 ties), against 32,706 and 4,324 logic cells, and ``make utilization`` gave the partition 66.8% with the spares.
+The whole sign-off run of that commit (runs/runs.rst, row 7) passed at both levels, with the partition views committed again from it, and the record check's figures written anew.
