@@ -177,3 +177,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 4,324 and 60 spares
      - 67,066
      - reset_tree.rst, spare_cells.rst, capture_mode.rst, signoff_figures.rst
+   * - 8
+     - dc9ca7d
+     - ec_pair
+     - release 1.1, clean checkout, whole sign-off and --release
+     - +0.375
+     - 0
+     - +0.132
+     - 1 gcell edge (global route)
+     - 0
+     - 32,706 and 480 spares
+     - 446,560
+     - signoff_figures.rst
+   * - 8
+     - dc9ca7d
+     - greengage_ec
+     - release 1.1, clean checkout, whole sign-off and --release
+     - +1.142
+     - 0
+     - +0.078
+     - 3 gcell edges over the adjusted capacity, with free tracks (global route)
+     - 0
+     - 4,324 and 60 spares
+     - 67,066
+     - signoff_figures.rst
