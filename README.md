@@ -60,6 +60,7 @@ Release 1.1 is the block as chip integration takes it. `doc/release_notes.rst` l
 - The layouts and the figures above come from the recorded run of commit 1cc4179 (`make signoff SIGNOFF_ARGS=--record`, 42 minutes): SIGNOFF PASS at `ec_pair` (31 checks) and then at `greengage_ec` (32 checks, levels and both die-area goals included), and every own check passed.
 - From a clean checkout of dc9ca7d, which adds the record to those layouts, with an empty build folder, `make signoff` took 2438 s (40.6 minutes on 15 cores, sign-off with 10 jobs). It ended in SIGNOFF PASS at `ec_pair` (32 checks, record 19 of 19) and then at `greengage_ec` (33 checks, levels, both die-area goals and record 19 of 19), and every own check passed. Every sign-off figure equalled the recorded run's but the share of mutants caught at the partition (30 of 30 against 29 of 30), and the regenerated files differed only in their commit line.
 - In the same checkout, `signoff run signoff/ec_pair.toml --release` passed 32 checks in 637 s and `signoff run signoff/greengage_ec.toml --release` passed 33 checks in 717 s, the two side by side.
+- The landing checks (`.ci/run`, which runs `make check`) passed 39 of 39 steps on a clean clone of ec0f733 with an empty HOME, in 1661 s.
 - Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
 - Release 1.0 is unchanged at commit 637b4dd, whose README gives its own clean-checkout runs. It was not built again for this release.
 
