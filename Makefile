@@ -103,6 +103,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/integration.mk
 -include flow/gate_report.mk
 -include flow/proofs.mk
+-include flow/eco.mk
 -include tools/proofs.mk
 
 # CHECKS
