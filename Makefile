@@ -104,6 +104,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/gate_report.mk
 -include flow/proofs.mk
 -include flow/eco.mk
+-include flow/eco_checks.mk
 -include tools/proofs.mk
 
 # CHECKS

@@ -17,8 +17,9 @@ CHECKS_MODELS = \
 
 # NETLISTS
 # Before routing, the shift check writes its netlists from the placed DEFs instead.
+CHECKS_TOP_DIR ?= $(CHECKS_BUILD)/greengage_ec
 CHECKS_PAIR_V = $(CHECKS_BUILD)/ec_pair/final.v
-CHECKS_TOP_V  = $(CHECKS_BUILD)/greengage_ec/final.v
+CHECKS_TOP_V  = $(CHECKS_TOP_DIR)/final.v
 CHECKS_PLACED = \
   --lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   --lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -29,9 +30,9 @@ SCAN_SHIFT = python3 scripts/scan_shift.py $(CHECKS_MODELS) \
 SCAN_SHIFT_PAIR = $(SCAN_SHIFT) --level ec_pair \
   --netlist $(CHECKS_PAIR_V) --placed-def $(CHECKS_BUILD)/ec_pair/2_place.def
 SCAN_SHIFT_TOP = $(SCAN_SHIFT) --level greengage_ec \
-  --netlist $(CHECKS_TOP_V) --placed-def $(CHECKS_BUILD)/greengage_ec/2_place.def \
+  --netlist $(CHECKS_TOP_V) --placed-def $(CHECKS_TOP_DIR)/2_place.def \
   --lef $(CHECKS_BUILD)/ec_pair/views/ec_pair.lef \
-  --pair-netlist $(CHECKS_PAIR_V) --pair-placed-def $(CHECKS_BUILD)/ec_pair/2_place.def
+  --pair-netlist $(CHECKS_PAIR_V) --pair-placed-def $(CHECKS_BUILD)/ec_pair/2_place.def $(CHECKS_TOP_ARGS)
 
 FOUR_STATE = python3 scripts/four_state.py $(CHECKS_MODELS) --sim "$(SIM)" --rtl $(CHECKS_RTL)
 
@@ -53,8 +54,10 @@ scan-shift-bad: ## the shift check must reject a cut chain and two swapped links
 .PHONY: four-state four-state-bad
 four-state: ## outputs known after each reset from an unknown start: RTL, synthesized and routed netlists
 	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state \
-	  --netlist synth $(CHECKS_BUILD)/ec_pair/synth.v $(CHECKS_BUILD)/greengage_ec/synth.v \
+	  --netlist synth $(CHECKS_BUILD)/ec_pair/synth.v $(CHECKS_TOP_DIR)/synth.v \
 	  --netlist final $(CHECKS_PAIR_V) $(CHECKS_TOP_V)
 
+FOUR_STATE_DROP ?= rtl/ec_clock_ctrl.sv:state
+
 four-state-bad: ## the four-state check must reject the LPI controller without its state reset
-	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state_bad --drop-reset rtl/ec_clock_ctrl.sv:state --expect-reject
+	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state_bad --drop-reset $(FOUR_STATE_DROP) --expect-reject

@@ -25,6 +25,7 @@ SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dfrbp|sdfbb|dfrbpq|sdfrbp|dllr|dlh|dll|d
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 LATCH = re.compile(r"sg13g2_dll")
 BUFFER_PINS = {"A": "X"}
+ECO_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")   # a metal-only change stays below TopMetal1
 
 
 class Failures:
@@ -94,6 +95,17 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_wire_layers(path, names):
+    text = open(path, errors="replace").read()
+    layers = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match and match.group(1).replace("\\", "") in names:
+            layers[match.group(1).replace("\\", "")] = set(re.findall(r"\b(?:ROUTED|NEW)\s+(\S+)", match.group(2)))
+    return layers
+
+
 def side_of(die, x, y, tolerance=1.0):
     xlo, ylo, xhi, yhi = die
     if abs(x - xlo) <= tolerance:
@@ -112,13 +124,15 @@ def on_grid(value, pitch):
     return abs(steps - round(steps)) < 1e-3
 
 
-def trace_chains(components, nets, count, failures):
+def trace_chains(components, nets, count, failures, used=()):
     net_of = {}
     for net, connections in nets.items():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
-    # Spare flops are held in reset with their scan inputs tied, off every chain.
-    spares = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    # Spare flops are held in reset with their scan inputs tied, off every
+    # chain. One that a metal-only change has used is stitched like the rest.
+    spares = {name for name, (master, _) in components.items()
+              if SCAN_FLOP.match(master) and name.startswith("spare_") and name not in used}
     scan_flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)} - spares
 
     # next_stage: from a net, through buffers only, to the next scan input or the chain's output port
@@ -174,8 +188,10 @@ def trace_chains(components, nets, count, failures):
             net = net_of.get((inst, "Q"))
         through = f" and {blocks} partition" if blocks else ""
         failures.check(ended and length + blocks > 0, f"scan chain {chain} runs from {port} to {out_port} through {length} flops{through}")
+    used_flops = sorted(scan_flops & set(used))
+    taken = f", used spares {' '.join(used_flops)} among them" if used_flops else ""
     failures.check(reached == scan_flops, f"every scan flop is on a chain ({len(reached)} of {len(scan_flops)}, "
-                   f"{len(spares)} spare flops apart)")
+                   f"{len(spares)} spare flops apart{taken})")
 
 
 def check_pair(args, die, components, pins, nets, sizes, failures):
@@ -230,7 +246,7 @@ def check_top(args, die, components, pins, nets, sizes, failures):
     failures.check(not wrong, f"every port is on its interface's edge ({len(wrong)} elsewhere: {wrong[:4]})")
 
     check_common(args, die, components, sizes, failures, blocks)
-    trace_chains(components, nets, 8, failures)
+    trace_chains(components, nets, 8, failures, args.used)
 
 
 def check_common(args, die, components, sizes, failures, macros):
@@ -280,6 +296,62 @@ def check_common(args, die, components, sizes, failures, macros):
     failures.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain: {plain_flops[:3]})")
 
 
+def read_used(path):
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if len(rows) < 2 or rows[0][:1] != ["instance"]:
+        raise ValueError(f"{path} lists no used spares")
+    return {row[0] for row in rows[1:]}
+
+
+# The change routes below TopMetal1, which stays as released.
+def check_used_wires(args, components, nets, failures):
+    missing = sorted(name for name in args.used if name not in components)
+    failures.check(not missing, f"every used spare is in the layout ({len(args.used) - len(missing)} of {len(args.used)})")
+    touched = sorted({net for net, connections in nets.items()
+                      if any(inst in args.used for inst, _ in connections) and len(connections) > 1})
+    layers = read_wire_layers(args.def_file, set(touched))
+    high = sorted(net for net in touched if layers.get(net, set()) - set(ECO_LAYERS))
+    unrouted = sorted(net for net in touched if not layers.get(net))
+    failures.check(touched and not high and not unrouted,
+                   f"the {len(touched)} nets of the used spares are routed on {ECO_LAYERS[0]} to {ECO_LAYERS[-1]} "
+                   f"({len(high)} higher: {high[:3]}, {len(unrouted)} unrouted: {unrouted[:3]})")
+
+
+# BAD INPUT
+# The flop after each used spare flop takes the spare's own scan input, so the
+# spare is left off its chain.
+def write_bypass(def_path, used, out_path):
+    _, components, _, nets = read_def(def_path)
+    text = open(def_path, errors="replace").read()
+    moved = []
+    for flop in sorted(name for name in used if SCAN_FLOP.match(components.get(name, ("", None))[0])):
+        scan_net = next((net for net, connections in nets.items() if (flop, "SCD") in connections), None)
+        output = next((net for net, connections in nets.items() if (flop, "Q") in connections), None)
+        followers = [inst for inst, pin in nets.get(output, []) if pin == "SCD"]
+        if scan_net is None or len(followers) != 1:
+            raise ValueError(f"{flop} has no single chain successor")
+        raw = re.escape(followers[0]).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
+        text, removed = re.subn(r"\(\s*" + raw + r"\s+SCD\s*\)", "", text, count=1)
+        target = re.escape(scan_net).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
+        text, added = re.subn(r"^(\s*-\s+" + target + r")(\s)",
+                              lambda match: match.group(1) + f" ( {escape_def(followers[0])} SCD )" + match.group(2),
+                              text, count=1, flags=re.M)
+        if not removed or not added:
+            raise ValueError(f"could not move the scan input of {followers[0]}")
+        moved.append(f"{followers[0]}/SCD moved from {output} to {scan_net}")
+    if not moved:
+        raise ValueError("no used spare flop to take off its chain")
+    os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    print(f"bad   {out_path}: {'; '.join(moved)}")
+
+
+def escape_def(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def check_settings(args, failures):
     wanted = TOP_LAYER[args.level]
     texts = "\n".join(open(path, errors="replace").read() for path in args.settings)
@@ -296,22 +368,49 @@ def main():
     parser.add_argument("--core-area", type=float, default=0.0)
     parser.add_argument("--pair-def", default="")
     parser.add_argument("--edge-um", type=float, default=5.0)
+    parser.add_argument("--used-spares", default="", help="spares used by a metal-only change, as the change lists them")
+    parser.add_argument("--write-bad", choices=["bypass"], help="check a copy of the DEF with a used spare flop off its chain")
+    parser.add_argument("--bad-def", default="", help="where the copy goes")
+    parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if the check ran and failed")
     args = parser.parse_args()
 
     failures = Failures()
-    for path in [args.def_file, *args.lef, *args.settings]:
+    for path in [args.def_file, *args.lef, *args.settings] + ([args.used_spares] if args.used_spares else []):
         if not os.path.isfile(path):
             print(f"FAIL  missing input {path}")
             print("0 passed, 1 failed")
             return 1
     sizes = read_lef_sizes([path for pattern in args.lef for path in glob.glob(pattern)])
+    args.used = set()
+    if args.used_spares:
+        try:
+            args.used = read_used(args.used_spares)
+        except (ValueError, IndexError) as error:
+            print(f"FAIL  {error}")
+            print("0 passed, 1 failed")
+            return 1
+    if args.write_bad:
+        if not args.used or not args.bad_def:
+            print("FAIL  --write-bad needs --used-spares and --bad-def")
+            print("0 passed, 1 failed")
+            return 1
+        write_bypass(args.def_file, args.used, args.bad_def)
+        args.def_file = args.bad_def
     die, components, pins, nets = read_def(args.def_file)
     if args.level == "ec_pair":
         check_pair(args, die, components, pins, nets, sizes, failures)
     else:
         check_top(args, die, components, pins, nets, sizes, failures)
+    if args.used:
+        check_used_wires(args, components, nets, failures)
     check_settings(args, failures)
     print(f"{failures.passed} passed, {len(failures.items)} failed")
+    if args.expect_fail:
+        if failures.items:
+            print("the check failed, as expected")
+            return 0
+        print("error: the check passed a bad layout")
+        return 1
     return 1 if failures.items else 0
 
 

@@ -24,12 +24,15 @@ CONTROL = ("dec_sample_valid", "cfg_in_ready", "cfg_out_valid")
 def drop_reset(source, register, out):
     """Copies an RTL file with the reset assignment of one register removed."""
     text = source.read_text()
-    branch = re.search(r"if\s*\(\s*!\s*rst_n\s*\)\s*begin(.*?)\bend\b", text, re.DOTALL)
-    if not branch:
+    branches = list(re.finditer(r"if\s*\(\s*!\s*rst_n\s*\)\s*begin(.*?)\bend\b", text, re.DOTALL))
+    if not branches:
         raise RuntimeError(f"no reset branch in {source}")
-    line = re.search(r"\n[ \t]*" + re.escape(register) + r"\s*<=[^;]*;[ \t]*(?=\n)", branch.group(1))
-    if not line:
-        raise RuntimeError(f"{register} has no reset assignment in the first reset branch of {source}")
+    found = [(branch, line) for branch in branches
+             for line in [re.search(r"\n[ \t]*" + re.escape(register) + r"\s*<=[^;]*;[ \t]*(?=\n)", branch.group(1))]
+             if line]
+    if not found:
+        raise RuntimeError(f"{register} has no reset assignment in a reset branch of {source}")
+    branch, line = found[0]
     begin = branch.start(1) + line.start()
     end = branch.start(1) + line.end()
     out.parent.mkdir(parents=True, exist_ok=True)

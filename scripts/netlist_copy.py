@@ -47,10 +47,10 @@ def open_pins(text, cell, pin):
     return text
 
 
-def swap_gate(text, old_cell, new_cell, skip):
+def swap_gate(text, old_cell, new_cell, skip, name=None):
     # Instances are matched at the start of a line, as the router writes them.
     instance = re.compile(r"^(\s*)" + re.escape(old_cell) + r"(\s+)(\S+)(\s*\()", re.M)
-    matches = list(instance.finditer(text))
+    matches = [match for match in instance.finditer(text) if name is None or match.group(3) == name]
     if len(matches) <= skip:
         sys.exit(f"netlist_copy: fewer than {skip + 1} instances of {old_cell}")
     match = matches[skip]
@@ -71,6 +71,7 @@ def main():
                         help="change one instance of cell OLD into cell NEW, which must have the same pins")
     parser.add_argument("--skip", type=int, default=0,
                         help="instances of OLD passed over before the one that is changed")
+    parser.add_argument("--instance", help="change this instance of OLD, by name")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -82,7 +83,7 @@ def main():
         text = open_pins(text, cell, pin)
     if args.swap:
         old_cell, new_cell = args.swap.split(":")
-        text = swap_gate(text, old_cell, new_cell, args.skip)
+        text = swap_gate(text, old_cell, new_cell, args.skip, args.instance)
     with open(args.output, "w") as target:
         target.write(text)
 

@@ -437,15 +437,19 @@ def read_results(log):
 
 # BAD CASES
 
-def make_bad_netlist(netlist, out, kind, chain_bit, cells, seed):
+def make_bad_netlist(netlist, out, kind, chain_bit, cells, seed, used=()):
     """Writes a copy of the netlist with one chain broken, and returns what was done.
 
-    cut:  the SCD pin of one flop in the middle of the chain is left open.
-    swap: the SCD nets of a flop of this chain and one of its neighbour chain
-          trade places, so that each chain ends on the other's output.
+    cut:    the SCD pin of one flop in the middle of the chain is left open.
+    swap:   the SCD nets of a flop of this chain and one of its neighbour chain
+            trade places, so that each chain ends on the other's output.
+    bypass: the flop after a used spare flop takes the spare's own scan input,
+            so that the chain shifts one flop shorter and the spare is on none.
     """
     modules = read_netlist(netlist)
     top = next(iter(modules.values()))
+    if kind == "bypass":
+        return bypass_used_flop(netlist, out, top, cells, used)
     chains, _, _ = trace_level(top, cells, {}, {})
     index = int(chain_bit.split("[")[1].rstrip("]"))
     partner = f"scan_in[{index ^ 1}]"
@@ -481,6 +485,38 @@ def make_bad_netlist(netlist, out, kind, chain_bit, cells, seed):
     return note, [pick[0] for pick in picks[:1 if kind == "cut" else 2]]
 
 
+def bypass_used_flop(netlist, out, top, cells, used):
+    flops = [name for name in sorted(used) if name in top.instances and "SCD" in cells.get(top.instances[name][0], {})]
+    if not flops:
+        raise RuntimeError("no used spare flop in the netlist to take off its chain")
+    flop = flops[0]
+    level = Level(top, cells, {})
+    scan_net = top.instances[flop][1]["SCD"][0]
+    output = level.output_net(flop, "Q")
+    followers = [instance for instance, pin in level.loads.get(output, []) if pin == "SCD"]
+    if len(followers) != 1:
+        raise RuntimeError(f"{flop}/Q reaches {len(followers)} scan inputs, not one")
+    text = Path(netlist).read_text()
+    name = followers[0] if re.match(r"^[A-Za-z_][\w$]*$", followers[0]) else "\\" + followers[0] + " "
+    match = re.search(r"\s" + re.escape(name) + r"\s*\((.*?)\);", text, re.DOTALL)
+    pin = re.search(r"\.SCD\(([^()]*)\)", match.group(1))
+    # The parser keeps the backslash of an escaped name, which ends at a space.
+    written = scan_net + " " if scan_net.startswith("\\") else scan_net
+    begin, end = match.start(1) + pin.start(1), match.start(1) + pin.end(1)
+    text = text[:begin] + written + text[end:]
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    Path(out).write_text(text)
+    old, new = output.lstrip("\\"), scan_net.lstrip("\\")
+    return f"SCD of {followers[0]} moved from {flop}/Q ({old}) to {flop}'s own scan input ({new})", []
+
+
+def read_used(path):
+    lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    if len(lines) < 2 or lines[0][:1] != ["instance"]:
+        raise ValueError(f"{path} lists no used spares")
+    return {fields[0] for fields in lines[1:]}
+
+
 # PLACED NETLIST
 
 def placed_netlist(placed_def, lefs, work):
@@ -512,7 +548,11 @@ def main():
     parser.add_argument("--sram-model", type=Path, action="append", default=[])
     parser.add_argument("--sim", help="simulator command line")
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--bad", choices=["cut", "swap"], help="check a copy with a broken chain instead")
+    parser.add_argument("--used-spares", type=Path,
+                        help="spares used by a metal-only change: a used spare flop must be on a chain")
+    parser.add_argument("--reference-netlist", type=Path,
+                        help="the netlist before that change: each chain keeps its length there, plus its used spares")
+    parser.add_argument("--bad", choices=["cut", "swap", "bypass"], help="check a copy with a broken chain instead")
     parser.add_argument("--bad-chain", default="scan_in[1]")
     parser.add_argument("--expect-reject", action="store_true",
                         help="pass only if the shift of the broken chain fails")
@@ -544,10 +584,13 @@ def main():
         sys.exit(0 if passes and not failures else 1)
 
     # INPUTS
+    used = set()
     try:
         cells = {}
         for liberty in [args.liberty] + args.macro_liberty:
             read_liberty(liberty, cells)
+        if args.used_spares:
+            used = read_used(args.used_spares)
         for name, netlist, placed in (("netlist", args.netlist, args.placed_def),
                                       ("partition netlist", args.pair_netlist, args.pair_placed_def)):
             if netlist is None:
@@ -569,8 +612,8 @@ def main():
                 args.pair_netlist = written
         if args.bad:
             bad = work / f"{args.level}_{args.bad}.v"
-            note, bits = make_bad_netlist(args.netlist, bad, args.bad, args.bad_chain, cells, args.seed)
-            broken = ["shift " + bit.replace("scan_in", "scan_out") for bit in bits]
+            note, bits = make_bad_netlist(args.netlist, bad, args.bad, args.bad_chain, cells, args.seed, used)
+            broken = ["shift " + bit.replace("scan_in", "scan_out") for bit in bits] or ["length", "cover"]
             print(f"bad   {bad}: {note}")
             args.netlist = bad
     except (OSError, ValueError, RuntimeError, KeyError, IndexError) as error:
@@ -597,6 +640,13 @@ def main():
         verdict(False, f"{args.netlist} has no module {args.level}")
         finish()
     chains, flops, on_chains = trace_level(modules[args.level], cells, blocks, block_chains)
+    reference = None
+    if args.reference_netlist:
+        try:
+            reference_modules = read_netlist(args.reference_netlist)
+            reference, _, _ = trace_level(reference_modules[args.level], cells, blocks, block_chains)
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            verdict(False, f"reference netlist: {error}", "length")
 
     for bit, record in chains.items():
         expected_end = bit.replace("scan_in", "scan_out")
@@ -609,16 +659,33 @@ def main():
         if record["end"] != expected_end:
             text += f", expected {expected_end}"
         verdict(record["end"] == expected_end, text, "trace")
-    # Spare flops are held in reset with their scan inputs tied, off every chain.
-    spares = {flop for flop in flops if flop.startswith("spare_")}
+    # Spare flops are held in reset with their scan inputs tied, off every
+    # chain. One that a metal-only change has used is stitched like the rest.
+    spares = {flop for flop in flops if flop.startswith("spare_") and flop not in used}
     flops -= spares
     missing = sorted(flops - set(on_chains))
     doubled = sorted(flop for flop, bits in on_chains.items() if len(bits) > 1)
-    verdict(not missing and not doubled,
+    stray = sorted(set(on_chains) & spares)
+    taken = sorted(flops & used)
+    verdict(not missing and not doubled and not stray,
             f"cover {len(on_chains)} of {len(flops)} scan flops on a chain"
             + (f", {len(missing)} on none (first {missing[0]})" if missing else "")
             + (f", {len(doubled)} on two" if doubled else "")
-            + f", {len(spares)} spare flops apart", "cover")
+            + (f", {len(stray)} unused spares on one" if stray else "")
+            + f", {len(spares)} spare flops apart"
+            + (f", used spares {' '.join(taken)} among them" if taken else ""), "cover")
+
+    if reference is not None:
+        for bit, record in chains.items():
+            before = reference[bit]
+            if record["error"] or before["error"]:
+                verdict(False, f"length {bit}: not traced ({record['error'] or 'reference ' + before['error']})", "length")
+                continue
+            added = sum(1 for flop in record["flops"] if flop in used)
+            wanted = before["length"] + added
+            verdict(record["length"] == wanted,
+                    f"length {bit}: {record['length']} flops, {before['length']} in {args.reference_netlist}"
+                    + (f" and {added} used spare" if added else ""), "length")
 
     # SIMULATION
     if not args.sim:

@@ -20,16 +20,28 @@ def topmetal2_layer(layer_map):
     raise SystemExit(f"error: no TopMetal2 drawing layer in {layer_map}")
 
 
-def write_bad_layout(path, layer, datatype):
+# Two wide lines 3 um apart, alone or over the lower left corner of a copy
+# of a given layout's top cell.
+def write_bad_layout(path, layer, datatype, base=None):
     layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("tm2_spacing_bad")
+    if base:
+        layout.read(base)
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            raise SystemExit(f"error: {len(tops)} top cells in {base}")
+        top = tops[0]
+        corner = top.bbox().to_dtype(layout.dbu).p1
+    else:
+        layout.dbu = 0.001
+        top = layout.create_cell("tm2_spacing_bad")
+        corner = db.DPoint(0, 0)
     index = layout.layer(layer, datatype)
     width = 10.0
     length = 100.0
     gap = 3.0
-    top.shapes(index).insert(db.DBox(0, 0, length, width))
-    top.shapes(index).insert(db.DBox(0, width + gap, length, 2 * width + gap))
+    x, y = corner.x, corner.y
+    top.shapes(index).insert(db.DBox(x, y, x + length, y + width))
+    top.shapes(index).insert(db.DBox(x, y + width + gap, x + length, y + 2 * width + gap))
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     layout.write(path)
 
@@ -41,6 +53,7 @@ def main():
     parser.add_argument("--top", help="top cell, by default the layout's only top cell")
     parser.add_argument("--write-bad", action="store_true",
                         help="first write two wide lines 3 um apart over 100 um into GDS")
+    parser.add_argument("--base", help="with --write-bad, add the lines to a copy of this layout")
     parser.add_argument("--expect-fail", action="store_true",
                         help="exit 0 only if the check ran and found a violation")
     parser.add_argument("--report", help="write the violations as a KLayout marker database")
@@ -48,7 +61,7 @@ def main():
 
     layer, datatype = topmetal2_layer(args.layer_map)
     if args.write_bad:
-        write_bad_layout(args.gds, layer, datatype)
+        write_bad_layout(args.gds, layer, datatype, args.base)
     if not os.path.isfile(args.gds):
         raise SystemExit(f"error: no layout {args.gds}")
 
