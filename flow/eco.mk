@@ -52,6 +52,9 @@ synth-eco: $(ECO_DIR)/synth.v ## synthesize the patched RTL of the top
 ECO_START = $(TOP_DIR)/final.odb
 ECO_SPARES = $(TOP_DIR)/spares.tsv
 
+# The final steps below run make again with the ECO's folder as the top's,
+# where the release's routing rule names the same file.
+ifneq ($(TOP_DIR),$(ECO_DIR))
 $(ECO_DIR)/stamps/eco: top-stamps $(ECO_START)
 	@mkdir -p $(@D)
 	@{ $(PNR_VERSION); sha256sum $(ECO_START) $(ECO_SPARES) flow/top/eco.tcl flow/common/spares.tcl flow/common/routing.tcl \
@@ -65,6 +68,7 @@ $(ECO_DIR)/4_route.odb: $(ECO_DIR)/stamps/eco
 	  $(TOP_ENV) $(TOP_CORNER_ENV) TOP_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_SPARES=$(ECO_SPARES) \
 	    $(PNR) flow/top/eco.tcl > $(ECO_DIR)/logs/4_eco.log 2>&1 || { tail -40 $(ECO_DIR)/logs/4_eco.log; exit 1; }; \
 	  echo "4_eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/logs/4_eco.log
+endif
 
 .PHONY: eco-route
 eco-route: $(ECO_DIR)/4_route.odb ## the metal-only ECO on release 1.1's routed top, through its reroute

@@ -62,12 +62,13 @@ pin-table-bad: ## the pin table must reject a DEF without PINS, an unplaced pin 
 # doc/integration.rst, Block views).
 STA ?= sta
 VIEW_CHECK = python3 scripts/view_check.py
-VIEW_CHECK_DIR = $(INTEGRATION_DIR)/view_check
+VIEW_CHECK_DIR ?= $(INTEGRATION_DIR)/view_check
 VIEW_CHECK_CORNERS = slow fast
 VIEW_TOLERANCE = 0.025
 VIEW_TABLE_DOC ?= doc/integration_views.rst
-VIEW_CHECK_TOP = $(INTEGRATION_BUILD)/greengage_ec
+VIEW_CHECK_TOP ?= $(TOP_DIR)
 VIEW_CHECK_SDC = constraints/greengage_ec.func.sdc
+VIEW_CHECK_COMMAND ?= make view-check-top
 
 # view_windows: output folder, corner, Liberty view read as that corner
 define view_windows
@@ -90,7 +91,7 @@ view-check-top: views-top ## the top's Liberty views against the routed top, per
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_windows,$(VIEW_CHECK_DIR),$(corner),$(VIEW_CHECK_TOP)/views/greengage_ec_$(corner).lib))
 	$(VIEW_CHECK) compare $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) \
 	  $(VIEW_CHECK_DIR)/routed_$(corner).tsv $(VIEW_CHECK_DIR)/view_$(corner).tsv) \
-	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_DIR)/integration_views.rst --make-command "make view-check-top"
+	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_DIR)/integration_views.rst --make-command "$(VIEW_CHECK_COMMAND)"
 	$(if $(VIEW_TABLE_DOC),cp $(VIEW_CHECK_DIR)/integration_views.rst $(VIEW_TABLE_DOC))
 
 # The fast view read as the slow one must be rejected, and leave no table.
@@ -107,3 +108,16 @@ view-check-top-bad: views-top ## the view check must reject the fast view compar
 	@grep -q 'beyond $(VIEW_TOLERANCE)' $(VIEW_CHECK_BAD_DIR)/compare.log || { echo "rejected, but not for a difference"; exit 1; }
 	@[ ! -e $(VIEW_CHECK_BAD_DIR)/integration_views.rst ] || { echo "a table was left behind"; exit 1; }
 	@echo "the fast view at the slow corner was rejected"
+
+# VIEW CHECK OF THE ECO TOP
+# The same check, with the ECO's folder as the top's, through the ECO stage's
+# own make call so that its routed database is not rebuilt.
+VIEW_TABLE_DOC_ECO ?= doc/integration_views_eco.rst
+VIEW_CHECK_ECO = VIEW_CHECK_DIR=$(INTEGRATION_DIR)/view_check_eco
+
+.PHONY: view-check-eco view-check-eco-bad
+view-check-eco: eco-route ## the ECO top's Liberty views against its routed layout, per port group at slow and fast, into doc/integration_views_eco.rst
+	$(ECO_MAKE) $(VIEW_CHECK_ECO) VIEW_TABLE_DOC=$(VIEW_TABLE_DOC_ECO) VIEW_CHECK_COMMAND="make view-check-eco" view-check-top
+
+view-check-eco-bad: eco-route ## the view check must reject the ECO top's fast view compared at the slow corner
+	$(ECO_MAKE) $(VIEW_CHECK_ECO) view-check-top-bad
