@@ -101,3 +101,44 @@ Run names are the testbench's ``+test=`` names.
      - serious
      - The clk_mgmt side takes an acknowledge only while its own view of rst_sym_n is released, so the held request is performed again after the reset. Found by the testbench, not by the review.
      - ``reset_sym``
+
+Review of the metal-only ECO
+----------------------------
+
+The metal-only ECO of release 1.2 (the metal revision in ID and the refused flag in STATUS) changes the architecture of the top, so its plan was read in the same way before the change was made.
+The reader had the requirements, the plan, the frozen design's interface, its configuration registers, its spare-cell record and its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan answered a coefficient access replayed after rst_sym_n alone with REFUSED. The top releases its registers two edges after the release edge T1 and starts the replayed access at T4, and the partition raises pair_alive after P5. With P1 = T1 the answer is REFUSED, but a partition synchronizer that resolves one edge earlier (another clock tree, up to 0.8 ns of skew, the AND gate on its reset) gives pair_alive = 1 at T4, and the access is performed and answered OK with the flag at 0.
+     - serious
+     - The flag follows the answer alone. The interface names both outcomes as correct for a coefficient access, in release 1.1 and in release 1.2.
+     - the replay test on the RTL and on the routed netlists of both releases, with the partition released one edge early for the second outcome; the ``reset_sym`` sweep accepts both
+   * - E2
+     - A flag flop on a leaf of the configuration registers would break clock slew and fanout. The nearest spare group is at least 375 um from the centre, about 60 fF on one leaf adds 55 to 140 ps of slew on a tree at 89 ps, and the leaves and the reset tree's leaves are at the kit's fanout of 8.
+     - serious
+     - The group's spare buf_2 is the flop's own leaf, fed from the net one level above the configuration registers' leaves, which has fanout room. The reset comes from a leaf of the clk_sym reset tree with at most seven loads.
+     - clock-pin slew, skew and insertion measured again on the ECO layout; sign-off's clocks and electrical checks
+   * - E3
+     - Freezing the grid's layers froze Metal1, which every metal ECO changes: the top's grid has Metal1 followpins, and a used spare output gains a Via1.
+     - serious
+     - TopMetal1, TopMetal2 and their vias are frozen. The ECO's nets are routed with Metal5 as their top layer, and placement and base layers show that the change is made in metal alone.
+     - the ECO configuration's frozen check
+   * - E4
+     - Dont_touch and the spare check stop the ECO. The spares, their ties and the reset tree's nets are dont_touch, and the spare check fails a spare whose input leaves its tie or whose output drives a net.
+     - serious
+     - The ECO stage lifts dont_touch only on what it changes, gives it back to the clock, reset and tie nets, and writes the list of the spares that it used, which the spare check then checks as connected.
+     - the spare check and the reset-tree check on the ECO layout
+   * - E5
+     - The ECO's own targets (no cell added, removed or moved) are not in the locked limits.
+     - minor
+     - Not adopted. An ECO keeps the top's limits, so the locked file stays that of the top, and the targets stand as goals in the ECO's own sign-off configuration beside its frozen table.
+     - the goals check of the ECO configuration

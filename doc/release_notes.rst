@@ -1,6 +1,28 @@
 greengage-ec release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a metal-only ECO at the top.
+``ec_pair`` is the same layout, GDS and set of views as in release 1.1.
+The top is release 1.1's routed database with nine spare gates joined by new wires on Metal2 to Metal5, so no cell was added, removed, moved or resized, and TopMetal1 and TopMetal2 are unchanged.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ID reads 0xEC01tt: bits [15:8] hold the metal revision, 0x01.
+- STATUS[14] is a sticky flag, refused seen. It is set at the clk_sym edge that loads REFUSED into the held response, for either cause, and cleared by a STATUS write with data bit 14 high. A set wins over a clear at the same edge. Only rst_sym_n clears it; rst_mgmt_n and a partition reset leave it.
+- A coefficient access replayed after rst_sym_n alone has two correct outcomes, in both releases: REFUSED (the flag set) or performed once and answered OK (the flag clear). The top and partition synchronizers release on the same edge with no cycle of margin at the replayed start. Release 1.1's interface notes and testbench are corrected to say and accept so.
+- The change is built as an ECO. ``make`` still builds release 1.1's routed top from the unchanged RTL and scripts. The RTL, model, testbench and document changes are patches in ``eco/``, which ``make eco-src`` applies to a copy, and ``make eco-route`` and ``make eco-final`` run the scripted ECO stage and the release's final steps on it (``runs/eco_metal_revision.rst``).
+- The ECO has its own sign-off configuration, ``signoff/greengage_ec_eco.toml``, with the top's locked limits, a frozen table against release 1.1's routed top and goals of no cell added, removed or moved.
+- The hand-off delivers the ECO top with the unchanged partition.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Those of release 1.1 still hold.
+
 Release 1.1
 -----------
 
