@@ -77,19 +77,35 @@ define refresh_digit_count
 endef
 
 .PHONY: prove-refresh-digit prove-refresh-digit-bad
+.PHONY: refresh-digit-invariant refresh-digit-constant_digit3 refresh-digit-stuck_digit3
+.PHONY: refresh-digit-bad_last_437 refresh-digit-bad_constant_digit2 refresh-digit-bad_stuck_digit2
+
+# Each case has a folder of its own, so the cases of one target can run side
+# by side (make -j3).
+refresh-digit-invariant:
+	$(call refresh_digit_invariant,invariant,,proved)
+
+refresh-digit-constant_digit3:
+	$(call refresh_digit_equivalence,constant_digit3,constant_digit3,proved)
+
+refresh-digit-stuck_digit3:
+	$(call refresh_digit_equivalence,stuck_digit3,stuck_digit3,proved)
 
 # The equivalence runs take the digit bounds as constraints, so they stand
 # only with the invariant run beside them.
-prove-refresh-digit: ## digit 3 of the refresh address stays below 3, so its two surviving mutants change no output
-	$(call refresh_digit_invariant,invariant,,proved)
-	$(call refresh_digit_equivalence,constant_digit3,constant_digit3,proved)
-	$(call refresh_digit_equivalence,stuck_digit3,stuck_digit3,proved)
+prove-refresh-digit: refresh-digit-invariant refresh-digit-constant_digit3 refresh-digit-stuck_digit3 ## digit 3 of the refresh address stays below 3, so its two surviving mutants change no output
 	$(call refresh_digit_count,invariant constant_digit3 stuck_digit3)
 
 # The last address raised to 437 (3222 in base 5) lets digit 3 reach 3, and
 # the same two changes on digit 2, which does reach 4, change the outputs.
-prove-refresh-digit-bad: ## the digit proofs must refute a raised last address and both changes moved to digit 2
+refresh-digit-bad_last_437:
 	$(call refresh_digit_invariant,bad_last_437,last_437,refuted)
+
+refresh-digit-bad_constant_digit2:
 	$(call refresh_digit_equivalence,bad_constant_digit2,constant_digit2,refuted)
+
+refresh-digit-bad_stuck_digit2:
 	$(call refresh_digit_equivalence,bad_stuck_digit2,stuck_digit2,refuted)
+
+prove-refresh-digit-bad: refresh-digit-bad_last_437 refresh-digit-bad_constant_digit2 refresh-digit-bad_stuck_digit2 ## the digit proofs must refute a raised last address and both changes moved to digit 2
 	$(call refresh_digit_count,bad_last_437 bad_constant_digit2 bad_stuck_digit2)

@@ -73,8 +73,8 @@ step bench-report make bench-report BENCH_REPORT_DOC=build/bench_report/stop_res
 step bench-report-rejects-bad-case make bench-report-bad
 step scan-clock-rtl make scan-clock-rtl
 step scan-clock-rejects-bad-case make scan-clock-bad
-step refresh-digit make prove-refresh-digit
-step refresh-digit-rejects-bad-case make prove-refresh-digit-bad
+step refresh-digit make -j3 prove-refresh-digit
+step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 
