@@ -169,9 +169,10 @@ coefficient access while DRAIN or QUIET             REFUSED
 rst_mgmt_n alone during a transfer                  the request is performed exactly or not at all; its response is
                                                     dropped; ready returns once the clk_sym side is idle
 rst_sym_n alone during a transfer                   registers return to reset values; the request held on the clk_mgmt
-                                                    side is then performed once more, exactly, and its response sent;
-                                                    a coefficient access is answered REFUSED, because the partitions
-                                                    leave reset two clk_sym edges after the top
+                                                    side is then taken up once more and answered. A coefficient
+                                                    access starts at about the clk_sym edge at which its partition
+                                                    leaves reset, so it is either answered REFUSED and not performed,
+                                                    or performed once and answered OK. Both outcomes are correct
 both resets                                         no transfer is performed; both sides start idle
 ==================================================  ========================================================================
 

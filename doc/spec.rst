@@ -374,7 +374,7 @@ The clk_mgmt side (``ec_cfg_packet``) has four states.
 * COLLECT: ``cfg_in_ready`` is high while both the clk_mgmt reset and its own view of ``rst_sym_n`` are released.
   At the edge that takes a request's last byte, the held header, address and data load and req rises.
 * WAIT: ``cfg_in_ready`` is low. At the first edge at which the synchronized ack is high and the clk_mgmt view of ``rst_sym_n`` is released, the clk_sym side's held status and read data are copied into the encoder and req falls.
-  The second condition keeps an acknowledge that a ``rst_sym_n`` has already cleared, but that still stands in the synchronizer, from being taken, so that the request is performed again after the reset.
+  The second condition keeps an acknowledge that a ``rst_sym_n`` has already cleared, but that still stands in the synchronizer, from being taken, so that the request is taken up again after the reset.
 * SEND: ``cfg_out_valid`` is high with the response's bytes in order, one per accepting edge.
 * DONE: after the last response byte, the decoder waits for the synchronized ack to be low, then returns to COLLECT.
 
@@ -387,6 +387,13 @@ The clk_sym side (``ec_cfg_regs``, free clock) starts an access in a cycle c in 
 * A coefficient access drives the partition request in cycle a = c+1, captures the read data at the end of a+2, and then loads the held status and data and raises ack.
   It is refused at the start if the controller is not in RUN or the partition's ``pair_alive`` is low in c, and answered REFUSED at the end if ``pair_alive`` is low in any of a, a+1, a+2.
 * ack falls at the end of the first cycle in which the synchronized req is low.
+
+A request held across ``rst_sym_n`` alone starts again once the top's reset synchronizer and then the request synchronizer have released, so c is the cycle after the fourth clk_sym edge from the release.
+The target partition's ``pair_alive`` rises at the fifth edge of its own synchronizer, which takes the same raw reset through the AND gate (section Resets).
+In simulation both synchronizers see the release at the same edge, ``pair_alive`` is still low in c, and a coefficient access is refused at the start.
+The two synchronizers may also resolve the release one edge apart, because the partition's clock and reset paths differ from the top's by up to the 0.8 ns skew and the gate's delay.
+With the partition one edge ahead, ``pair_alive`` is high in c and the access is performed and answered OK.
+There is no margin between these, so the interface allows both outcomes, and ``make replay-rtl`` and ``make replay-top`` produce each of them.
 
 Scan
 ----

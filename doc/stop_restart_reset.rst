@@ -90,7 +90,10 @@ Every case must end as the interface description allows, and the table counts th
 
 No case left a value other than the old one, the new one or the 0 of a reset.
 After ``rst_sym_n`` alone every transfer was answered.
-An access answered after the reset either found the partitions out of reset (a write left its new value, a read returned 0) or was refused because they were still in reset.
+A request whose last byte was taken after the reset fell found the partitions out of reset (a write left its new value, a read returned 0).
+A request taken before the fall and answered after it was started again as the partitions left reset, and was refused in every case, because the top's and the partitions' synchronizers release at the same edge in simulation.
+The interface also allows such an access to be performed once and answered OK, and the testbench accepts either outcome.
+The replay test makes the OK outcome by releasing partition C's reset pin one clk_sym edge ahead of the top (``make replay-rtl``, ``make replay-top``).
 
 Run ``hazards`` does the same with ``rst_pair_n[2]`` against sixteen coefficient accesses to partition C, writes at the odd offsets and reads at the even ones.
 An access is answered OK when it completes before the partition reports reset or starts after the partition is out of reset again, and REFUSED otherwise.

@@ -53,6 +53,7 @@ step function-greengage_ec_eco signoff run signoff/greengage_ec_eco.toml --only 
 step flow-ec_pair make final-pair views-pair
 step flow-greengage_ec make final-top views-top gds-top
 step flow-greengage_ec_eco make synth-eco eco-final
+step replay-greengage_ec_eco make replay-eco-top
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair
@@ -65,7 +66,7 @@ layout_checks=sdc,constrained,exceptions,slack,placement,macros,grid,routing,ant
 step layout-ec_pair signoff run signoff/ec_pair.toml --only "$layout_checks" -j "$jobs" --out build/signoff/layout-ec_pair
 step layout-greengage_ec signoff run signoff/greengage_ec.toml --only "$layout_checks" -j "$jobs" --out build/signoff/layout-greengage_ec
 
-# SCAN SHIFT AND FOUR-STATE SIMULATION
+# SCAN SHIFT, FOUR-STATE SIMULATION AND REPLAY AFTER rst_sym_n
 step scan-shift-ec_pair make scan-shift-pair
 step scan-shift-greengage_ec make scan-shift-top
 step scan-shift-rejects-bad-case make scan-shift-bad
@@ -77,6 +78,11 @@ step refresh-digit make -j3 prove-refresh-digit
 step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
+step replay-rtl make replay-rtl
+step replay-greengage_ec make replay-top
+step replay-rejects-bad-case make replay-bad
+step replay-eco-rtl make replay-eco-rtl
+step replay-eco-rejects-bad-case make replay-eco-bad
 
 # EQUIVALENCE OF THE ROUTED NETLISTS WITH THE RTL
 step equiv-ec_pair make equiv-pair

@@ -932,6 +932,7 @@ module tb;
   int resp_status = 0;
   int resp_data = 0;
   real resp_load_time = 0.0;                 // clk_mgmt edge at which the response was loaded
+  real req_taken_time = 0.0;                 // clk_mgmt edge that took the last request byte
   bit resp_seen = 1'b0;
   bit out_held = 1'b0;                       // a response byte is waiting for cfg_out_ready
   logic [7:0] out_last = 8'd0;
@@ -961,6 +962,7 @@ module tb;
         if (rq_n == rq_len) begin
           rq_n = 0;
           xfer_open = 1'b1;
+          req_taken_time = $realtime + 0.01;
           ->req_taken;
         end
       end
@@ -1769,15 +1771,20 @@ module tb;
     rst_sym_n = 1'b1;
   endtask
 
+  int replay_ok = 0;
+  int replay_refused = 0;
+
   task automatic sweep_case(int kind, bit wr, int j, int p, int idx, inout int known);
     int new_value;
     int status;
     int rdata;
     int got;
     int count0;
+    int responses;
     int expect_value;
     bit done;
     bit after;
+    bit replay;
     real fall;
     real margin;
     new_value = coef_format(idx, rnd());
@@ -1798,8 +1805,10 @@ module tb;
     wait_idle();
     cycles(6);
     wait_idle();
-    check(resp_count - count0 <= 1, "one request got more than one response");
+    responses = resp_count - count0;
+    check(responses <= 1, "one request got more than one response");
     after = done && resp_load_time > fall;
+    replay = after && req_taken_time < fall;
     margin = resp_load_time - fall;
 
     // A read changes nothing, so the next read of the sweep checks the value and
@@ -1816,18 +1825,30 @@ module tb;
         if (!wr) check(got == known, "a read must not change the coefficient");
       end
       1: begin
+        // A request held across the reset is started again as the partitions leave
+        // reset, so it may find pair_alive low or high. Here both synchronizers
+        // release at one edge and it is refused; the replay test makes the other.
         check(done, "rst_sym_n alone must not lose the response");
+        check(responses == 1, "rst_sym_n alone must leave exactly one response");
         expect_value = 0;
-        if (after && wr && status == OK) expect_value = new_value;
-        if (after && !wr)
-          check(status == REFUSED || (status == OK && rdata == 0),
-                $sformatf("read at offset %0d answered %0d with %0d, loaded %0.1f ns after rst_sym_n fell: not performed again", j, status, sx(rdata, 24), margin));
-        if (after && wr && got != expect_value)
-          $display("write at offset %0d answered %0d, loaded %0.1f ns after rst_sym_n fell, left the coefficient at %0d: not performed again",
-                   j, status, margin, got);
-        if (!after && wr) check(status == OK, "a write answered before rst_sym_n");
-        if (!after && !wr) check(status == OK && sx(rdata, 24) == known, "a read answered before rst_sym_n must return the value");
-        check(got == expect_value, $sformatf("after rst_sym_n alone the coefficient is %0d, expected %0d", got, expect_value));
+        if (replay) begin
+          check(status == OK || status == REFUSED,
+                $sformatf("replayed %s at offset %0d answered %s", wr ? "write" : "read", j, status_name(status)));
+          if (status == OK) replay_ok++;
+          else replay_refused++;
+          if (wr && status == OK) expect_value = new_value;
+          if (!wr) check(rdata == 0, $sformatf("replayed read at offset %0d returned %0d, not the 0 of the reset", j, sx(rdata, 24)));
+        end else if (after) begin
+          check(status == OK, $sformatf("%s taken after rst_sym_n at offset %0d answered %s", wr ? "write" : "read", j, status_name(status)));
+          if (wr) expect_value = new_value;
+          else check(rdata == 0, $sformatf("read taken after rst_sym_n at offset %0d returned %0d", j, sx(rdata, 24)));
+        end else begin
+          if (wr) check(status == OK, "a write answered before rst_sym_n");
+          else check(status == OK && sx(rdata, 24) == known, "a read answered before rst_sym_n must return the value");
+        end
+        check(got == expect_value,
+              $sformatf("after rst_sym_n alone at offset %0d the coefficient is %0d, expected %0d (%s answered %s, loaded %0.1f ns after the fall)",
+                        j, got, expect_value, wr ? "write" : "read", status_name(status), margin));
       end
       default: begin
         check(!after, "no transfer may be answered across both resets");
@@ -1904,6 +1925,10 @@ module tb;
     coef_read(p, idx, rdata);
     check(rdata == known, "coefficient after the read sweep");
     $display("reset positions tried %0d", cases);
+    if (kind == 1) begin
+      $display("replayed coefficient accesses: %0d REFUSED, %0d OK", replay_refused, replay_ok);
+      check(replay_refused + replay_ok > 0, "the sweep must replay a coefficient access");
+    end
   endtask
 
   // RANDOM START
