@@ -171,3 +171,6 @@ built = "build/greengage_ec_eco/views/greengage_ec_fast.lib"
 
 # FAULTS
 # The ECO's own fault is added with its patch, against the patched copy.
+[[fault]]
+patch = "tests/faults/eco_w1c_sets_flag.patch"
+fails = "bench"
