@@ -151,3 +151,43 @@ trees-eco: eco-clock-pins ## reset trees without faults, the flag on a clk_sym l
 
 trees-eco-bad: eco-clock-pins ## the tree check must reject the ECO's DEF with the flag's reset pin one level up
 	$(ECO_TREES) --write-bad $(ECO_TREES_DIR)/trees_bad.def --expect-fail
+
+# NEW PATHS
+# Slack of every register pin behind the ECO's new nets and of the flag's
+# reset and scan pins, each mode at slow, typical and fast. A negative slack,
+# a missing path or a stopped session fails.
+ECO_PATHS_DIR = $(ECO_OWN_DIR)/eco_paths
+ECO_PATH_LIBS_slow = $(ECO_SLEW_LIBS_slow)
+ECO_PATH_LIBS_fast = $(ECO_SLEW_LIBS_fast)
+ECO_PATH_LIBS_typ = $(OWN_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(OWN_PAIR_DIR)/views/ec_pair_typ.lib
+
+define eco_path_session
+	@echo "new paths, $(1) at $(2)"
+	@MODE=$(1) CORNER=$(2) LIBS="$(ECO_PATH_LIBS_$(2))" TOP_NETLIST=$(ECO_DIR)/final.v \
+	  TOP_SPEF=$(ECO_DIR)/final_$(2).spef SDC=constraints/greengage_ec.$(1).sdc FLAG=$(ECO_FLAG) \
+	  REPORT=$(ECO_PATHS_DIR)/$(1)_$(2).txt \
+	  $(STA) -no_init -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(ECO_PATHS_DIR)/$(1)_$(2).log; rm -f $(ECO_PATHS_DIR)/$(1)_$(2).txt; }
+
+endef
+
+.PHONY: eco-paths
+eco-paths: ## slack of the ECO's new paths and of the flag's reset, every mode at slow, typical and fast
+	@rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	@test -n "$(ECO_FLAG)" || { echo "no used spare flop in $(ECO_USED)"; exit 1; }
+	$(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(call eco_path_session,$(mode),$(corner))))
+	@python3 scripts/eco_paths.py $(ECO_PATHS_DIR) --flag $(ECO_FLAG) --modes func shift capture --corners slow typ fast
+
+# 2 pF on the ID read value in a copy of the slow SPEF must fail setup.
+ECO_PATHS_BAD = $(ECO_OWN_DIR)/eco_paths_bad
+
+.PHONY: eco-paths-bad
+eco-paths-bad: ## the new-path summary must fail with 2 pF on the ID read value
+	@rm -rf $(ECO_PATHS_BAD) && mkdir -p $(ECO_PATHS_BAD)
+	python3 scripts/spef_add_load.py $(ECO_DIR)/final_slow.spef $(ECO_PATHS_BAD)/final_slow.spef --net eco_id_value --add-pf 2
+	MODE=func CORNER=slow LIBS="$(ECO_PATH_LIBS_slow)" TOP_NETLIST=$(ECO_DIR)/final.v \
+	  TOP_SPEF=$(ECO_PATHS_BAD)/final_slow.spef SDC=constraints/greengage_ec.func.sdc FLAG=$(ECO_FLAG) \
+	  REPORT=$(ECO_PATHS_BAD)/func_slow.txt \
+	  $(STA) -no_init -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_BAD)/func_slow.log 2>&1
+	python3 scripts/eco_paths.py $(ECO_PATHS_BAD) --flag $(ECO_FLAG) --modes func --corners slow --expect-fail \
+	  | grep -E '^FAIL|checks read'

@@ -54,6 +54,7 @@ step flow-ec_pair make final-pair views-pair
 step flow-greengage_ec make final-top views-top gds-top
 step flow-greengage_ec_eco make synth-eco eco-final
 step replay-greengage_ec_eco make replay-eco-top
+step eco-paths make eco-paths
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair

@@ -28,8 +28,10 @@ signoff run signoff/greengage_ec_eco.toml "${extra[@]}" -j "$jobs" --out build/s
 
 # OWN CHECKS OF THE ECO
 for target in spares-eco flat-timing-eco tm2-spacing-eco utilization-eco scan-shift-eco four-state-eco equiv-eco \
-    floorplan-eco trees-eco replay-rtl replay-top replay-bad replay-eco-rtl replay-eco-top \
-    view-check-eco handoff-check timing-figures-eco timing-figures-eco-bad; do
+    floorplan-eco trees-eco eco-paths replay-rtl replay-top replay-bad replay-eco-rtl replay-eco-top \
+    view-check-eco handoff-check timing-figures-eco timing-figures-eco-bad \
+    spares-eco-bad flat-timing-eco-bad tm2-spacing-eco-bad utilization-eco-bad scan-shift-eco-bad four-state-eco-bad \
+    equiv-eco-bad floorplan-eco-bad trees-eco-bad eco-paths-bad replay-eco-bad; do
   make "$target" || status=1
 done
 exit $status
