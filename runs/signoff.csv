@@ -33,3 +33,20 @@ greengage_ec,setup_slack_ns,1.14165
 greengage_ec,synth_cells,2254
 greengage_ec,timed_endpoints,5700
 greengage_ec,wire_length_um,601494
+greengage_ec_eco,bench_sample_latency_cycles,4
+greengage_ec_eco,bench_samples_per_cycle,1
+greengage_ec_eco,bench_tap0_latency_cycles,8
+greengage_ec_eco,bench_wake_to_valid_cycles,4
+greengage_ec_eco,cell_area_um2,67065.7
+greengage_ec_eco,core_area_um2,5.97427e+06
+greengage_ec_eco,die_area_um2,5.99694e+06
+greengage_ec_eco,excepted_endpoints,284
+greengage_ec_eco,exceptions,13
+greengage_ec_eco,hold_slack_ns,0.079847
+greengage_ec_eco,max_delays_ns,48
+greengage_ec_eco,period_ns,8
+greengage_ec_eco,power_mw,239.85
+greengage_ec_eco,setup_slack_ns,1.02392
+greengage_ec_eco,synth_cells,2265
+greengage_ec_eco,timed_endpoints,5709
+greengage_ec_eco,wire_length_um,605938
