@@ -18,17 +18,26 @@ What changed since release 1.1
 - The ECO has its own sign-off configuration, ``signoff/greengage_ec_eco.toml``, with the top's locked limits, a frozen table against release 1.1's routed top and goals of no cell added, removed or moved.
 - The hand-off delivers the ECO top with the unchanged partition.
 
+Runs
+~~~~
+
+- The figures in the README come from the recorded run of commit 3c90979 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, 4093 s): SIGNOFF PASS at ``ec_pair`` (31 checks), at ``greengage_ec`` (32 checks) and at ``greengage_ec_eco`` (33 checks, frozen, levels, goals and the planted fault included), and every own check passed.
+- The landing checks (``.ci/run``) passed 51 of 51 steps on a clean clone of 3c90979 with an empty HOME, in 1682 s, while the recorded run was going on beside them.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 - Those of release 1.1 still hold.
+- The replay test makes the second outcome of a replayed coefficient access by forcing the partition's reset pin high one clk_sym edge early. Sign-off's testbench may not reach inside the design, and in zero-delay simulation the two synchronizers release on the same edge, so it only ever sees REFUSED.
+- The flag's set and clear never meet at one edge, since one transfer at a time keeps a coefficient access and a register write apart, so the priority of set over clear is not exercised.
+- None of sign-off's drawn mutants fell on the flag's logic. Hand-made faults of the flag were run through the testbench instead (runs/replay_after_reset.rst), and one is planted as a sign-off fault.
 
 Release 1.1
 -----------
 
 Release 1.1 is the block as chip integration takes it.
 The RTL and the outlines are those of release 1.0, and the block is signed off again at both levels with a third, timed mode.
-The README names the commit and the runs that its figures come from.
+The README of commit 4bfa5d3 holds release 1.1's table of targets against measured results.
 
 What changed since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -44,6 +53,16 @@ What changed since release 1.0
 - The latency run's scan section catches a held clk_mgmt clock mux, and the stop, restart and reset report's thresholds are run against faulty copies of the bench logs.
 - One small picture opens the README, and the larger ones are in ``doc/layout.rst``.
 
+Runs
+~~~~
+
+- The layouts and the figures of release 1.1 come from the recorded run of commit 1cc4179 (``make signoff SIGNOFF_ARGS=--record``, 42 minutes): SIGNOFF PASS at ``ec_pair`` (31 checks) and then at ``greengage_ec`` (32 checks, levels and both die-area goals included), and every own check passed.
+- From a clean checkout of dc9ca7d, which adds the record to those layouts, with an empty build folder, ``make signoff`` took 2438 s (40.6 minutes on 15 cores, sign-off with 10 jobs). It ended in SIGNOFF PASS at ``ec_pair`` (32 checks, record 19 of 19) and then at ``greengage_ec`` (33 checks, levels, both die-area goals and record 19 of 19), and every own check passed. Every sign-off figure equalled the recorded run's but the share of mutants caught at the partition (30 of 30 against 29 of 30), and the regenerated files differed only in their commit line.
+- In the same checkout, ``signoff run signoff/ec_pair.toml --release`` passed 32 checks in 637 s and ``signoff run signoff/greengage_ec.toml --release`` passed 33 checks in 717 s, the two side by side.
+- The landing checks (``.ci/run``, which runs ``make check``) passed 39 of 39 steps on a clean clone of ec0f733 with an empty HOME, in 1661 s.
+- Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
+- Release 1.0 is unchanged at commit 637b4dd, whose README gives its own clean-checkout runs. It was not built again for this release.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
@@ -57,7 +76,7 @@ Release 1.0
 
 Release 1.0 is the first hand-off of the echo and NEXT canceller as a hard block.
 It holds the routed block ``greengage_ec`` with its four copies of the partition ``ec_pair``, the constraints of the ``func`` and ``shift`` modes, the partition's LEF and Liberty views, and the results of the testbench and of timing for the stop, restart and reset behaviour.
-The README names the release commit and the runs that its figures come from.
+The README of commit 637b4dd names the release commit and the runs that its figures come from.
 
 What it contains
 ~~~~~~~~~~~~~~~~
@@ -87,4 +106,4 @@ Known limitations
 - The clock muxes' and gates' scan paths are checked by the scan-shift simulation, not by the testbench, and a fault in the clk_mgmt clock mux passes the latency run's scan section.
 - The partition reset crossing at the top is listed as scheme other and is not verified there; the partition's own run verifies its synchronizer.
 
-The README lists every open item with its reason.
+The README of that commit lists every open item with its reason.

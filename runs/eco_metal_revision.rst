@@ -128,6 +128,151 @@ The detailed router moved one more net (``_0653_``) beside them.
 
 No ECO net reaches TopMetal1 or TopMetal2, and the router found no violation and no antenna.
 
+Before and after
+----------------
+
+Release 1.1's top against the ECO top, worst slack in ns of the top alone (partitions by their views) from ``make timing-figures-eco`` (``runs/eco_timing_figures.rst`` has every check at slow, typical and fast, and the flat block).
+Shift and capture give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - recovery
+     - removal
+   * - func
+     - slow
+     - 1.142 to 1.024
+     - 0.373 to 0.364
+     - 5.727 to 5.672
+     - 1.267 to 1.268
+   * - func
+     - typical
+     - 2.412 to 2.406
+     - 0.209 to 0.209
+     - 6.474 to 6.442
+     - 0.752 to 0.753
+   * - func
+     - fast
+     - 2.824 to 2.820
+     - 0.114 to 0.114
+     - 6.896 to 6.878
+     - 0.464 to 0.465
+   * - shift, capture
+     - slow
+     - 6.126 to 6.128
+     - 0.367 to 0.364
+     - 11.154 to 11.136
+     - 0.750 to 0.755
+   * - shift, capture
+     - typical
+     - 7.439 to 7.440
+     - 0.189 to 0.192
+     - 12.382 to 12.373
+     - 0.455 to 0.457
+   * - shift, capture
+     - fast
+     - 8.172 to 8.173
+     - 0.078 to 0.080
+     - 13.068 to 13.062
+     - 0.301 to 0.295
+
+The one real move is setup at slow in func, where the worst path is now ``u_cfg_packet.held_address[0]`` to ``u_cfg_regs.held_rdata[8]`` through the ID read select, the spare mux and about 750 um of new wire.
+The flat block's worst figures did not move by more than 8 ps (setup +0.629 ns at slow, hold +0.081 ns at fast).
+
+The new paths alone, from ``make eco-paths`` (every register pin behind a net that the ECO made, and the flag's reset and scan pins; the top alone with the partitions' views, worst slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - check
+     - func slow, typical, fast
+     - shift and capture slow, typical, fast
+   * - ``held_rdata[8]`` D (ID read)
+     - setup
+     - +1.024, +3.815, +5.337
+     - +12.242, +15.142, +16.724
+   * - ``held_rdata[14]`` D (STATUS read)
+     - setup
+     - +1.036, +3.803, +5.346
+     - +12.248, +15.126, +16.730
+   * - flag D
+     - setup, hold
+     - +2.505, +4.683, +5.878; +0.821, +0.482, +0.291
+     - +13.666, +15.975, +17.243; +0.821, +0.482, +0.274
+   * - flag RESET_B
+     - recovery
+     - +5.862, +6.605, +7.017
+     - +11.271, +12.499, +13.175
+   * - flag RESET_B
+     - removal
+     - +1.627, +0.967, +0.604
+     - +2.094, +1.230, +0.759
+   * - ``held_rdata[21]`` SCD (after the flag on its chain)
+     - hold
+     - +0.587, +0.339, +0.198
+     - +0.587, +0.339, +0.198
+
+The clock tree, from ``make trees-eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - release 1.1
+     - ECO
+   * - the flag's clock pin slew (ns)
+     - slow, fast
+     - \-
+     - 0.036, 0.016
+   * - worst clk_sym clock pin slew at the top (ns)
+     - slow, fast
+     - 0.139, 0.059
+     - 0.139, 0.059
+   * - clk_sym insertion from the port (ns)
+     - slow, fast
+     - 2.450, 1.050
+     - 2.450, 1.050
+   * - clk_sym skew over the block (ns)
+     - slow, fast
+     - 0.342, 0.145
+     - 0.342, 0.145
+   * - clk_sym registers
+     - both
+     - 9,965
+     - 9,966
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 3c90979, from an empty build folder, took 4093 s and passed every level and every own check.
+The ECO configuration's lines, from its log:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  rtl          6 of 6 items passed, 234 s
+   PASS  crossings    11 of 11 items passed, 11 s
+   PASS  slack        72 of 72 items passed, 42 s
+   PASS  clocks       18 of 18 items passed, 157 s
+   PASS  electrical   28 of 28 items passed, 42 s
+   PASS  drc          3 of 3 items passed, 562 s
+   PASS  lvs          10 of 10 items passed, 238 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 52 s
+   figures: ... setup_slack_ns=1.0239 hold_slack_ns=0.079847 timed_endpoints=5709 ...
+   SIGNOFF PASS greengage_ec_eco: 33 passed; not applicable: record
+
+The frozen check's figures are cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 25, with TopMetal1, TopMetal2 and their vias unchanged.
+The equivalence and RTL checks paired the spare flop with ``u_cfg_regs.refused_seen`` by function, and the project's own equivalence run (``make equiv-eco``) proved the ECO netlist equal to the patched RTL in 2 s.
+The planted fault (the W1C term wired into the flag's set) was caught by the ``hazards`` run.
+
 What failed on the way
 ----------------------
 

@@ -201,3 +201,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 4,324 and 60 spares
      - 67,066
      - signoff_figures.rst
+   * - 9
+     - 1af2865
+     - greengage_ec_eco
+     - metal-only ECO on release 1.1's routed top, first route of the touched nets
+     - +1.024
+     - 0
+     - +0.080
+     - \-
+     - 0
+     - 4,324 and 60 spares, 9 of them used
+     - 67,066
+     - eco_metal_revision.rst, eco_checks.rst
+   * - 10
+     - 3c90979
+     - ec_pair, greengage_ec, greengage_ec_eco
+     - release 1.2, whole sign-off with --record from an empty build folder (make signoff, 4093 s)
+     - +0.375, +1.142, +1.024
+     - 0
+     - +0.132, +0.078, +0.080
+     - as rows 7 and 9
+     - 0
+     - as rows 7 and 9
+     - as rows 7 and 9
+     - eco_metal_revision.rst, eco_timing_figures.rst
