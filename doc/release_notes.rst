@@ -22,7 +22,11 @@ Runs
 ~~~~
 
 - The figures in the README come from the recorded run of commit 3c90979 (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, 4093 s): SIGNOFF PASS at ``ec_pair`` (31 checks), at ``greengage_ec`` (32 checks) and at ``greengage_ec_eco`` (33 checks, frozen, levels, goals and the planted fault included), and every own check passed.
-- The landing checks (``.ci/run``) passed 51 of 51 steps on a clean clone of 3c90979 with an empty HOME, in 1682 s, while the recorded run was going on beside them.
+- The landing checks (``.ci/run``) passed 51 of 51 steps on a clean clone of 3c90979 with an empty HOME, in 1682 s, while the recorded run was going on beside them, and 52 of 52 steps on a clean clone of ee2a3a1 (which adds the new-path report) in 1521 s.
+- From a clean checkout of 7b02b0a, which adds the record, with an empty build folder, ``make signoff`` took 4161 s. It ended in SIGNOFF PASS at ``ec_pair`` (32 checks), at ``greengage_ec`` (33 checks) and at ``greengage_ec_eco`` (34 checks), each with record 19 of 19, and every own check and bad case passed. The regenerated files differed from the recorded run's only in their commit line.
+- In the same checkout, ``signoff run ... --release`` passed at ``ec_pair`` (32 checks, 792 s) and at ``greengage_ec`` (33 checks, 884 s), the two side by side, and then at ``greengage_ec_eco`` (34 checks, 651 s).
+- Later commits hold documents, run records and the tools' notes only, and change no input of the layouts or of sign-off.
+- Releases 1.0 (commit 637b4dd) and 1.1 (commit dc9ca7d) are unchanged. Release 1.1's routed top is built again by every run above, as the ECO's start, and its sign-off passed with it; release 1.0 was not built again.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

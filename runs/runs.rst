@@ -225,3 +225,15 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as rows 7 and 9
      - as rows 7 and 9
      - eco_metal_revision.rst, eco_timing_figures.rst
+   * - 11
+     - 7b02b0a
+     - ec_pair, greengage_ec, greengage_ec_eco
+     - release 1.2, clean checkout, whole sign-off (4161 s) and --release at each level
+     - +0.375, +1.142, +1.024
+     - 0
+     - +0.132, +0.078, +0.080
+     - as rows 7 and 9
+     - 0
+     - as rows 7 and 9
+     - as rows 7 and 9
+     - eco_metal_revision.rst

@@ -9,6 +9,7 @@ One transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM tables, about
 Release 1.2 is release 1.1 with a metal-only ECO at the top: ID reads the metal revision 0x01 in bits [15:8], and STATUS[14] is a sticky flag of REFUSED answers.
 The ECO joins nine of release 1.1's spare gates by new wires on Metal2 to Metal5, and `ec_pair` is unchanged.
 Release 1.2 is **signed off**: the whole sign-off command ends in SIGNOFF PASS at `ec_pair`, at `greengage_ec` (release 1.1's top, still built by `make`) and at `greengage_ec_eco` (the ECO top), and every own check passes.
+A clean checkout of 7b02b0a passed `make signoff` (4161 s) and `--release` at all three.
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
@@ -57,7 +58,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (about 30 minutes) |
+| `make check` | the test command, as CI runs it (52 steps, 1521 s on commit ee2a3a1) |
 | `make signoff` | every level to GDS, the ECO, the whole sign-off command at each level and every own check (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 1.1's routed top, from the unchanged RTL and scripts |
 | `make eco-src eco-route eco-final` | the ECO's patched sources, its stage on release 1.1's routed top, and its final views and GDS |
