@@ -388,12 +388,31 @@ The clk_sym side (``ec_cfg_regs``, free clock) starts an access in a cycle c in 
   It is refused at the start if the controller is not in RUN or the partition's ``pair_alive`` is low in c, and answered REFUSED at the end if ``pair_alive`` is low in any of a, a+1, a+2.
 * ack falls at the end of the first cycle in which the synchronized req is low.
 
+The refused-seen flag, STATUS[14], is a register of ``ec_cfg_regs`` on ``rst_sym_n`` alone.
+It is set at the edge that loads REFUSED into the held status, at the start of an access or at its end, and it is cleared at the end of c by a STATUS write with data bit 14 high.
+Where both fall on one edge the set wins, but one transfer at a time keeps them apart.
+The set term is the load enable of the held status together with the REFUSED value, never a change of the held status, because that register has no reset and may read REFUSED already after ``rst_sym_n``.
+
 A request held across ``rst_sym_n`` alone starts again once the top's reset synchronizer and then the request synchronizer have released, so c is the cycle after the fourth clk_sym edge from the release.
 The target partition's ``pair_alive`` rises at the fifth edge of its own synchronizer, which takes the same raw reset through the AND gate (section Resets).
 In simulation both synchronizers see the release at the same edge, ``pair_alive`` is still low in c, and a coefficient access is refused at the start.
 The two synchronizers may also resolve the release one edge apart, because the partition's clock and reset paths differ from the top's by up to the 0.8 ns skew and the gate's delay.
 With the partition one edge ahead, ``pair_alive`` is high in c and the access is performed and answered OK.
+STATUS[14] is set in the first case and stays clear in the second.
 There is no margin between these, so the interface allows both outcomes, and ``make replay-rtl`` and ``make replay-top`` produce each of them.
+
+Metal-only ECO
+--------------
+
+Release 1.2 changes the top in metal alone, on the spare cells that release 1.1 placed (section Spare cells).
+No cell is added, removed, moved or resized, and the grid and the routing over the partitions on TopMetal1 and TopMetal2 stay as they are, so the change is made with wires and vias on Metal1 to Metal5.
+``ec_pair`` is not changed.
+The change is confined to ``ec_cfg_regs``:
+
+* ID reads 0xEC01 tt, with the metal revision 0x01 in [15:8].
+* STATUS[14] is the refused-seen flag (section Configuration crossing).
+
+Its logic is one register with reset, the set and clear terms, and the STATUS read multiplexer's new bit.
 
 Scan
 ----
