@@ -106,6 +106,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
 -include flow/replay.mk
+-include flow/power.mk
 -include tools/proofs.mk
 
 # CHECKS
