@@ -103,8 +103,6 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/integration.mk
 -include flow/gate_report.mk
 -include flow/proofs.mk
--include flow/eco.mk
--include flow/eco_checks.mk
 -include flow/replay.mk
 -include flow/power.mk
 -include tools/proofs.mk

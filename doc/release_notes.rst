@@ -26,6 +26,7 @@ Runs
 - From a clean checkout of 7b02b0a, which adds the record, with an empty build folder, ``make signoff`` took 4161 s. It ended in SIGNOFF PASS at ``ec_pair`` (32 checks), at ``greengage_ec`` (33 checks) and at ``greengage_ec_eco`` (34 checks), each with record 19 of 19, and every own check and bad case passed. The regenerated files differed from the recorded run's only in their commit line.
 - In the same checkout, ``signoff run ... --release`` passed at ``ec_pair`` (32 checks, 792 s) and at ``greengage_ec`` (33 checks, 884 s), the two side by side, and then at ``greengage_ec_eco`` (34 checks, 651 s).
 - Later commits hold documents, run records and the tools' notes only, and change no input of the layouts or of sign-off.
+- Release 1.2 was built as an ECO, and it builds from its own commit (README, section Building older releases). Commit ba94689 took its change into the sources, and the top after it is built from the RTL with no ECO stage.
 - Releases 1.0 (commit 637b4dd) and 1.1 (commit dc9ca7d) are unchanged. Release 1.1's routed top is built again by every run above, as the ECO's start, and its sign-off passed with it; release 1.0 was not built again.
 
 Known limitations

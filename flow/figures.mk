@@ -97,38 +97,3 @@ timing-figures: $(FIG_OUTPUTS) ## slack by check, reset trees, clock gates, inse
 timing-figures-bad: $(FIG_DIR)/sessions/ec_pair_func_fast.txt ## the table script must reject a session output with a missing section and one with an unparsed line
 	$(FIG_TABLES) --write-bad $(FIG_DIR)/bad --from $<
 	$(FIG_TABLES) --check $(FIG_DIR)/bad/missing_section.txt $(FIG_DIR)/bad/unparsed_line.txt --expect-fail
-
-# BEFORE AND AFTER THE ECO
-# The top alone and flat at slow, typical and fast, for release 1.1's routed
-# top and for the ECO top. Release 1.1's sessions share FIG_DIR with those of
-# timing-figures, which reads only its own corners. The partition is the same
-# in both, so it is left out.
-FIG_ECO_DIR = $(FIG_BUILD)/figures_eco
-FIG_ECO_TOP_DIR = $(FIG_BUILD)/greengage_ec_eco
-FIG_ECO_LEVELS = greengage_ec flat
-FIG_ECO_CORNERS = slow typ fast
-FIG_ECO_SESSIONS = $(MAKE) --no-print-directory FIG_LEVELS="$(FIG_ECO_LEVELS)" FIG_CORNERS="$(FIG_ECO_CORNERS)"
-FIG_ECO_DOC ?= runs/eco_timing_figures.rst
-fig_eco_origin = from the sessions on $(FIG_BUILD) by make BUILD=$(FIG_BUILD) timing-figures-eco, commit $(fig_commit)
-
-.PHONY: figure-sessions timing-figures-eco timing-figures-eco-bad
-figure-sessions: $(FIG_OUTPUTS)
-
-timing-figures-eco: eco-route ## slack by check of release 1.1's top and the ECO top, every mode at slow, typical and fast, into runs/eco_timing_figures.rst
-	$(ECO_MAKE) final-top
-	$(FIG_ECO_SESSIONS) figure-sessions
-	$(FIG_ECO_SESSIONS) FIG_DIR=$(FIG_ECO_DIR) FIG_TOP_DIR=$(FIG_ECO_TOP_DIR) \
-	  FIG_TOP_CROSSINGS=$(FIG_SIGNOFF)/greengage_ec_eco/crossings/crossings.tsv figure-sessions
-	$(FIG_TABLES) --compare $(FIG_DIR)/sessions $(FIG_ECO_DIR)/sessions --levels $(FIG_ECO_LEVELS) \
-	  --corners $(FIG_ECO_CORNERS) --origin "$(fig_eco_origin)" --out $(FIG_ECO_DOC)
-
-# A copy of the ECO's sessions whose flat capture session at typical holds
-# the fast one must be refused, and leave no table.
-timing-figures-eco-bad: ## the before and after table must refuse a session filed under another corner
-	rm -rf $(FIG_ECO_DIR)/bad
-	mkdir -p $(FIG_ECO_DIR)/bad
-	cp $(FIG_ECO_DIR)/sessions/*.txt $(FIG_ECO_DIR)/bad/
-	cp $(FIG_ECO_DIR)/sessions/flat_capture_fast.txt $(FIG_ECO_DIR)/bad/flat_capture_typ.txt
-	$(FIG_TABLES) --compare $(FIG_DIR)/sessions $(FIG_ECO_DIR)/bad --levels $(FIG_ECO_LEVELS) \
-	  --corners $(FIG_ECO_CORNERS) --out $(FIG_ECO_DIR)/bad/table.rst --expect-fail
-	test ! -e $(FIG_ECO_DIR)/bad/table.rst

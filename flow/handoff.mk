@@ -7,22 +7,8 @@ HANDOFF_PAIR = $(HANDOFF_BUILD)/ec_pair
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
 
 # TOP OF THE HAND-OFF
-# One top is handed off, release 1.2's, under the name greengage_ec. Release
-# 1.1's top is left out because both cells have that name and the same ports,
-# so they would clash in the chip's libraries, and a renamed copy would be a
-# cell that was never signed off. HANDOFF_TOP=build/greengage_ec hands off
-# release 1.1's top instead.
-HANDOFF_RELEASE_TOP = $(HANDOFF_BUILD)/greengage_ec
-HANDOFF_ECO_TOP = $(HANDOFF_BUILD)/greengage_ec_eco
-HANDOFF_TOP ?= $(HANDOFF_ECO_TOP)
-ifeq ($(HANDOFF_TOP),$(HANDOFF_RELEASE_TOP))
+HANDOFF_TOP = $(HANDOFF_BUILD)/greengage_ec
 HANDOFF_TOP_STAGES = final-top views-top gds-top
-HANDOFF_NOTE = greengage_ec is release 1.1's top and ec_pair release 1.1's partition.
-else
-HANDOFF_TOP_STAGES = eco-final
-HANDOFF_NOTE = greengage_ec is release 1.2's top, release 1.1's routed top after the metal-only ECO \
-  (metal revision 0x01 in ID[15:8], refused flag in STATUS[14]). ec_pair is release 1.1's partition, unchanged.
-endif
 
 # Every mode whose constraints exist is handed off, with the budget
 # procedure that each SDC sources from its own folder.
@@ -54,12 +40,12 @@ HANDOFF_NAMES = $(foreach file,$(HANDOFF_FILES),$(firstword $(subst :, ,$(file))
 
 .PHONY: handoff handoff-bad views-commit
 
-handoff: final-pair views-pair $(HANDOFF_TOP_STAGES) ## the partition and release 1.2's top: layouts, netlists, SPEF, views, constraints and GDS with a manifest, in BUILD/handoff
+handoff: final-pair views-pair $(HANDOFF_TOP_STAGES) ## the partition and the top: layouts, netlists, SPEF, views, constraints and GDS with a manifest, in BUILD/handoff
 	rm -rf $(HANDOFF_DIR)
 	@for file in $(HANDOFF_FILES); do \
 	  mkdir -p $(HANDOFF_DIR)/$$(dirname $${file%%:*}) && cp $${file#*:} $(HANDOFF_DIR)/$${file%%:*} || exit 1; \
 	done
-	$(HANDOFF_MANIFEST) $(HANDOFF_DIR) $(HANDOFF_NAMES) --note "$(HANDOFF_NOTE)"
+	$(HANDOFF_MANIFEST) $(HANDOFF_DIR) $(HANDOFF_NAMES)
 
 # A folder of one-line stand-ins, rejected once with a file removed and once
 # with a file emptied.
@@ -137,9 +123,7 @@ handoff-check-bad: handoff ## the hand-off timing session must fail on an SDC th
 # those of the layout that was signed off. A view without the flow's first
 # line is refused before anything is copied.
 VIEWS_PAIR_BUILT = $(HANDOFF_PAIR)/views/ec_pair.lef $(foreach corner,slow typ fast,$(HANDOFF_PAIR)/views/ec_pair_$(corner).lib)
-views_top_built = $(1)/views/greengage_ec.lef $(foreach corner,slow typ fast,$(1)/views/greengage_ec_$(corner).lib)
-VIEWS_TOP_BUILT = $(call views_top_built,$(HANDOFF_RELEASE_TOP))
-VIEWS_ECO_BUILT = $(call views_top_built,$(HANDOFF_ECO_TOP))
+VIEWS_TOP_BUILT = $(HANDOFF_TOP)/views/greengage_ec.lef $(foreach corner,slow typ fast,$(HANDOFF_TOP)/views/greengage_ec_$(corner).lib)
 
 # check_views: views to copy, each of which must begin with the flow's line
 define check_views
@@ -155,10 +139,3 @@ views-commit: ## copy both levels' built LEF and Liberty views into views/ec_pai
 	mkdir -p views/ec_pair views/greengage_ec
 	cp $(VIEWS_PAIR_BUILT) views/ec_pair/
 	cp $(VIEWS_TOP_BUILT) views/greengage_ec/
-
-# The ECO top's views keep the cell name greengage_ec, in a folder of their own.
-.PHONY: views-commit-eco
-views-commit-eco: ## copy the ECO top's built LEF and Liberty views into views/greengage_ec_eco
-	$(call check_views,$(VIEWS_ECO_BUILT))
-	mkdir -p views/greengage_ec_eco
-	cp $(VIEWS_ECO_BUILT) views/greengage_ec_eco/

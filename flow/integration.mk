@@ -108,16 +108,3 @@ view-check-top-bad: views-top ## the view check must reject the fast view compar
 	@grep -q 'beyond $(VIEW_TOLERANCE)' $(VIEW_CHECK_BAD_DIR)/compare.log || { echo "rejected, but not for a difference"; exit 1; }
 	@[ ! -e $(VIEW_CHECK_BAD_DIR)/integration_views.rst ] || { echo "a table was left behind"; exit 1; }
 	@echo "the fast view at the slow corner was rejected"
-
-# VIEW CHECK OF THE ECO TOP
-# The same check, with the ECO's folder as the top's, through the ECO stage's
-# own make call so that its routed database is not rebuilt.
-VIEW_TABLE_DOC_ECO ?= doc/integration_views_eco.rst
-VIEW_CHECK_ECO = VIEW_CHECK_DIR=$(INTEGRATION_DIR)/view_check_eco
-
-.PHONY: view-check-eco view-check-eco-bad
-view-check-eco: eco-route ## the ECO top's Liberty views against its routed layout, per port group at slow and fast, into doc/integration_views_eco.rst
-	$(ECO_MAKE) $(VIEW_CHECK_ECO) VIEW_TABLE_DOC=$(VIEW_TABLE_DOC_ECO) VIEW_CHECK_COMMAND="make view-check-eco" view-check-top
-
-view-check-eco-bad: eco-route ## the view check must reject the ECO top's fast view compared at the slow corner
-	$(ECO_MAKE) $(VIEW_CHECK_ECO) view-check-top-bad

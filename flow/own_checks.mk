@@ -1,4 +1,4 @@
-# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION AND SPARES
+# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION, SPARES AND RESET TREES
 
 OWN_BUILD ?= $(or $(BUILD),build)
 OWN_DIR ?= $(OWN_BUILD)/own_checks
@@ -74,6 +74,25 @@ flat-timing: ## setup, hold, recovery and removal of the flat block, every mode 
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
 	$(flat_summary)
 
+# The refused flag's output net gets 2 pF in a copy of the slow SPEF, and the func
+# session at slow must end with a setup failure, not a stopped session.
+FLAT_BAD_DIR = $(OWN_DIR)/flat_timing_bad
+FLAT_BAD_NET = u_cfg_regs.refused_seen
+
+.PHONY: flat-timing-bad
+flat-timing-bad: ## the flat timing must fail at slow with 2 pF on the refused flag's output net
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)/top
+	ln -s $(abspath $(OWN_TOP_DIR))/final.v $(FLAT_BAD_DIR)/top/final.v
+	python3 scripts/spef_add_load.py $(OWN_TOP_DIR)/final_slow.spef $(FLAT_BAD_DIR)/top/final_slow.spef \
+	  --net $(FLAT_BAD_NET) --add-pf 2
+	-$(MAKE) --no-print-directory OWN_TOP_DIR=$(FLAT_BAD_DIR)/top OWN_DIR=$(FLAT_BAD_DIR) \
+	  FLAT_SESSIONS=func_slow flat-timing
+	@test "$$(cat $(FLAT_BAD_DIR)/flat_timing/func_slow.rc 2>/dev/null)" = 0 \
+	  || { echo "the bad session did not run to its report"; exit 1; }
+	@grep -E '^func +slow +setup .* FAIL$$' $(FLAT_BAD_DIR)/flat_timing/func_slow.rpt \
+	  && echo "setup failed at slow, as expected" \
+	  || { echo "error: the flat timing passed the top with 2 pF on $(FLAT_BAD_NET)"; exit 1; }
+
 # TOPMETAL2 SPACING
 OWN_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 TM2_SPACING = $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(OWN_LAYER_MAP)
@@ -113,3 +132,16 @@ spares: ## every spare cell of both levels is in the routed layout, inputs on it
 spares-bad: ## the spare check must reject a layout with one spare flop removed, and one with a spare input untied
 	$(SPARE_CHECK) --bad-dir $(OWN_DIR)/spares_bad --write-bad missing --expect-fail
 	$(SPARE_CHECK) --bad-dir $(OWN_DIR)/spares_bad --write-bad untied --expect-fail
+
+# RESET TREES
+# Faults, levels and fanout from the final report, each load on its level in
+# the DEF, no limit violators, and clk_sym insertion and skew from make
+# clock-report-top.
+RESET_TREES = python3 scripts/reset_trees.py --top $(OWN_TOP_DIR)
+
+.PHONY: trees trees-bad
+trees: ## the top's reset trees without faults, each load on its level, no limit violators, clk_sym insertion and skew
+	$(RESET_TREES)
+
+trees-bad: ## the tree check must reject the top's DEF with one reset pin moved a level up
+	$(RESET_TREES) --write-bad $(OWN_DIR)/trees/trees_bad.def --expect-fail

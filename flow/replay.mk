@@ -1,6 +1,5 @@
 # REPLAY OF A COEFFICIENT ACCESS AFTER rst_sym_n ALONE
-# SIM comes from tools/tools.mk, CHECKS_MODELS from flow/checks.mk and ECO_SRC
-# from flow/eco.mk.
+# SIM comes from tools/tools.mk and CHECKS_MODELS from flow/checks.mk.
 SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/replay.mk)
 
 REPLAY_BUILD ?= $(or $(BUILD),build)
@@ -9,7 +8,7 @@ REPLAY_BENCH = tests/replay/replay_tb.sv
 REPLAY = python3 scripts/replay.py $(CHECKS_MODELS) --sim "$(SIM)"
 
 # The top's netlist runs with the partition's RTL. REPLAY_NETLIST names
-# another routed top, such as the ECO's.
+# another routed top.
 REPLAY_NETLIST ?=
 
 .PHONY: replay-rtl replay-top replay-bad
@@ -25,20 +24,4 @@ replay-bad: ## the replay check must reject OK without the early release and REF
 	$(REPLAY) --work $(REPLAY_DIR)/bad_ok --bench $(REPLAY_BENCH) --rtl $(RTL_ALL) \
 	  --cases normal_write,normal_read --expect OK --expect-reject
 	$(REPLAY) --work $(REPLAY_DIR)/bad_refused --bench $(REPLAY_BENCH) --rtl $(RTL_ALL) \
-	  --cases early_write,early_read --expect REFUSED --expect-reject
-
-# METAL-ONLY ECO
-# The patched bench and RTL come from the copy that make eco-src writes.
-.PHONY: replay-eco-rtl replay-eco-top replay-eco-bad
-replay-eco-rtl: $(ECO_SRC)/applied ## the replay on the ECO's patched RTL
-	$(REPLAY) --work $(REPLAY_DIR)/eco_rtl --bench $(ECO_SRC)/$(REPLAY_BENCH) --rtl $(RTL_ALL:%=$(ECO_SRC)/%)
-
-replay-eco-top: $(ECO_SRC)/applied ## the ECO's replay on a routed top, REPLAY_NETLIST (build/greengage_ec_eco/final.v)
-	$(REPLAY) --work $(REPLAY_DIR)/eco_top --bench $(ECO_SRC)/$(REPLAY_BENCH) --rtl $(PAIR_RTL:%=$(ECO_SRC)/%) \
-	  --netlist $(or $(REPLAY_NETLIST),$(REPLAY_BUILD)/greengage_ec_eco/final.v)
-
-replay-eco-bad: $(ECO_SRC)/applied ## the ECO's replay must reject the same bad cases
-	$(REPLAY) --work $(REPLAY_DIR)/eco_bad_ok --bench $(ECO_SRC)/$(REPLAY_BENCH) --rtl $(RTL_ALL:%=$(ECO_SRC)/%) \
-	  --cases normal_write,normal_read --expect OK --expect-reject
-	$(REPLAY) --work $(REPLAY_DIR)/eco_bad_refused --bench $(ECO_SRC)/$(REPLAY_BENCH) --rtl $(RTL_ALL:%=$(ECO_SRC)/%) \
 	  --cases early_write,early_read --expect REFUSED --expect-reject

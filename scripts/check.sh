@@ -4,7 +4,6 @@ cd "$(dirname "$0")/.."
 
 jobs=${CHECK_JOBS:-8}
 function_checks=${CHECK_FUNCTION:-lock,design,bench,mutants}
-eco_function_checks=${CHECK_ECO_FUNCTION:-lock,design,bench}
 logs=build/check
 mkdir -p "$logs"
 passed=0
@@ -44,17 +43,9 @@ LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcel
 step function-greengage_ec signoff run signoff/greengage_ec.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-greengage_ec
 step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-ec_pair
 
-# ECO top, on the patched copy that eco-src writes. Its mutants run in make signoff only.
-step eco-src make eco-src
-step function-greengage_ec_eco signoff run signoff/greengage_ec_eco.toml --only "$eco_function_checks" -j "$jobs" \
-  --out build/signoff/check-greengage_ec_eco
-
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING
 step flow-ec_pair make final-pair views-pair
 step flow-greengage_ec make final-top views-top gds-top
-step flow-greengage_ec_eco make synth-eco eco-final
-step replay-greengage_ec_eco make replay-eco-top
-step eco-paths make eco-paths
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 step early-ec_pair signoff run signoff/ec_pair.toml --early build/ec_pair/2_place.def -j "$jobs" --out build/signoff/early-ec_pair
@@ -82,17 +73,15 @@ step four-state-rejects-bad-case make four-state-bad
 step replay-rtl make replay-rtl
 step replay-greengage_ec make replay-top
 step replay-rejects-bad-case make replay-bad
-step replay-eco-rtl make replay-eco-rtl
-step replay-eco-rejects-bad-case make replay-eco-bad
 
 # EQUIVALENCE OF THE ROUTED NETLISTS WITH THE RTL
 step equiv-ec_pair make equiv-pair
 step equiv-greengage_ec make equiv-top
-step equiv-greengage_ec_eco make equiv-eco
 step equiv-rejects-bad-case make equiv-bad
 
 # FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION, SPARES
 step flat-timing make flat-timing
+step flat-timing-rejects-bad-case make flat-timing-bad
 step tm2-spacing make tm2-spacing
 step tm2-spacing-rejects-bad-case make tm2-spacing-bad
 step utilization make utilization
@@ -100,14 +89,17 @@ step utilization-rejects-bad-case make utilization-bad
 step spares make spares
 step spares-rejects-bad-case make spares-bad
 
+# RESET TREES AND CLOCK INSERTION
+step clock-report-greengage_ec make clock-report-top
+step trees make trees
+step trees-rejects-bad-case make trees-bad
+
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad
 step handoff-check make handoff-check
 step handoff-check-rejects-bad-case make handoff-check-bad
 step view-check-top make view-check-top VIEW_TABLE_DOC=
 step view-check-rejects-bad-case make view-check-top-bad
-step view-check-eco make view-check-eco VIEW_TABLE_DOC_ECO=
-step view-check-eco-rejects-bad-case make view-check-eco-bad
 step pin-table make pin-table PIN_TABLE_DOC=
 step pin-table-rejects-bad-case make pin-table-bad
 

@@ -152,3 +152,7 @@ built = "build/greengage_ec/views/greengage_ec_fast.lib"
 [[fault]]
 patch = "tests/faults/late_gate_enable.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/w1c_sets_flag.patch"
+fails = "bench"

@@ -1,107 +1,0 @@
-{
-  "top": "greengage_ec",
-  "files": [
-    "build/eco/rtl/ec_pkg.sv",
-    "build/eco/rtl/ec_reset_sync.sv",
-    "build/eco/rtl/ec_table_ram.sv",
-    "build/eco/rtl/ec_table_refresh.sv",
-    "build/eco/rtl/ec_table_read.sv",
-    "build/eco/rtl/ec_table_coeffs.sv",
-    "build/eco/rtl/ec_tail.sv",
-    "build/eco/rtl/ec_lms_error.sv",
-    "build/eco/rtl/ec_estimate.sv",
-    "build/eco/rtl/ec_coeff_access.sv",
-    "build/eco/rtl/ec_pair.sv",
-    "build/eco/rtl/ec_sync.sv",
-    "build/eco/rtl/ec_clock_mux.sv",
-    "build/eco/rtl/ec_clock_gate.sv",
-    "build/eco/rtl/ec_clock_ctrl.sv",
-    "build/eco/rtl/ec_sample_align.sv",
-    "build/eco/rtl/ec_symbol_dist.sv",
-    "build/eco/rtl/ec_error_dist.sv",
-    "build/eco/rtl/ec_cancel.sv",
-    "build/eco/rtl/ec_cfg_packet.sv",
-    "build/eco/rtl/ec_cfg_regs.sv",
-    "build/eco/rtl/greengage_ec.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_sym",
-      "period_ns": 8,
-      "target_ns": 8
-    },
-    {
-      "port": "clk_mgmt",
-      "period_ns": 40,
-      "target_ns": 40
-    },
-    {
-      "port": "clk_scan",
-      "period_ns": 20,
-      "target_ns": 20
-    }
-  ],
-  "reset": {
-    "port": "rst_sym_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_mgmt_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_pair_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "tb",
-    "files": [
-      "build/eco/model/ec_model.sv",
-      "build/eco/tb/tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=lpi",
-      "+test=reset_mgmt",
-      "+test=reset_sym",
-      "+test=reset_both",
-      "+test=reset_traffic",
-      "+test=quiet_reset",
-      "+test=hazards",
-      "+test=bypass",
-      "+test=illegal",
-      "+test=fullscale"
-    ]
-  },
-  "spec": "build/eco/doc/spec.rst",
-  "model": "build/eco/model/ec_model.sv",
-  "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "ec_pair"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/greengage_ec.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_samples_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -64,3 +64,15 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 | `make eco-src eco-route eco-final` | the ECO's patched sources, its stage on release 1.1's routed top, and its final views and GDS |
 | `make handoff` | the partition and the ECO top, with constraints by mode, in `build/handoff/` |
 | `make help` | every target |
+
+## Building older releases
+
+Each release builds from its own commit with the flow and checks of that commit.
+Release 1.2 was built as an ECO on release 1.1's routed top, and its commit still has that stage.
+Commits after 7b02b0a up to c36f975 add run records, release notes and the tools' notes only.
+
+| release | commit | how to build |
+|---|---|---|
+| 1.0 | 637b4dd | `git checkout 637b4dd && make signoff` |
+| 1.1 | dc9ca7d | `git checkout dc9ca7d && make signoff` |
+| 1.2 | 7b02b0a (records up to c36f975) | `git checkout 7b02b0a && make signoff` |
