@@ -11,7 +11,7 @@ set_thread_count $threads
 
 # LIBRARIES
 # The first Liberty file sets the units, so the standard cells come first and macro views last.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 if {$level eq "ec_pair"} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner.lib
 } else {
