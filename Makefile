@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME THREADS
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
