@@ -1,4 +1,4 @@
-# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION, SPARES AND RESET TREES
+# FLAT TIMING, TOPMETAL2 SPACING, UTILIZATION, SPARES, RESET TREES, LEF PINS AND CLOCK ARRIVAL
 
 OWN_BUILD ?= $(or $(BUILD),build)
 OWN_DIR ?= $(OWN_BUILD)/own_checks
@@ -145,3 +145,50 @@ trees: ## the top's reset trees without faults, each load on its level, no limit
 
 trees-bad: ## the tree check must reject the top's DEF with one reset pin moved a level up
 	$(RESET_TREES) --write-bad $(OWN_DIR)/trees/trees_bad.def --expect-fail
+
+# LEF PINS AGAINST RELEASE 1.2
+# Release 2.0 keeps release 1.2's outline, pins and pin order at both levels.
+# The reference tables under views/release_1.2 are committed, since release
+# 1.2's LEFs leave the tree. lef-reference writes them again from git.
+LEF_RELEASE ?= c36f975
+LEF_REFERENCE_DIR ?= views/release_1.2
+LEF_COMPARE = python3 scripts/lef_compare.py \
+  --level $(OWN_TOP_DIR)/views/greengage_ec.lef $(LEF_REFERENCE_DIR)/greengage_ec.pins \
+  --level $(OWN_PAIR_DIR)/views/ec_pair.lef $(LEF_REFERENCE_DIR)/ec_pair.pins
+
+.PHONY: lef-compare lef-compare-bad lef-reference
+lef-compare: ## size, pins and pin order of the built top and partition LEFs equal release 1.2's
+	$(LEF_COMPARE)
+
+lef-compare-bad: ## the LEF compare must reject a copy with one pin shape moved, and one with a pin renamed
+	$(LEF_COMPARE) --bad-dir $(OWN_DIR)/lef_compare_bad --write-bad moved --expect-fail
+	$(LEF_COMPARE) --bad-dir $(OWN_DIR)/lef_compare_bad --write-bad renamed --expect-fail
+
+lef-reference: ## write the reference pin tables again from release 1.2's LEFs in git
+	@mkdir -p $(OWN_DIR)/lef_reference $(LEF_REFERENCE_DIR)
+	git show $(LEF_RELEASE):views/greengage_ec_eco/greengage_ec.lef > $(OWN_DIR)/lef_reference/greengage_ec.lef
+	git show $(LEF_RELEASE):views/ec_pair/ec_pair.lef > $(OWN_DIR)/lef_reference/ec_pair.lef
+	python3 scripts/lef_compare.py --write-table $(OWN_DIR)/lef_reference/greengage_ec.lef \
+	  $(LEF_REFERENCE_DIR)/greengage_ec.pins --source "views/greengage_ec_eco/greengage_ec.lef of commit $(LEF_RELEASE)"
+	python3 scripts/lef_compare.py --write-table $(OWN_DIR)/lef_reference/ec_pair.lef \
+	  $(LEF_REFERENCE_DIR)/ec_pair.pins --source "views/ec_pair/ec_pair.lef of commit $(LEF_RELEASE)"
+
+# CLOCK ARRIVAL
+# Chip integration balances its tree to the mean clk_sym arrival at the top's
+# registers (integration notes, section Clocks), so release 2.0 stays within
+# the tolerance of release 1.2's figures or says so in those notes.
+CLOCK_ARRIVAL_REPORT = $(OWN_TOP_DIR)/reports/clock_report.rpt
+CLOCK_ARRIVAL_slow ?= 2.321
+CLOCK_ARRIVAL_fast ?= 0.966
+CLOCK_ARRIVAL_TOLERANCE ?= 0.1
+CLOCK_ARRIVAL = python3 scripts/clock_arrival.py --tolerance $(CLOCK_ARRIVAL_TOLERANCE) \
+  --release slow $(CLOCK_ARRIVAL_slow) --release fast $(CLOCK_ARRIVAL_fast)
+
+.PHONY: clock-arrival clock-arrival-bad
+clock-arrival: clock-report-top ## mean clk_sym arrival at the top's registers at slow and fast against release 1.2's
+	$(CLOCK_ARRIVAL) $(CLOCK_ARRIVAL_REPORT)
+
+clock-arrival-bad: ## the arrival check must reject a missing report, one without figures and one 0.2 ns late
+	$(CLOCK_ARRIVAL) $(CLOCK_ARRIVAL_REPORT) --bad-dir $(OWN_DIR)/clock_arrival_bad --write-bad missing --expect-fail
+	$(CLOCK_ARRIVAL) $(CLOCK_ARRIVAL_REPORT) --bad-dir $(OWN_DIR)/clock_arrival_bad --write-bad unparsable --expect-fail
+	$(CLOCK_ARRIVAL) $(CLOCK_ARRIVAL_REPORT) --bad-dir $(OWN_DIR)/clock_arrival_bad --write-bad late --expect-fail

@@ -13,6 +13,8 @@ PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corne
 # of 3.78 um and 3091 sites of 0.48 um, 1483.68 x 907.20 um (66.2%).
 # Empty, the floorplan derives the core from the netlist instead.
 PAIR_CORE_SIZE ?= 1483.68 907.20
+# Release 1.2's pins, which chip integration expects in place.
+PAIR_PIN_TABLE ?= views/release_1.2/ec_pair.pins
 
 # KIT
 FLOW_HOME      ?= /opt/orfs/flow
@@ -46,7 +48,7 @@ PAIR_ENV = THREADS=$(THREADS) PAIR_DIR=$(PAIR_DIR) PAIR_NETLIST=$(PAIR_NETLIST) 
   PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) PAIR_CAPTURE_SDC=$(PAIR_CAPTURE_SDC) \
   PAIR_VIEW_DB=$(PAIR_VIEW_DB) PAIR_VIEW_SPEF=$(PAIR_VIEW_SPEF) \
   PAIR_CTS_ARGS='$(PAIR_CTS_ARGS)' \
-  PAIR_CORE_SIZE='$(PAIR_CORE_SIZE)' KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
+  PAIR_CORE_SIZE='$(PAIR_CORE_SIZE)' PAIR_PIN_TABLE=$(PAIR_PIN_TABLE) KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEF=$(KIT_CELL_LEF) \
   KIT_MACRO_LEFS='$(KIT_MACRO_LEFS)' KIT_LIBS_SLOW='$(KIT_LIBS_SLOW)' KIT_LIBS_FAST='$(KIT_LIBS_FAST)' \
   KIT_LIBS_TYP='$(KIT_LIBS_TYP)' KIT_RC_TCL=$(KIT_RC_TCL) KIT_RCX_RULES=$(KIT_RCX_RULES) \
   KIT_DONT_USE='$(KIT_DONT_USE)'
@@ -79,7 +81,7 @@ endef
 pair-stamps:
 
 $(PAIR_DIR)/stamps/floorplan: pair-stamps $(PAIR_NETLIST)
-	$(call pair_stamp,$(PAIR_NETLIST) flow/pair/floorplan.tcl $(PAIR_COMMON) $(PAIR_LEFS))
+	$(call pair_stamp,$(PAIR_NETLIST) $(PAIR_PIN_TABLE) flow/pair/floorplan.tcl $(PAIR_COMMON) $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/place: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/1_floorplan.odb flow/pair/place.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_LIBS))

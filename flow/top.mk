@@ -6,6 +6,8 @@ TOP_SDC ?= constraints/greengage_ec.func.sdc
 TOP_SDC_BUDGET ?= constraints/clock_budget.tcl
 TOP_PAIR_LEF ?= $(or $(BUILD),build)/ec_pair/views/ec_pair.lef
 TOP_PAIR_LIB ?= $(or $(BUILD),build)/ec_pair/views/ec_pair_slow.lib
+# Release 1.2's pins, which chip integration expects in place.
+TOP_PIN_TABLE ?= views/release_1.2/greengage_ec.pins
 
 TOP_KIT_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 TOP_TECH_LEF ?= $(TOP_KIT_DIR)/lef/sg13g2_tech.lef
@@ -17,7 +19,7 @@ OPENROAD ?= openroad
 
 TOP_ENV = THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(TOP_PAIR_LIB) TECH_LEF=$(TOP_TECH_LEF) CELL_LEF=$(TOP_CELL_LEF) \
-  CELL_LIB=$(TOP_CELL_LIB) RC_TCL=$(TOP_RC_TCL)
+  CELL_LIB=$(TOP_CELL_LIB) RC_TCL=$(TOP_RC_TCL) PIN_TABLE=$(TOP_PIN_TABLE)
 
 # STAMPS
 # A stamp holds the router's version, the digests of a stage's inputs and its
@@ -43,8 +45,8 @@ endef
 top-stamps:
 
 $(TOP_DIR)/stamps/floorplan: top-stamps $(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_PAIR_LIB)
-	$(call top_stamp,$(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) flow/top/floorplan.tcl flow/common/outline.tcl \
-	  $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_CELL_LIB))
+	$(call top_stamp,$(TOP_NETLIST) $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) $(TOP_PIN_TABLE) flow/top/floorplan.tcl \
+	  flow/common/outline.tcl flow/common/pins.tcl $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_CELL_LIB))
 
 $(TOP_DIR)/stamps/place: top-stamps $(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LIB)
 	$(call top_stamp,$(TOP_DIR)/1_floorplan.odb $(TOP_PAIR_LEF) $(TOP_PAIR_LIB) flow/top/place.tcl flow/common/reset_tree.tcl \

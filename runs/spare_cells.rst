@@ -142,3 +142,54 @@ On the release 1.1 layouts
 
 On the build of commit 1cc4179 ``make spares`` found all 480 spares of the partition (352 gates, 128 ties) and all 60 of the top (44 gates, 16 ties), against 32,706 and 4,324 logic cells, and ``make utilization`` gave the partition 66.8% with the spares.
 The whole sign-off run of that commit (runs/runs.rst, row 7) passed at both levels, with the partition views committed again from it, and the record check's figures written anew.
+
+Top groups by logic density
+---------------------------
+
+For release 2.0 the top's four groups no longer stand on a fixed row across the strip.
+After the global placement, the scan stitch and the reset trees, placement runs a k-means over the top's standard cells, weighted by cell area, with four centres.
+Three centres move freely from seeds at the area quantiles along x.
+The fourth is held at the centroid of the flops of ``u_cfg_regs``, because the release 1.2 change found its nearest group 355 um from the cells it joined and lost 0.118 ns of setup on about 750 um of new wire.
+A centre that falls on a partition moves to the nearest cell of its own cluster (this did not happen here).
+The groups keep their contents, and ``build/greengage_ec/reports/place.rpt`` lists each centre with its share of the logic and its distance from the registers.
+
+We built the top of commit ba94689 twice with THREADS=4 from the same netlist, partition views and floorplan, once with the old row of four (grid) and once with this change (density).
+Positions are the centres of each group's cells in the final DEF, and distances are Manhattan, from the centroid of the 94 flops of ``u_cfg_regs`` at (1471, 985) um.
+
+=====  ==============  ===============  ==============  ===============  =============
+group  grid (um)       grid distance    density (um)    density          share of the
+                       (um)                             distance (um)    logic area
+=====  ==============  ===============  ==============  ===============  =============
+00     374, 956        1,126            74, 1005        1,418            6.1%
+01     1123, 956       376              1689, 1002      235              25.4%
+02     1874, 956       431              2930, 1002      1,476            14.5%
+03     2623, 956       1,180            1480, 987       10               54.0%
+=====  ==============  ===============  ==============  ===============  =============
+
+The nearest group to the configuration registers is now 10 um from their centroid and 13 um from the nearest of their flops, against 376 um and 152 um on the grid.
+The two outer groups land among the sample and error registers at the west and east edges, and the middle of the strip, where most of the logic is, takes the other two.
+After routing the cells of each group still lie within 24.5 x 7.6 um.
+Placing the top again gave the same database, and the final DEF did not change.
+
+============================  ========  ========
+figure                        grid      density
+============================  ========  ========
+logic cells, routed           4,360     4,480
+setup WNS, slow (ns)          +0.770    +0.690
+hold WNS, fast (ns)           +0.110    +0.100
+clk_sym insertion, slow (ns)  2.466     2.443
+clk_sym skew, slow (ns)       0.348     0.346
+============================  ========  ========
+
+The worst setup path is the same in both, ``u_clock_ctrl.state[1]`` to ``u_pair2``.
+The new layout has 120 more cells after repair and 0.080 ns less setup slack at slow.
+We did not find out whether the group in the dense middle of the strip causes this or whether it is the usual spread between placements.
+
+``make spares`` and ``make spares-bad`` pass on the new layout:
+
+::
+
+   greengage_ec: 4 groups, 44 spare gates and 16 ties listed, 60 found; 4480 logic cells, spares 0.98% of them
+   PASS greengage_ec: 0 faults in 60 spares (build/greengage_ec/final.def)
+
+No metal change has been tried on the new groups, and sign-off was not run on this layout.

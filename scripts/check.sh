@@ -93,6 +93,12 @@ step spares-rejects-bad-case make spares-bad
 step clock-report-greengage_ec make clock-report-top
 step trees make trees
 step trees-rejects-bad-case make trees-bad
+step lef-compare make lef-compare
+step lef-compare-rejects-bad-case make lef-compare-bad
+step clock-arrival make clock-arrival
+step clock-arrival-rejects-bad-case make clock-arrival-bad
+step load-rates make load-rates
+step load-rates-rejects-bad-case make load-rates-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad

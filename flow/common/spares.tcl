@@ -166,26 +166,6 @@ proc add_pair_spares {manifest} {
   add_spare_groups [spare_grid $box 9 4 $keepouts] $manifest
 }
 
-# TOP
-# Four groups along the strip between the partitions, on the line a quarter
-# of its height above its south edge. The centre line holds the clock trunk.
-proc add_top_spares {manifest} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set bottom [$die yMin]
-  set top [$die yMax]
-  foreach p {0 1 2 3} {
-    set box [[$block findInst u_pair$p] getBBox]
-    if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
-      set top [expr {min($top, [$box yMin])}]
-    } else {
-      set bottom [expr {max($bottom, [$box yMax])}]
-    }
-  }
-  set box [list [$die xMin] $bottom [$die xMax] [expr {($bottom + $top) / 2}]]
-  add_spare_groups [spare_grid $box 4 1 {}] $manifest
-}
-
 # SUMMARY
 # Spare cells and their ties, counted apart from the logic.
 proc spare_summary {} {

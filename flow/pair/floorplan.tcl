@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common outline.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports
@@ -160,34 +161,11 @@ foreach {table pattern slot} $tables {
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_pins -row_min_width 14
 
 # PINS
-# All pins on the strip-facing south edge, east of the corner macro. The
-# estimates and the symbol and error inputs take the east end, nearest the
-# die centre, and the clock sits at the middle of the logic's edge.
-set pin_layer Metal4
-set logic_west [snap_up [expr {$core_left + $macro_width + $halo_side}] $site_width]
-set clock_x [snap_near [expr {($logic_west + $core_right) / 2}] $site_width]
-set east_start [snap_near [expr {$core_right - 260}] $site_width]
-
-set east_ports {}
-set west_ports {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND} || $name eq "clk"} {
-    continue
-  }
-  if {[regexp {^(est_|error_|symbol)} $name]} {
-    lappend east_ports $name
-  } else {
-    lappend west_ports $name
-  }
-}
-
-place_pin -pin_name clk -layer $pin_layer -location [list $clock_x 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $east_ports -region bottom:$east_start-[expr {$core_right - 5}]
-set_io_pin_constraint -pin_names $west_ports -region bottom:[expr {$logic_west + 5}]-[expr {$east_start - 5}]
-place_pins -hor_layers Metal3 -ver_layers $pin_layer \
-  -exclude top:* -exclude left:* -exclude right:* \
-  -exclude bottom:[expr {$clock_x - 3}]-[expr {$clock_x + 3}]
+# Every signal pin, clk included, stays at its release 1.2 shape, so that
+# chip integration can take this partition in place of release 1.2.
+set pin_note [place_table_pins $::env(PAIR_PIN_TABLE)]
+puts $pin_note
+append derivation "\n$pin_note"
 
 # SCAN
 scan_swap_flops scan_en

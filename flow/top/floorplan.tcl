@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common outline.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
 
 set start [clock seconds]
 set results $::env(TOP_DIR)
@@ -223,22 +224,9 @@ create_blockage -soft -region [list $channel_left $strip_top $channel_right $die
 create_blockage -soft -region [list $channel_left 0 $channel_right $strip_bottom]
 
 # PORTS
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-set margin 2.0
-set strip_span "[expr {$strip_bottom + $margin}]-[expr {$strip_top - $margin}]"
-set channel_span "[expr {$channel_left + $margin}]-[expr {$channel_right - $margin}]"
-set_io_pin_constraint -region left:$strip_span -pin_names [port_names {clk_sym afe_*}]
-set_io_pin_constraint -region right:$strip_span -pin_names [port_names dec_*]
-set_io_pin_constraint -region top:$channel_span -pin_names [port_names pcs_*]
-set_io_pin_constraint -region bottom:$channel_span \
-  -pin_names [port_names {cfg_* rst_* scan_* clk_mgmt clk_scan}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Every signal pin stays at its release 1.2 shape, so that chip integration
+# can take this block in place of release 1.2.
+note [place_table_pins $::env(PIN_TABLE)]
 
 # POWER GRID
 # TopMetal1 pairs (VDD then VSS) repeat along the strip, and one pair is

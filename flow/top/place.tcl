@@ -461,7 +461,145 @@ reset_tree_build \
 step_done "reset trees"
 
 # SPARE CELLS
-add_top_spares $results/spares.tsv
+# Three groups go to the centres of mass of the top's logic, by a k-means over
+# the placed cells weighted by area. A fourth centre is held at the centroid of
+# the configuration registers' flops, since a metal change there found its
+# nearest group 355 um away and lost 0.118 ns of setup on the new wire.
+set spare_free_groups 3
+set spare_anchor_pattern {u_cfg_regs.*}
+
+set masses {}
+set anchor_x 0.0
+set anchor_y 0.0
+set anchor_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  lappend masses [list $x $y [expr {double([$master getWidth]) * [$master getHeight]}]]
+  if {[is_flop $inst] && [string match $spare_anchor_pattern [$inst getName]]} {
+    set anchor_x [expr {$anchor_x + $x}]
+    set anchor_y [expr {$anchor_y + $y}]
+    incr anchor_count
+  }
+}
+if {$anchor_count == 0} {
+  error "no flop matches $spare_anchor_pattern"
+}
+set anchor [list [expr {$anchor_x / $anchor_count}] [expr {$anchor_y / $anchor_count}]]
+
+# Seeds at the area quantiles along x, on the mean y of the logic.
+set masses [lsort -real -index 0 $masses]
+set total 0.0
+set sum_y 0.0
+foreach mass $masses {
+  set total [expr {$total + [lindex $mass 2]}]
+  set sum_y [expr {$sum_y + [lindex $mass 1] * [lindex $mass 2]}]
+}
+set centres {}
+set running 0.0
+set quantile 0
+foreach mass $masses {
+  set running [expr {$running + [lindex $mass 2]}]
+  while {$quantile < $spare_free_groups && $running >= ($quantile + 0.5) * $total / $spare_free_groups} {
+    lappend centres [list [lindex $mass 0] [expr {$sum_y / $total}]]
+    incr quantile
+  }
+}
+lappend centres $anchor
+
+proc nearest_centre {x y centres} {
+  set best 0
+  set best_gap ""
+  set index 0
+  foreach centre $centres {
+    set gap [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $index
+      set best_gap $gap
+    }
+    incr index
+  }
+  return $best
+}
+
+set assignment {}
+for {set iteration 1} {$iteration <= 100} {incr iteration} {
+  set previous $assignment
+  set assignment {}
+  set sums [lrepeat [llength $centres] {0.0 0.0 0.0}]
+  foreach mass $masses {
+    lassign $mass x y weight
+    set index [nearest_centre $x $y $centres]
+    lappend assignment $index
+    lassign [lindex $sums $index] sum_x sum_y sum_weight
+    lset sums $index [list [expr {$sum_x + $x * $weight}] [expr {$sum_y + $y * $weight}] [expr {$sum_weight + $weight}]]
+  }
+  if {$assignment eq $previous} {
+    break
+  }
+  for {set index 0} {$index < $spare_free_groups} {incr index} {
+    lassign [lindex $sums $index] sum_x sum_y sum_weight
+    if {$sum_weight > 0} {
+      lset centres $index [list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]]
+    }
+  }
+}
+note "spare centres: k-means of [llength $masses] cells settled after $iteration passes"
+
+# A centre over a partition would leave its group for the legalizer to
+# scatter, so it moves to the nearest cell of its own cluster instead.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set points {}
+for {set index 0} {$index < [llength $centres]} {incr index} {
+  lassign [lindex $centres $index] x y
+  set covered 0
+  foreach box $partitions {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    set best_gap ""
+    foreach mass $masses member $assignment {
+      if {$member != $index} {
+        continue
+      }
+      set gap [expr {hypot([lindex $mass 0] - $x, [lindex $mass 1] - $y)}]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best_gap $gap
+        set moved [lrange $mass 0 1]
+      }
+    }
+    note "spare centre $index lay over a partition and moves [format %.0f [microns $best_gap]] um"
+    lassign $moved x y
+  }
+  lappend points [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+add_spare_groups $points $results/spares.tsv
+note "spare group  centre x  centre y  cells  area share  from u_cfg_regs (um)"
+for {set index 0} {$index < [llength $points]} {incr index} {
+  lassign [lindex $points $index] x y
+  set members 0
+  set weight 0.0
+  foreach mass $masses member $assignment {
+    if {$member == $index} {
+      incr members
+      set weight [expr {$weight + [lindex $mass 2]}]
+    }
+  }
+  note [format "%11s  %8.1f  %8.1f  %5d  %9.1f%%  %.1f" [format %02d $index] [microns $x] [microns $y] $members \
+    [expr {100 * $weight / $total}] [microns [distance [list $x $y] $anchor]]]
+}
+note [format "u_cfg_regs: %d flops, centroid at %.1f %.1f um" $anchor_count [microns [lindex $anchor 0]] [microns [lindex $anchor 1]]]
 step_done "spare cells"
 
 # REPAIR
