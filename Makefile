@@ -21,8 +21,8 @@ WIRE_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # RTL
 # The package goes first. Units of one level only are left out of the other level's list.
 RTL_ALL := rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-PAIR_ONLY := ec_table_ram ec_table_refresh ec_table_read ec_table_coeffs ec_tail ec_lms_error ec_estimate ec_coeff_access
-TOP_ONLY := greengage_ec ec_sample_align ec_symbol_dist ec_error_dist ec_cancel ec_cfg_packet ec_cfg_regs ec_clock_ctrl ec_clock_gate ec_clock_mux ec_sync
+PAIR_ONLY := ec_table_ram ec_table_refresh ec_table_read ec_table_coeffs ec_coef_word ec_tail ec_lms_error ec_estimate ec_coeff_access
+TOP_ONLY := greengage_ec ec_sample_align ec_symbol_dist ec_error_dist ec_cancel ec_cfg_packet ec_cfg_regs ec_clock_ctrl ec_clock_mux ec_sync
 PAIR_RTL := $(filter-out $(TOP_ONLY:%=rtl/%.sv),$(RTL_ALL))
 TOP_RTL := $(filter-out $(PAIR_ONLY:%=rtl/%.sv),$(RTL_ALL))
 
@@ -103,6 +103,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/integration.mk
 -include flow/gate_report.mk
 -include flow/proofs.mk
+-include flow/coef_gating.mk
 -include flow/replay.mk
 -include flow/power.mk
 -include tools/proofs.mk

@@ -6,6 +6,8 @@
     "rtl/ec_table_ram.sv",
     "rtl/ec_table_refresh.sv",
     "rtl/ec_table_read.sv",
+    "rtl/ec_clock_gate.sv",
+    "rtl/ec_coef_word.sv",
     "rtl/ec_table_coeffs.sv",
     "rtl/ec_tail.sv",
     "rtl/ec_lms_error.sv",
@@ -31,7 +33,6 @@
     "files": [
       "rtl/ec_sync.sv",
       "rtl/ec_clock_mux.sv",
-      "rtl/ec_clock_gate.sv",
       "rtl/ec_clock_ctrl.sv",
       "rtl/ec_sample_align.sv",
       "rtl/ec_symbol_dist.sv",

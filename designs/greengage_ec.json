@@ -6,6 +6,7 @@
     "rtl/ec_table_ram.sv",
     "rtl/ec_table_refresh.sv",
     "rtl/ec_table_read.sv",
+    "rtl/ec_coef_word.sv",
     "rtl/ec_table_coeffs.sv",
     "rtl/ec_tail.sv",
     "rtl/ec_lms_error.sv",

@@ -5,9 +5,9 @@ module ec_pair
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_mode,
+  input  logic                    scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    scan_en,            // used once the chains are stitched
-  input  logic [1:0]              scan_in,
+  input  logic [1:0]              scan_in,            // used once the chains are stitched
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]              scan_out,
   input  logic                    hist_clear,
@@ -120,9 +120,12 @@ module ec_pair
   );
 
   // TABLE COEFFICIENTS
+  logic table_load;
+
   ec_table_coeffs u_table_coeffs (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .history        (history[7:0]),
     .echo_enable    (error_e2_valid && echo_lms_enable),
     .next_enable    (error_e2_valid && next_lms_enable),
@@ -134,7 +137,8 @@ module ec_pair
     .next_write     (next_write),
     .write_data     (write_data),
     .echo_coef      (echo_coef[7:0]),
-    .next_coef      (next_coef)
+    .next_coef      (next_coef),
+    .table_load     (table_load)
   );
 
   // TAIL
@@ -143,6 +147,7 @@ module ec_pair
   ec_tail u_tail (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .hist_clear     (hist_clear),
     .symbols        (line_q[ECHO_TAPS-1:8]),
     .history        (history[ECHO_TAPS-1:8]),
@@ -158,6 +163,7 @@ module ec_pair
 
   // REFRESH
   logic                          table_write_valid;
+  logic                          table_write_skip;
   logic [TABLE_ADDR_W-1:0]       table_write_addr;
   logic [TABLE_DATA_W-1:0]       table_write_echo;
   logic [3*NEXT_PS_W-1:0]        table_write_next_low;
@@ -168,7 +174,9 @@ module ec_pair
     .reset_n         (reset_n),
     .echo_coef       (echo_coef[7:0]),
     .next_coef       (next_coef),
+    .coef_load       (table_load),
     .write_valid     (table_write_valid),
+    .write_skip      (table_write_skip),
     .write_addr      (table_write_addr),
     .write_echo      (table_write_echo),
     .write_next_low  (table_write_next_low),
@@ -188,6 +196,7 @@ module ec_pair
     .clk         (clk),
     .reset_n     (reset_n),
     .write_valid (table_write_valid),
+    .write_skip  (table_write_skip),
     .write_addr  (table_write_addr),
     .write_data  (table_write_echo),
     .read_addr   (table_read_addr),
@@ -200,6 +209,7 @@ module ec_pair
     .clk         (clk),
     .reset_n     (reset_n),
     .write_valid (table_write_valid),
+    .write_skip  (table_write_skip),
     .write_addr  (table_write_addr),
     .write_data  (table_write_next_low),
     .read_addr   (table_read_addr),
@@ -212,6 +222,7 @@ module ec_pair
     .clk         (clk),
     .reset_n     (reset_n),
     .write_valid (table_write_valid),
+    .write_skip  (table_write_skip),
     .write_addr  (table_write_addr),
     .write_data  (table_write_next_high),
     .read_addr   (table_read_addr),

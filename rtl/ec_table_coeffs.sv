@@ -1,9 +1,10 @@
-// Echo taps 0-7 and NEXT taps with their LMS.
+// Echo taps 0-7 and NEXT taps with their LMS, each word on its own clock gate.
 module ec_table_coeffs
   import ec_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
   input  logic [7:0][SYMBOL_W-1:0]      history,          // h_0 .. h_7
   input  logic                          echo_enable,
   input  logic                          next_enable,
@@ -15,11 +16,14 @@ module ec_table_coeffs
   input  logic [23:0]                   next_write,
   input  logic [ECHO_COEF_W-1:0]        write_data,
   output logic [7:0][ECHO_COEF_W-1:0]   echo_coef,
-  output logic [23:0][NEXT_COEF_W-1:0]  next_coef        // victim v tap k at 8(v-1)+k
+  output logic [23:0][NEXT_COEF_W-1:0]  next_coef,       // victim v tap k at 8(v-1)+k
+  output logic                          table_load        // a word loads at this edge
 );
 
   localparam logic signed [ECHO_COEF_W:0] ECHO_MAX = (ECHO_COEF_W+1)'((1 << (ECHO_COEF_W - 1)) - 1);
   localparam logic signed [NEXT_COEF_W:0] NEXT_MAX = (NEXT_COEF_W+1)'((1 << (NEXT_COEF_W - 1)) - 1);
+  localparam logic [ECHO_COEF_W-1:0] ECHO_MIN = {1'b1, {(ECHO_COEF_W-1){1'b0}}};
+  localparam logic [NEXT_COEF_W-1:0] NEXT_MIN = {1'b1, {(NEXT_COEF_W-1){1'b0}}};
 
   // STEP SIZES
   logic [9:0] echo_one;
@@ -88,39 +92,75 @@ module ec_table_coeffs
     end
   endfunction
 
+  // OPERAND ISOLATION
+  // A lane's flag is taken only at an E2 valid edge with LMS on, and a word with a zero
+  // step gets down = 0, so its adder's inputs hold still while its gate is closed.
+  logic       echo_active;
+  logic [2:0] next_active;
+
+  assign echo_active = echo_enable && error_nonzero[0];
+  assign next_active = {3{next_enable}} & error_nonzero[3:1];
+
+  logic [7:0]  echo_load;
+  logic [23:0] next_load;
+
+  assign table_load = |{echo_load, next_load};
+
   // ECHO TAPS 0-7
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      echo_coef <= '0;
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (echo_write[k]) begin
-          echo_coef[k] <= write_data;
-        end else if (echo_enable) begin
-          echo_coef[k] <= echo_update(echo_coef[k],
-                                      step_of(history[k][1:0], error_nonzero[0], echo_one, echo_two),
-                                      error_negative[0] ^ history[k][SYMBOL_W-1]);
-        end
-      end
-    end
+  // The gate also opens on a word at -2^19 with a zero step, because the update
+  // saturates it to -(2^19 - 1) then.
+  for (genvar k = 0; k < 8; k++) begin : g_echo
+    logic                   moving;
+    logic                   load;
+    logic [ECHO_COEF_W-1:0] data;
+
+    assign moving = echo_active && (history[k][1:0] != 2'b00);
+    assign load = echo_write[k] || moving || (echo_enable && echo_coef[k] == ECHO_MIN);
+    assign data = echo_write[k] ? write_data :
+                  echo_update(echo_coef[k],
+                              step_of(history[k][1:0], echo_active, echo_one, echo_two),
+                              moving && (error_negative[0] ^ history[k][SYMBOL_W-1]));
+
+    assign echo_load[k] = load;
+
+    ec_coef_word #(
+      .WIDTH (ECHO_COEF_W)
+    ) u_word (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .load    (load),
+      .data    (data),
+      .value   (echo_coef[k])
+    );
   end
 
   // NEXT TAPS
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      next_coef <= '0;
-    end else begin
-      for (int v = 0; v < 3; v++) begin
-        for (int k = 0; k < 8; k++) begin
-          if (next_write[8*v+k]) begin
-            next_coef[8*v+k] <= write_data[NEXT_COEF_W-1:0];
-          end else if (next_enable) begin
-            next_coef[8*v+k] <= next_update(next_coef[8*v+k],
-                                            step_of(history[k][1:0], error_nonzero[v+1], next_one, next_two),
-                                            error_negative[v+1] ^ history[k][SYMBOL_W-1]);
-          end
-        end
-      end
+  for (genvar v = 0; v < 3; v++) begin : g_next
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      logic                   moving;
+      logic                   load;
+      logic [NEXT_COEF_W-1:0] data;
+
+      assign moving = next_active[v] && (history[k][1:0] != 2'b00);
+      assign load = next_write[8*v+k] || moving || (next_enable && next_coef[8*v+k] == NEXT_MIN);
+      assign data = next_write[8*v+k] ? write_data[NEXT_COEF_W-1:0] :
+                    next_update(next_coef[8*v+k],
+                                step_of(history[k][1:0], next_active[v], next_one, next_two),
+                                moving && (error_negative[v+1] ^ history[k][SYMBOL_W-1]));
+
+      assign next_load[8*v+k] = load;
+
+      ec_coef_word #(
+        .WIDTH (NEXT_COEF_W)
+      ) u_word (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .scan_en (scan_en),
+        .load    (load),
+        .data    (data),
+        .value   (next_coef[8*v+k])
+      );
     end
   end
 

@@ -7,6 +7,7 @@ module ec_table_ram
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    write_valid,
+  input  logic                    write_skip,         // the word at write_addr already holds write_data
   input  logic [TABLE_ADDR_W-1:0] write_addr,
   input  logic [WIDTH-1:0]        write_data,
   input  logic [TABLE_ADDR_W-1:0] read_addr,
@@ -20,12 +21,15 @@ module ec_table_ram
   logic [TABLE_DATA_W-1:0] macro_unused;               // port A does not read
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic macro_write;
+
   assign macro_din = TABLE_DATA_W'(write_data);
+  assign macro_write = write_valid && !write_skip;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (write_valid),
-    .A_WEN       (write_valid),
+    .A_MEN       (macro_write),
+    .A_WEN       (macro_write),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
     .A_DIN       (macro_din),

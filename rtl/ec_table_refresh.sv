@@ -6,7 +6,9 @@ module ec_table_refresh
   input  logic                               reset_n,
   input  logic [7:0][ECHO_COEF_W-1:0]        echo_coef,    // taps 0..7
   input  logic [23:0][NEXT_COEF_W-1:0]       next_coef,    // victim v tap k at 8(v-1)+k
+  input  logic                               coef_load,    // a table coefficient loads at this edge
   output logic                               write_valid,
+  output logic                               write_skip,
   output logic [TABLE_ADDR_W-1:0]            write_addr,
   output logic [TABLE_DATA_W-1:0]            write_echo,
   output logic [3*NEXT_PS_W-1:0]             write_next_low,
@@ -185,6 +187,27 @@ module ec_table_refresh
       write_next_high <= next_high_d;
     end
   end
+
+  // QUIET TABLE
+  // Once no table coefficient has loaded for QUIET_EDGES edges, every word of
+  // a pass equals the word written one pass (313 edges) before, so the macros
+  // skip the write. The margin over 313 covers the two edges from the
+  // coefficients to the write.
+  localparam int QUIET_EDGES = 320;
+
+  logic [8:0] quiet_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_q <= '0;
+    end else if (coef_load) begin
+      quiet_q <= '0;
+    end else if (quiet_q != 9'(QUIET_EDGES)) begin
+      quiet_q <= quiet_q + 9'd1;
+    end
+  end
+
+  assign write_skip = (quiet_q == 9'(QUIET_EDGES));
 
   // FIRST PASS
   // Set at the edge that writes the last address.

@@ -1,9 +1,10 @@
-// Echo tail taps 8 and up: coefficients with their LMS, products and a pipelined sum.
+// Echo tail taps 8 and up: gated coefficients with their LMS, products and a pipelined sum.
 module ec_tail
   import ec_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  scan_en,
   input  logic                                  hist_clear,
   input  logic [TAIL_TAPS-1:0][SYMBOL_W-1:0]    symbols,          // y_8 ..
   input  logic [TAIL_TAPS-1:0][SYMBOL_W-1:0]    history,          // h_8 ..
@@ -22,6 +23,7 @@ module ec_tail
   localparam int TERM_W = ECHO_PS_W + 2;
   localparam int GROUP_W = TERM_W + 3;
   localparam logic signed [ECHO_COEF_W:0] COEF_MAX = (ECHO_COEF_W+1)'((1 << (ECHO_COEF_W - 1)) - 1);
+  localparam logic [ECHO_COEF_W-1:0] COEF_MIN = {1'b1, {(ECHO_COEF_W-1){1'b0}}};
 
   // LMS
   function automatic logic [9:0] step_of(
@@ -66,20 +68,35 @@ module ec_tail
   assign step_one = 10'd1 << mu;
   assign step_two = 10'd2 << mu;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      coef <= '0;
-    end else begin
-      for (int k = 0; k < TAIL_TAPS; k++) begin
-        if (write_strobe[k]) begin
-          coef[k] <= write_data;
-        end else if (lms_enable) begin
-          coef[k] <= echo_update(coef[k],
-                                 step_of(history[k][1:0], error_nonzero, step_one, step_two),
-                                 error_negative ^ history[k][SYMBOL_W-1]);
-        end
-      end
-    end
+  // The flag is taken only at an E2 valid edge with LMS on, and a tap with a zero step
+  // gets down = 0, so its adder's inputs hold still while its gate is closed. The gate
+  // also opens on a tap at -2^19, which the update saturates even with a zero step.
+  logic active;
+
+  assign active = lms_enable && error_nonzero;
+
+  for (genvar k = 0; k < TAIL_TAPS; k++) begin : g_tap
+    logic                   moving;
+    logic                   load;
+    logic [ECHO_COEF_W-1:0] data;
+
+    assign moving = active && (history[k][1:0] != 2'b00);
+    assign load = write_strobe[k] || moving || (lms_enable && coef[k] == COEF_MIN);
+    assign data = write_strobe[k] ? write_data :
+                  echo_update(coef[k],
+                              step_of(history[k][1:0], active, step_one, step_two),
+                              moving && (error_negative ^ history[k][SYMBOL_W-1]));
+
+    ec_coef_word #(
+      .WIDTH (ECHO_COEF_W)
+    ) u_word (
+      .clk     (clk),
+      .reset_n (reset_n),
+      .scan_en (scan_en),
+      .load    (load),
+      .data    (data),
+      .value   (coef[k])
+    );
   end
 
   // PRODUCTS AND GROUP SUMS

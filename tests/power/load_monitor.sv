@@ -85,6 +85,8 @@ endmodule
 
 // TABLE WRITES
 // A write whose word equals the one already at its address changes nothing.
+// A skipped write must be one of those, so a skip of any other word is counted
+// as wrong.
 module table_write_monitor
   import ec_pkg::*;
 #(
@@ -93,18 +95,22 @@ module table_write_monitor
   input logic                    clk,
   input logic                    reset_n,
   input logic                    write_valid,
+  input logic                    write_skip,
   input logic [TABLE_ADDR_W-1:0] write_addr,
   input logic [WIDTH-1:0]        write_data
 );
 
   logic [WIDTH-1:0] stored [1 << TABLE_ADDR_W];
   bit               known [1 << TABLE_ADDR_W];
-  longint           cycles, writes, unchanged;
+  longint           cycles, writes, unchanged, skipped, wrong;
 
   always @(posedge clk) begin
     if (reset_n) begin
       cycles++;
-      if (write_valid) begin
+      if (write_valid && write_skip) begin
+        skipped++;
+        if (!known[write_addr] || stored[write_addr] != write_data) wrong++;
+      end else if (write_valid) begin
         writes++;
         if (known[write_addr] && stored[write_addr] == write_data) unchanged++;
         stored[write_addr] <= write_data;
@@ -113,7 +119,10 @@ module table_write_monitor
     end
   end
 
-  final $display("LOADS %m macro_write words 1 cycles %0d loads %0d unchanged %0d", cycles, writes, unchanged);
+  final begin
+    $display("LOADS %m macro_write words 1 cycles %0d loads %0d unchanged %0d", cycles, writes, unchanged);
+    $display("LOADS %m macro_skip words 1 cycles %0d loads %0d wrong %0d", cycles, skipped, wrong);
+  end
 
 endmodule
 

@@ -1,0 +1,93 @@
+# PROOF AND UNIT TEST OF THE COEFFICIENT GATING
+# SIM comes from tools/tools.mk.
+SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/coef_gating.mk)
+YOSYS ?= yosys
+YOSYS_ABC ?= yosys-abc
+
+COEF_GATING_BUILD ?= $(or $(BUILD),build)
+COEF_GATING_DIR = $(COEF_GATING_BUILD)/proofs/coef_gating
+COEF_GATING_SRC = proofs/coef_gating
+COEF_GATING_TIMEOUT ?= 600
+COEF_GATING_RTL = rtl/ec_pkg.sv rtl/ec_clock_gate.sv rtl/ec_coef_word.sv rtl/ec_table_coeffs.sv rtl/ec_tail.sv
+COEF_GATING_MODELS = tests/models/clock_gates.v
+
+# The bad case drops the most negative term from every enable of the two units. The
+# copy must differ from the RTL on exactly three lines, or the case means nothing.
+COEF_GATING_DROP = sed -E 's/ \|\| \([a-z_]+ \&\& [a-z_]+\[[^]]*\] == [A-Z_]+\)//'
+
+# coef_gating_sources: folder, case (good or bad)
+define coef_gating_sources
+rm -rf $(1); mkdir -p $(1)/src && cp $(COEF_GATING_RTL) $(COEF_GATING_MODELS) $(1)/src/ \
+	$(if $(filter bad,$(2)),&& for unit in ec_table_coeffs ec_tail; do \
+	  $(COEF_GATING_DROP) rtl/$$unit.sv > $(1)/src/$$unit.sv; done && \
+	  changed=$$(cat rtl/ec_table_coeffs.sv rtl/ec_tail.sv | diff - <(cat $(1)/src/ec_table_coeffs.sv $(1)/src/ec_tail.sv) | grep -c '^>'); \
+	  echo "$(2): the copy differs on $$changed lines"; test $$changed -eq 3)
+endef
+
+# PROOF
+# Signal correspondence pairs every register of release 1.2 with its gated copy and
+# proves the pairs equal by induction. dprove settles what is left.
+COEF_GATING_ABC = read_aiger miter.aig; strash; scorr; print_stats; \
+  dprove -b -r -m -f -i -j -T $(COEF_GATING_TIMEOUT); print_status
+
+# coef_gating_proof: case, expected verdict
+define coef_gating_proof
+	@start=$$(date +%s); work=$(COEF_GATING_DIR)/$(1); \
+	$(call coef_gating_sources,$$work,$(1)) && \
+	cp $(COEF_GATING_SRC)/*.sv $$work/src/ && \
+	echo "$(1): release 1.2 against the gated units in $$work" && \
+	(cd $$work && timeout $(COEF_GATING_TIMEOUT) $(YOSYS) -q -l miter.log -s $(abspath $(COEF_GATING_SRC)/miter.ys)) \
+	  > /dev/null 2>&1 && \
+	{ (cd $$work && timeout $$(( $(COEF_GATING_TIMEOUT) + 60 )) $(YOSYS_ABC) -c "$(COEF_GATING_ABC)") \
+	  > $$work/run.log 2>&1; code=$$?; }; \
+	grep -E 'UNSATISFIABLE|NOT EQUIVALENT|UNDECIDED|asserted in frame|^Status|lat =' $$work/run.log | \
+	  sed -e 's/\x1b\[[0-9;]*m//g' -e 's/^/$(1): /'; \
+	output=$$(sed -n 's/^Output \([0-9]*\) of miter.*/\1/p' $$work/run.log); \
+	if [ -n "$$output" ]; then \
+	  name=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["asserts"][int(sys.argv[2])][0].lstrip(chr(92)))' \
+	    $$work/miter.ywa $$output); \
+	  echo "$(1): output $$output is $$name"; fi; \
+	verdict=none; \
+	if [ "$${code:-none}" = 0 ] && grep -q '^Status = 1 ' $$work/run.log; then verdict=proved; fi; \
+	if [ "$${code:-none}" = 0 ] && grep -q '^Status = 0 .*CEX' $$work/run.log && [ -n "$$output" ]; then \
+	  verdict=refuted; fi; \
+	if [ $$verdict = $(2) ]; then result=pass; else result=fail; fi; \
+	echo $$result > $$work/result; \
+	echo "$(1): $$result, $$verdict where $(2) is expected, exit $${code:-none}, $$(( $$(date +%s) - start )) s"; \
+	test $$result = pass
+endef
+
+.PHONY: prove-coef-gating prove-coef-gating-bad
+prove-coef-gating: ## the gated coefficient units equal release 1.2's at every register, from reset
+	$(call coef_gating_proof,good,proved)
+
+prove-coef-gating-bad: ## the proof must refute the gated units without the most negative term in their enables
+	$(call coef_gating_proof,bad,refuted)
+
+# UNIT TEST
+COEF_MIN_DIR = $(COEF_GATING_BUILD)/unit/coef_min
+COEF_MIN_TIMEOUT ?= 120
+
+# coef_min_run: case, expected result
+define coef_min_run
+	@start=$$(date +%s); work=$(COEF_MIN_DIR)/$(1); \
+	$(call coef_gating_sources,$$work,$(1)) && \
+	{ timeout $(COEF_MIN_TIMEOUT) $(SIM) --timescale 1ns/1ps $$work/src/ec_pkg.sv $$work/src/clock_gates.v \
+	    $$work/src/ec_clock_gate.sv $$work/src/ec_coef_word.sv $$work/src/ec_table_coeffs.sv $$work/src/ec_tail.sv \
+	    tests/unit/coef_min_tb.sv --top coef_min_tb > $$work/run.log 2>&1; code=$$?; }; \
+	grep -E 'ERROR|passed, .* failed|UNIT' $$work/run.log | sed 's/^/$(1): /'; \
+	verdict=none; \
+	if [ "$${code:-none}" = 0 ] && grep -q '^UNIT PASS' $$work/run.log; then verdict=passes; fi; \
+	if [ "$${code:-none}" = 1 ] && grep -q '^UNIT FAIL' $$work/run.log && \
+	  grep -q 'echo tap 0 reads 0x80000 where 0x80001' $$work/run.log; then verdict=fails; fi; \
+	if [ $$verdict = $(2) ]; then result=pass; else result=fail; fi; \
+	echo "$(1): $$result, the test $$verdict and $(2) is expected, exit $${code:-none}, $$(( $$(date +%s) - start )) s"; \
+	test $$result = pass
+endef
+
+.PHONY: unit-coef-min unit-coef-min-bad
+unit-coef-min: ## words written to the most negative value saturate at an update edge with a zero step
+	$(call coef_min_run,good,passes)
+
+unit-coef-min-bad: ## the unit test must fail on the gated units without the most negative term
+	$(call coef_min_run,bad,fails)
