@@ -124,6 +124,11 @@ The first-pass flag is set at the edge that writes address 312 for the first tim
 Reads before it carry a clear ready bit and contribute 0, including their P47 and N47 terms four cycles later.
 A full refresh takes 313 cycles.
 
+Once no table coefficient (echo taps 0 to 7 or a NEXT word) has loaded for 320 edges, every word of a pass equals the word written at its address one pass before, so the macros' write enables (``A_MEN``, ``A_WEN``) are held low until the next load.
+The quiet count restarts at every such load and at a partition reset, so the first 320 edges after a reset write every address.
+The margin over 313 edges covers the two edges from the coefficients to the macro.
+The write registers, the bypass and the first-pass flag run as before.
+
 Adaptation
 ~~~~~~~~~~
 
@@ -161,6 +166,31 @@ Insertion is at most 2.7 ns from a partition's clock pin and 5.1 ns from the por
 Skew is at most 0.5 ns inside a partition and 0.8 ns over all registers of the block.
 The top's own registers are delayed by the partitions' internal insertion, taken from their routed views, so that the two levels balance.
 Inside a partition, each macro's clock pins get their own branch, built 0.2 to 0.3 ns ahead of the capture registers, because the read path has less slack than the skew limit (see Timing budget).
+
+Coefficient clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coefficient word has a clock gate of its own: ``ec_coef_word`` holds one ``ec_clock_gate`` and the word's register.
+There are 71 a partition, for echo taps 0 to 7 and the 24 NEXT words in ``ec_table_coeffs`` and for tail taps 8 to 46 in ``ec_tail``, and they sit below the partition's own gate at the top, so a word loads only when both are open.
+Their test enable is ``scan_en``.
+A word's gate opens when any of these terms is set:
+
+=============  ===========================================================================  ===================================================================
+term           condition                                                                    reason
+=============  ===========================================================================  ===================================================================
+write          the word's write strobe                                                      a configuration write wins over the update at this edge
+step           E2 valid, the LMS enable, sg of the word's error lane nonzero, h_k nonzero  the update adds a nonzero step
+most negative  E2 valid, the LMS enable, the word at -2^19 (echo, tail) or -2^13 (NEXT)     sat() takes the word to -(2^19 - 1) or -(2^13 - 1) with a zero step
+=============  ===========================================================================  ===================================================================
+
+These are exactly the edges at which release 1.2's word loaded, so every word holds release 1.2's value at every edge.
+The word loads the write data when its strobe is set, and the update otherwise, with no hold multiplexer.
+Every input of an enable is a reset register, so no enable is unknown after a reset.
+The strobes decode ``write_q`` and ``index_q`` of ``ec_coeff_access``, E2 valid and the error flags are registers of ``ec_lms_error``, h_0 is selected from the symbol line by the loop delay and h_1 onwards are history registers, and the LMS enables come straight from the top's configuration registers.
+
+The LMS adders are isolated in the same terms.
+The error lane's nonzero flag is taken only with E2 valid and the LMS enable, and a word with a zero step gets a direction of 0, so an idle word's adder inputs hold still.
+Neither changes a loaded value, because a zero step added either way gives the word back.
 
 Resets
 ------

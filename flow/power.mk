@@ -56,17 +56,33 @@ $(LOAD_DIR)/files.f: $(LOAD_DIR)/cells_from_liberty.v designs/greengage_ec.json 
 	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"], sep="\n")' designs/greengage_ec.json | xargs realpath; \
 	  realpath tests/power/load_monitor.sv; } > $@
 
-.PHONY: load-rates load-rates-bad
+.PHONY: load-rates load-rates-bad load-rates-skip-bad
 load-rates: $(LOAD_DIR)/files.f ## how often the coefficient words load and the table words change, under the workload run
 	timeout $(LOAD_TIMEOUT) $(SIM) +define+FUNCTIONAL -f $< --top tb +test=workload > $(LOAD_DIR)/workload.log 2>&1
 	python3 scripts/load_rates.py $(LOAD_DIR)/workload.log --rst $(LOAD_DIR)/load_rates.rst
 
-# A log without the monitors' lines, or without the bench's verdict, must be refused.
+# A log without the monitors' lines, without the bench's verdict, or with a
+# skipped write of a word that the table did not hold must be refused.
 load-rates-bad: load-rates
 	grep -v 'LOADS .*u_tail' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_missing.log
 	grep -v 'BENCH PASS' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_verdict.log
-	@for bad in missing verdict; do \
+	sed '0,/macro_skip \(.*\) wrong 0/s//macro_skip \1 wrong 1/' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_wrong.log
+	@for bad in missing verdict wrong; do \
 	  if python3 scripts/load_rates.py $(LOAD_DIR)/bad_$$bad.log > $(LOAD_DIR)/bad_$$bad.out 2>&1; then \
 	    echo "load-rates passed the bad case $$bad"; exit 1; fi; \
 	  tail -1 $(LOAD_DIR)/bad_$$bad.out; done
 	@echo "load-rates rejects the bad cases"
+
+# A refresh that skips writes after 8 quiet edges in place of 320 must be caught
+# by the monitors, since some of its skipped words are not in the table yet.
+load-rates-skip-bad: $(LOAD_DIR)/files.f
+	@mkdir -p $(LOAD_DIR)/skip_bad
+	sed 's/localparam int QUIET_EDGES = 320;/localparam int QUIET_EDGES = 8;/' rtl/ec_table_refresh.sv > $(LOAD_DIR)/skip_bad/ec_table_refresh.sv
+	@cmp -s rtl/ec_table_refresh.sv $(LOAD_DIR)/skip_bad/ec_table_refresh.sv && { echo "the bad copy equals the RTL"; exit 1; } || true
+	sed 's|^.*/rtl/ec_table_refresh.sv$$|$(abspath $(LOAD_DIR))/skip_bad/ec_table_refresh.sv|' $< > $(LOAD_DIR)/skip_bad/files.f
+	@grep -q skip_bad/ec_table_refresh.sv $(LOAD_DIR)/skip_bad/files.f
+	-timeout $(LOAD_TIMEOUT) $(SIM) +define+FUNCTIONAL -f $(LOAD_DIR)/skip_bad/files.f --top tb +test=workload > $(LOAD_DIR)/skip_bad/workload.log 2>&1
+	@if python3 scripts/load_rates.py $(LOAD_DIR)/skip_bad/workload.log > $(LOAD_DIR)/skip_bad/run.out 2>&1; then \
+	  echo "load-rates passed the refresh that skips too early"; exit 1; fi
+	@tail -1 $(LOAD_DIR)/skip_bad/run.out
+	@echo "load-rates rejects the refresh that skips too early"

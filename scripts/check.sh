@@ -68,6 +68,9 @@ step scan-clock-rtl make scan-clock-rtl
 step scan-clock-rejects-bad-case make scan-clock-bad
 step refresh-digit make -j3 prove-refresh-digit
 step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
+step unit-coef-min make unit-coef-min
+step unit-coef-min-rejects-bad-case make unit-coef-min-bad
+step coef-gating-proof-and-bad-case make -j2 prove-coef-gating prove-coef-gating-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 step replay-rtl make replay-rtl
@@ -99,6 +102,7 @@ step clock-arrival make clock-arrival
 step clock-arrival-rejects-bad-case make clock-arrival-bad
 step load-rates make load-rates
 step load-rates-rejects-bad-case make load-rates-bad
+step load-rates-rejects-early-skip make load-rates-skip-bad
 
 # FLOORPLAN AND SCAN TARGETS
 step handoff-rejects-bad-case make handoff-bad

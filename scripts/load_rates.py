@@ -12,9 +12,9 @@ import re
 import sys
 from pathlib import Path
 
-GROUPS = ("table_echo", "table_next", "tail", "lms_valid", "macro_write")
+GROUPS = ("table_echo", "table_next", "tail", "lms_valid", "macro_write", "macro_skip")
 MACROS = ("u_table_echo", "u_table_next_low", "u_table_next_high")
-LINE = re.compile(r"^LOADS (\S+) (\w+) words (\d+) cycles (\d+) loads (\d+) (changes|unchanged) (\d+)$")
+LINE = re.compile(r"^LOADS (\S+) (\w+) words (\d+) cycles (\d+) loads (\d+) (changes|unchanged|wrong) (\d+)$")
 
 
 def main():
@@ -41,11 +41,13 @@ def main():
             sys.exit(f"load_rates: no partition in {path}")
         pair = pair.group(0)
         key = group
-        if group == "macro_write":
+        if group == "macro_skip" and int(count):
+            sys.exit(f"load_rates: {path} skipped {count} writes of a word that the table did not hold")
+        if group in ("macro_write", "macro_skip"):
             macro = next((name for name in MACROS if f".{name}." in path), None)
             if macro is None:
                 sys.exit(f"load_rates: unknown macro in {path}")
-            key = f"macro_write {macro}"
+            key = f"{group} {macro}"
         if key in seen[pair]:
             sys.exit(f"load_rates: {key} of {pair} printed twice")
         seen[pair].add(key)
@@ -54,7 +56,7 @@ def main():
         entry[1] += int(loads)
         entry[2 if kind == "changes" else 3] += int(count)
 
-    expected = {g for g in GROUPS if g != "macro_write"} | {f"macro_write {m}" for m in MACROS}
+    expected = {g for g in GROUPS if not g.startswith("macro")} | {f"{g} {m}" for g in ("macro_write", "macro_skip") for m in MACROS}
     pairs = sorted(seen)
     if len(pairs) != 4:
         sys.exit(f"load_rates: {len(pairs)} partitions in the log, 4 expected")
@@ -66,7 +68,9 @@ def main():
     rows = []
     for key in sorted(sums):
         word_cycles, loads, changes, unchanged = sums[key]
-        if key.startswith("macro_write"):
+        if key.startswith("macro_skip"):
+            rows.append((key, word_cycles, f"{100 * loads / word_cycles:.1f}%", "skipped"))
+        elif key.startswith("macro_write"):
             rows.append((key, word_cycles, f"{100 * loads / word_cycles:.1f}%", f"{100 * unchanged / loads:.1f}% unchanged"))
         elif key == "lms_valid":
             rows.append((key, word_cycles, f"{100 * loads / word_cycles:.1f}%", ""))
