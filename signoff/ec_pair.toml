@@ -131,6 +131,12 @@ built = "build/ec_pair/views/ec_pair_typ.lib"
 committed = "views/ec_pair/ec_pair_fast.lib"
 built = "build/ec_pair/views/ec_pair_fast.lib"
 
+# POWER
+# Release 2.0's goal, 10% below release 1.2's 58.31 mW under the same workload run.
+[[goal]]
+figure = "power_mw"
+max = 52.3
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/one_stage_reset_sync.patch"

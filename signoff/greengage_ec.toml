@@ -148,6 +148,12 @@ built = "build/greengage_ec/views/greengage_ec_typ.lib"
 committed = "views/greengage_ec/greengage_ec_fast.lib"
 built = "build/greengage_ec/views/greengage_ec_fast.lib"
 
+# POWER
+# Release 2.0's goal, 10% below release 1.2's 239.85 mW under the same workload run.
+[[goal]]
+figure = "power_mw"
+max = 215.8
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/late_gate_enable.patch"
