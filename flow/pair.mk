@@ -35,12 +35,12 @@ KIT_LYT        ?= $(KIT_DIR)/sg13g2.lyt
 KIT_GDS        ?= $(KIT_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAM_DIR)/gds/$(KIT_SRAM).gds
 
 # TOOLS
-# PNR, PNR_CTS_ARGS and THREADS come from tools/tools.mk. PNR runs one Tcl
-# script in batch, and PNR_CTS_ARGS holds the router's own options of the
+# PNR, PNR_PAIR_CTS_ARGS and THREADS come from tools/tools.mk. PNR runs one Tcl
+# script in batch, and PNR_PAIR_CTS_ARGS holds the router's own options of the
 # tree builder.
 PNR      ?= $(error PNR is not set, include tools/tools.mk ahead of flow/pair.mk)
 THREADS  ?= 4
-PAIR_CTS_ARGS ?= $(PNR_CTS_ARGS)
+PAIR_CTS_ARGS ?= $(PNR_PAIR_CTS_ARGS)
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
