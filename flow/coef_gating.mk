@@ -91,3 +91,39 @@ unit-coef-min: ## words written to the most negative value saturate at an update
 
 unit-coef-min-bad: ## the unit test must fail on the gated units without the most negative term
 	$(call coef_min_run,bad,fails)
+
+# RAIL TEST
+# Words written next to both rails and moved once. Its bad cases are the tail's
+# saturation compares with the upper limit's bit 6 inverted, and with bit 13 of the
+# sum dropped from the lower compare; each copy must differ from the RTL on one line.
+COEF_RAILS_DIR = $(COEF_GATING_BUILD)/unit/coef_rails
+COEF_RAILS_MUTANT_limit_bit6 = s/if \(sum > COEF_MAX\) begin/if (sum > (COEF_MAX ^ 64)) begin/
+COEF_RAILS_MUTANT_sum_bit13 = s/end else if \(sum < -COEF_MAX\) begin/end else if (signed'({sum[ECHO_COEF_W:14], 1'b0, sum[12:0]}) < -COEF_MAX) begin/
+
+# coef_rails_run: case (good or a mutant's name), expected result
+define coef_rails_run
+	@start=$$(date +%s); work=$(COEF_RAILS_DIR)/$(1); \
+	rm -rf $$work; mkdir -p $$work/src && cp $(COEF_GATING_RTL) $(COEF_GATING_MODELS) $$work/src/ \
+	$(if $(COEF_RAILS_MUTANT_$(1)),&& sed -E "$(COEF_RAILS_MUTANT_$(1))" rtl/ec_tail.sv > $$work/src/ec_tail.sv && \
+	  changed=$$(diff rtl/ec_tail.sv $$work/src/ec_tail.sv | grep -c '^>'); \
+	  echo "$(1): the copy differs on $$changed lines"; test $$changed -eq 1) && \
+	{ timeout $(COEF_MIN_TIMEOUT) $(SIM) --timescale 1ns/1ps $$work/src/ec_pkg.sv $$work/src/clock_gates.v \
+	    $$work/src/ec_clock_gate.sv $$work/src/ec_coef_word.sv $$work/src/ec_table_coeffs.sv $$work/src/ec_tail.sv \
+	    tests/unit/coef_rails_tb.sv --top coef_rails_tb > $$work/run.log 2>&1; code=$$?; }; \
+	grep -E 'ERROR|passed, .* failed|UNIT' $$work/run.log | sed 's/^/$(1): /'; \
+	verdict=none; \
+	if [ "$${code:-none}" = 0 ] && grep -q '^UNIT PASS' $$work/run.log; then verdict=passes; fi; \
+	if [ "$${code:-none}" = 1 ] && grep -q '^UNIT FAIL' $$work/run.log && \
+	  grep -q 'tail tap 8 reads' $$work/run.log; then verdict=fails; fi; \
+	if [ $$verdict = $(2) ]; then result=pass; else result=fail; fi; \
+	echo "$(1): $$result, the test $$verdict and $(2) is expected, exit $${code:-none}, $$(( $$(date +%s) - start )) s"; \
+	test $$result = pass
+endef
+
+.PHONY: unit-coef-rails unit-coef-rails-bad
+unit-coef-rails: ## words next to both rails saturate, or not, after one LMS move
+	$(call coef_rails_run,good,passes)
+
+unit-coef-rails-bad: ## the rail test must fail on the tail with either saturation compare changed
+	$(call coef_rails_run,limit_bit6,fails)
+	$(call coef_rails_run,sum_bit13,fails)

@@ -99,6 +99,9 @@ module coef_min_tb;
     write_word("next", 0, ECHO_COEF_W'(NEXT_MIN));
     write_word("next", 1, ECHO_COEF_W'(NEXT_OTHER));
     check({cause, ": echo tap 0 as written"}, echo_coef[0], ECHO_MIN);
+    // Tail tap 8 was written six edges ago with LMS off, so it must still hold
+    // the most negative value.
+    check({cause, ": tail tap 8 as written"}, tail_coef[0], ECHO_MIN);
     check({cause, ": NEXT word 0 as written"}, ECHO_COEF_W'(next_coef[0]), ECHO_COEF_W'(NEXT_MIN));
 
     if (cause == "zero history") begin
