@@ -351,6 +351,12 @@ proc mean_gap {later earlier} {
   return [mean [lmap scene {slow fast} {expr {[dict get $later $scene] - [dict get $earlier $scene]}}]]
 }
 
+# The smaller gap of the two corners, so that a delay cell chosen by it
+# overshoots neither corner by more than the cell's own margin.
+proc least_gap {later earlier} {
+  return [tcl::mathfunc::min {*}[lmap scene {slow fast} {expr {[dict get $later $scene] - [dict get $earlier $scene]}}]]
+}
+
 proc times_text {times} {
   return [format "%.3f slow, %.3f fast" [dict get $times slow] [dict get $times fast]]
 }
@@ -373,11 +379,11 @@ proc pair_insertion_here {} {
 set delay_cells {}
 set cell_delay [dict create sg13g2_dlygate4sd3_1 0.45 sg13g2_buf_1 0.1 sg13g2_buf_2 0.07]
 
-proc delay_before {pins targets group prefix} {
+proc delay_before {pins targets group prefix {measure mean_gap}} {
   set count 0
   set times [group_times $group]
   while {$count < 80} {
-    set gap [mean_gap $targets $times]
+    set gap [$measure $targets $times]
     set cell ""
     dict for {candidate delay} $::cell_delay {
       if {$delay <= $gap + 0.04} {
@@ -438,18 +444,23 @@ proc branch_buffer {stem} {
 }
 
 # Evens out the top's registers against the partitions' on the early side.
+# A delay cell goes in only where it fits the smaller gap of the two corners:
+# chosen by the mean, a buf_2 for gaps of 0.082 ns at slow and 0.011 ns at
+# fast added 0.142 ns at slow to every top register, and with it to the
+# block's clock arrival at its port registers, which chip integration
+# balances to.
 proc balance_top_and_pairs {} {
   set top [group_times top]
   set pairs [group_times pairs]
   note "top [times_text $top], partitions [times_text $pairs] ns"
   if {[mean_gap $pairs $top] > 0} {
-    return [delay_before [list [list [pin_name [[branch_buffer clk_sym_top] findITerm A]]]] $pairs top clk_sym]
+    return [delay_before [list [list [pin_name [[branch_buffer clk_sym_top] findITerm A]]]] $pairs top clk_sym least_gap]
   }
   set side_pins {}
   foreach side {west east} {
     lappend side_pins [list [pin_name [[branch_buffer clk_sym_$side] findITerm A]]]
   }
-  return [delay_before $side_pins $top pairs clk_sym]
+  return [delay_before $side_pins $top pairs clk_sym least_gap]
 }
 
 proc loads_of {net} {
