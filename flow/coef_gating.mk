@@ -127,3 +127,74 @@ unit-coef-rails: ## words next to both rails saturate, or not, after one LMS mov
 unit-coef-rails-bad: ## the rail test must fail on the tail with either saturation compare changed
 	$(call coef_rails_run,limit_bit6,fails)
 	$(call coef_rails_run,sum_bit13,fails)
+
+# SURVIVORS OF THE MUTATION TEST
+# Sign-off's mutation test runs the locked testbench alone. Each of its survivors
+# in the coefficient units is written by scripts/coef_survivors.py as a copy of
+# the units changed in the one word it names, and must fail the unit test of
+# most negative words (min) or the rail test (rails), or be proved equal to
+# release 1.2's units (proved). The bad cases are the unchanged RTL held to
+# fail the unit test, and a word-changing copy held to be proved equal.
+COEF_SURVIVORS_DIR = $(COEF_GATING_BUILD)/unit/coef_survivors
+
+COEF_SURVIVOR_JOBS ?= 4
+
+# coef_survivor_cases: folder of copies. The cases run side by side, each into
+# its own result file, and are summed in the list's order.
+define coef_survivor_cases
+	@test -s $(1)/list.tsv || { echo "no survivor cases in $(1)/list.tsv"; exit 1; }
+	@rm -f $(1)/*/result
+	@cut -f1 $(1)/list.tsv | xargs -P $(COEF_SURVIVOR_JOBS) -I NAME \
+	  $(MAKE) --no-print-directory coef-survivor-one CASES=$(1) CASE=NAME > /dev/null
+	@failed=0; total=0; \
+	while IFS=$$'\t' read -r name expect text; do \
+	  total=$$((total + 1)); \
+	  if [ -s $(1)/$$name/result ]; then line=$$(cat $(1)/$$name/result); else line="FAIL  $$name: no result"; fi; \
+	  case $$line in pass*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  echo "$$line ($$text)"; \
+	done < $(1)/list.tsv; \
+	echo "$$((total - failed)) of $$total survivor cases as expected"; \
+	test $$failed = 0
+endef
+
+.PHONY: coef-survivor-one
+coef-survivor-one:
+	@work=$(CASES)/$(CASE); expect=$$(awk -F'\t' '$$1 == "$(CASE)" {print $$2}' $(CASES)/list.tsv); \
+	case $$expect in \
+	  min|rails) \
+	    { timeout $(COEF_MIN_TIMEOUT) $(SIM) --timescale 1ns/1ps $$work/ec_pkg.sv $$work/clock_gates.v \
+	        $$work/ec_clock_gate.sv $$work/ec_coef_word.sv $$work/ec_table_coeffs.sv $$work/ec_tail.sv \
+	        tests/unit/coef_$${expect}_tb.sv --top coef_$${expect}_tb > $$work/run.log 2>&1; code=$$?; }; \
+	    if [ $$code = 1 ] && grep -q '^UNIT FAIL' $$work/run.log; then seen="the $$expect test fails"; ok=1; \
+	    elif [ $$code = 0 ] && grep -q '^UNIT PASS' $$work/run.log; then seen="the $$expect test passes"; ok=0; \
+	    else seen="the $$expect test did not finish (exit $$code)"; ok=0; fi ;; \
+	  proved) \
+	    mkdir -p $$work/proof/src && cp $$work/*.sv $$work/clock_gates.v $(COEF_GATING_SRC)/*.sv $$work/proof/src/ && \
+	    (cd $$work/proof && timeout $(COEF_GATING_TIMEOUT) $(YOSYS) -q -l miter.log -s $(abspath $(COEF_GATING_SRC)/miter.ys)) \
+	      > /dev/null 2>&1; \
+	    { (cd $$work/proof && timeout $$(( $(COEF_GATING_TIMEOUT) + 60 )) $(YOSYS_ABC) -c "$(COEF_GATING_ABC)") \
+	        > $$work/run.log 2>&1; code=$$?; }; \
+	    if [ $$code = 0 ] && grep -q '^Status = 1 ' $$work/run.log; then seen="proved equal to release 1.2"; ok=1; \
+	    elif [ $$code = 0 ] && grep -q '^Status = 0 .*CEX' $$work/run.log; then seen="refuted"; ok=0; \
+	    else seen="the proof did not finish (exit $$code)"; ok=0; fi ;; \
+	  *) seen="unknown expectation '$$expect'"; ok=0 ;; \
+	esac; \
+	if [ $$ok = 1 ]; then verdict=pass; else verdict=FAIL; fi; \
+	echo "$$verdict  $(CASE): $$seen" > $$work/result
+
+.PHONY: coef-survivors coef-survivors-bad
+coef-survivors: ## each surviving mutant of the coefficient units fails the unit or rail test, or is proved equal to release 1.2
+	python3 scripts/coef_survivors.py --write $(COEF_SURVIVORS_DIR)/cases
+	$(call coef_survivor_cases,$(COEF_SURVIVORS_DIR)/cases)
+
+coef-survivors-bad: ## the survivor check must reject the unchanged RTL as a failing case and a word-changing copy as equal
+	python3 scripts/coef_survivors.py --write $(COEF_SURVIVORS_DIR)/bad --bad
+	@if $(MAKE) --no-print-directory coef-survivor-cases CASES=$(COEF_SURVIVORS_DIR)/bad > $(COEF_SURVIVORS_DIR)/bad.log 2>&1; then \
+	  cat $(COEF_SURVIVORS_DIR)/bad.log; echo "coef-survivors passed its bad cases"; exit 1; fi
+	@grep -E '^(pass|FAIL) ' $(COEF_SURVIVORS_DIR)/bad.log
+	@test $$(grep -c '^FAIL ' $(COEF_SURVIVORS_DIR)/bad.log) = 2 || { echo "coef-survivors did not fail both bad cases"; exit 1; }
+	@echo "coef-survivors rejects both bad cases"
+
+.PHONY: coef-survivor-cases
+coef-survivor-cases:
+	$(call coef_survivor_cases,$(CASES))

@@ -72,6 +72,7 @@ step unit-coef-min make unit-coef-min
 step unit-coef-min-rejects-bad-case make unit-coef-min-bad
 step unit-coef-rails make unit-coef-rails
 step unit-coef-rails-rejects-bad-cases make unit-coef-rails-bad
+step coef-survivors make coef-survivors
 step coef-gating-proof-and-bad-case make -j2 prove-coef-gating prove-coef-gating-bad
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad

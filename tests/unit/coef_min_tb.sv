@@ -89,22 +89,51 @@ module coef_min_tb;
     end
   endtask
 
-  // One E2 valid edge with LMS on and a zero step: either no history magnitude
-  // or no error.
-  task automatic zero_step_edge(input string cause);
-    write_word("echo", 0, ECHO_MIN);
-    write_word("echo", 1, ECHO_OTHER);
-    write_word("tail", 0, ECHO_MIN);
-    write_word("tail", 1, ECHO_OTHER);
-    write_word("next", 0, ECHO_COEF_W'(NEXT_MIN));
-    write_word("next", 1, ECHO_COEF_W'(NEXT_OTHER));
-    check({cause, ": echo tap 0 as written"}, echo_coef[0], ECHO_MIN);
-    // Tail tap 8 was written six edges ago with LMS off, so it must still hold
-    // the most negative value.
-    check({cause, ": tail tap 8 as written"}, tail_coef[0], ECHO_MIN);
-    check({cause, ": NEXT word 0 as written"}, ECHO_COEF_W'(next_coef[0]), ECHO_COEF_W'(NEXT_MIN));
+  // Every word is written, one parity of indices to the most negative value and
+  // the other to another value, two edges a word with LMS off; then every word is checked as
+  // written, so a word that loads at an idle edge shows. One E2 valid edge with
+  // LMS on and a zero step follows: either no history magnitude or no error.
+  int parity;
 
-    if (cause == "zero history") begin
+  function automatic bit at_min(input int index);
+    return index % 2 == parity;
+  endfunction
+
+  function automatic logic [ECHO_COEF_W-1:0] echo_value(input int index);
+    return at_min(index) ? ECHO_MIN : ECHO_OTHER;
+  endfunction
+
+  function automatic logic [ECHO_COEF_W-1:0] next_value(input int index);
+    return ECHO_COEF_W'(at_min(index) ? NEXT_MIN : NEXT_OTHER);
+  endfunction
+
+  task automatic check_all(input string cause, input bit moved);
+    string when;
+    when = moved ? "" : " as written";
+    for (int k = 0; k < 8; k++) begin
+      check($sformatf("%s: echo tap %0d%s", cause, k, when), echo_coef[k],
+            moved && at_min(k) ? ECHO_MIN + 1'b1 : echo_value(k));
+    end
+    for (int k = 0; k < TAIL_TAPS; k++) begin
+      check($sformatf("%s: tail tap %0d%s", cause, k + 8, when), tail_coef[k],
+            moved && at_min(k) ? ECHO_MIN + 1'b1 : echo_value(k));
+    end
+    for (int k = 0; k < 24; k++) begin
+      check($sformatf("%s: NEXT victim %0d tap %0d%s", cause, k / 8 + 1, k % 8, when),
+            ECHO_COEF_W'(next_coef[k]),
+            moved && at_min(k) ? ECHO_COEF_W'(NEXT_MIN + 1'b1) : next_value(k));
+    end
+  endtask
+
+  task automatic zero_step_edge(input string cause);
+    bit no_history;
+    no_history = cause.substr(0, 11) == "zero history";
+    for (int k = 0; k < 8; k++) write_word("echo", k, echo_value(k));
+    for (int k = 0; k < TAIL_TAPS; k++) write_word("tail", k, echo_value(k));
+    for (int k = 0; k < 24; k++) write_word("next", k, next_value(k));
+    check_all(cause, 1'b0);
+
+    if (no_history) begin
       history = '0;
       error_nonzero = 4'b1111;
     end else begin
@@ -118,12 +147,7 @@ module coef_min_tb;
     next_enable = 1'b0;
     @(negedge clk);
 
-    check({cause, ": echo tap 0"}, echo_coef[0], ECHO_MIN + 1'b1);
-    check({cause, ": tail tap 8"}, tail_coef[0], ECHO_MIN + 1'b1);
-    check({cause, ": NEXT victim 1 tap 0"}, ECHO_COEF_W'(next_coef[0]), ECHO_COEF_W'(NEXT_MIN + 1'b1));
-    check({cause, ": echo tap 1"}, echo_coef[1], ECHO_OTHER);
-    check({cause, ": tail tap 9"}, tail_coef[1], ECHO_OTHER);
-    check({cause, ": NEXT victim 1 tap 1"}, ECHO_COEF_W'(next_coef[1]), ECHO_COEF_W'(NEXT_OTHER));
+    check_all(cause, 1'b1);
   endtask
 
   initial begin
@@ -138,8 +162,10 @@ module coef_min_tb;
     repeat (3) @(negedge clk);
     reset_n = 1'b1;
 
-    zero_step_edge("zero history");
-    zero_step_edge("zero error");
+    for (parity = 0; parity < 2; parity++) begin
+      zero_step_edge(parity == 0 ? "zero history, even words" : "zero history, odd words");
+      zero_step_edge(parity == 0 ? "zero error, even words" : "zero error, odd words");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin

@@ -1,5 +1,5 @@
 // Saturation of coefficient words next to both rails, at an update edge with a one-step move.
-// Each word is written, moved once by LMS with history symbol +1 or -1, and compared with
+// Every word is written, moved once by LMS with history symbol +1 or -1, and compared with
 // sat(value + step) or sat(value - step). The values sit where the saturation compares
 // decide: just inside a rail, where a wrong limit would saturate, and just outside it.
 module coef_rails_tb;
@@ -90,22 +90,31 @@ module coef_rails_tb;
     end
   endtask
 
-  // Writes echo tap 0, NEXT word 0 and tail tap 8, then moves all three once.
+  // Writes every echo, tail and NEXT word with one value, then moves all of them once.
   task automatic move(input string name, input int echo_value, input int next_value, input bit down);
-    @(negedge clk);
-    write_data = ECHO_COEF_W'(echo_value);
-    echo_write[0] = 1'b1;
-    tail_write[0] = 1'b1;
-    @(negedge clk);
-    echo_write = '0;
-    tail_write = '0;
-    write_data = ECHO_COEF_W'(next_value);
-    next_write[0] = 1'b1;
-    @(negedge clk);
-    next_write = '0;
-    check({name, ": echo tap 0 as written"}, signed_of(echo_coef[0], ECHO_COEF_W), echo_value);
-    check({name, ": tail tap 8 as written"}, signed_of(tail_coef[0], ECHO_COEF_W), echo_value);
-    check({name, ": NEXT word 0 as written"}, signed_of(ECHO_COEF_W'(next_coef[0]), NEXT_COEF_W), next_value);
+    for (int k = 0; k < 8 + TAIL_TAPS; k++) begin
+      @(negedge clk);
+      write_data = ECHO_COEF_W'(echo_value);
+      if (k < 8) echo_write[k] = 1'b1;
+      else tail_write[k - 8] = 1'b1;
+      @(negedge clk);
+      echo_write = '0;
+      tail_write = '0;
+    end
+    for (int k = 0; k < 24; k++) begin
+      @(negedge clk);
+      write_data = ECHO_COEF_W'(next_value);
+      next_write[k] = 1'b1;
+      @(negedge clk);
+      next_write = '0;
+    end
+    for (int k = 0; k < 8; k++)
+      check($sformatf("%s: echo tap %0d as written", name, k), signed_of(echo_coef[k], ECHO_COEF_W), echo_value);
+    for (int k = 0; k < TAIL_TAPS; k++)
+      check($sformatf("%s: tail tap %0d as written", name, k + 8), signed_of(tail_coef[k], ECHO_COEF_W), echo_value);
+    for (int k = 0; k < 24; k++)
+      check($sformatf("%s: NEXT word %0d as written", name, k), signed_of(ECHO_COEF_W'(next_coef[k]), NEXT_COEF_W),
+            next_value);
 
     history = {ECHO_TAPS{down ? 3'b101 : 3'b001}};
     lms_enable = 1'b1;
@@ -114,12 +123,16 @@ module coef_rails_tb;
     history = '0;
     @(negedge clk);
 
-    check({name, ": echo tap 0"}, signed_of(echo_coef[0], ECHO_COEF_W),
-          sat(down ? echo_value - ECHO_STEP : echo_value + ECHO_STEP, ECHO_MAX));
-    check({name, ": tail tap 8"}, signed_of(tail_coef[0], ECHO_COEF_W),
-          sat(down ? echo_value - ECHO_STEP : echo_value + ECHO_STEP, ECHO_MAX));
-    check({name, ": NEXT victim 1 tap 0"}, signed_of(ECHO_COEF_W'(next_coef[0]), NEXT_COEF_W),
-          sat(down ? next_value - NEXT_STEP : next_value + NEXT_STEP, NEXT_MAX));
+    for (int k = 0; k < 8; k++)
+      check($sformatf("%s: echo tap %0d", name, k), signed_of(echo_coef[k], ECHO_COEF_W),
+            sat(down ? echo_value - ECHO_STEP : echo_value + ECHO_STEP, ECHO_MAX));
+    for (int k = 0; k < TAIL_TAPS; k++)
+      check($sformatf("%s: tail tap %0d", name, k + 8), signed_of(tail_coef[k], ECHO_COEF_W),
+            sat(down ? echo_value - ECHO_STEP : echo_value + ECHO_STEP, ECHO_MAX));
+    for (int k = 0; k < 24; k++)
+      check($sformatf("%s: NEXT victim %0d tap %0d", name, k / 8 + 1, k % 8),
+            signed_of(ECHO_COEF_W'(next_coef[k]), NEXT_COEF_W),
+            sat(down ? next_value - NEXT_STEP : next_value + NEXT_STEP, NEXT_MAX));
   endtask
 
   initial begin
