@@ -72,8 +72,8 @@ step unit-coef-min make unit-coef-min
 step unit-coef-min-rejects-bad-case make unit-coef-min-bad
 step unit-coef-rails make unit-coef-rails
 step unit-coef-rails-rejects-bad-cases make unit-coef-rails-bad
-step coef-survivors make coef-survivors
-step coef-gating-proof-and-bad-case make -j2 prove-coef-gating prove-coef-gating-bad
+# The coefficient proof, its bad case and the survivor cases run side by side.
+step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 step replay-rtl make replay-rtl
