@@ -142,3 +142,38 @@ The reader had the requirements, the plan, the frozen design's interface, its co
      - minor
      - Not adopted. An ECO keeps the top's limits, so the locked file stays that of the top, and the targets stand as goals in the ECO's own sign-off configuration beside its frozen table.
      - the goals check of the ECO configuration
+
+Review of the power recovery
+----------------------------
+
+The power recovery of release 2.0 (coefficient clock gates and the changes that the power breakdown supports) was read in the same way before the RTL was changed, against the requirements, the whole plan and the built release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Echo tap 0 is written with 0xF80000 (-524,288), LMS is on, and at the next valid edge its step is zero (h_0 = 0, an error in the dead zone, or the histories cleared after a wake). Release 1.2 loads sat(-524,288 + 0) = -524,287; a gate that opens only on a nonzero step leaves -524,288, and the read and later P03 values differ by one LSB. The same holds for NEXT words written with -8192 and for tail taps. The locked testbench writes these values only with echo LMS off.
+     - serious
+     - A word's gate also opens on E2 valid AND its LMS enable AND the word at its most negative value, which is exactly release 1.2's load condition (specification, section Coefficient clock gates).
+     - ``make prove-coef-gating``: the gated table-coefficient and tail units equal release 1.2's at every register and output from reset, the gate modelled as a load enable, and the copy without the most negative term is refuted; ``make unit-coef-min``: every echo, tail and NEXT word written to its most negative value saturates at an LMS edge with a zero step, for either cause, and keeps it at idle edges, and the copy without the term fails
+   * - P2
+     - Coefficient gating cannot reach the target, and the goals did not add up. The coefficient flops' clock pins are about 3.5 mW of 58.3 mW and their gates are open at 55 to 80% of edges, so gating saves about 1 to 2 mW of the 5.9 mW needed; four partitions at 52.4 mW and the top's 6.6 mW give 216.2 mW, over the block goal of 215.8 mW.
+     - serious
+     - Every change is budgeted from release 1.2's measured breakdown and the workload's load rates before it is made, and the partition goal is 52.3 mW, so that the goals add up.
+     - the run records "Power breakdown of release 1.2" (the breakdown, load rates and budget) and "Power recovery of release 2.0" (sign-off's figures by class and unit after each kept change, and the changes dropped); both goals are missed and stand in ``signoff/pending`` with their best figure and cause
+   * - P3
+     - The locked testbench cannot test the new enable logic. A mutant that ties a term of an enable high changes a register only in P1's state, which the testbench never makes, so it survives, and the testbench cannot gain a test.
+     - minor
+     - Survivors stay listed in ``signoff/pending`` with their reasons, and each survivor in the coefficient units is written into the word that it names and must fail the project's own unit tests or be proved equal to release 1.2's units.
+     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 10 fail the unit test of most negative words or the rail test, 4 are proved equal) and its bad cases; the mutant reports of the recorded run
+   * - P4
+     - "Drop-in" ignored the clock arrival that chip integration balances to: 2.321 ns (slow) and 0.966 ns (fast) at the block's port registers in release 1.2. Gated words sit deeper in the partition's tree, and the top's registers follow the partitions' insertion.
+     - minor
+     - The arrival is measured at both corners and held within 0.1 ns of release 1.2's where the tree allows. A first 2.0 build read 2.455 ns at slow, since the top's balancing had put a delay cell on every top register; the balancing now fits the smaller gap of the two corners.
+     - ``make clock-arrival`` (flat clock report of the routed top against release 1.2's figures, with three bad cases): 2.321 ns and 0.964 ns; the integration notes, section Clocks

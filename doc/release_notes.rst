@@ -1,6 +1,62 @@
 greengage-ec release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a power recovery of both levels at release 1.2's function, outline, macro places and pins.
+It keeps release 1.2's function at every port and register, ID 0xEC01tt and STATUS[14] included: the gated coefficient units are proved equal to release 1.2's at every register, a table write is skipped only where the word is already stored (argued in the specification, and counted under the workload with no wrong skip), and the locked testbench passes at both levels. Every locked limit and target of the specification holds.
+Its goals of 52.3 mW a partition and 215.8 mW for the block, 10% under release 1.2, are missed: the partition measures 56.58 mW and the block 232.97 mW (release 1.2: 58.31 and 239.85 mW).
+Release 2.0 is therefore not signed off on the power goals; both stand in ``signoff/pending`` with their figure and cause, and release 1.2 (commit 7b02b0a) stays the signed-off release.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL holds release 1.2's metal-only change (commit ba94689), and ``make`` builds the top from it; the ECO stage and its configuration are gone, and release 1.2 builds from its own commit.
+- The RTL freeze of release 1.0 was lifted for this release at commit ba94689, which took release 1.2's change into the sources, for the power recovery that release 1.2's breakdown (commit ae064e6) then justified, and set again at commit 3c331d0, the last change to the RTL.
+- Every coefficient word (71 a partition) has a clock gate of its own behind ``ec_clock_gate``, with ``scan_en`` as its test enable. It opens at exactly the edges at which release 1.2's word loaded: its write strobe, E2 valid with its LMS enable and a nonzero step, or E2 valid with its LMS enable and the word at its most negative value. The hold multiplexers are gone, and the LMS adders of idle words see still inputs (specification, section Coefficient clock gates).
+- The table macros skip a refresh write once no table coefficient has loaded for 320 edges, when every word of a pass equals the one already stored.
+- Synthesis maps on the cells' Liberty that the layout and sign-off read, which closes release 1.1's open item.
+- The partition is placed at a target density of 0.70, and its clock tree aims its register clock pins at 0.20 ns at slow.
+- The top balances its registers against the partitions by the smaller gap of the two corners, so that a delay cell never overshoots one corner.
+- The top's spare groups are placed by the density of its logic, one of them beside the configuration registers.
+- New checks, each with its bad cases: the proof that the gated coefficient units equal release 1.2's (``make prove-coef-gating``), the unit tests of most negative words and of the saturation rails (``make unit-coef-min``, ``make unit-coef-rails``), the check of the mutation test's survivors in the coefficient units (``make coef-survivors``), the LEF compare against release 1.2 (``make lef-compare``), the clock arrival against release 1.2 (``make clock-arrival``), the power breakdown (``make power-breakdown``) and the load rates (``make load-rates``).
+
+Power
+~~~~~
+
+=================  =============  =============  ==============
+level              release 1.2    release 2.0    change
+=================  =============  =============  ==============
+``ec_pair``        58.31 mW       56.58 mW       -1.73 mW, -3.0%
+top's own cells    6.60 mW        6.67 mW        +0.07 mW
+``greengage_ec``   239.85 mW      232.97 mW      -6.88 mW, -2.9%
+=================  =============  =============  ==============
+
+The table macros are 28.80 mW of the partition, by the kit's SRAM Liberty at 42.3 pJ a write and 36.0 pJ a read at every edge, and the function needs both.
+The run record "Power recovery of release 2.0" gives the figures by class and unit, each kept change with its saving and each change that was tried and dropped.
+
+Clocks
+~~~~~~
+
+The block's mean clock arrival at its port registers is 2.321 ns at slow and 0.964 ns at fast, against release 1.2's 2.321 and 0.966 ns, so chip integration's balance holds.
+The partition's clock-pin slew is 102.8 ps at typical (limit 150) and its skew 0.096 ns; the block's skew is 0.420 ns at slow over 10,002 registers (limit 0.8).
+
+Runs
+~~~~
+
+- The figures come from the recorded run of commit a420f5b: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 3795 s. It ended in SIGNOFF OPEN at ``ec_pair`` (29 checks passed; open: mutants and goals) and at ``greengage_ec`` (29 passed; open: mutants, levels and goals), each open item on its ``signoff/pending`` row, and every own check and bad case passed. Commit be78980 holds its record and the files that it regenerated.
+- In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF FAIL at ``ec_pair`` (30 checks passed, record 19 of 19; failed: mutants and goals, 613 s) and at ``greengage_ec`` (30 passed, record 19 of 19; failed: mutants, levels and goals, 706 s), the two side by side. DRC, LVS and every other release bar passed at both.
+- The landing checks (``.ci/run``) passed 59 of 59 steps on a clean clone of e7892eb with an empty HOME in 2428 s, beside the recorded run.
+- The power attempts, each measured by sign-off's power check alone on a working tree's build, are in the run record "Power recovery of release 2.0", and the first whole sign-off of release 2.0 (commit 42956ea) is row 13 of the runs table: it found the clock arrival 0.134 ns late at slow, which commit daa073d mended.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The power goals are missed (above).
+- The locked testbench catches 25 of 30 drawn mutants at the partition and 24 of 30 at the top (85% asked), and 13 of 20 of the top's control mutants (70% asked). It cannot change in this release. Each survivor in the coefficient units fails the project's unit tests or is proved equal to release 1.2's units (``make coef-survivors``); the others are listed with their reasons in ``signoff/pending``.
+- Those of release 1.2 still hold, but for synthesis on the later Liberty revision, which is closed.
+
 Release 1.2
 -----------
 

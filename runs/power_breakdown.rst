@@ -226,3 +226,11 @@ The partition goal of 52.3 mW asks 6.0 mW, which is 21% of the 28.6 mW outside t
      - 3.0
 
 The plan's changes add up to about 3 mW a partition, half of the 6.0 mW needed, and to about 12.5 mW for the block with the top's configuration registers gated (0.3 mW), against 24.1 mW. The block goal also counts the top's own 6.60 mW, so four partitions at 52.3 mW leave the top no room to grow. We go ahead with the changes that the budget supports and measure each. If the goals are still missed after three measured attempts, they stay open with the best figure and this cause.
+
+Measured against the budget
+---------------------------
+
+The changes kept in release 2.0 took the partition from 58.31 to 56.58 mW, 1.73 mW against the 3.0 mW budgeted, and the block from 239.85 to 232.97 mW.
+Coefficient gating and isolation gave 1.11 mW against 2.7 mW, density 0.70 gave 0.27 mW, and a change that the budget did not hold, the refresh write skip, gave 0.64 mW; synthesis on the layout's Liberty cost 0.12 mW, and the partition's lower clock slew aim, which the clock-pin slew limit asked for, 0.17 mW.
+The coefficient access registers were not gated (0.15 mW budgeted), and their 49 flops still take 0.26 mW.
+The run record "Power recovery of release 2.0" has the figures after each change.

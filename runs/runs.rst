@@ -237,3 +237,51 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as rows 7 and 9
      - as rows 7 and 9
      - eco_metal_revision.rst
+   * - 12
+     - ba94689 to 69d5f4d, working trees
+     - ec_pair
+     - power attempts with sign-off's power check alone on each build (release 1.2's RTL: synthesis on the layout's Liberty, recover_power, density 0.70 and 0.80, fewer setup cells; release 2.0's: gating and isolation, density 0.70, write skip, skew bound 0.35)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power_recovery.rst
+   * - 13
+     - 42956ea
+     - ec_pair, greengage_ec
+     - first whole sign-off of release 2.0 (make signoff in the working folder, 48 minutes): OPEN items only, but the clock arrival at the top's registers read 2.455 ns at slow, 0.134 ns behind release 1.2, which daa073d mended
+     - +0.285, +1.228
+     - 0
+     - +0.124, +0.101
+     - \-
+     - 0
+     - 31,043 and 4,410
+     - 436,880 and 68,354
+     - power_recovery.rst
+   * - 14
+     - a420f5b
+     - ec_pair, greengage_ec
+     - release 2.0, whole sign-off with --record from a clean checkout and an empty build folder (make signoff, 3795 s): SIGNOFF OPEN at both levels on the pending power goals and mutant scores, every other check passed
+     - +0.285, +1.277
+     - 0
+     - +0.124, +0.124
+     - \-
+     - 0
+     - 31,043 and 4,528
+     - 436,880 and 69,326
+     - power_recovery.rst, timing_figures.rst
+   * - 15
+     - a420f5b
+     - ec_pair, greengage_ec
+     - release 2.0, signoff run --release at each level in the same checkout: SIGNOFF FAIL at both on the pending items, which a release run does not allow; DRC, LVS, record 19 of 19 and every other bar passed
+     - +0.285, +1.277
+     - 0
+     - +0.124, +0.124
+     - \-
+     - 0
+     - as row 14
+     - as row 14
+     - release_notes.rst

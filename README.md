@@ -2,19 +2,19 @@
 
 greengage-ec is the echo and near-end crosstalk canceller of a 1000BASE-T PHY, in IHP SG13G2 at 125 MHz.
 It subtracts echo and NEXT estimates from the four receive pairs' ADC samples, one cancelled sample per pair per cycle, and adapts its coefficients by sign-error LMS on the decoder's errors.
-One transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM tables, about 29,000 cells), is hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
+One transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM tables, about 31,000 placed cells), is hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
 
-![greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
+![greengage_ec release 2.0, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
 
-Release 1.2 is release 1.1 with a metal-only ECO at the top: ID reads the metal revision 0x01 in bits [15:8], and STATUS[14] is a sticky flag of REFUSED answers.
-The ECO joins nine of release 1.1's spare gates by new wires on Metal2 to Metal5, and `ec_pair` is unchanged.
-Release 1.2 is **signed off**: the whole sign-off command ends in SIGNOFF PASS at `ec_pair`, at `greengage_ec` (release 1.1's top, still built by `make`) and at `greengage_ec_eco` (the ECO top), and every own check passes.
-A clean checkout of 7b02b0a passed `make signoff` (4161 s) and `--release` at all three.
+Release 2.0 is a power recovery of both levels at release 1.2's function, outline, macro places and pins: every coefficient word has its own clock gate, opened at exactly the edges at which release 1.2's word loaded, the LMS adders of idle words are isolated, and the table macros skip refresh writes of words already stored.
+It lowers the block from 239.85 to 232.97 mW (-2.9%), against a goal of 10%.
+**Release 2.0 is not signed off on its power goals**, which stand in `signoff/pending` with their figures and cause, nor on the mutant scores of the locked testbench (same file); every other check of sign-off and every own check passes.
+**Release 1.2 (commit 7b02b0a) stays the signed-off release.**
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
 
-Figures are those of release 1.2 (the ECO top with the partition), from the recorded run of commit 3c90979 (`make signoff SIGNOFF_ARGS=--record`, runs/signoff.csv) unless the last column names another.
+Figures are release 2.0's, from the recorded run of commit a420f5b (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, runs/signoff.csv), unless the last column names another.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -22,34 +22,43 @@ Figures are those of release 1.2 (the ECO top with the partition), from the reco
 | tap-0 latency, symbol port to subtractor (d = 3) | at most 8 cycles | 8 | testbench `latency` |
 | sample latency, port to port (s = 1) | at most 4 cycles | 4 | testbench `latency` |
 | first valid sample after wake | at most 16 cycles | 4 | testbench `lpi` |
-| partition setup at slow, hold at fast | no negative slack | +0.375 ns, +0.132 ns | sign-off, `ec_pair` |
-| ECO top setup at slow | no negative slack | +1.024 ns (release 1.1: +1.142) | sign-off, `greengage_ec_eco` |
-| ECO top hold, every mode and corner | no negative slack | +0.080 ns (shift and capture, fast) | sign-off, `greengage_ec_eco` |
-| flat block, every mode, slow to fast | no negative slack | setup +0.629 ns, hold +0.081 ns | `make flat-timing-eco` |
-| recovery and removal on every reset pin | met | +5.349 ns and +0.169 ns (partition) | sign-off, `make flat-timing-eco` |
-| clk_sym over the block, 9,966 registers | skew at most 0.8 ns, insertion at most 5.1 ns | 0.342 ns and 2.450 ns at slow, 0.145 ns and 1.050 ns at fast | `make clock-report-top` on the ECO |
-| ECO: cells added, removed, moved | 0 | 0, 0, 0; 25 nets routed again | sign-off frozen and goals |
-| ECO: frozen layers | TopMetal1, TopMetal2 and their vias unchanged | unchanged | sign-off frozen |
-| spares used by the ECO | connected as listed | 9 of 44 top spare gates | `make spares-eco` |
-| partition and block die | at most 1,363,100 and 6,018,000 um2 | 1,358,089 and 5,996,940 um2 (3:2) | sign-off goals |
-| partition utilization | 66% | 66.8% | `make utilization-eco` |
-| static IR drop per rail | 1.5% per level | at most 0.085% | sign-off ir |
-| power at 125 MHz, typical | | 58.3 mW a partition, 239.9 mW the block | sign-off power |
-| block views against the routed ECO top | within 0.025 ns | 0.0079 ns | `make view-check-eco` |
-| router DRC, antennas, DRC and LVS | clean | clean at every level | sign-off routing, antenna, drc, lvs |
+| partition setup at slow, hold at fast | no negative slack | +0.285 ns, +0.124 ns | sign-off, `ec_pair` |
+| top setup at slow, hold at fast | no negative slack | +1.277 ns, +0.124 ns | sign-off, `greengage_ec` |
+| flat block, every mode, slow to fast | no negative slack | setup +0.353 ns, hold +0.124 ns | `make flat-timing` |
+| clk_sym over the block, 10,002 registers | skew at most 0.8 ns, insertion at most 5.1 ns | 0.420 ns and 2.498 ns at slow, 0.234 ns and 1.079 ns at fast | `make clock-report-top` |
+| clock arrival at the block's port registers | release 1.2's 2.321 ns (slow) and 0.966 ns (fast), within 0.1 ns | 2.321 ns and 0.964 ns | `make clock-arrival` |
+| partition clock-pin slew at typical | at most 150 ps | 102.8 ps | sign-off, `ec_pair` |
+| pins, outline and macro places | release 1.2's | equal | `make lef-compare` |
+| partition and block die | at most 1,363,100 and 6,018,000 um2 | 1,358,089 and 5,996,940 um2 | sign-off goals |
+| partition utilization | 60% to 75% | 66.0% | `make utilization` |
+| static IR drop per rail | 1.5% per level | at most 0.106% | sign-off ir |
+| power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 56.58 mW and 232.97 mW: **missed** | sign-off power and goals |
+| mutants caught by the locked testbench | 85% (control 70%) | partition 83%; top 80% (control 65%): **missed** | sign-off mutants |
+| block views against the routed top | within 0.025 ns | 0.0071 ns | `make view-check-top` |
+| router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 
-Slack by mode and corner, before and after the ECO, is in `runs/eco_timing_figures.rst`, and the ECO itself in `runs/eco_metal_revision.rst`.
+## Power before and after
+
+| | release 1.2 | release 2.0 |
+|---|---|---|
+| `ec_pair` | 58.31 mW | 56.58 mW |
+| of which the table macros | 29.70 mW | 28.80 mW |
+| of which the flops | 16.05 mW | 14.56 mW |
+| top's own cells | 6.60 mW | 6.67 mW |
+| `greengage_ec` | 239.85 mW | 232.97 mW |
+
+The table macros, half of the partition, read and refresh one word of each table at every edge at 36 to 42 pJ an access by the kit's SRAM Liberty, and the function needs both; the goal asks 21% of the rest.
+The run records "Power breakdown of release 1.2" and "Power recovery of release 2.0" (under `runs/`) give the figures by class and unit, the budget, each kept change and each change that was tried and dropped.
 
 ## Open
 
-- Two mutants of the refresh unit survive at the top. A proof on the unit alone shows both equivalent (runs/refresh_digit_proof.rst), and it is argued, not proved, that this carries over to the top.
-- The early release of a partition in the replay test is forced on the partition's reset pin. The skew that would cause it on silicon is not simulated, and sign-off's testbench, which may not reach inside the design, only ever sees the REFUSED outcome.
-- The flag's set and clear never meet at one edge, so the priority of set over clear is not exercised.
+- The power goals, 52.3 mW a partition and 215.8 mW for the block, are missed after three measured attempts (`signoff/pending`).
+- The locked testbench, which cannot change in this release, catches fewer of sign-off's drawn mutants than asked at both levels. Each survivor in the coefficient units fails the project's own unit tests or is proved equal to release 1.2's units (`make coef-survivors`); two registers without reset at the partition and two mutants of the refresh unit at the top are listed with their reasons (`signoff/pending`). Sign-off ends OPEN at both levels, and `--release` does not pass.
+- The refresh write skip rests on an argument in the specification and on the load monitors' count of no wrong skip under the workload, not on a proof.
+- The early release of a partition in the replay test is forced on the partition's reset pin, and the refused flag's set and clear never meet at one edge in any run.
 - The SPEF corners are scaled from one nominal extraction, since the kit's extraction rules are nominal only.
-- Synthesis maps on the kit's later revision of the cells' Liberty, 3 to 5% slower than the copy that the layout and sign-off read.
 - The block's views carry the functional mode only, and their clock-to-output arcs leave out the 5% derates.
 - The partition reset's crossing at the top and the scan-mode reset entries are listed as scheme other and not verified by the crossing check.
-- `signoff/pending` is empty.
 
 ## Building
 
@@ -58,21 +67,22 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (52 steps, 1521 s on commit ee2a3a1) |
-| `make signoff` | every level to GDS, the ECO, the whole sign-off command at each level and every own check (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make final-top gds-top` | release 1.1's routed top, from the unchanged RTL and scripts |
-| `make eco-src eco-route eco-final` | the ECO's patched sources, its stage on release 1.1's routed top, and its final views and GDS |
-| `make handoff` | the partition and the ECO top, with constraints by mode, in `build/handoff/` |
+| `make check` | the test command, as CI runs it (59 steps, 2428 s on commit e7892eb beside a whole sign-off run) |
+| `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make final-top gds-top` | release 2.0's routed top, with the partition |
+| `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
 | `make help` | every target |
 
-## Building older releases
+The RTL freeze of release 1.0 was lifted at commit ba94689 for release 2.0 (release 1.2's change in the sources, then the power recovery) and set again at commit 3c331d0, the last change to the RTL.
 
-Each release builds from its own commit with the flow and checks of that commit.
-Release 1.2 was built as an ECO on release 1.1's routed top, and its commit still has that stage.
-Commits after 7b02b0a up to c36f975 add run records, release notes and the tools' notes only.
+## Releases
 
-| release | commit | how to build |
+Each release builds from its own commit with the flow and checks of that commit (`git checkout COMMIT && make signoff`).
+Release 1.2 was built as an ECO on release 1.1's routed top, and its commit still has that stage; commits after 7b02b0a up to c36f975 add run records and notes only.
+
+| release | commit | signed off |
 |---|---|---|
-| 1.0 | 637b4dd | `git checkout 637b4dd && make signoff` |
-| 1.1 | dc9ca7d | `git checkout dc9ca7d && make signoff` |
-| 1.2 | 7b02b0a (records up to c36f975) | `git checkout 7b02b0a && make signoff` |
+| 1.0 | 637b4dd | yes |
+| 1.1 | dc9ca7d | yes |
+| 1.2 | 7b02b0a (records up to c36f975) | yes |
+| 2.0 | a420f5b (records up to be78980) | no: power goals and mutant scores open |
