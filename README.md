@@ -67,7 +67,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (59 steps, 2428 s on commit e7892eb beside a whole sign-off run) |
+| `make check` | the test command, as CI runs it (58 steps, 2196 s on commit ab70569) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 2.0's routed top, with the partition |
 | `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
