@@ -171,7 +171,7 @@ The power recovery of release 2.0 (coefficient clock gates and the changes that 
      - The locked testbench cannot test the new enable logic. A mutant that ties a term of an enable high changes a register only in P1's state, which the testbench never makes, so it survives, and the testbench cannot gain a test.
      - minor
      - Survivors stay listed in ``signoff/pending`` with their reasons, and each survivor in the coefficient units is written into the word that it names and must fail the project's own unit tests or be proved equal to release 1.2's units.
-     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 10 fail the unit test of most negative words or the rail test, 4 are proved equal) and its bad cases; the mutant reports of the recorded run
+     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 11 fail the unit test of most negative words or the rail test, 3 are proved equal) and its bad cases; the mutant reports of the recorded run
    * - P4
      - "Drop-in" ignored the clock arrival that chip integration balances to: 2.321 ns (slow) and 0.966 ns (fast) at the block's port registers in release 1.2. Gated words sit deeper in the partition's tree, and the top's registers follow the partitions' insertion.
      - minor
