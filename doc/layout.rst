@@ -17,5 +17,5 @@ The routed pictures show Metal2 to Metal4 alone, so that the signal wiring stand
 
    ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the SRAM tables in grey.
 
-The README shows the block at 480 pixels wide (``doc/images/greengage_ec_small.png``).
-That copy was drawn from the routed GDS of a build of commit 5f6ec93 (``make final-top gds-top``), by the command of ``make pictures`` with a width of 480 (``scripts/layout_picture.py build/greengage_ec/final.gds doc/images/greengage_ec_small.png 480``).
+The README shows the block at 480 pixels wide (``doc/images/greengage_ec_small.png``), drawn by the same target with a width of 480.
+All four pictures are release 2.0's, from the recorded run of commit a420f5b (``make signoff``, which runs ``make pictures``).
