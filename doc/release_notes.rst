@@ -48,6 +48,8 @@ Runs
 - The figures come from the recorded run of commit a420f5b: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 3795 s. It ended in SIGNOFF OPEN at ``ec_pair`` (29 checks passed; open: mutants and goals) and at ``greengage_ec`` (29 passed; open: mutants, levels and goals), each open item on its ``signoff/pending`` row, and every own check and bad case passed. Commit be78980 holds its record and the files that it regenerated.
 - In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF FAIL at ``ec_pair`` (30 checks passed, record 19 of 19; failed: mutants and goals, 613 s) and at ``greengage_ec`` (30 passed, record 19 of 19; failed: mutants, levels and goals, 706 s), the two side by side. DRC, LVS and every other release bar passed at both.
 - The landing checks (``.ci/run``) passed 59 of 59 steps on a clean clone of e7892eb with an empty HOME in 2428 s, beside the recorded run, and 58 of 58 steps on a clean clone of ab70569 (the coefficient proof, its bad case and the survivor cases in one step), alone, in 2196 s. They take longer than release 1.2's 1521 s: the coefficient proof's bad case alone takes about seven minutes, and the survivor cases five, side by side with it.
+- From a clean checkout of ab70569, which adds the record and the documents, with an empty build folder, ``make signoff`` took 3764 s. It ended in SIGNOFF OPEN at ``ec_pair`` (30 checks passed, record 19 of 19; open: mutants and goals) and at ``greengage_ec`` (30 passed, record 19 of 19; open: mutants, levels and goals), and every own check and bad case passed. The regenerated files differed from the recorded run's only in their commit line, and the pictures not at all.
+- Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
 - The power attempts, each measured by sign-off's power check alone on a working tree's build, are in the run record "Power recovery of release 2.0", and the first whole sign-off of release 2.0 (commit 42956ea) is row 13 of the runs table: it found the clock arrival 0.134 ns late at slow, which commit daa073d mended.
 
 Known limitations

@@ -285,3 +285,15 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 14
      - as row 14
      - release_notes.rst
+   * - 16
+     - ab70569
+     - ec_pair, greengage_ec
+     - release 2.0, whole sign-off from a clean checkout with the record committed (make signoff, 3764 s): SIGNOFF OPEN at both on the pending items, record 19 of 19, every own check passed; regenerated files equal to row 14's but for their commit line
+     - +0.285, +1.277
+     - 0
+     - +0.124, +0.124
+     - \-
+     - 0
+     - as row 14
+     - as row 14
+     - release_notes.rst

@@ -14,7 +14,7 @@ Release notes, with the runs of each release, are in `doc/release_notes.rst`, an
 
 ## Targets and results
 
-Figures are release 2.0's, from the recorded run of commit a420f5b (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, runs/signoff.csv), unless the last column names another.
+Figures are release 2.0's, from the recorded run of commit a420f5b (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, runs/signoff.csv), unless the last column names another. A clean checkout of ab70569 repeated them in `make signoff` (3764 s, record 19 of 19); `--release` ends in SIGNOFF FAIL at both levels on the pending items alone.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -85,4 +85,4 @@ Release 1.2 was built as an ECO on release 1.1's routed top, and its commit stil
 | 1.0 | 637b4dd | yes |
 | 1.1 | dc9ca7d | yes |
 | 1.2 | 7b02b0a (records up to c36f975) | yes |
-| 2.0 | a420f5b (records up to be78980) | no: power goals and mutant scores open |
+| 2.0 | a420f5b (records and documents after it) | no: power goals and mutant scores open |
