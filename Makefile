@@ -106,6 +106,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/coef_gating.mk
 -include flow/replay.mk
 -include flow/power.mk
+-include flow/skip_test.mk
 -include tools/proofs.mk
 
 # CHECKS

@@ -72,6 +72,8 @@ step unit-coef-min make unit-coef-min
 step unit-coef-min-rejects-bad-case make unit-coef-min-bad
 step unit-coef-rails make unit-coef-rails
 step unit-coef-rails-rejects-bad-cases make unit-coef-rails-bad
+step unit-write-skip make unit-write-skip
+step unit-write-skip-rejects-bad-cases make unit-write-skip-bad
 # The coefficient proof, its bad case and the survivor cases run side by side.
 step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 step four-state make four-state
