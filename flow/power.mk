@@ -40,10 +40,13 @@ power-breakdown-bad:
 	@echo "power-breakdown rejects the bad case"
 
 # LOAD RATES
-# The workload run of the testbench on the RTL, with monitors bound into the
-# coefficient units and the table macros.
+# Every test of the bench list runs on the RTL, with monitors bound into the
+# coefficient units and the table wrappers. The runs go four at a time, each on
+# one simulator thread and under its own time-out.
 LOAD_DIR = $(POWER_DIR)/loads
-LOAD_TIMEOUT ?= 600
+LOAD_TIMEOUT ?= 120
+LOAD_JOBS = 4
+LOAD_RATES = python3 scripts/load_rates.py
 
 $(LOAD_DIR)/cells_from_liberty.v: $(POWER_CELL_LIB)
 	@mkdir -p $(@D)
@@ -57,20 +60,41 @@ $(LOAD_DIR)/files.f: $(LOAD_DIR)/cells_from_liberty.v designs/greengage_ec.json 
 	  realpath tests/power/load_monitor.sv; } > $@
 
 .PHONY: load-rates load-rates-bad load-rates-skip-bad
-load-rates: $(LOAD_DIR)/files.f ## how often the coefficient words load and the table words change, under the workload run
-	timeout $(LOAD_TIMEOUT) $(SIM) +define+FUNCTIONAL -f $< --top tb +test=workload > $(LOAD_DIR)/workload.log 2>&1
-	python3 scripts/load_rates.py $(LOAD_DIR)/workload.log --rst $(LOAD_DIR)/load_rates.rst
+load-rates: override THREADS = 1
+load-rates: $(LOAD_DIR)/files.f ## how often the coefficient words load and the tables are read and written by address range, under every bench test
+	rm -rf $(LOAD_DIR)/tests
+	mkdir -p $(LOAD_DIR)/tests
+	$(LOAD_RATES) --list-tests --design designs/greengage_ec.json > $(LOAD_DIR)/tests.txt
+	xargs -P $(LOAD_JOBS) -I {} sh -c 'timeout $(LOAD_TIMEOUT) $(SIM) +define+FUNCTIONAL -f $< --top tb +test={} > $(LOAD_DIR)/tests/{}.log 2>&1 || \
+	  { echo "load-rates: the run of {} ended with status $$?"; exit 1; }' < $(LOAD_DIR)/tests.txt; \
+	status=$$?; \
+	$(LOAD_RATES) $(LOAD_DIR)/tests/workload.log --design designs/greengage_ec.json --tests $(LOAD_DIR)/tests --rst $(LOAD_DIR)/load_rates.rst && exit $$status
 
-# A log without the monitors' lines, without the bench's verdict, or with a
-# skipped write of a word that the table did not hold must be refused.
+# A log without the monitors' lines, without the bench's verdict, with a
+# skipped write of a word that the table did not hold, or without one address
+# block of one table must be refused, and so must a test list with a test that
+# has no log or a log without the verdict.
+LOAD_BAD = $(LOAD_DIR)/bad
 load-rates-bad: load-rates
-	grep -v 'LOADS .*u_tail' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_missing.log
-	grep -v 'BENCH PASS' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_verdict.log
-	sed '0,/macro_skip \(.*\) wrong 0/s//macro_skip \1 wrong 1/' $(LOAD_DIR)/workload.log > $(LOAD_DIR)/bad_wrong.log
-	@for bad in missing verdict wrong; do \
-	  if python3 scripts/load_rates.py $(LOAD_DIR)/bad_$$bad.log > $(LOAD_DIR)/bad_$$bad.out 2>&1; then \
-	    echo "load-rates passed the bad case $$bad"; exit 1; fi; \
-	  tail -1 $(LOAD_DIR)/bad_$$bad.out; done
+	rm -rf $(LOAD_BAD)
+	mkdir -p $(LOAD_BAD)/no_test $(LOAD_BAD)/test_verdict
+	grep -v 'LOADS .*u_tail' $(LOAD_DIR)/tests/workload.log > $(LOAD_BAD)/missing.log
+	grep -v 'BENCH PASS' $(LOAD_DIR)/tests/workload.log > $(LOAD_BAD)/verdict.log
+	sed '0,/macro_skip \(.*\) wrong 0/s//macro_skip \1 wrong 1/' $(LOAD_DIR)/tests/workload.log > $(LOAD_BAD)/wrong.log
+	grep -v 'ACCESSES .*u_pair2\.u_table_next_low\..* codes 256-312 ' $(LOAD_DIR)/tests/workload.log > $(LOAD_BAD)/range.log
+	cp $(LOAD_DIR)/tests/*.log $(LOAD_BAD)/no_test
+	rm $(LOAD_BAD)/no_test/$$(grep -v -x workload $(LOAD_DIR)/tests.txt | tail -1).log
+	cp $(LOAD_DIR)/tests/*.log $(LOAD_BAD)/test_verdict
+	sed -i '/BENCH PASS/d' $(LOAD_BAD)/test_verdict/$$(grep -v -x workload $(LOAD_DIR)/tests.txt | head -1).log
+	@for log in missing verdict wrong range; do \
+	  cmp -s $(LOAD_DIR)/tests/workload.log $(LOAD_BAD)/$$log.log && { echo "the bad case $$log equals the log"; exit 1; }; \
+	  if $(LOAD_RATES) $(LOAD_BAD)/$$log.log > $(LOAD_BAD)/$$log.out 2>&1; then \
+	    echo "load-rates passed the bad case $$log"; exit 1; fi; \
+	  tail -1 $(LOAD_BAD)/$$log.out; done
+	@for tests in no_test test_verdict; do \
+	  if $(LOAD_RATES) $(LOAD_DIR)/tests/workload.log --design designs/greengage_ec.json --tests $(LOAD_BAD)/$$tests > $(LOAD_BAD)/$$tests.out 2>&1; then \
+	    echo "load-rates passed the bad case $$tests"; exit 1; fi; \
+	  tail -1 $(LOAD_BAD)/$$tests.out; done
 	@echo "load-rates rejects the bad cases"
 
 # A refresh that skips writes after 8 quiet edges in place of 320 must be caught
@@ -82,7 +106,7 @@ load-rates-skip-bad: $(LOAD_DIR)/files.f
 	sed 's|^.*/rtl/ec_table_refresh.sv$$|$(abspath $(LOAD_DIR))/skip_bad/ec_table_refresh.sv|' $< > $(LOAD_DIR)/skip_bad/files.f
 	@grep -q skip_bad/ec_table_refresh.sv $(LOAD_DIR)/skip_bad/files.f
 	-timeout $(LOAD_TIMEOUT) $(SIM) +define+FUNCTIONAL -f $(LOAD_DIR)/skip_bad/files.f --top tb +test=workload > $(LOAD_DIR)/skip_bad/workload.log 2>&1
-	@if python3 scripts/load_rates.py $(LOAD_DIR)/skip_bad/workload.log > $(LOAD_DIR)/skip_bad/run.out 2>&1; then \
+	@if $(LOAD_RATES) $(LOAD_DIR)/skip_bad/workload.log > $(LOAD_DIR)/skip_bad/run.out 2>&1; then \
 	  echo "load-rates passed the refresh that skips too early"; exit 1; fi
 	@tail -1 $(LOAD_DIR)/skip_bad/run.out
 	@echo "load-rates rejects the refresh that skips too early"

@@ -83,11 +83,13 @@ module tail_load_monitor
 
 endmodule
 
-// TABLE WRITES
+// TABLE ACCESSES
 // A write whose word equals the one already at its address changes nothing.
 // A skipped write must be one of those, so a skip of any other word is counted
-// as wrong.
-module table_write_monitor
+// as wrong. Port B reads at every clock edge, in reset too, so every edge
+// counts as one read at read_addr. Edges before the partition reset is first
+// known are left out, because the simulator starts with every register unknown.
+module table_access_monitor
   import ec_pkg::*;
 #(
   parameter int WIDTH = TABLE_DATA_W
@@ -97,7 +99,8 @@ module table_write_monitor
   input logic                    write_valid,
   input logic                    write_skip,
   input logic [TABLE_ADDR_W-1:0] write_addr,
-  input logic [WIDTH-1:0]        write_data
+  input logic [WIDTH-1:0]        write_data,
+  input logic [TABLE_ADDR_W-1:0] read_addr
 );
 
   logic [WIDTH-1:0] stored [1 << TABLE_ADDR_W];
@@ -119,13 +122,47 @@ module table_write_monitor
     end
   end
 
+  // ADDRESS BLOCKS
+  // Blocks of 64 codes, the last one cut at the table's end. The extra block
+  // takes addresses past the end or with unknown bits, which must not occur.
+  localparam int BLOCK_W = 64;
+  localparam int BLOCKS = (TABLE_WORDS + BLOCK_W - 1) / BLOCK_W;
+
+  bit     started;
+  longint edges;
+  longint block_reads [BLOCKS + 1];
+  longint block_writes [BLOCKS + 1];
+  longint block_skips [BLOCKS + 1];
+
+  function automatic int block_of(input logic [TABLE_ADDR_W-1:0] addr);
+    if ($isunknown(addr) || addr >= TABLE_WORDS) return BLOCKS;
+    return int'(addr) / BLOCK_W;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!$isunknown(reset_n)) started = 1'b1;
+    if (started) begin
+      edges++;
+      block_reads[block_of(read_addr)]++;
+      if (write_valid !== 1'b0 && write_skip === 1'b1) block_skips[block_of(write_addr)]++;
+      else if (write_valid !== 1'b0) block_writes[block_of(write_addr)]++;
+    end
+  end
+
   final begin
     $display("LOADS %m macro_write words 1 cycles %0d loads %0d unchanged %0d", cycles, writes, unchanged);
     $display("LOADS %m macro_skip words 1 cycles %0d loads %0d wrong %0d", cycles, skipped, wrong);
+    for (int b = 0; b < BLOCKS; b++) begin
+      $display("ACCESSES %m codes %0d-%0d edges %0d reads %0d writes %0d skips %0d", b * BLOCK_W,
+               (b == BLOCKS - 1) ? TABLE_WORDS - 1 : (b + 1) * BLOCK_W - 1, edges, block_reads[b],
+               block_writes[b], block_skips[b]);
+    end
+    $display("ACCESSES %m codes outside edges %0d reads %0d writes %0d skips %0d", edges, block_reads[BLOCKS],
+             block_writes[BLOCKS], block_skips[BLOCKS]);
   end
 
 endmodule
 
 bind ec_table_coeffs coeff_load_monitor u_load_monitor (.*);
 bind ec_tail tail_load_monitor u_load_monitor (.*);
-bind ec_table_ram table_write_monitor #(.WIDTH(WIDTH)) u_load_monitor (.*);
+bind ec_table_ram table_access_monitor #(.WIDTH(WIDTH)) u_load_monitor (.*);
