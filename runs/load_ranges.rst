@@ -11,7 +11,7 @@ Every edge of the wrapper's clock counts as one read, and a write with ``write_s
 It fails on a run without BENCH PASS or with a nonzero status, on a wrapper without one of its blocks, on an access outside 0 to 312 or to an unknown address, on block sums that differ from the wrapper's write and skip counts, and on a test of the list without a log.
 The skipped-word check (a skip of a word that the table does not hold) now runs under every test, and no test has one.
 
-The figures below come from ``make load-rates`` at commit 10cbe79, and they were the same in each of its repeats.
+The figures below come from ``make load-rates`` at commit eea833a, and they were the same in each of its repeats.
 Counts are summed over the 12 wrappers of the four partitions, and a rate is a count over their edges.
 The edges start at the first edge at which the partition reset is known, which leaves out the two edges of every wrapper at which the simulator still has it unknown.
 
@@ -204,7 +204,7 @@ Each figure is the range of three to five runs on this machine while other work 
 
    * - target
      - before (7948bc3)
-     - after (10cbe79)
+     - after (eea833a)
    * - ``make load-rates``
      - 1.2 to 1.6 s, the workload alone
      - 3.8 to 5.5 s, 12 tests

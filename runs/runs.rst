@@ -298,7 +298,7 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 14
      - release_notes.rst
    * - 17
-     - 10cbe79
+     - eea833a
      - ec_pair (four in greengage_ec)
      - RTL, every test of the bench list with the load monitors (make load-rates, 3.8 to 5.5 s): table reads, writes and skipped writes by address range, no wrong skip in any test
      - \-
