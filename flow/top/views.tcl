@@ -1,6 +1,7 @@
 set results $::env(TOP_DIR)
 set corner $::env(VIEW_CORNER)
-file mkdir $results/views
+set sdc $::env(VIEW_SDC)
+file mkdir [file dirname $::env(VIEW_OUT)]
 set_thread_count $::env(THREADS)
 
 # ONE CORNER
@@ -16,17 +17,19 @@ read_db $results/final.odb
 # A driving cell on the inputs would be counted into every arc of the view,
 # so the SDC leaves it out under SDC_NO_DRIVERS.
 set ::env(SDC_NO_DRIVERS) 1
-set channel [open $::env(TOP_SDC)]
+set channel [open $sdc]
 set text [read $channel]
 close $channel
 if {[string match *set_driving_cell* $text] && ![string match *SDC_NO_DRIVERS* $text]} {
-  error "$::env(TOP_SDC) sets a driving cell that SDC_NO_DRIVERS does not remove"
+  error "$sdc sets a driving cell that SDC_NO_DRIVERS does not remove"
 }
 source $::env(RC_TCL)
 read_spef $results/final_$corner.spef
 
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name greengage_ec_$corner -cell_name greengage_ec $results/views/greengage_ec_$corner.lib
+# The writer puts the SDC's derates into the checks but not into the
+# clock-to-output arcs, which scripts/view_derate.py scales afterwards.
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name greengage_ec $::env(VIEW_OUT)
