@@ -55,56 +55,81 @@ pin-table-bad: ## the pin table must reject a DEF without PINS, an unplaced pin 
 	@echo "3 bad cases rejected"
 
 # VIEW CHECK
-# The top's Liberty views against the routed top, each corner in two sessions
-# under the functional SDC without drivers: the routed netlist with its SPEF,
-# then the view alone in a wrapper. The table goes into the notes as the pin
-# table does. The tolerance is half the hold uncertainty of every clock (see
-# doc/integration.rst, Block views).
+# Each mode's Liberty views against the routed top, each corner in two
+# sessions under that mode's SDC without drivers: the routed netlist with its
+# SPEF and the SDC's derates, then the view alone in a wrapper, whose instance
+# the derates skip because its arcs carry them. The table goes into the notes
+# as the pin table does. The tolerance is half the hold uncertainty of every
+# clock (see doc/integration.rst, Block views).
 STA ?= sta
 VIEW_CHECK = python3 scripts/view_check.py
 VIEW_CHECK_DIR ?= $(INTEGRATION_DIR)/view_check
-VIEW_CHECK_CORNERS = slow fast
+VIEW_CHECK_MODES = func shift capture
+VIEW_CHECK_CORNERS = slow typ fast
 VIEW_TOLERANCE = 0.025
 VIEW_TABLE_DOC ?= doc/integration_views.rst
 VIEW_CHECK_TOP ?= $(TOP_DIR)
-VIEW_CHECK_SDC = constraints/greengage_ec.func.sdc
 VIEW_CHECK_COMMAND ?= make view-check-top
+view_check_lib = $(VIEW_CHECK_TOP)/views/$(call top_view_name,$(1),$(2)).lib
 
-# view_windows: output folder, corner, Liberty view read as that corner
+# view_windows: output folder, mode, corner, Liberty view read as that mode and corner
 define view_windows
 	@mkdir -p $(1)
-	@echo "port windows at $(2): routed top and $(3)"
-	@MODEL=routed LIBS="$(TOP_VIEW_LIBS_$(2))" NETLIST=$(VIEW_CHECK_TOP)/final.v DESIGN=greengage_ec \
-	  SPEF=$(VIEW_CHECK_TOP)/final_$(2).spef SDC=$(VIEW_CHECK_SDC) OUT=$(1)/routed_$(2).tsv \
-	  $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/routed_$(2).log 2>&1 \
-	  || { tail -20 $(1)/routed_$(2).log; exit 1; }
-	@$(VIEW_CHECK) wrapper $(3) --cell greengage_ec --module greengage_ec_view -o $(1)/view_$(2).v > /dev/null
-	@MODEL=view LIBS="$(3)" NETLIST=$(1)/view_$(2).v DESIGN=greengage_ec_view SPEF= SDC=$(VIEW_CHECK_SDC) \
-	  OUT=$(1)/view_$(2).tsv $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/view_$(2).log 2>&1 \
-	  || { tail -20 $(1)/view_$(2).log; exit 1; }
+	@echo "port windows of $(2) at $(3): routed top and $(4)"
+	@MODEL=routed LIBS="$(TOP_VIEW_LIBS_$(3))" NETLIST=$(VIEW_CHECK_TOP)/final.v DESIGN=greengage_ec \
+	  SPEF=$(VIEW_CHECK_TOP)/final_$(3).spef SDC=$(TOP_VIEW_SDC_$(2)) OUT=$(1)/routed_$(2)_$(3).tsv \
+	  $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/routed_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(1)/routed_$(2)_$(3).log; exit 1; }
+	@$(VIEW_CHECK) wrapper $(4) --cell greengage_ec --module greengage_ec_view -o $(1)/view_$(2)_$(3).v > /dev/null
+	@MODEL=view LIBS="$(4)" NETLIST=$(1)/view_$(2)_$(3).v DESIGN=greengage_ec_view SPEF= SDC=$(TOP_VIEW_SDC_$(2)) \
+	  OUT=$(1)/view_$(2)_$(3).tsv $(STA) -no_init -no_splash -exit scripts/port_windows.tcl > $(1)/view_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(1)/view_$(2)_$(3).log; exit 1; }
 
 endef
 
 .PHONY: view-check-top view-check-top-bad
-view-check-top: views-top ## the top's Liberty views against the routed top, per port group at slow and fast, into doc/integration_views.rst
+view-check-top: views-top ## each mode's Liberty views against the routed top, per port group at slow, typical and fast, into doc/integration_views.rst
 	rm -rf $(VIEW_CHECK_DIR)
-	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_windows,$(VIEW_CHECK_DIR),$(corner),$(VIEW_CHECK_TOP)/views/greengage_ec_$(corner).lib))
-	$(VIEW_CHECK) compare $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) \
-	  $(VIEW_CHECK_DIR)/routed_$(corner).tsv $(VIEW_CHECK_DIR)/view_$(corner).tsv) \
+	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+	  $(call view_windows,$(VIEW_CHECK_DIR),$(mode),$(corner),$(call view_check_lib,$(mode),$(corner)))))
+	$(VIEW_CHECK) compare $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),--case $(mode) $(corner) \
+	  $(VIEW_CHECK_DIR)/routed_$(mode)_$(corner).tsv $(VIEW_CHECK_DIR)/view_$(mode)_$(corner).tsv)) \
 	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_DIR)/integration_views.rst --make-command "$(VIEW_CHECK_COMMAND)"
 	$(if $(VIEW_TABLE_DOC),cp $(VIEW_CHECK_DIR)/integration_views.rst $(VIEW_TABLE_DOC))
 
-# The fast view read as the slow one must be rejected, and leave no table.
+# Three views that must be rejected, each leaving no table: the functional
+# fast view read as the slow one, the capture view at slow as the writer left
+# it, without the derates of its clock-to-output arcs, and the functional view
+# at slow read in shift.
 VIEW_CHECK_BAD_DIR = $(VIEW_CHECK_DIR)_bad
+VIEW_CHECK_BAD_CASES = fast_as_slow underated wrong_mode
+view_bad_mode_fast_as_slow = func
+view_bad_lib_fast_as_slow = $(call view_check_lib,func,fast)
+view_bad_reason_fast_as_slow = beyond $(VIEW_TOLERANCE)
+view_bad_mode_underated = capture
+view_bad_lib_underated = $(VIEW_CHECK_TOP)/views/raw/greengage_ec_capture_slow.lib
+view_bad_reason_underated = beyond $(VIEW_TOLERANCE)
+view_bad_mode_wrong_mode = shift
+view_bad_lib_wrong_mode = $(call view_check_lib,func,slow)
+view_bad_reason_wrong_mode = timed in the routed block only
 
-view-check-top-bad: views-top ## the view check must reject the fast view compared at the slow corner
+# view_bad_case: case name
+define view_bad_case
+	$(call view_windows,$(VIEW_CHECK_BAD_DIR)/$(1),$(view_bad_mode_$(1)),slow,$(view_bad_lib_$(1)))
+	@echo "$(VIEW_CHECK) compare --case $(view_bad_mode_$(1)) slow ... ($(notdir $(view_bad_lib_$(1)))) --tolerance $(VIEW_TOLERANCE)"
+	@if $(VIEW_CHECK) compare --case $(view_bad_mode_$(1)) slow $(VIEW_CHECK_BAD_DIR)/$(1)/routed_$(view_bad_mode_$(1))_slow.tsv \
+	  $(VIEW_CHECK_BAD_DIR)/$(1)/view_$(view_bad_mode_$(1))_slow.tsv --tolerance $(VIEW_TOLERANCE) \
+	  --out $(VIEW_CHECK_BAD_DIR)/$(1)/integration_views.rst > $(VIEW_CHECK_BAD_DIR)/$(1)/compare.log 2>&1; then \
+	  cat $(VIEW_CHECK_BAD_DIR)/$(1)/compare.log; echo "$(1): the view check passed a bad view"; exit 1; fi
+	@grep -E '^FAIL' $(VIEW_CHECK_BAD_DIR)/$(1)/compare.log | head -4; grep 'passed' $(VIEW_CHECK_BAD_DIR)/$(1)/compare.log
+	@grep -q '$(view_bad_reason_$(1))' $(VIEW_CHECK_BAD_DIR)/$(1)/compare.log \
+	  || { echo "$(1): rejected, but not for '$(view_bad_reason_$(1))'"; exit 1; }
+	@[ ! -e $(VIEW_CHECK_BAD_DIR)/$(1)/integration_views.rst ] || { echo "$(1): a table was left behind"; exit 1; }
+	@echo "$(1): rejected"
+
+endef
+
+view-check-top-bad: views-top ## the view check must reject the fast view at slow, a view without derates and a view of the wrong mode
 	rm -rf $(VIEW_CHECK_BAD_DIR)
-	$(call view_windows,$(VIEW_CHECK_BAD_DIR),slow,$(VIEW_CHECK_TOP)/views/greengage_ec_fast.lib)
-	@echo "$(VIEW_CHECK) compare --corner slow ... view_slow.tsv (the fast view) --tolerance $(VIEW_TOLERANCE)"
-	@if $(VIEW_CHECK) compare --corner slow $(VIEW_CHECK_BAD_DIR)/routed_slow.tsv $(VIEW_CHECK_BAD_DIR)/view_slow.tsv \
-	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_BAD_DIR)/integration_views.rst > $(VIEW_CHECK_BAD_DIR)/compare.log 2>&1; then \
-	  cat $(VIEW_CHECK_BAD_DIR)/compare.log; echo "the view check passed the fast view at the slow corner"; exit 1; fi
-	@grep -E '^FAIL|passed' $(VIEW_CHECK_BAD_DIR)/compare.log
-	@grep -q 'beyond $(VIEW_TOLERANCE)' $(VIEW_CHECK_BAD_DIR)/compare.log || { echo "rejected, but not for a difference"; exit 1; }
-	@[ ! -e $(VIEW_CHECK_BAD_DIR)/integration_views.rst ] || { echo "a table was left behind"; exit 1; }
-	@echo "the fast view at the slow corner was rejected"
+	$(foreach case,$(VIEW_CHECK_BAD_CASES),$(call view_bad_case,$(case)))
+	@echo "$(words $(VIEW_CHECK_BAD_CASES)) bad views rejected"

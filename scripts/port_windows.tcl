@@ -25,14 +25,22 @@ set ::clock_tree_built [expr {$model eq "routed"}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The view carries the SDC's derates in its arcs, so its instance is taken
+# out of the cell derates, as the chip does.
+if {$model eq "view"} {
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+  set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
+}
+
 proc ns {time} {
   return [sta::time_sta_ui $time]
 }
 
 # WINDOWS
-# Input: the latest arrival at the port that still meets setup at every end,
-# and the earliest that meets hold. Output: the latest and earliest arrival at
-# the port. Path delay ends (the resets' max delays) are left out.
+# Input: the latest arrival at the port that still meets setup at every
+# register, and the earliest that meets hold. Output: the latest and earliest
+# arrival at the port from a register. Path delay ends (the resets' max
+# delays) are left out.
 proc input_window {port} {
   set latest ""
   set earliest ""
@@ -42,6 +50,10 @@ proc input_window {port} {
         continue
       }
       set start [ns [[[$path_end path] start_path] arrival]]
+      if {[$path_end is_output_delay]} {
+        through_path $port $path_end $side $start
+        continue
+      }
       set slack [ns [$path_end slack]]
       if {$side eq "max"} {
         set edge [expr {$start + $slack}]
@@ -59,11 +71,32 @@ proc input_window {port} {
   return [list $latest $earliest]
 }
 
+# An input that reaches an output without a register is timed as a delay
+# from port to port. Its output budget counts from the mean register arrival
+# in the routed block and from the ideal edge in the wrapper, so an arrival
+# window would differ by that arrival.
+proc through_path {port path_end side start} {
+  set key "[get_full_name $port]>[get_full_name [[$path_end path] pin]]"
+  set delay [expr {[ns [$path_end data_arrival_time]] - $start}]
+  if {![info exists ::through($key)]} {
+    set ::through($key) {"" ""}
+  }
+  lassign $::through($key) longest shortest
+  if {$side eq "max" && ($longest eq "" || $delay > $longest)} {
+    set longest $delay
+  }
+  if {$side eq "min" && ($shortest eq "" || $delay < $shortest)} {
+    set shortest $delay
+  }
+  set ::through($key) [list $longest $shortest]
+}
+
 proc output_window {port} {
   set latest ""
   set earliest ""
   foreach side {max min} {
-    foreach path_end [find_timing_paths -to $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -from $::register_clocks -to $port -path_delay $side -group_path_count 1000 \
+                        -endpoint_path_count 1] {
       if {[$path_end is_unconstrained] || [$path_end is_path_delay]} {
         continue
       }
@@ -81,7 +114,16 @@ proc output_window {port} {
 
 # REPORT
 # One line a port: name, direction, late and early edge in ns, or a dash
-# where no path is timed.
+# where no path is timed. A through path is named INPUT>OUTPUT, with its
+# longest and shortest delay.
+proc value {time} {
+  return [expr {$time eq "" ? "-" : [format %.4f $time]}]
+}
+
+set register_clocks [all_registers -clock_pins]
+if {![llength $register_clocks]} {
+  error "no register clock pin in $::env(DESIGN)"
+}
 set channel [open $::env(OUT) w]
 puts $channel "# port\tdirection\tlate\tearly"
 set clock_ports {}
@@ -95,13 +137,15 @@ foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
     continue
   }
   lassign [input_window [get_ports $port]] latest earliest
-  puts $channel [join [list $port input [expr {$latest eq "" ? "-" : [format %.4f $latest]}] \
-    [expr {$earliest eq "" ? "-" : [format %.4f $earliest]}]] \t]
+  puts $channel [join [list $port input [value $latest] [value $earliest]] \t]
 }
 foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
   lassign [output_window [get_ports $port]] latest earliest
-  puts $channel [join [list $port output [expr {$latest eq "" ? "-" : [format %.4f $latest]}] \
-    [expr {$earliest eq "" ? "-" : [format %.4f $earliest]}]] \t]
+  puts $channel [join [list $port output [value $latest] [value $earliest]] \t]
+}
+foreach key [lsort [array names through]] {
+  lassign $through($key) longest shortest
+  puts $channel [join [list $key through [value $longest] [value $shortest]] \t]
 }
 close $channel
 puts "wrote $::env(OUT)"

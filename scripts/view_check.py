@@ -6,18 +6,26 @@ import re
 import subprocess
 import sys
 
-# Port groups in table order: name pattern, direction and label.
+# Port groups in table order: name pattern, direction, label and the modes
+# that compare it. In func the resets end only on max delays, which the view
+# writes as setup checks, so they are compared in the scan modes alone.
+SCAN_MODES = ("shift", "capture")
 GROUPS = [
-    ("afe_*", "input", "``afe_*``"),
-    ("pcs_*", "input", "``pcs_*``"),
-    ("dec_error*", "input", "``dec_error*``"),
-    ("dec_sample*", "output", "``dec_sample*``"),
-    ("cfg_*", "input", "``cfg_*`` inputs"),
-    ("cfg_*", "output", "``cfg_*`` outputs"),
-    ("scan_*", "input", "``scan_*`` inputs"),
-    ("scan_*", "output", "``scan_*`` outputs"),
+    ("afe_*", "input", "``afe_*``", None),
+    ("pcs_*", "input", "``pcs_*``", None),
+    ("dec_error*", "input", "``dec_error*``", None),
+    ("dec_sample*", "output", "``dec_sample*``", None),
+    ("cfg_*", "input", "``cfg_*`` inputs", None),
+    ("cfg_*", "output", "``cfg_*`` outputs", None),
+    ("scan_*", "input", "``scan_*`` inputs", None),
+    ("scan_*", "output", "``scan_*`` outputs", None),
+    ("rst_*", "input", "``rst_*``", SCAN_MODES),
+    ("*", "through", "input to output", None),
 ]
-CHECKS = {"input": ("setup", "hold"), "output": ("latest", "earliest")}
+CHECKS = {"input": ("setup", "hold"), "output": ("latest", "earliest"), "through": ("longest", "shortest")}
+# A group that may be empty in both models: a mode need not have a path
+# from an input straight to an output.
+OPTIONAL = {"through"}
 
 
 class InputError(Exception):
@@ -68,39 +76,50 @@ def read_windows(path):
 
 # Each difference is signed so that a positive one means the view is
 # optimistic: it accepts data later or earlier than the block does, or
-# promises an output earlier (setup) or later (hold) than the block drives it.
+# promises an output or a through delay earlier (setup) or later (hold) than
+# the block gives it.
 def differences(direction, routed, view):
     _, routed_late, routed_early = routed
     _, view_late, view_early = view
+    late = None if routed_late is None or view_late is None else view_late - routed_late
+    early = None if routed_early is None or view_early is None else routed_early - view_early
     if direction == "input":
-        return view_late - routed_late, routed_early - view_early
-    return routed_late - view_late, view_early - routed_early
+        return late, early
+    return None if late is None else -late, None if early is None else -early
 
 
-def compare(corner, routed, view, problems):
+def compare(case, mode, routed, view, problems):
     result = {}
-    for pattern, direction, label in GROUPS:
+    for pattern, direction, label, modes in GROUPS:
+        if modes is not None and mode not in modes:
+            continue
         ports = sorted(port for port, entry in routed.items()
                        if entry[0] == direction and fnmatch.fnmatchcase(port, pattern))
+        extra = sorted(port for port, entry in view.items()
+                       if entry[0] == direction and fnmatch.fnmatchcase(port, pattern) and port not in routed)
+        for port in extra:
+            problems.append(f"{case} {port}: {direction} in the view only")
         if not ports:
-            problems.append(f"{corner} {label}: no port in the routed block")
+            if direction not in OPTIONAL:
+                problems.append(f"{case} {label}: no port in the routed block")
             continue
         worst = [None, None]
         timed = 0
         for port in ports:
             if port not in view:
-                problems.append(f"{corner} {port}: not in the view")
+                problems.append(f"{case} {port}: not in the view")
                 continue
             routed_entry, view_entry = routed[port], view[port]
             for index in (1, 2):
                 if (routed_entry[index] is None) != (view_entry[index] is None):
                     side = "routed block" if routed_entry[index] is not None else "view"
-                    problems.append(f"{corner} {port}: {CHECKS[direction][index - 1]} timed in the {side} only")
-            if routed_entry[1] is None or routed_entry[2] is None or view_entry[1] is None or view_entry[2] is None:
+                    problems.append(f"{case} {port}: {CHECKS[direction][index - 1]} timed in the {side} only")
+            both = [routed_entry[index] is not None and view_entry[index] is not None for index in (1, 2)]
+            if not any(both):
                 continue
             timed += 1
             for index, difference in enumerate(differences(direction, routed_entry, view_entry)):
-                if worst[index] is None or abs(difference) > abs(worst[index][0]):
+                if both[index] and (worst[index] is None or abs(difference) > abs(worst[index][0])):
                     worst[index] = (difference, port)
         result[label] = (direction, len(ports), timed, worst)
     return result
@@ -129,20 +148,20 @@ def simple_table(header, rows):
 
 
 def table(results, corners):
-    header = ["ports", "timed", "check"]
+    header = ["group", "ports", "timed", "check"]
     for corner in corners:
         header += [f"{corner} (ns)", f"worst at {corner}"]
-    header = ["group"] + header
     rows = []
-    for pattern, direction, label in GROUPS:
-        if label not in results[corners[0]]:
+    for pattern, direction, label, modes in GROUPS:
+        present = [results[corner][label] for corner in corners if label in results[corner]]
+        if not present:
             continue
-        _, count, timed, _ = results[corners[0]][label]
+        _, count, timed, _ = present[0]
         for index, check in enumerate(CHECKS[direction]):
             row = [label if index == 0 else "", str(count) if index == 0 else "", str(timed) if index == 0 else "",
                    check]
             for corner in corners:
-                worst = results[corner][label][3][index]
+                worst = results[corner][label][3][index] if label in results[corner] else None
                 row += ["-", "-"] if worst is None else [f"{worst[0]:+.4f}", f"``{worst[1]}``"]
             rows.append(row)
     return simple_table(header, rows)
@@ -157,8 +176,9 @@ def main():
     wrap.add_argument("--module", required=True)
     wrap.add_argument("-o", "--out", required=True)
     check = commands.add_parser("compare", help="the view's port windows against the routed block's")
-    check.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "ROUTED", "VIEW"),
-                       help="a corner and its two window files from scripts/port_windows.tcl")
+    check.add_argument("--case", nargs=4, action="append", required=True,
+                       metavar=("MODE", "CORNER", "ROUTED", "VIEW"),
+                       help="a mode, a corner and its two window files from scripts/port_windows.tcl")
     check.add_argument("--tolerance", type=float, required=True, help="the largest difference allowed, ns")
     check.add_argument("--out", help="the reStructuredText table, written only if every difference is within")
     check.add_argument("--make-command", default="scripts/view_check.py", help="the command named in the table")
@@ -176,23 +196,26 @@ def main():
             os.remove(args.out)
         problems = []
         results = {}
-        corners = []
-        for corner, routed_path, view_path in args.corner:
-            corners.append(corner)
-            results[corner] = compare(corner, read_windows(routed_path), read_windows(view_path), problems)
+        modes = {}
+        for mode, corner, routed_path, view_path in args.case:
+            if (mode, corner) in results:
+                raise InputError(f"{mode} at {corner} is given twice")
+            modes.setdefault(mode, []).append(corner)
+            results[(mode, corner)] = compare(f"{mode} {corner}", mode, read_windows(routed_path),
+                                              read_windows(view_path), problems)
     except (InputError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
 
     # CHECK
     passed = 0
-    for corner in corners:
-        for label, (direction, count, timed, worst) in results[corner].items():
+    for (mode, corner), groups in results.items():
+        for label, (direction, count, timed, worst) in groups.items():
             for index, entry in enumerate(worst):
                 if entry is None:
                     continue
                 name = CHECKS[direction][index]
-                line = f"{corner:5} {label:22} {name:9} {entry[0]:+.4f} ns at {entry[1]}"
+                line = f"{mode:7} {corner:5} {label:22} {name:9} {entry[0]:+.4f} ns at {entry[1]}"
                 if abs(entry[0]) > args.tolerance:
                     problems.append(f"{line}, beyond {args.tolerance:.3f} ns")
                 else:
@@ -205,9 +228,12 @@ def main():
         return 1
 
     if args.out:
-        sources = ", ".join(f"{corner}: {routed} and {view}" for corner, routed, view in args.corner)
-        text = [f".. generated by scripts/view_check.py from {sources}", f".. {provenance(args.make_command)}", ""]
-        text += table(results, corners)
+        folders = sorted({os.path.dirname(path) or "." for case in args.case for path in case[2:]})
+        text = [f".. generated by scripts/view_check.py from {2 * len(args.case)} window files in {', '.join(folders)}",
+                f".. {provenance(args.make_command)}"]
+        for mode, corners in modes.items():
+            text += ["", f"Mode {mode}:", ""]
+            text += table({corner: results[(mode, corner)] for corner in corners}, corners)
         with open(args.out + ".part", "w") as handle:
             handle.write("\n".join(text) + "\n")
         os.replace(args.out + ".part", args.out)
