@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import os
 import subprocess
@@ -34,6 +35,31 @@ def listed(folder):
     return found
 
 
+def manifest_rows(folder):
+    rows = {}
+    with open(os.path.join(folder, MANIFEST)) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("path\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise SystemExit(f"error: {MANIFEST}: bad line '{line.strip()}'")
+            rows[fields[0]] = (fields[1], fields[2])
+    return rows
+
+
+# Each session of the hand-off check names every file it reads, relative to
+# the hand-off folder or the kit.
+def read_names(logs):
+    names = set()
+    for log in logs:
+        with open(log) as handle:
+            for line in handle:
+                if line.startswith("reads "):
+                    names.add(line[len("reads "):].strip())
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="the hand-off folder")
@@ -43,6 +69,12 @@ def main():
     parser.add_argument("--note", action="append", default=[], help="a line for the manifest's head")
     parser.add_argument("--expect-fail", choices=("missing", "empty"),
                         help="exit 0 only if the folder is rejected for this reason")
+    parser.add_argument("--verify", action="store_true",
+                        help="hold the folder to the manifest that it has, and write none")
+    parser.add_argument("--read-log", action="extend", nargs="+", default=[], metavar="LOG",
+                        help="session logs whose 'reads' lines count for --must-read")
+    parser.add_argument("--must-read", action="append", default=[], metavar="PATTERN",
+                        help="every listed file that matches must be read in some --read-log")
     args = parser.parse_args()
 
     absent = {}
@@ -73,9 +105,33 @@ def main():
         for name in sorted(listed(args.folder) - expected):
             problems.append(("not listed", name))
 
+    # VERIFY
+    if args.verify:
+        try:
+            recorded = manifest_rows(args.folder)
+        except OSError as error:
+            raise SystemExit(f"error: {error}")
+        for name, size, sha in rows:
+            if recorded.get(name) != (str(size), sha):
+                problems.append(("differs from the manifest" if name in recorded else "not in the manifest", name))
+        for name in sorted(set(recorded) - set(args.names) - set(absent)):
+            problems.append(("in the manifest but not listed", name))
+        if args.must_read:
+            read = read_names(args.read_log)
+            for name in args.names:
+                if any(fnmatch.fnmatchcase(os.path.basename(name), pattern) for pattern in args.must_read) \
+                        and name not in read:
+                    problems.append(("read by no session", name))
+
     for kind, name in problems:
         print(f"FAIL {name}: {kind}")
     print(f"{len(rows)} passed, {len(problems)} failed")
+    if args.verify:
+        if not problems:
+            checked = sum(1 for name in args.names
+                          if any(fnmatch.fnmatchcase(os.path.basename(name), pattern) for pattern in args.must_read))
+            print(f"every listed file matches {MANIFEST}, and the {checked} that a timing session should read were read")
+        return 1 if problems else 0
 
     # MANIFEST
     # A rejected folder keeps no manifest from an earlier run.
