@@ -148,6 +148,30 @@ built = "build/greengage_ec/views/greengage_ec_typ.lib"
 committed = "views/greengage_ec/greengage_ec_fast.lib"
 built = "build/greengage_ec/views/greengage_ec_fast.lib"
 
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_shift_slow.lib"
+built = "build/greengage_ec/views/greengage_ec_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_shift_typ.lib"
+built = "build/greengage_ec/views/greengage_ec_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_shift_fast.lib"
+built = "build/greengage_ec/views/greengage_ec_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_capture_slow.lib"
+built = "build/greengage_ec/views/greengage_ec_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_capture_typ.lib"
+built = "build/greengage_ec/views/greengage_ec_capture_typ.lib"
+
+[[rebuilt]]
+committed = "views/greengage_ec/greengage_ec_capture_fast.lib"
+built = "build/greengage_ec/views/greengage_ec_capture_fast.lib"
+
 # POWER
 # Release 2.0's goal, 10% below release 1.2's 239.85 mW under the same workload run.
 [[goal]]
