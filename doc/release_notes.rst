@@ -20,6 +20,7 @@ What changed since release 1.2
 - The partition is placed at a target density of 0.70, and its clock tree aims its register clock pins at 0.20 ns at slow.
 - The top balances its registers against the partitions by the smaller gap of the two corners, so that a delay cell never overshoots one corner.
 - The top's spare groups are placed by the density of its logic, one of them beside the configuration registers.
+- After the recorded run, the block's Liberty views cover the shift and capture modes beside the functional one, at slow, typical and fast, and every view's clock-to-output arcs carry the SDC's 5% derates (integration notes, section Block views). The layouts are unchanged. ``make view-check-top`` holds all nine views to the routed top within 0.025 ns, at worst 0.0081 ns on commit eb27fbe, and the hand-off delivers and checks the views by mode.
 - New checks, each with its bad cases: the proof that the gated coefficient units equal release 1.2's (``make prove-coef-gating``), the unit tests of most negative words and of the saturation rails (``make unit-coef-min``, ``make unit-coef-rails``), the check of the mutation test's survivors in the coefficient units (``make coef-survivors``), the LEF compare against release 1.2 (``make lef-compare``), the clock arrival against release 1.2 (``make clock-arrival``), the power breakdown (``make power-breakdown``) and the load rates (``make load-rates``).
 
 Power
@@ -49,7 +50,7 @@ Runs
 - In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF FAIL at ``ec_pair`` (30 checks passed, record 19 of 19; failed: mutants and goals, 613 s) and at ``greengage_ec`` (30 passed, record 19 of 19; failed: mutants, levels and goals, 706 s), the two side by side. DRC, LVS and every other release bar passed at both.
 - The landing checks (``.ci/run``) passed 59 of 59 steps on a clean clone of e7892eb with an empty HOME in 2428 s, beside the recorded run, and 58 of 58 steps on a clean clone of ab70569 (the coefficient proof, its bad case and the survivor cases in one step), alone, in 2196 s. They take longer than release 1.2's 1521 s: the coefficient proof's bad case alone takes about seven minutes, and the survivor cases five, side by side with it.
 - From a clean checkout of ab70569, which adds the record and the documents, with an empty build folder, ``make signoff`` took 3764 s. It ended in SIGNOFF OPEN at ``ec_pair`` (30 checks passed, record 19 of 19; open: mutants and goals) and at ``greengage_ec`` (30 passed, record 19 of 19; open: mutants, levels and goals), and every own check and bad case passed. The regenerated files differed from the recorded run's only in their commit line, and the pictures not at all.
-- Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
+- Later commits hold documents and run records only, and change no input of the layouts or of sign-off, but for the block's views by mode (above), which change the committed Liberty views that sign-off's ``rebuilt`` check compares.
 - The power attempts, each measured by sign-off's power check alone on a working tree's build, are in the run record "Power recovery of release 2.0", and the first whole sign-off of release 2.0 (commit 42956ea) is row 13 of the runs table: it found the clock arrival 0.134 ns late at slow, which commit daa073d mended.
 
 Known limitations
@@ -57,7 +58,7 @@ Known limitations
 
 - The power goals are missed (above).
 - The locked testbench catches 25 of 30 drawn mutants at the partition and 24 of 30 at the top (85% asked), and 13 of 20 of the top's control mutants (70% asked). It cannot change in this release. Each survivor in the coefficient units fails the project's unit tests or is proved equal to release 1.2's units (``make coef-survivors``); the others are listed with their reasons in ``signoff/pending``.
-- Those of release 1.2 still hold, but for synthesis on the later Liberty revision, which is closed.
+- Those of release 1.2 still hold, but for synthesis on the later Liberty revision, which is closed, and for the block's views of the functional mode only without derated clock-to-output arcs, closed after the recorded run.
 
 Release 1.2
 -----------

@@ -34,7 +34,7 @@ Figures are release 2.0's, from the recorded run of commit a420f5b (`make signof
 | static IR drop per rail | 1.5% per level | at most 0.106% | sign-off ir |
 | power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 56.58 mW and 232.97 mW: **missed** | sign-off power and goals |
 | mutants caught by the locked testbench | 85% (control 70%) | partition 83%; top 80% (control 65%): **missed** | sign-off mutants |
-| block views against the routed top | within 0.025 ns | 0.0071 ns | `make view-check-top` |
+| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 0.0081 ns | `make view-check-top` on commit eb27fbe |
 | router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 
 ## Power before and after
@@ -57,7 +57,6 @@ The run records "Power breakdown of release 1.2" and "Power recovery of release 
 - The refresh write skip rests on an argument in the specification and on the load monitors' count of no wrong skip under the workload, not on a proof.
 - The early release of a partition in the replay test is forced on the partition's reset pin, and the refused flag's set and clear never meet at one edge in any run.
 - The SPEF corners are scaled from one nominal extraction, since the kit's extraction rules are nominal only.
-- The block's views carry the functional mode only, and their clock-to-output arcs leave out the 5% derates.
 - The partition reset's crossing at the top and the scan-mode reset entries are listed as scheme other and not verified by the crossing check.
 
 ## Building
