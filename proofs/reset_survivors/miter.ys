@@ -1,0 +1,22 @@
+read_slang --top index_miter src/ec_pkg.sv src/ec_coeff_access.sv src/ec_coeff_access_mutant.sv src/index_miter.sv
+prep -top index_miter
+flatten
+
+# CLOCK AND RESET
+# Every flop becomes logic on one global step, with the clock and the reset as
+# free inputs, so the reset can assert and release between edges and the clock
+# can stop for any number of steps.
+clk2fflogic
+
+# AIGER
+# Only the start flag has an initial value. Every other flop starts free, so the
+# reset at the first steps clears both copies and leaves the mutant's index at
+# an arbitrary value.
+dffunmap
+opt_clean
+techmap
+opt -fast -nosdff -nodffe
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit -ywmap miter.ywa miter.aig
