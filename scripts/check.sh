@@ -69,7 +69,7 @@ step scan-clock-rejects-bad-case make scan-clock-bad
 step refresh-digit make -j3 prove-refresh-digit
 step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
 step reset-survivors make -j3 prove-reset-survivors
-step reset-survivors-rejects-bad-case make prove-reset-survivors-bad
+step reset-survivors-rejects-bad-cases make -j3 prove-reset-survivors-bad
 step unit-coef-min make unit-coef-min
 step unit-coef-min-rejects-bad-case make unit-coef-min-bad
 step unit-coef-rails make unit-coef-rails

@@ -1,5 +1,4 @@
-read_slang --top index_miter src/ec_pkg.sv src/ec_coeff_access.sv src/ec_coeff_access_mutant.sv src/index_miter.sv
-prep -top index_miter
+prep -auto-top
 flatten
 
 # CLOCK AND RESET
@@ -10,8 +9,8 @@ clk2fflogic
 
 # AIGER
 # Only the start flag has an initial value. Every other flop starts free, so the
-# reset at the first steps clears both copies and leaves the mutant's index at
-# an arbitrary value.
+# reset at the first steps clears both copies and leaves the mutant's register
+# without reset at an arbitrary value.
 dffunmap
 opt_clean
 techmap

@@ -3,52 +3,93 @@ import argparse
 import pathlib
 import sys
 
-RESET = "      index_q <= '0;\n"
-LOAD = "      if (coef_req) begin\n        index_q <= coef_index;\n"
-DECODE = "  // INDEX DECODE\n"
+# COEFFICIENT ACCESS
+INDEX_RESET = "      index_q <= '0;\n"
+INDEX_LOAD = "      if (coef_req) begin\n        index_q <= coef_index;\n"
+INDEX_DECODE = "  // INDEX DECODE\n"
+
+# TABLE READ
+CHAIN_DECLARATION = "  logic [CHAIN-1:0][2:0][NEXT_PS_W-1:0] next_chain_q;\n"
+CHAIN_CLEAR = "      next_chain_q <= '0;\n"
+CHAIN_SHIFT = "      next_chain_q <= {next_chain_q[CHAIN-2:0], next_high_now};\n"
+CHAIN_OUTPUT = "  assign echo_high = echo_chain_q[CHAIN-1];\n"
 
 
 # CHANGES
 # Each change is a list of (text, replacement, count). The text must occur
 # exactly count times, so an edit of the RTL stops the script instead of
 # leaving a copy equal to the original.
-def own_process(enable):
+def index_process(enable):
     # The register leaves the reset process for one of its own, so that it
-    # loads at every edge with a request, in reset or not. This is the flop
-    # that sign-off's mutant leaves when it drops the reset of the cell.
+    # loads at every edge with a request, in reset or not.
     process = ("  always_ff @(posedge clk) begin\n"
                f"    if ({enable}) begin\n"
                "      index_q <= coef_index;\n"
                "    end\n"
                "  end\n\n")
-    return [(RESET, "", 1),
-            (LOAD, "      if (coef_req) begin\n", 1),
-            (DECODE, process + DECODE, 1)]
+    return [(INDEX_RESET, "", 1),
+            (INDEX_LOAD, "      if (coef_req) begin\n", 1),
+            (INDEX_DECODE, process + INDEX_DECODE, 1)]
 
 
+def stage1_victim1(reset):
+    # Word 0 of chain stage 1 moves to a register of its own, which the rest
+    # of the chain reads in its place. Synthesis splits the chain into such
+    # words, and sign-off's mutant 23 drops the reset of this one.
+    if reset is None:
+        head = "  always_ff @(posedge clk) begin\n    if (hist_clear) begin\n"
+    else:
+        head = ("  always_ff @(posedge clk or negedge reset_n) begin\n"
+                f"    if (!reset_n) begin\n      next_stage1_q <= NEXT_PS_W'({reset});\n"
+                "    end else if (hist_clear) begin\n")
+    process = (head +
+               "      next_stage1_q <= '0;\n"
+               "    end else begin\n"
+               "      next_stage1_q <= next_chain_q[0][0];\n"
+               "    end\n"
+               "  end\n\n"
+               "  always_comb begin\n"
+               "    next_chain_q = next_chain_reset_q;\n"
+               "    next_chain_q[1][0] = next_stage1_q;\n"
+               "  end\n\n")
+    declaration = (CHAIN_DECLARATION +
+                   "  logic [CHAIN-1:0][2:0][NEXT_PS_W-1:0] next_chain_reset_q;\n"
+                   "  logic [NEXT_PS_W-1:0]                 next_stage1_q;\n")
+    return [(CHAIN_DECLARATION, declaration, 1),
+            (CHAIN_CLEAR, CHAIN_CLEAR.replace("next_chain_q", "next_chain_reset_q"), 2),
+            (CHAIN_SHIFT, "      next_chain_reset_q <= {next_chain_q[CHAIN-2:0], next_high_now};\n", 1),
+            (CHAIN_OUTPUT, process + CHAIN_OUTPUT, 1)]
+
+
+# copy: (unit, changes)
 COPIES = {
-    # Survivor 28, as sign-off builds it.
-    "index_no_reset": own_process("coef_req"),
+    # Survivor 28 with the cell's reset dropped, as sign-off builds it.
+    "index_no_reset": ("ec_coeff_access", index_process("coef_req")),
     # Survivor 28 with the reset line deleted from the RTL. Synthesis then
     # gives a flop that holds while the reset is asserted.
-    "index_held_in_reset": [(RESET, "", 1)],
+    "index_held_in_reset": ("ec_coeff_access", [(INDEX_RESET, "", 1)]),
     # Observable: a read request keeps the index of the request before it.
-    "index_write_only": own_process("coef_req && coef_write"),
+    "index_write_only": ("ec_coeff_access", index_process("coef_req && coef_write")),
+    # Survivor 23, word 0 of chain stage 1 without reset, as sign-off builds it.
+    "stage1_no_reset": ("ec_table_read", stage1_victim1(None)),
+    # Observable: the same word reset to 8.
+    "stage1_reset_8": ("ec_table_read", stage1_victim1(8)),
 }
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a changed copy of the coefficient access unit.")
-    parser.add_argument("source", type=pathlib.Path, help="rtl/ec_coeff_access.sv")
+    parser = argparse.ArgumentParser(description="Write a changed copy of a unit.")
+    parser.add_argument("source", type=pathlib.Path, help="the unit's RTL")
     parser.add_argument("copy", choices=sorted(COPIES))
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--module", help="module name of the copy")
     args = parser.parse_args()
 
+    unit, changes = COPIES[args.copy]
     text = args.source.read_text()
-    changes = list(COPIES[args.copy])
+    changes = list(changes)
     if args.module:
-        changes.append(("module ec_coeff_access\n", f"module {args.module}\n", 1))
+        changes.append((f"module {unit}\n", f"module {args.module}\n", 1))
 
     for old, new, count in changes:
         found = text.count(old)
