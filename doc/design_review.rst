@@ -170,8 +170,8 @@ The power recovery of release 2.0 (coefficient clock gates and the changes that 
    * - P3
      - The locked testbench cannot test the new enable logic. A mutant that ties a term of an enable high changes a register only in P1's state, which the testbench never makes, so it survives, and the testbench cannot gain a test.
      - minor
-     - Survivors stay listed in ``signoff/pending`` with their reasons, and each survivor in the coefficient units is written into the word that it names and must fail the project's own unit tests or be proved equal to release 1.2's units. A survivor that no input sequence can tell apart is proved equivalent on its unit.
-     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 11 fail the unit test of most negative words or the rail test, 3 are proved equal) and its bad cases; ``make prove-reset-survivors``: survivor 28 of the partition's run (``u_coeff_access.index_q`` without reset) changes no output of the coefficient access unit, in both readings of a lost reset, with the reset and clock free after a first reset, and a copy whose index loads on write requests alone is refuted; the mutant reports of the recorded run
+     - Survivors stay listed in ``signoff/pending`` with their reasons, and each survivor in the coefficient units is written into the word that it names and must fail the project's own unit tests or be proved equal to release 1.2's units. A survivor that no input sequence can tell apart is proved equivalent on its unit, or on the units up to the outputs that it can reach.
+     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 11 fail the unit test of most negative words or the rail test, 3 are proved equal) and its bad cases; ``make prove-reset-survivors``: survivors 28 (``u_coeff_access.index_q`` without reset) and 23 (word 0 of stage 1 of ``u_table_read.next_chain_q`` without reset) of the partition's run change no output in the functional modes, with the reset and clock free after a first reset, and its bad cases (a write-only index, the chain word reset to 8, and survivor 23 with ``scan_mode`` free) are refuted; the mutant reports of the recorded run
    * - P4
      - "Drop-in" ignored the clock arrival that chip integration balances to: 2.321 ns (slow) and 0.966 ns (fast) at the block's port registers in release 1.2. Gated words sit deeper in the partition's tree, and the top's registers follow the partitions' insertion.
      - minor
