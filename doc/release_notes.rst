@@ -20,7 +20,7 @@ What changed since release 1.2
 - The partition is placed at a target density of 0.70, and its clock tree aims its register clock pins at 0.20 ns at slow.
 - The top balances its registers against the partitions by the smaller gap of the two corners, so that a delay cell never overshoots one corner.
 - The top's spare groups are placed by the density of its logic, one of them beside the configuration registers.
-- After the recorded run, the block's Liberty views cover the shift and capture modes beside the functional one, at slow, typical and fast, and every view's clock-to-output arcs carry the SDC's 5% derates (integration notes, section Block views). The layouts are unchanged. ``make view-check-top`` holds all nine views to the routed top within 0.025 ns, at worst 0.0081 ns on commit eb27fbe, and the hand-off delivers and checks the views by mode.
+- After the recorded run, the block's Liberty views cover the shift and capture modes beside the functional one, at slow, typical and fast, and every view's clock-to-output arcs carry the SDC's 5% derates (integration notes, section Block views). The layouts are unchanged. ``make view-check-top`` holds all nine views to the routed top within 0.025 ns, at worst 0.0081 ns on commit 66c3348, and the hand-off delivers and checks the views by mode.
 - New checks, each with its bad cases: the proof that the gated coefficient units equal release 1.2's (``make prove-coef-gating``), the unit tests of most negative words and of the saturation rails (``make unit-coef-min``, ``make unit-coef-rails``), the check of the mutation test's survivors in the coefficient units (``make coef-survivors``), the LEF compare against release 1.2 (``make lef-compare``), the clock arrival against release 1.2 (``make clock-arrival``), the power breakdown (``make power-breakdown``) and the load rates (``make load-rates``).
 
 Power

@@ -34,7 +34,7 @@ Figures are release 2.0's, from the recorded run of commit a420f5b (`make signof
 | static IR drop per rail | 1.5% per level | at most 0.106% | sign-off ir |
 | power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 56.58 mW and 232.97 mW: **missed** | sign-off power and goals |
 | mutants caught by the locked testbench | 85% (control 70%) | partition 83%; top 80% (control 65%): **missed** | sign-off mutants |
-| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 0.0081 ns | `make view-check-top` on commit eb27fbe |
+| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 0.0081 ns | `make view-check-top` on commit 66c3348 |
 | router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 
 ## Power before and after
