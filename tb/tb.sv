@@ -1431,6 +1431,7 @@ module tb;
     $display("FIGURE sample_latency_cycles %0d", sample_lat);
 
     scan_clocking();
+    scan_pair_reset();
     checks0 = pred_checks;
     start_traffic();
     cycles(400);
@@ -1537,10 +1538,16 @@ module tb;
     if (answered >= 0)
       $display("scan mode: the ID read was answered on clk_scan with clk_mgmt stopped, last byte at scan cycle %0d", answered);
 
-    // back to functional mode through a full reset
+    leave_scan();
+  endtask
+
+  // Back to functional mode through a full reset. A request byte that a failed scan
+  // section left on the port is withdrawn, so that the next transfer starts clean.
+  task automatic leave_scan();
     scan_en = 1'b0;
     scan_mode = 1'b0;
     mgmt_stopped = 1'b0;
+    cfg_in_valid = 1'b0;
     reset_edge(0);
     rst_sym_n = 1'b0;
     rst_mgmt_n = 1'b0;
@@ -1555,6 +1562,75 @@ module tb;
     wait_ready();
     wait_idle();
     pred_en = 1'b1;
+  endtask
+
+  // PARTITION RESET IN CAPTURE
+  // With scan_mode high a partition reset bypasses the synchronizer, so the shortest
+  // pulse, 40 ns from the window after one clk_scan edge to the window after the
+  // second edge on, holds the partition for two edges, against at least seven on
+  // clk_sym. Each partition in turn reads its tables over a line of random symbols,
+  // which fills its P47 and N47 chains with nonzero terms, and is reset for two or
+  // three edges. Its estimates are 0 from the fall on, and every other line is
+  // silent, so dec_sample is 4x of the sample 3 + s cycles earlier until the next
+  // partition's turn.
+  localparam int CAPTURE_TURN = 100;         // clk_scan cycles a partition
+  localparam int CAPTURE_RESET = 60;         // cycle of the turn after whose rising edge the pulse falls
+
+  task automatic scan_pair_reset();
+    int edges [4];
+    int checked;
+    edges = '{2, 3, 2, 3};
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 4; k < 8; k++) coef_write(p, k, 200000 - 30000 * (k - 4) * (p + 1));
+      for (int v = 0; v < 3; v++)
+        for (int k = 4; k < 8; k++) coef_write(p, NEXT_INDEX_BASE + 8 * v + k, 6000 - 900 * (k - 4) - 1700 * v);
+    end
+    for (int p = 0; p < 4; p++) sym_mode[p] = SM_ZERO;
+    smp_mode = XM_ZERO;
+    cycles(330);
+    cmp_on = 1'b0;
+    pred_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    pcs_symbol_valid = 1'b1;
+    dec_error_valid = 1'b0;
+    checked = 0;
+
+    for (int n = 0; n < 4 * CAPTURE_TURN; n++) begin
+      int turn;
+      int phase;
+      turn = n / CAPTURE_TURN;
+      phase = n % CAPTURE_TURN;
+      @(negedge clk_scan);
+      if (phase >= CAPTURE_RESET + 4) begin
+        for (int q = 0; q < 4; q++) begin
+          int expect_value;
+          expect_value = 4 * scan_value(q, n - 3 - sh_s[q]);
+          if (sx(32'(dut_sample[q]), 12) != expect_value)
+            check(1'b0, $sformatf("scan cycle %0d, partition %0d reset over %0d edges: dec_sample%0d is %0d, expected %0d",
+                                  n, turn, edges[turn], q, sx(32'(dut_sample[q]), 12), expect_value));
+        end
+        check(dut_valid, "dec_sample_valid must stay high on clk_scan");
+        checked++;
+      end
+      for (int q = 0; q < 4; q++) begin
+        afe_sample[q] = 10'(scan_value(q, n));
+        pcs_symbol[q] = q == turn && phase < CAPTURE_RESET + 20 ? 3'(rnd_range(1, 2) * (rnd_range(0, 1) ? 1 : -1)) : 3'd0;
+      end
+      if (phase == CAPTURE_RESET) begin
+        fork
+          automatic int p = turn;
+          begin
+            @(posedge clk_scan);
+            #(1.0) rst_pair_n[p] = 1'b0;
+            repeat (edges[p]) @(posedge clk_scan);
+            #(1.0) rst_pair_n[p] = 1'b1;
+          end
+        join_none
+      end
+    end
+    $display("scan mode: partitions reset over 2, 3, 2 and 3 clk_scan edges, %0d cycles after the falls checked", checked);
+    leave_scan();
   endtask
 
   // LPI STOP AND WAKE
@@ -2181,6 +2257,33 @@ module tb;
       check(3 * predicted >= 2 * (cyc - from), $sformatf("only %0d of %0d samples predicted while partition %0d retrained", predicted, cyc - from, p));
       $display("TABLE retrain partition=%0d pulse_ns=%0.2f cycles=%0d released=%0d ready=%0d compares=%0d predicted=%0d valid_low=%0d others_kept=%0d",
                p, rst_len[2 + p], cyc - from, n0[p] - from, ready_at - from, compares - compares0, predicted, low, kept);
+    end
+
+    // The shortest partition pulse, with the partition's P47 and N47 chains full of
+    // large terms and every coefficient known, so that the samples after the
+    // release are predicted as well as compared with the model. The pulse holds
+    // the partition's reset for at least seven edges, which flush the chains.
+    for (int p = 0; p < 4; p++) begin
+      int fall;
+      int predicted;
+      int offset;
+      for (int k = 4; k < 8; k++) coef_write(p, k, 240000 - 110000 * (k - 4));
+      for (int v = 0; v < 3; v++)
+        for (int k = 4; k < 8; k++) coef_write(p, NEXT_INDEX_BASE + 8 * v + k, 7000 - 1500 * v - 900 * (k - 4));
+      until_cycle(cyc + 330);
+      offset = rnd_range(0, 7);
+      reset_edge(offset);
+      fall = cyc;
+      rst_pair_n[p] = 1'b0;
+      #(40.0);
+      rst_pair_n[p] = 1'b1;
+      cycles(8);
+      until_cycle(n0[p] + 40);
+      predicted = 0;
+      for (int c = n0[p]; c < n0[p] + 40; c++) predicted += pchk_h[c & HM];
+      check(predicted >= 30, $sformatf("only %0d of the 40 samples after partition %0d's release predicted", predicted, p));
+      $display("partition %0d: %0.2f ns pulse on full chains, falling %0d.52 ns after clk_sym falls, out of reset %0d cycles later, %0d of the next 40 samples predicted",
+               p, rst_len[2 + p], offset, n0[p] - fall, predicted);
     end
 
     // all resets together, with a request byte waiting
@@ -2838,6 +2941,134 @@ module tb;
     check(value == rail(2, ECHO_TAPS - 1), $sformatf("LMS saturates the tail at %0d, read %0d", rail(2, ECHO_TAPS - 1), value));
   endtask
 
+  // COEFFICIENT WORDS AT THE RAILS
+  // Every echo, tail and NEXT word of every partition is written through the
+  // configuration port and read back after a single update edge, first at the most
+  // negative value, where a zero step must still saturate it, then next to either rail.
+  localparam int WORDS = ECHO_TAPS + 24;
+  localparam int ECHO_MAX = (1 << 19) - 1;
+  localparam int NEXT_MAX = (1 << 13) - 1;
+
+  function automatic int word_index(int i);
+    return i < ECHO_TAPS ? i : NEXT_INDEX_BASE + i - ECHO_TAPS;
+  endfunction
+
+  function automatic int word_max(int idx);
+    return idx < NEXT_INDEX_BASE ? ECHO_MAX : NEXT_MAX;
+  endfunction
+
+  // pair whose error adapts the word
+  function automatic int lane_pair(int p, int idx);
+    return idx < NEXT_INDEX_BASE ? p : (p + 1 + (idx - NEXT_INDEX_BASE) / 8) & 3;
+  endfunction
+
+  // step of the single update edge: the lane's error sign, the history symbol of the
+  // partition's constant line and 2^mu
+  function automatic int word_step(int p, int idx, int dead_zone, int mu_echo, int mu_next);
+    int error;
+    int sign;
+    error = err_const[lane_pair(p, idx)];
+    sign = error > dead_zone ? 1 : error < -dead_zone ? -1 : 0;
+    return sign * sym_const[p] * (1 << (idx < NEXT_INDEX_BASE ? mu_echo : mu_next));
+  endfunction
+
+  // values next to the rail that the step moves towards: well inside, one step
+  // inside, at the rail, across it by less than a step, and most negative
+  function automatic int rail_value(int idx, bit up, int kind);
+    bit next;
+    next = idx >= NEXT_INDEX_BASE;
+    case (kind)
+      // down: -2^19 + 2^13 and -2^13 + 2^5 after the step, so a lower compare that
+      // loses a bit of the sum saturates them
+      0: return up ? word_max(idx) - (next ? 20 : 50) : (next ? -8158 : -516092);
+      1: return (up ? 1 : -1) * (word_max(idx) - (next ? 2 : 4));
+      2: return (up ? 1 : -1) * word_max(idx);
+      3: return (up ? 1 : -1) * (word_max(idx) - (next ? 1 : 2));
+      default: return -word_max(idx) - 1;
+    endcase
+  endfunction
+
+  task automatic write_words(int value [4][WORDS]);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WORDS; i++) coef_write(p, word_index(i), value[p][i]);
+  endtask
+
+  task automatic check_words(string what, int expected [4][WORDS]);
+    int value;
+    int wrong;
+    wrong = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < WORDS; i++) begin
+        coef_read(p, word_index(i), value);
+        if (value != expected[p][i]) begin
+          wrong++;
+          check(1'b0, $sformatf("%s: partition %0d coefficient %0d reads %0d, expected %0d",
+                                what, p, word_index(i), value, expected[p][i]));
+        end
+      end
+    end
+    $display("%s: %0d words read back, %0d wrong", what, 4 * WORDS, wrong);
+  endtask
+
+  // one E2 valid edge with the errors of err_const, with LMS on
+  task automatic update_edge();
+    err_mode = EM_PULSE;
+    reg_write(A_CONTROL, 3);
+    ovr_err[(cyc + 2) & HM] = 1'b1;
+    cycles(12);
+    reg_write(A_CONTROL, 0);
+  endtask
+
+  task automatic coef_words();
+    int value [4][WORDS];
+    int expected [4][WORDS];
+
+    // Most negative words. Lines A and C are silent and B and D hold +1, so every
+    // word has a zero step from its history or from errors inside the dead zone,
+    // but for the NEXT words of B and D whose victims' errors lie outside it.
+    sym_const = '{0, 1, 0, 1};
+    err_const = '{120, 50, 120, -50};
+    reg_write(A_ADAPT, adapt_word(2, 1, 100));
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WORDS; i++) value[p][i] = -word_max(word_index(i)) - 1;
+
+    // errors valid in every cycle with LMS off: the words must hold
+    err_mode = EM_CONST;
+    write_words(value);
+    cycles(20);
+    check_words("most negative words, LMS off", value);
+
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WORDS; i++)
+        expected[p][i] = sat(value[p][i] + word_step(p, word_index(i), 100, 2, 1), word_index(i) < NEXT_INDEX_BASE ? 20 : 14);
+    update_edge();
+    check_words("most negative words, one update edge", expected);
+
+    // Next to the rails, one step of 4 (echo and tail) or 2 (NEXT) up, then down.
+    // The kinds rotate over the words, shifted by one word from the upper rail to
+    // the lower.
+    for (int p = 0; p < 4; p++) sym_const[p] = 1;
+    reg_write(A_ADAPT, adapt_word(2, 1, 0));
+    for (int pass = 0; pass < 2; pass++) begin
+      bit up;
+      up = pass == 0;
+      err_const = up ? '{100, 100, 100, 100} : '{-100, -100, -100, -100};
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < WORDS; i++) begin
+          int idx;
+          idx = word_index(i);
+          value[p][i] = rail_value(idx, up, (idx + p + (up ? 0 : 2)) % 5);
+          expected[p][i] = sat(value[p][i] + word_step(p, idx, 0, 2, 1), idx < NEXT_INDEX_BASE ? 20 : 14);
+        end
+      end
+      err_mode = EM_ZERO;
+      write_words(value);
+      update_edge();
+      check_words(up ? "words next to the upper rail, one step up" : "words next to the lower rail, one step down", expected);
+    end
+    err_mode = EM_ZERO;
+  endtask
+
   task automatic run_fullscale();
     int value;
     pred_en = 1'b1;
@@ -2919,6 +3150,8 @@ module tb;
         end
       end
     end
+
+    coef_words();
   endtask
 
   // MAIN
@@ -2929,14 +3162,14 @@ module tb;
     if (rng_state == 0) rng_state = 1;
     case (test)
       "workload": watchdog_cycles = 12000;
-      "latency": watchdog_cycles = 8000;
+      "latency": watchdog_cycles = 14000;
       "lpi": watchdog_cycles = 16000;
       "reset_mgmt": watchdog_cycles = 24000;
       "reset_sym": watchdog_cycles = 30000;
       "reset_both": watchdog_cycles = 24000;
       "hazards": watchdog_cycles = 34000;
       "reset_traffic": watchdog_cycles = 20000;
-      "fullscale": watchdog_cycles = 40000;
+      "fullscale": watchdog_cycles = 200000;
       default: watchdog_cycles = 16000;
     endcase
     $display("test %s seed %0d", test, seed);
