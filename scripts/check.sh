@@ -39,9 +39,70 @@ fails_as_expected() {
 LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
       --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
 
-# FUNCTION
-step function-greengage_ec signoff run signoff/greengage_ec.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-greengage_ec
-step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks" -j "$jobs" --out build/signoff/check-ec_pair
+# BACKGROUND STEPS
+# The function checks and the proofs need only the sources, so they run beside
+# the layouts. Their verdicts are reported once the main line is done.
+background_jobs=${CHECK_BACKGROUND_JOBS:-6}
+rm -f "$logs"/*.result
+
+# run_step NAME COMMAND...: as step, with the verdict left in build/check/NAME.result
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  local verdict=FAIL
+  if "$@" > "$logs/$name.log" 2>&1; then
+    verdict=pass
+  fi
+  echo "$verdict $((SECONDS - start)) $*" > "$logs/$name.result"
+}
+
+# collect NAME...: counts and reports background steps in the order given
+collect() {
+  local name verdict seconds command
+  for name in "$@"; do
+    verdict=FAIL
+    seconds=0
+    command="(no verdict)"
+    if [[ -f $logs/$name.result ]]; then
+      read -r verdict seconds command < "$logs/$name.result"
+    fi
+    echo "== $name: $command"
+    if [[ $verdict == pass ]]; then
+      passed=$((passed + 1))
+      echo "   pass ($seconds s, in the background)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "   FAIL ($seconds s, in the background), last lines of $logs/$name.log:"
+      tail -25 "$logs/$name.log" 2>/dev/null | sed 's/^/   | /'
+    fi
+  done
+}
+
+function_steps=(function-greengage_ec function-ec_pair)
+function_group() {
+  run_step function-greengage_ec signoff run signoff/greengage_ec.toml --only "$function_checks" -j "$background_jobs" \
+    --out build/signoff/check-greengage_ec
+  run_step function-ec_pair signoff run signoff/ec_pair.toml --only "$function_checks" -j "$background_jobs" \
+    --out build/signoff/check-ec_pair
+}
+
+# The coefficient proof, its bad case and the survivor cases run side by side.
+proof_steps=(refresh-digit refresh-digit-rejects-bad-case reset-survivors reset-survivors-rejects-bad-cases
+  coef-gating-proof-bad-case-and-survivors)
+proof_group() {
+  run_step refresh-digit make -j3 prove-refresh-digit
+  run_step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
+  run_step reset-survivors make -j3 prove-reset-survivors
+  run_step reset-survivors-rejects-bad-cases make -j3 prove-reset-survivors-bad
+  run_step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
+}
+
+function_group &
+function_pid=$!
+proof_group &
+proof_pid=$!
 
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING
 step flow-ec_pair make final-pair views-pair
@@ -66,18 +127,12 @@ step bench-report make bench-report BENCH_REPORT_DOC=build/bench_report/stop_res
 step bench-report-rejects-bad-case make bench-report-bad
 step scan-clock-rtl make scan-clock-rtl
 step scan-clock-rejects-bad-case make scan-clock-bad
-step refresh-digit make -j3 prove-refresh-digit
-step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
-step reset-survivors make -j3 prove-reset-survivors
-step reset-survivors-rejects-bad-cases make -j3 prove-reset-survivors-bad
 step unit-coef-min make unit-coef-min
 step unit-coef-min-rejects-bad-case make unit-coef-min-bad
 step unit-coef-rails make unit-coef-rails
 step unit-coef-rails-rejects-bad-cases make unit-coef-rails-bad
 step unit-write-skip make unit-write-skip
 step unit-write-skip-rejects-bad-cases make unit-write-skip-bad
-# The coefficient proof, its bad case and the survivor cases run side by side.
-step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 step replay-rtl make replay-rtl
@@ -126,6 +181,10 @@ step floorplan-greengage_ec python3 scripts/check_floorplan.py --level greengage
   --lef build/ec_pair/views/ec_pair.lef --pair-def build/ec_pair/2_place.def --settings flow/top/place.tcl
 step floorplan-rejects-bad-case fails_as_expected python3 scripts/check_floorplan.py --level ec_pair \
   --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --settings tests/cases/floorplan_bad_pair.def
+
+# BACKGROUND VERDICTS
+wait "$function_pid" "$proof_pid"
+collect "${function_steps[@]}" "${proof_steps[@]}"
 
 echo
 if ((failed)); then
