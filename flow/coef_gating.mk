@@ -129,8 +129,8 @@ unit-coef-rails-bad: ## the rail test must fail on the tail with either saturati
 	$(call coef_rails_run,sum_bit13,fails)
 
 # SURVIVORS OF THE MUTATION TEST
-# Sign-off's mutation test runs the locked testbench alone. Each of its survivors
-# in the coefficient units is written by scripts/coef_survivors.py as a copy of
+# Release 2.0's mutation test ran a testbench that could not gain a test. Each of
+# its survivors in the coefficient units is written by scripts/coef_survivors.py as a copy of
 # the units changed in the one word it names, and must fail the unit test of
 # most negative words (min) or the rail test (rails), or be proved equal to
 # release 1.2's units (proved). The bad cases are the unchanged RTL held to

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the coefficient units as each surviving mutant of sign-off's mutation test changes them.
 
-Sign-off's mutation test runs the locked testbench only, which cannot gain a test, and some of its
-survivors sit in the coefficient units' enable and saturation logic. Each is written here as a copy
+Release 2.0's mutation test, on a testbench that could not gain a test then, left survivors in the
+coefficient units' enable and saturation logic. Each is written here as a copy
 of rtl/ec_table_coeffs.sv or rtl/ec_tail.sv changed in the one word that the mutant names, with what
 the project expects of it: that the unit test of most negative words fails on it (min), that the
 rail test fails on it (rails), or that the proof against release 1.2's units proves it equal (proved).
@@ -115,8 +115,8 @@ def mutants():
          lambda t: in_word(t, NEXT_MIN_TERM, "v == 1 && k == 5", "1'b0", "top_control_97"),
          "min", "ec_table_coeffs.sv:146: 'next_coef[8*v+k] == NEXT_MIN' stuck at 0, in g_next[1].g_tap[5]"),
         ("top_control_105", TAIL,
-         lambda t: in_word(t, f"lms_enable && {TAIL_MIN_TERM}", "k == 32", "lms_enable", "top_control_105"),
-         "proved", "ec_tail.sv:84: 'lms_enable && coef[k] == COEF_MIN' stuck at 1, in u_tail.g_tap[32]"),
+         lambda t: in_word(t, f"lms_enable && {TAIL_MIN_TERM}", "k == 32", "1'b1", "top_control_105"),
+         "min", "ec_tail.sv:84: 'lms_enable && coef[k] == COEF_MIN' stuck at 1, in u_tail.g_tap[32]"),
         ("top_control_109", TABLE_COEFFS,
          lambda t: replace_once(t, "assign load = next_write[8*v+k] || moving",
                                 "assign load = ((v == 0 && k == 3) ? 1'b1 : next_write[8*v+k]) || moving",
