@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CHECK_JOBS:-8}
-function_checks=${CHECK_FUNCTION:-lock,design,bench,mutants}
+function_checks=${CHECK_FUNCTION:-lock,design,bench,coverage,mutants}
 logs=build/check
 mkdir -p "$logs"
 passed=0
