@@ -90,12 +90,14 @@ function_group() {
 
 # The coefficient proof, its bad case and the survivor cases run side by side.
 proof_steps=(refresh-digit refresh-digit-rejects-bad-case reset-survivors reset-survivors-rejects-bad-cases
-  coef-gating-proof-bad-case-and-survivors)
+  write-skip write-skip-rejects-bad-cases coef-gating-proof-bad-case-and-survivors)
 proof_group() {
   run_step refresh-digit make -j3 prove-refresh-digit
   run_step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
   run_step reset-survivors make -j3 prove-reset-survivors
   run_step reset-survivors-rejects-bad-cases make -j3 prove-reset-survivors-bad
+  run_step write-skip make -j3 prove-write-skip
+  run_step write-skip-rejects-bad-cases make -j3 prove-write-skip-bad
   run_step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 }
 
