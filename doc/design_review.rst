@@ -171,9 +171,54 @@ The power recovery of release 2.0 (coefficient clock gates and the changes that 
      - The locked testbench cannot test the new enable logic. A mutant that ties a term of an enable high changes a register only in P1's state, which the testbench never makes, so it survives, and the testbench cannot gain a test.
      - minor
      - Survivors stay listed in ``signoff/pending`` with their reasons, and each survivor in the coefficient units is written into the word that it names and must fail the project's own unit tests or be proved equal to release 1.2's units. A survivor that no input sequence can tell apart is proved equivalent on its unit, or on the units up to the outputs that it can reach.
-     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 11 fail the unit test of most negative words or the rail test, 3 are proved equal) and its bad cases; ``make prove-reset-survivors``: survivors 28 (``u_coeff_access.index_q`` without reset) and 23 (word 0 of stage 1 of ``u_table_read.next_chain_q`` without reset) of the partition's run change no output in the functional modes, with the reset and clock free after a first reset, and its bad cases (a write-only index, the chain word reset to 8, and survivor 23 with ``scan_mode`` free) are refuted; the mutant reports of the recorded run
+     - ``make coef-survivors`` (14 survivors of both levels' mutant runs: 12 fail the unit test of most negative words or the rail test, 2 are proved equal) and its bad cases; from release 2.1 the ``fullscale`` run of the testbench writes the same words at the block's ports (section Mutant survivors of release 2.1); ``make prove-reset-survivors``: survivors 28 (``u_coeff_access.index_q`` without reset) and 23 (word 0 of stage 1 of ``u_table_read.next_chain_q`` without reset) of the partition's run change no output in the functional modes, with the reset and clock free after a first reset, and its bad cases (a write-only index, the chain word reset to 8, and survivor 23 with ``scan_mode`` free) are refuted; the mutant reports of the recorded run
    * - P4
      - "Drop-in" ignored the clock arrival that chip integration balances to: 2.321 ns (slow) and 0.966 ns (fast) at the block's port registers in release 1.2. Gated words sit deeper in the partition's tree, and the top's registers follow the partitions' insertion.
      - minor
      - The arrival is measured at both corners and held within 0.1 ns of release 1.2's where the tree allows. A first 2.0 build read 2.455 ns at slow, since the top's balancing had put a delay cell on every top register; the balancing now fits the smaller gap of the two corners.
      - ``make clock-arrival`` (flat clock report of the routed top against release 1.2's figures, with three bad cases): 2.321 ns and 0.964 ns; the integration notes, section Clocks
+
+Mutant survivors of release 2.1
+-------------------------------
+
+Release 2.1 gave the testbench new parts for the survivors of release 2.0's mutant runs, so that every survivor is caught by the testbench that sign-off runs or is proved equivalent.
+The draws are sign-off's (30 over all modules and 20 in control logic at each level) and did not move, since the RTL is release 2.0's.
+The bench has twelve runs at most and may not reach inside the design, so the new tests are parts of the ``fullscale``, ``latency`` and ``reset_traffic`` runs, and a survivor that shows only at a table wrapper's ports is answered by a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - draw
+     - mutant
+     - caught by, or proved by
+   * - ``ec_pair`` all 5, control 103 and 106
+     - most negative term or step of a NEXT or tail word's enable and update changed
+     - ``fullscale``: every echo, tail and NEXT word of every partition written most negative, read back, and moved at one update edge with a zero step and with one-step moves, each read compared with the model
+   * - ``ec_pair`` all 14 and 16
+     - the tail's upper limit bit 6 inverted, and bit 13 of the sum dropped from the lower compare
+     - ``fullscale``: every word written next to both rails and moved one step across them
+   * - ``ec_pair`` all 23
+     - word 0 of stage 1 of ``u_table_read.next_chain_q`` without reset
+     - ``make prove-reset-survivors``: no ``est`` output changes in the functional modes, because the synchronized reset always spans a clock edge. In scan mode a reset pulse that meets no edge shows it, which the specification's 40 ns pulse excludes. It stays a survivor of sign-off's draw.
+   * - ``ec_pair`` all 28
+     - ``u_coeff_access.index_q`` without reset
+     - ``make prove-reset-survivors``: no output of the access unit changes, since the index loads at the edge of every request that reads it. It stays a survivor of sign-off's draw.
+   * - ``ec_pair`` control 107
+     - the tail's most negative compare stuck at 1 in a word's load enable
+     - ``make coef-survivors``: proved equal to release 1.2's units, since the added load has a zero step. It stays a survivor of sign-off's draw.
+   * - ``greengage_ec`` all 1 and 24, control 91, 95, 97, 105 and 109
+     - terms of the NEXT and tail words' load enables stuck or changed
+     - ``fullscale``, as the partition's 5
+   * - ``greengage_ec`` all 4, control 103
+     - a refresh digit constant bit and a digit register bit
+     - ``make prove-refresh-digit``: equivalent on the refresh unit. They stay survivors of sign-off's draw.
+   * - ``greengage_ec`` all 22
+     - a history bit stuck at 1 in a tail word's ``moving`` term
+     - ``make coef-survivors``: proved equal to release 1.2's units. It stays a survivor of sign-off's draw.
+   * - ``greengage_ec`` all 25, control 98
+     - the write skip stuck at 0 inside ``ec_table_ram``, so the macro writes every word
+     - ``make prove-write-skip``: a skipped write's word equals the stored word, so a write that is not skipped stores the same word and no read changes. No port of the wrapper shows them. They stay survivors of sign-off's draw.
+   * - ``greengage_ec`` all 30
+     - bit 0 of the refresh's quiet count inverted, so the skip never starts
+     - ``make prove-write-skip`` as 25, since every write then stores the refresh's word; ``make unit-write-skip`` fails on a skip that never starts. It stays a survivor of sign-off's draw, because the bench may not watch the wrapper's ``write_skip``.

@@ -1,6 +1,49 @@
 greengage-ec release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's design at its outline, macro places, pins and function: the RTL and both layouts are unchanged, so every figure that sign-off records equals release 2.0's.
+It gives the testbench back to the project, with tests of every coefficient word and of the shortest partition resets, proves the refresh write skip, and delivers the block's timing views in every mode.
+Release 2.0's power goals stay missed, so release 2.1 is not signed off; they stand in ``signoff/pending`` with the top's ``levels`` item that follows them, and release 1.2 (commit 7b02b0a) stays the signed-off release.
+
+What changed since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The lock holds the locked limits alone, and the testbench and model are the project's again. Every check of release 1.2's testbench stays. The testbench may not reach inside the design and has twelve runs at most, so the new tests are parts of existing runs:
+
+  - ``fullscale`` writes every echo, tail and NEXT word of every partition (284 words) through the configuration port at its most negative value and next to both rails, moves them at one update edge with zero and one-step moves, and compares every read with the model;
+  - ``latency`` resets each partition in capture mode for two or three ``clk_scan`` edges with its taps 4-7 chains full, and checks ``dec_sample`` for 36 cycles after;
+  - ``reset_traffic`` pulses each partition's reset for 40 ns in traffic, with the model compared in every cycle after the release.
+
+- Sign-off's mutant checks reach their bars at both levels: 28 of 30 and 19 of 20 in control logic at ``ec_pair`` (release 2.0: 25), 26 of 30 and 18 of 20 at ``greengage_ec`` (24 and 13). Coverage is 100% of lines and branches at both. Each survivor is named with its test or proof in the design review, section Mutant survivors of release 2.1.
+- ``make prove-write-skip`` proves, by k-induction on the whole partition with a free clock and a free partition reset, that a skipped refresh write always finds the word that the refresh writes already stored, for a free address of each table. Its covers reach a configuration write at quiet counts 319 and 320, an LMS load, a partition reset and a clock stop in the count, and it refutes a skip after 300 or 313 quiet edges and load flags that leave out the configuration writes. A skip after 314 edges is still proved, so the 320 of the RTL leave six edges of margin. The skip stays in the RTL.
+- ``make unit-write-skip`` runs one partition with the kit's SRAM model and checks the skip at the table wrappers' ports as the specification gives it: no skipped write within 320 edges of a table coefficient change, skipping 321 to 324 edges after each configuration write, partition reset and clock stop, and none stopped by tail writes or reads, with the counts in its log. It fails on a skip after 300 edges, on an echo write that keeps the count and on a skip that never starts.
+- ``make prove-reset-survivors`` proves that the partition's survivors 28 (``u_coeff_access.index_q`` without reset) and 23 (one word of ``u_table_read.next_chain_q`` without reset) change no output in the functional modes.
+- The block's Liberty views cover ``func``, ``shift`` and ``capture`` at slow, typical and fast, each written in a session of its own, and their clock-to-output arcs carry the SDC's 5% derates, which the model writer puts into the constraint arcs only. ``make view-check-top`` holds each mode's views to the routed top at the three corners within 0.025 ns (at worst 0.0081 ns), the hand-off delivers them beside the SDCs by mode, and ``make handoff-check`` reads each view with its mode's SDC and holds the folder to its manifest. The integration notes, section Block views, say which view serves which chip mode.
+- ``make load-rates`` counts table reads, refresh writes and skipped writes by address range (0 to 255, 256 to 312 and 64-code blocks) at the table wrappers' ports, under the workload and every test of the bench list (run record "Table accesses by address range").
+- The survivor case 105 of ``make coef-survivors`` is written as sign-off changes it, the whole most-negative term stuck at 1, and the unit test of most negative words fails on it, so 12 of its 14 cases fail the unit tests and 2 are proved equal.
+- ``make check`` runs the function checks and the proofs in the background beside the layouts, and measures coverage.
+
+Runs
+~~~~
+
+- The recorded run of commit 7d79984: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 3916 s. It ended in SIGNOFF OPEN at ``ec_pair`` (30 checks passed; open: goals) and at ``greengage_ec`` (30 passed; open: levels and goals), each open item on its ``signoff/pending`` row, and every own check and bad case passed. The 17 figures that it wrote to ``runs/signoff.csv`` at each level equal release 2.0's, and the timing figures, paths and view check that it regenerated differ only in their commit line. Commit 093e8e9 holds them.
+- In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF FAIL at ``ec_pair`` (31 checks passed, record 19 of 19; failed: goals) and at ``greengage_ec`` (31 passed, record 19 of 19; failed: levels and goals), the two side by side. DRC, LVS and every other release bar passed at both.
+- The landing checks (``.ci/run``) passed 64 of 64 steps on a clean clone of 093e8e9 with an empty HOME in 1194 s, beside the release runs, against 2196 s for release 2.0's 58 steps: the function checks (now with coverage) and the proofs run in the background beside the layouts.
+- Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 2.0's power goals are missed, at 56.58 mW a partition and 232.97 mW for the block (release 2.0, section Power).
+- Nine of sign-off's drawn mutants survive within its bars. The write skip stuck at 0 (25 and 98) and the quiet count that never reaches 320 (30) follow from the write skip proof, with no miter of their own. Survivor 23 is proved for the functional modes only, and in scan mode a partition reset pulse that meets no clock edge shows it.
+- The write skip proof takes the refresh's words as a function of its digits and the coefficients from the RTL's structure, and its deep covers and bad cases run with LMS off and a single reset, because the free model did not reach those depths; the induction covers every input at every count. Scan mode is not modelled.
+- The block's views carry the derates, so chip integration sets the block instance's cell derates to 1.0. The partition's views are not derated, and the views' clock tree paths are nominal.
+- The load rates come from the RTL, not the netlists.
+- Those of release 2.0 still hold, but for the testbench's mutant scores and the write skip's proof, which are closed, and for the block's views of the functional mode only, closed here.
+
 Release 2.0
 -----------
 
@@ -20,7 +63,6 @@ What changed since release 1.2
 - The partition is placed at a target density of 0.70, and its clock tree aims its register clock pins at 0.20 ns at slow.
 - The top balances its registers against the partitions by the smaller gap of the two corners, so that a delay cell never overshoots one corner.
 - The top's spare groups are placed by the density of its logic, one of them beside the configuration registers.
-- After the recorded run, the block's Liberty views cover the shift and capture modes beside the functional one, at slow, typical and fast, and every view's clock-to-output arcs carry the SDC's 5% derates (integration notes, section Block views). The layouts are unchanged. ``make view-check-top`` holds all nine views to the routed top within 0.025 ns, at worst 0.0081 ns on commit 66c3348, and the hand-off delivers and checks the views by mode.
 - New checks, each with its bad cases: the proof that the gated coefficient units equal release 1.2's (``make prove-coef-gating``), the unit tests of most negative words and of the saturation rails (``make unit-coef-min``, ``make unit-coef-rails``), the check of the mutation test's survivors in the coefficient units (``make coef-survivors``), the LEF compare against release 1.2 (``make lef-compare``), the clock arrival against release 1.2 (``make clock-arrival``), the power breakdown (``make power-breakdown``) and the load rates (``make load-rates``).
 
 Power
@@ -50,7 +92,7 @@ Runs
 - In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF FAIL at ``ec_pair`` (30 checks passed, record 19 of 19; failed: mutants and goals, 613 s) and at ``greengage_ec`` (30 passed, record 19 of 19; failed: mutants, levels and goals, 706 s), the two side by side. DRC, LVS and every other release bar passed at both.
 - The landing checks (``.ci/run``) passed 59 of 59 steps on a clean clone of e7892eb with an empty HOME in 2428 s, beside the recorded run, and 58 of 58 steps on a clean clone of ab70569 (the coefficient proof, its bad case and the survivor cases in one step), alone, in 2196 s. They take longer than release 1.2's 1521 s: the coefficient proof's bad case alone takes about seven minutes, and the survivor cases five, side by side with it.
 - From a clean checkout of ab70569, which adds the record and the documents, with an empty build folder, ``make signoff`` took 3764 s. It ended in SIGNOFF OPEN at ``ec_pair`` (30 checks passed, record 19 of 19; open: mutants and goals) and at ``greengage_ec`` (30 passed, record 19 of 19; open: mutants, levels and goals), and every own check and bad case passed. The regenerated files differed from the recorded run's only in their commit line, and the pictures not at all.
-- Later commits hold documents and run records only, and change no input of the layouts or of sign-off, but for the block's views by mode (above), which change the committed Liberty views that sign-off's ``rebuilt`` check compares.
+- Later commits hold documents and run records only, and change no input of the layouts or of sign-off.
 - The power attempts, each measured by sign-off's power check alone on a working tree's build, are in the run record "Power recovery of release 2.0", and the first whole sign-off of release 2.0 (commit 42956ea) is row 13 of the runs table: it found the clock arrival 0.134 ns late at slow, which commit daa073d mended.
 
 Known limitations
@@ -58,7 +100,7 @@ Known limitations
 
 - The power goals are missed (above).
 - The locked testbench catches 25 of 30 drawn mutants at the partition and 24 of 30 at the top (85% asked), and 13 of 20 of the top's control mutants (70% asked). It cannot change in this release. Each survivor in the coefficient units fails the project's unit tests or is proved equal to release 1.2's units (``make coef-survivors``); the others are listed with their reasons in ``signoff/pending``.
-- Those of release 1.2 still hold, but for synthesis on the later Liberty revision, which is closed, and for the block's views of the functional mode only without derated clock-to-output arcs, closed after the recorded run.
+- Those of release 1.2 still hold, but for synthesis on the later Liberty revision, which is closed.
 
 Release 1.2
 -----------

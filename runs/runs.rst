@@ -309,3 +309,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - \-
      - \-
      - "Table accesses by address range"
+   * - 18
+     - 7d79984
+     - ec_pair, greengage_ec
+     - release 2.1, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record, 3916 s): SIGNOFF OPEN at both on release 2.0's power goals alone, mutants 28 and 26 of 30 (control 19 and 18 of 20), coverage 100%, every own check passed; figures equal to row 14's
+     - +0.285, +1.277
+     - 0
+     - +0.124, +0.124
+     - \-
+     - 0
+     - as row 14
+     - as row 14
+     - release_notes.rst
+   * - 19
+     - 093e8e9
+     - ec_pair, greengage_ec
+     - release 2.1, signoff run --release at each level in the same checkout: SIGNOFF FAIL at both on the pending power goals, which a release run does not allow; DRC, LVS, record 19 of 19 and every other bar passed
+     - +0.285, +1.277
+     - 0
+     - +0.124, +0.124
+     - \-
+     - 0
+     - as row 14
+     - as row 14
+     - release_notes.rst

@@ -8,13 +8,14 @@ One transmit-pair partition, `ec_pair` (three 512x32 two-port SRAM tables, about
 
 Release 2.0 is a power recovery of both levels at release 1.2's function, outline, macro places and pins: every coefficient word has its own clock gate, opened at exactly the edges at which release 1.2's word loaded, the LMS adders of idle words are isolated, and the table macros skip refresh writes of words already stored.
 It lowers the block from 239.85 to 232.97 mW (-2.9%), against a goal of 10%.
-**Release 2.0 is not signed off on its power goals**, which stand in `signoff/pending` with their figures and cause, nor on the mutant scores of the locked testbench (same file); every other check of sign-off and every own check passes.
+Release 2.1 is release 2.0's design and layouts, unchanged, with the testbench's own tests of every coefficient word and of the shortest partition resets, a proof of the refresh write skip, and the block's timing views in every mode.
+**Release 2.1 is not signed off: release 2.0's power goals**, which stand in `signoff/pending` with their figures and cause (the top's `levels` item follows them); every other check of sign-off and every own check passes.
 **Release 1.2 (commit 7b02b0a) stays the signed-off release.**
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
 
-Figures are release 2.0's, from the recorded run of commit a420f5b (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, runs/signoff.csv), unless the last column names another. A clean checkout of ab70569 repeated them in `make signoff` (3764 s, record 19 of 19); `--release` ends in SIGNOFF FAIL at both levels on the pending items alone.
+Figures are release 2.1's, from the recorded run of commit 7d79984 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder), unless the last column names another. The layouts are release 2.0's, so every figure that sign-off records equals that of release 2.0's recorded run (runs/signoff.csv). `--release` ends in SIGNOFF FAIL at both levels on the pending power goals alone.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -33,8 +34,10 @@ Figures are release 2.0's, from the recorded run of commit a420f5b (`make signof
 | partition utilization | 60% to 75% | 66.0% | `make utilization` |
 | static IR drop per rail | 1.5% per level | at most 0.106% | sign-off ir |
 | power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 56.58 mW and 232.97 mW: **missed** | sign-off power and goals |
-| mutants caught by the locked testbench | 85% (control 70%) | partition 83%; top 80% (control 65%): **missed** | sign-off mutants |
-| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 0.0081 ns | `make view-check-top` on commit 66c3348 |
+| mutants caught by the testbench | 26 of 30 (control 14 of 20) | partition 28 (19), top 26 (18); each survivor proved equivalent or listed | sign-off mutants, `doc/design_review.rst` |
+| coverage of the RTL's lines and branches | 90% | 100% and 100% at both levels | sign-off coverage |
+| refresh write skip leaves every table word as the refresh writes it | proved | proved by k-induction; a skip from 314 quiet edges would still be safe, 320 are used | `make prove-write-skip` |
+| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 0.0081 ns | `make view-check-top` |
 | router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 
 ## Power before and after
@@ -52,9 +55,10 @@ The run records "Power breakdown of release 1.2" and "Power recovery of release 
 
 ## Open
 
-- The power goals, 52.3 mW a partition and 215.8 mW for the block, are missed after three measured attempts (`signoff/pending`).
-- The locked testbench, which cannot change in this release, catches fewer of sign-off's drawn mutants than asked at both levels. Each survivor in the coefficient units fails the project's own unit tests or is proved equal to release 1.2's units (`make coef-survivors`); two registers without reset at the partition and two mutants of the refresh unit at the top are listed with their reasons (`signoff/pending`). Sign-off ends OPEN at both levels, and `--release` does not pass.
-- The refresh write skip rests on an argument in the specification and on the load monitors' count of no wrong skip under the workload, not on a proof.
+- The power goals, 52.3 mW a partition and 215.8 mW for the block, are missed after three measured attempts (`signoff/pending`), so sign-off ends OPEN at both levels and `--release` does not pass.
+- Nine mutants of sign-off's draws survive the testbench, within its bars. Six are proved equivalent by own proofs, and three (the write skip stuck at 0 and a quiet count that never reaches 320) follow from the write skip proof, since a write that is not skipped stores the word already held; no miter of their own was run (`doc/design_review.rst`, section Mutant survivors of release 2.1). Survivor 23 is proved for the functional modes only and shows in scan mode with a partition reset pulse that meets no clock edge.
+- The write skip proof takes the refresh's words as a function of its digits and coefficients from the RTL's structure, and its deep covers and bad cases run with LMS off and one reset (`proofs/write_skip/README.rst`).
+- The block's views carry the sign-off derates in their clock-to-output arcs, so chip integration must set the block instance's cell derates to 1.0; the partition's views are not derated, and the views' clock tree paths are nominal (integration notes, section Block views).
 - The early release of a partition in the replay test is forced on the partition's reset pin, and the refused flag's set and clear never meet at one edge in any run.
 - The SPEF corners are scaled from one nominal extraction, since the kit's extraction rules are nominal only.
 - The partition reset's crossing at the top and the scan-mode reset entries are listed as scheme other and not verified by the crossing check.
@@ -66,9 +70,9 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (58 steps, 2196 s on commit ab70569) |
+| `make check` | the test command, as CI runs it (64 steps, 1194 s on commit 093e8e9) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make final-top gds-top` | release 2.0's routed top, with the partition |
+| `make final-top gds-top` | release 2.1's routed top (release 2.0's layouts), with the partition |
 | `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
 | `make help` | every target |
 
@@ -85,3 +89,4 @@ Release 1.2 was built as an ECO on release 1.1's routed top, and its commit stil
 | 1.1 | dc9ca7d | yes |
 | 1.2 | 7b02b0a (records up to c36f975) | yes |
 | 2.0 | a420f5b (records and documents after it) | no: power goals and mutant scores open |
+| 2.1 | 7d79984 (records and documents after it) | no: release 2.0's power goals |
