@@ -13,7 +13,9 @@ set_thread_count $threads
 # The first Liberty file sets the units, so the standard cells come first and macro views last.
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 if {$level eq "ec_pair"} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner.lib
+  foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_64x32_c2} {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+  }
 } else {
   set pair_view $::env(PAIR_VIEW)
   if {[file exists $pair_view]} {
