@@ -13,7 +13,12 @@ export PDK_ROOT FLOW_HOME THREADS
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+# TABLE MACROS
+# Each table is a bank of 256 words and a bank of 64 words. The second list
+# holds the behavioural cores that their simulation models instantiate.
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_64x32_c2
+SRAM_CORES := RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_2P_core_behavioral_ideal
+SRAM_LIB_SLOW = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 WIRE_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -75,7 +80,7 @@ KIT_CELLS = $(sort $(shell grep -ohE '\b(sg13g2|RM_IHPSG13)_\w+' $(RTL_ALL)))
 
 $(BUILD)/lint/kit_cells.v: $(RTL_ALL) scripts/kit_stubs.py
 	@mkdir -p $(@D)
-	python3 scripts/kit_stubs.py --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) -o $@ $(KIT_CELLS)
+	python3 scripts/kit_stubs.py --lib $(CELL_LIB_SLOW) $(addprefix --lib ,$(SRAM_LIB_SLOW)) -o $@ $(KIT_CELLS)
 
 .PHONY: lint
 lint: $(BUILD)/lint/kit_cells.v ## read and elaborate the whole RTL under the chip rules

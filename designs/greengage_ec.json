@@ -87,7 +87,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ec_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_64x32_c2",
     "ec_pair"
   ],
   "platform": "ihp-sg13g2",

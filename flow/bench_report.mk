@@ -5,7 +5,7 @@ SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/bench_report
 BENCH_REPORT_BUILD ?= $(or $(BUILD),build)
 BENCH_REPORT_DIR = $(BENCH_REPORT_BUILD)/bench_report
 BENCH_REPORT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-BENCH_REPORT_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+BENCH_REPORT_SRAM ?= $(SRAMS)
 BENCH_REPORT_DESIGN = designs/greengage_ec.json
 BENCH_REPORT_DOC = doc/stop_restart_reset_bench.rst
 
@@ -25,8 +25,7 @@ $(BENCH_REPORT_DIR)/cells_from_liberty.v: $(BENCH_REPORT_KIT)/sg13g2_stdcell/lib
 
 $(BENCH_REPORT_DIR)/files.f: $(BENCH_REPORT_DIR)/cells_from_liberty.v $(BENCH_REPORT_DESIGN)
 	{ realpath $< tests/models/clock_gates.v \
-	    $(BENCH_REPORT_KIT)/sg13g2_sram/verilog/$(BENCH_REPORT_SRAM).v \
-	    $(BENCH_REPORT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	    $(foreach sram,$(BENCH_REPORT_SRAM) $(SRAM_CORES),$(BENCH_REPORT_KIT)/sg13g2_sram/verilog/$(sram).v); \
 	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"], sep="\n")' $(BENCH_REPORT_DESIGN) | xargs realpath; } > $@
 
 # RUNS

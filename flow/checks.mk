@@ -5,15 +5,14 @@ SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/checks.mk)
 CHECKS_BUILD ?= $(or $(BUILD),build)
 CHECKS_DIR   ?= $(CHECKS_BUILD)/checks
 CHECKS_KIT   ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-CHECKS_SRAM  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+CHECKS_SRAM  ?= $(SRAMS)
 CHECKS_RTL   ?= $(or $(RTL_ALL),rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # Cell functions come from the typical Liberty, and the SRAM's from its
 # behavioural model, which FUNCTIONAL selects.
 CHECKS_MODELS = \
   --liberty $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --sram-model $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_SRAM).v \
-  --sram-model $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $(foreach sram,$(CHECKS_SRAM) $(SRAM_CORES),--sram-model $(CHECKS_KIT)/sg13g2_sram/verilog/$(sram).v)
 
 # NETLISTS
 # Before routing, the shift check writes its netlists from the placed DEFs instead.
@@ -23,10 +22,10 @@ CHECKS_TOP_V  = $(CHECKS_TOP_DIR)/final.v
 CHECKS_PLACED = \
   --lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   --lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  --lef $(CHECKS_KIT)/sg13g2_sram/lef/$(CHECKS_SRAM).lef
+  $(foreach sram,$(CHECKS_SRAM),--lef $(CHECKS_KIT)/sg13g2_sram/lef/$(sram).lef)
 
 SCAN_SHIFT = python3 scripts/scan_shift.py $(CHECKS_MODELS) \
-  --macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_typ_1p20V_25C.lib $(CHECKS_PLACED) --sim "$(SIM)"
+  $(foreach sram,$(CHECKS_SRAM),--macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) $(CHECKS_PLACED) --sim "$(SIM)"
 SCAN_SHIFT_PAIR = $(SCAN_SHIFT) --level ec_pair \
   --netlist $(CHECKS_PAIR_V) --placed-def $(CHECKS_BUILD)/ec_pair/2_place.def
 SCAN_SHIFT_TOP = $(SCAN_SHIFT) --level greengage_ec \

@@ -4,7 +4,7 @@ FIG_BUILD ?= $(or $(BUILD),build)
 FIG_DIR ?= $(FIG_BUILD)/figures
 FIG_SIGNOFF ?= build/signoff
 FIG_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-FIG_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+FIG_SRAM ?= $(SRAMS)
 FIG_THREADS ?= $(or $(THREADS),2)
 
 STA ?= sta
@@ -20,11 +20,11 @@ FIG_TOP_CROSSINGS ?= $(FIG_SIGNOFF)/greengage_ec/crossings/crossings.tsv
 # slow, and it read the partition's setup 0.2 to 0.35 ns short of sign-off.
 FIG_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 FIG_LIBS_slow = $(FIG_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(FIG_KIT)/sg13g2_sram/lib/$(FIG_SRAM)_slow_1p08V_125C.lib
+  $(foreach sram,$(FIG_SRAM),$(FIG_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 FIG_LIBS_fast = $(FIG_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(FIG_KIT)/sg13g2_sram/lib/$(FIG_SRAM)_fast_1p32V_m55C.lib
+  $(foreach sram,$(FIG_SRAM),$(FIG_KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 FIG_LIBS_typ = $(FIG_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(FIG_KIT)/sg13g2_sram/lib/$(FIG_SRAM)_typ_1p20V_25C.lib
+  $(foreach sram,$(FIG_SRAM),$(FIG_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
 # INPUTS BY LEVEL
 # $(call FIG_INPUTS_level,corner) and $(call FIG_SDC_level,mode)

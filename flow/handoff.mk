@@ -76,7 +76,7 @@ handoff-bad: ## the manifest must reject a hand-off with a missing file and one 
 # match its manifest, and every Liberty, netlist, SPEF, SDC and Tcl file in it
 # must have been read by some session.
 HANDOFF_KIT = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-HANDOFF_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+HANDOFF_SRAM = $(SRAMS)
 HANDOFF_CHECK_DIR = $(HANDOFF_BUILD)/handoff_check
 HANDOFF_CHECK_BAD_DIR = $(HANDOFF_BUILD)/handoff_check_bad
 HANDOFF_CONDITIONS_slow = slow_1p08V_125C
@@ -86,7 +86,7 @@ HANDOFF_SRAM_CONDITIONS_slow = slow_1p08V_125C
 HANDOFF_SRAM_CONDITIONS_fast = fast_1p32V_m55C
 HANDOFF_SRAM_CONDITIONS_typ = typ_1p20V_25C
 handoff_cell_lib = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_CONDITIONS_$(1)).lib
-handoff_libs_ec_pair = $(call handoff_cell_lib,$(2)) $(HANDOFF_KIT)/sg13g2_sram/lib/$(HANDOFF_SRAM)_$(HANDOFF_SRAM_CONDITIONS_$(2)).lib
+handoff_libs_ec_pair = $(call handoff_cell_lib,$(2)) $(foreach sram,$(HANDOFF_SRAM),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_CONDITIONS_$(2)).lib)
 handoff_libs_greengage_ec = $(call handoff_cell_lib,$(2)) $(abspath $(1))/ec_pair/ec_pair_$(2).lib
 HANDOFF_MISSING = No such file|couldn.t (read|open)|cannot open|can.t open|does not exist|invalid command name|unknown command
 HANDOFF_READ_KINDS = *.lib *.v *.spef *.sdc *.tcl

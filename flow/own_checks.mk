@@ -3,7 +3,7 @@
 OWN_BUILD ?= $(or $(BUILD),build)
 OWN_DIR ?= $(OWN_BUILD)/own_checks
 OWN_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-OWN_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+OWN_SRAM ?= $(SRAMS)
 OWN_THREADS ?= $(or $(THREADS),4)
 
 STA ?= sta
@@ -16,9 +16,9 @@ OWN_TOP_DIR = $(OWN_BUILD)/greengage_ec
 # The cells' Liberty is the platform's copy, as in the layout and sign-off.
 OWN_CELL_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
 OWN_LIBS_slow = $(OWN_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_slow_1p08V_125C.lib
+  $(foreach sram,$(OWN_SRAM),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 OWN_LIBS_fast = $(OWN_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(OWN_KIT)/sg13g2_sram/lib/$(OWN_SRAM)_fast_1p32V_m55C.lib
+  $(foreach sram,$(OWN_SRAM),$(OWN_KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # FLAT TIMING
 # One session a mode and corner, so that each reads only its own Liberty.
@@ -109,7 +109,7 @@ tm2-spacing-bad: ## the spacing check must reject two wide lines 3 um apart over
 UTILIZATION = python3 scripts/utilization.py \
   --lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   --lef $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  --lef $(OWN_KIT)/sg13g2_sram/lef/$(OWN_SRAM).lef \
+  $(foreach sram,$(OWN_SRAM),--lef $(OWN_KIT)/sg13g2_sram/lef/$(sram).lef) \
   --lef $(OWN_PAIR_DIR)/views/ec_pair.lef
 
 .PHONY: utilization utilization-bad

@@ -4,7 +4,7 @@
 PICTURE_BUILD ?= $(or $(BUILD),build)
 PICTURE_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 PICTURE_LEFS = --lef $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  --lef $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  $(foreach sram,$(SRAMS),--lef $(PICTURE_KIT)/sg13g2_sram/lef/$(sram).lef)
 
 .PHONY: pictures
 pictures: ## layout pictures of both levels, the README's small one and the partition's placement density, into doc/images

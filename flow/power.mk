@@ -6,7 +6,7 @@ POWER_BUILD ?= $(or $(BUILD),build)
 POWER_DIR = $(POWER_BUILD)/power
 POWER_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 POWER_CELL_LIB ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_SRAM_LIB ?= $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SRAM_LIB ?= $(foreach sram,$(SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
 # Sign-off's power runs, by level: their folder and the final netlist
 POWER_RUN_ec_pair ?= $(POWER_BUILD)/signoff/ec_pair
@@ -15,7 +15,7 @@ POWER_NETLIST_ec_pair ?= $(POWER_BUILD)/ec_pair/final.v
 POWER_NETLIST_greengage_ec ?= $(POWER_BUILD)/greengage_ec/final.v
 POWER_LABEL ?= this build
 
-BREAKDOWN = python3 scripts/power_breakdown.py --lib $(POWER_CELL_LIB) --lib $(POWER_SRAM_LIB)
+BREAKDOWN = python3 scripts/power_breakdown.py --lib $(POWER_CELL_LIB) $(addprefix --lib ,$(POWER_SRAM_LIB))
 
 # power_breakdown: level
 define power_breakdown
@@ -54,8 +54,7 @@ $(LOAD_DIR)/cells_from_liberty.v: $(POWER_CELL_LIB)
 
 $(LOAD_DIR)/files.f: $(LOAD_DIR)/cells_from_liberty.v designs/greengage_ec.json FORCE
 	{ realpath $< tests/models/clock_gates.v \
-	    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	    $(foreach sram,$(SRAMS) $(SRAM_CORES),$(POWER_KIT)/sg13g2_sram/verilog/$(sram).v); \
 	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"], sep="\n")' designs/greengage_ec.json | xargs realpath; \
 	  realpath tests/power/load_monitor.sv; } > $@
 

@@ -4,7 +4,7 @@ SIM ?= $(error SIM is not set, include tools/tools.mk ahead of flow/scan_clock.m
 
 SCAN_CLOCK_BUILD ?= $(or $(BUILD),build)
 SCAN_CLOCK_KIT   ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-SCAN_CLOCK_SRAM  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SCAN_CLOCK_SRAM  ?= $(SRAMS)
 
 # Seconds for one latency run, which takes about one on the RTL. A run that
 # is stopped fails both targets.
@@ -12,8 +12,7 @@ SCAN_CLOCK_TIMEOUT ?= 300
 
 SCAN_CLOCK = python3 scripts/scan_clock.py --design designs/greengage_ec.json --test latency \
   --liberty $(SCAN_CLOCK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --sram-model $(SCAN_CLOCK_KIT)/sg13g2_sram/verilog/$(SCAN_CLOCK_SRAM).v \
-  --sram-model $(SCAN_CLOCK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SCAN_CLOCK_SRAM) $(SRAM_CORES),--sram-model $(SCAN_CLOCK_KIT)/sg13g2_sram/verilog/$(sram).v) \
   --sim "$(SIM)" --timeout $(SCAN_CLOCK_TIMEOUT)
 
 .PHONY: scan-clock-rtl scan-clock-bad

@@ -29,7 +29,7 @@ define skip_test_run
 	  changed=$$(diff $(SKIP_TEST_FILE_$(1)) $$work/src/$(notdir $(SKIP_TEST_FILE_$(1))) | grep -c '^>'); \
 	  echo "$(1): the copy differs on $$changed lines"; test $$changed -eq 1) && \
 	{ timeout $(SKIP_TEST_TIMEOUT) $(SIM) --timescale 1ns/1ps +define+FUNCTIONAL tests/models/clock_gates.v \
-	    $(SKIP_TEST_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SKIP_TEST_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(foreach sram,$(SRAMS) $(SRAM_CORES),$(SKIP_TEST_SRAM)/$(sram).v) \
 	    $(addprefix $$work/src/,$(notdir $(SKIP_TEST_RTL))) tests/unit/write_skip_tb.sv --top write_skip_tb > $$work/run.log 2>&1; \
 	  code=$$?; }; \
 	grep -E 'skipping again|SKIP |UNIT|Error|ERROR' $$work/run.log | head -40 | sed 's/^/$(1): /'; \

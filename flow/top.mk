@@ -222,11 +222,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 TOP_PAIR_FINAL_NETLIST ?= $(or $(BUILD),build)/ec_pair/final.v
 TOP_PAIR_SPEF_STEM ?= $(or $(BUILD),build)/ec_pair/views/ec_pair
 TOP_SRAM_LIB_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-TOP_SRAM_LIB ?= $(TOP_SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-TOP_SRAM_LIB_FAST ?= $(TOP_SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_SRAM_LIB ?= $(foreach sram,$(SRAMS),$(TOP_SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+TOP_SRAM_LIB_FAST ?= $(foreach sram,$(SRAMS),$(TOP_SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 
 clock-report-top: $(TOP_DIR)/final.odb ## insertion and skew of clk_sym over every register of the block
 	$(call top_run,7_clock_report,flow/top/clock_report.tcl,$(TOP_CORNER_ENV) \
 	  PAIR_FINAL_NETLIST=$(TOP_PAIR_FINAL_NETLIST) PAIR_SPEF_SLOW=$(TOP_PAIR_SPEF_STEM)_slow.spef \
-	  PAIR_SPEF_FAST=$(TOP_PAIR_SPEF_STEM)_fast.spef SRAM_LIB=$(TOP_SRAM_LIB) SRAM_LIB_FAST=$(TOP_SRAM_LIB_FAST))
+	  PAIR_SPEF_FAST=$(TOP_PAIR_SPEF_STEM)_fast.spef SRAM_LIB='$(TOP_SRAM_LIB)' SRAM_LIB_FAST='$(TOP_SRAM_LIB_FAST)')
 	@cat $(TOP_DIR)/reports/clock_report.rpt

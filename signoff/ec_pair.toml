@@ -89,7 +89,10 @@ load_ff = 10
 
 # MACROS
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_64x32_c2"
 
 # SCAN
 [[inserted]]

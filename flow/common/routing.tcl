@@ -57,3 +57,4 @@ proc repair_routed_hold {rules stem margin route_args} {
   detailed_route {*}$route_args
   return $touched
 }
+

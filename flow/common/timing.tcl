@@ -49,18 +49,25 @@ proc summary_line {label summary} {
   return [format "%-34s %8.3f %10.3f %6d of %d" $label $worst $total $failing $count]
 }
 
-# Endpoints are split into the macro read (B_DOUT into its capture register),
-# the macros' own inputs and the rest of the logic. The read needs its
-# macro's clock early by the worst read slack, and the inputs pay for that.
+# Endpoints are split into the macro read (B_DOUT through the bank select
+# into its capture register), the macros' own inputs and the rest of the
+# logic. The read needs its macro's clock early by the worst read slack, and
+# the inputs pay for that.
 proc report_block_setup {path title macros} {
   set read_ends {}
   foreach macro $macros {
-    foreach net [get_nets -quiet -of_objects [get_pins -quiet $macro/B_DOUT*]] {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend read_ends [get_full_name $pin]
+    set outputs [get_pins -quiet $macro/B_DOUT*]
+    if {![llength $outputs]} {
+      continue
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      if {[$pin is_top_level_port] || [lindex [split [get_full_name $pin] /] 0] in $macros} {
+        continue
       }
+      lappend read_ends [get_full_name $pin]
     }
   }
+  set read_ends [lsort -unique $read_ends]
   set read_set [dict create]
   foreach name $read_ends {
     dict set read_set $name 1

@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # AREA
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# Each table is a stack of two banks of one width: 256 words inner, next to
+# the logic, and 64 words outer, on the partition's edge.
+set inner_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set outer_master RM_IHPSG13_2P_64x32_c2
 set cell_area 0.0
 set scan_area 0.0
 set cell_count 0
@@ -36,10 +39,19 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-set sram [$db findMaster $sram_master]
-set macro_width [microns [$sram getWidth]]
-set macro_height [microns [$sram getHeight]]
-set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set inner [$db findMaster $inner_master]
+set outer [$db findMaster $outer_master]
+set macro_width [microns [$inner getWidth]]
+if {abs([microns [$outer getWidth]] - $macro_width) > 1e-6} {
+  error "the banks of a stack differ in width: $macro_width and [microns [$outer getWidth]] um"
+}
+set inner_height [microns [$inner getHeight]]
+set outer_height [microns [$outer getHeight]]
+set macro_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 
 # OUTLINE
 # The cells are counted with their scan twins, since the swap below grows
@@ -58,16 +70,37 @@ set height_guess [expr {(-$offset + sqrt($offset * $offset + 4 * $die_aspect * $
 set height_guess [snap_near $height_guess $row_height]
 set width [snap_near [expr {$die_aspect * $height_guess + $offset}] $site_width]
 
-# Two macros side by side on the north edge, with a gap between them and a
-# strip of rows east of the second. Rows stop 12 um short of the pin edges,
-# which leaves about 28 Metal3 tracks for the 380 pins of each macro to turn
-# into the logic.
-set macro_gap 5.0
-set east_strip 40.0
+# Two stacks side by side on the north edge, with a corridor west of the
+# first, a corridor between them and a strip of rows east of the second; the
+# third stack stands at the south-west corner. In a stack the outer bank's
+# pins face the inner bank's back across a pin channel. No layer crosses a
+# macro from north to south (the macros block Metal1 to Metal4, Metal5 runs
+# east-west), so the outer bank's nets run along the channel on Metal3 and
+# Metal5 and turn to the logic at its ends: in the west corridor and the
+# corridor between the north stacks, in the east strip, and at the south-west
+# stack's east end. The channel holds two rows against the inner bank's back
+# for repeaters, ties and clock buffers; the rest of it is kept free of cells
+# for the outer bank's about 82 live pins. Rows stop 12 um short of the inner
+# bank's pin edge, about 28 Metal3 tracks for its pins to turn into the logic.
+# The trial global route (runs/trial_route.rst) set the widths: all of the
+# south-west stack's outer nets leave its channel at the east end, which
+# takes 34 um, and the north corridor carries half of both north stacks'.
+set channel 24.0
+set south_channel 34.0
+set channel_rows 2
+set west_corridor 12.0
+set north_corridor 33.0
+set east_strip 32.0
 set halo_side 5.0
 set halo_pins 12.0
-set min_width [snap_up [expr {2 * $macro_width + $macro_gap + $east_strip}] $site_width]
-set min_height [snap_up [expr {2 * ($macro_height + $halo_pins) + 14}] $row_height]
+# Release 1.2's pins start 696.38 um from the die's west edge, under the
+# east end of the south-west stack, so that stack stands one row up and the
+# lane below it, kept free of cells, takes those pins east.
+set south_lane $row_height
+set stack_height [expr {$outer_height + $channel + $inner_height}]
+set south_stack_height [expr {$outer_height + $south_channel + $inner_height}]
+set min_width [snap_up [expr {$west_corridor + 2 * $macro_width + $north_corridor + $east_strip}] $site_width]
+set min_height [snap_up [expr {$stack_height + $south_stack_height + 2 * $halo_pins + $south_lane + 14}] $row_height]
 set width [expr {max($width, $min_width)}]
 set height [snap_up [expr {$core_area / $width}] $row_height]
 set derived_width $width
@@ -102,7 +135,15 @@ set core_top [expr {$margin_y + $height}]
 
 set derivation [join [list \
   [format "cells       %d, %.0f um2 in the netlist, %.0f um2 with scan flops" $cell_count $cell_area $scan_area] \
-  [format "macros      %d x %.2f x %.2f = %.0f um2" [llength $macros] $macro_width $macro_height $macro_area] \
+  [format "macros      3 x (%.2f x %.2f + %.2f x %.2f) = %.0f um2 (%d macros)" $macro_width $inner_height \
+    $macro_width $outer_height $macro_area [llength $macros]] \
+  [format "stack       %.2f + %.2f channel + %.2f = %.2f um, %.2f um with the pin halo (north)" \
+    $outer_height $channel $inner_height $stack_height [expr {$stack_height + $halo_pins}]] \
+  [format "stack       %.2f lane + %.2f + %.2f channel + %.2f = %.2f um, %.2f um with the pin halo (south-west)" \
+    $south_lane $outer_height $south_channel $inner_height [expr {$south_lane + $south_stack_height}] \
+    [expr {$south_lane + $south_stack_height + $halo_pins}]] \
+  [format "north edge  %.2f corridor + 2 x %.2f + %.2f corridor + %.2f strip = %.2f um" \
+    $west_corridor $macro_width $north_corridor $east_strip $min_width] \
   [format "core area   (%.0f x %.2f + %.0f) / %.2f = %.0f um2" $scan_area $growth $macro_area $utilization $core_area] \
   [format "width       %.2f x %.2f + %.2f for a 3:2 die with a %.2f um channel and a %.2f um strip: %.2f um (%d sites)" \
     $die_aspect $height_guess $offset $plan_channel_width $strip_height $derived_width \
@@ -123,42 +164,92 @@ make_kit_tracks
 
 # MACROS
 # Echo sits north-east, nearest the estimate pins. The two NEXT tables stand
-# west, one above the other with their pin edges facing, so that their halves
-# of each NEXT sum meet between them.
+# west, one above the other with their inner banks' pin edges facing, so that
+# their halves of each NEXT sum meet between them. North stacks are R0: both
+# banks' pins face south. The south-west stack is MX: both face north.
 set tables {
   echo      *u_table_echo*      north_east
   next_low  *u_table_next_low*  south_west
   next_high *u_table_next_high* north_west
 }
-set macro_x(north_west) $core_left
-set macro_y(north_west) [expr {$core_top - $macro_height}]
-set macro_orient(north_west) R0
-set macro_x(north_east) [snap_up [expr {$core_left + $macro_width + $macro_gap}] $site_width]
-set macro_y(north_east) [expr {$core_top - $macro_height}]
-set macro_orient(north_east) R0
-set macro_x(south_west) $core_left
-set macro_y(south_west) $core_bottom
-set macro_orient(south_west) MX
+set stack_x(north_west) [expr {$core_left + $west_corridor}]
+set stack_x(north_east) [snap_up [expr {$stack_x(north_west) + $macro_width + $north_corridor}] $site_width]
+set stack_x(south_west) $core_left
+foreach slot {north_west north_east} {
+  set outer_y($slot) [expr {$core_top - $outer_height}]
+  set inner_y($slot) [expr {$outer_y($slot) - $channel - $inner_height}]
+  set stack_orient($slot) R0
+}
+set outer_y(south_west) [expr {$core_bottom + $south_lane}]
+set inner_y(south_west) [expr {$outer_y(south_west) + $outer_height + $south_channel}]
+set stack_orient(south_west) MX
 
-foreach {table pattern slot} $tables {
+proc find_bank {macros master pattern} {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $sram_master && [string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "table $table: [llength $found] macros match $pattern"
+    error "[llength $found] macros of $master match $pattern"
   }
-  set inst [lindex $found 0]
-  place_macro -macro_name [$inst getName] -location [list $macro_x($slot) $macro_y($slot)] \
-    -orientation $macro_orient($slot) -exact
-  $inst setPlacementStatus FIRM
-  puts [format "macro %-9s %-34s %s at (%.2f %.2f)" $table [$inst getName] $macro_orient($slot) \
-    $macro_x($slot) $macro_y($slot)]
+  return [lindex $found 0]
 }
 
-cut_rows -halo_width_x $halo_side -halo_width_y $halo_pins -row_min_width 14
+set stacks {}
+foreach {table pattern slot} $tables {
+  foreach {bank master y} [list inner $inner_master $inner_y($slot) outer $outer_master $outer_y($slot)] {
+    set inst [find_bank $macros $master $pattern]
+    place_macro -macro_name [$inst getName] -location [list $stack_x($slot) $y] \
+      -orientation $stack_orient($slot) -exact
+    $inst setPlacementStatus FIRM
+    set line [format "macro %-9s %-5s %-32s %s at (%.2f %.2f)" $table $bank [$inst getName] \
+      $stack_orient($slot) $stack_x($slot) $y]
+    puts $line
+    append derivation "\n$line"
+  }
+  lappend stacks $slot
+}
+
+cut_rows -halo_width_x $halo_side -halo_width_y 0 -row_min_width 14
+
+# KEEP-OUTS
+# Rows are cut with no halo above and below the macros, and hard placement
+# blockages then take the inner banks' pin halos, each channel but its rows
+# against the inner bank's back, and both corridors. The channel's rows lie
+# on the core's row grid.
+proc keep_out {name x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set line [format "keep-out    %-24s (%.2f %.2f) to (%.2f %.2f), %.2f x %.2f um" $name $x0 $y0 $x1 $y1 \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  puts $line
+  return $line
+}
+foreach slot $stacks {
+  set x0 $stack_x($slot)
+  set x1 [expr {$x0 + $macro_width}]
+  if {$stack_orient($slot) eq "R0"} {
+    set back [expr {$inner_y($slot) + $inner_height}]
+    set rows_top [expr {$core_bottom + [snap_up [expr {$back - $core_bottom}] $row_height] + $channel_rows * $row_height}]
+    append derivation "\n" [keep_out "$slot channel" $x0 $rows_top $x1 $outer_y($slot)]
+    append derivation "\n" [keep_out "$slot pin halo" $x0 [expr {$inner_y($slot) - $halo_pins}] $x1 $inner_y($slot)]
+  } else {
+    set back $inner_y($slot)
+    set rows_bottom [expr {$core_bottom + floor(($back - $core_bottom) / $row_height + 1e-9) * $row_height - $channel_rows * $row_height}]
+    set outer_top [expr {$outer_y($slot) + $outer_height}]
+    append derivation "\n" [keep_out "$slot channel" $x0 $outer_top $x1 $rows_bottom]
+    set inner_top [expr {$inner_y($slot) + $inner_height}]
+    append derivation "\n" [keep_out "$slot pin halo" $x0 $inner_top $x1 [expr {$inner_top + $halo_pins}]]
+  }
+}
+set corridor_bottom [expr {$inner_y(north_west) - $halo_pins}]
+append derivation "\n" [keep_out "south-west lane" $core_left $core_bottom \
+  [expr {$stack_x(south_west) + $macro_width}] $outer_y(south_west)]
+append derivation "\n" [keep_out "west corridor" $core_left $corridor_bottom $stack_x(north_west) $core_top]
+append derivation "\n" [keep_out "north corridor" [expr {$stack_x(north_west) + $macro_width}] $corridor_bottom \
+  $stack_x(north_east) $core_top]
 
 # PINS
 # Every signal pin, clk included, stays at its release 1.2 shape, so that
@@ -205,10 +296,46 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The periphery's VDD! pins reach only 47 um in from the pin edge, so the
 # macro straps repeat every 20 um to cross them at least twice.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+# The 64-word bank's VDDARRAY! band is 21.46 um tall, so its straps are set
+# from the band's placed pin shapes: one runs along the band's middle, and the
+# others every 20 um from it, which also cross VDD! and VSS!.
+define_pdn_grid -name sram -macro -cells $inner_master -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+proc pin_band {inst pin} {
+  set ylo ""
+  set yhi ""
+  foreach shape [[$inst findITerm $pin] getGeometries] {
+    set box [lindex $shape 1]
+    if {$ylo eq "" || [$box yMin] < $ylo} { set ylo [$box yMin] }
+    if {$yhi eq "" || [$box yMax] > $yhi} { set yhi [$box yMax] }
+  }
+  if {$ylo eq ""} {
+    error "[$inst getName] has no shapes on $pin"
+  }
+  return [list [microns $ylo] [microns $yhi]]
+}
+set strap_width 2.0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $outer_master} {
+    continue
+  }
+  lassign [pin_band $inst VDDARRAY!] band_lo band_hi
+  set inst_lo [microns [[$inst getBBox] yMin]]
+  set middle [expr {($band_lo + $band_hi) / 2.0 - $inst_lo}]
+  set offset [expr {fmod($middle - $strap_width / 2.0, 20.0)}]
+  set name "sram_[string map {. _} [$inst getName]]"
+  define_pdn_grid -name $name -macro -instances [$inst getName] -voltage_domains CORE -grid_over_boundary
+  add_pdn_stripe -grid $name -layer Metal5 -width $strap_width -pitch 20.0 -offset $offset
+  add_pdn_connect -grid $name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+  set line [format "strap       %s: VDDARRAY! at y %.2f to %.2f, Metal5 straps from %.2f um above the macro's edge" \
+    [$inst getName] $band_lo $band_hi $offset]
+  puts $line
+  append derivation "\n$line"
+}
 pdngen
 
 # SAVE

@@ -23,10 +23,13 @@ read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC) $::env(PAIR_CAPTURE_SDC
 # pins and belongs to the top above it.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries most pin access, so the global router leaves it two thirds
-# empty, which keeps the detailed router's work on it short.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal2 carries most pin access, so the global router leaves part of it
+# empty, which keeps the detailed router's work on it short. With the banked
+# tables the outer banks' nets turn to the logic in corridors on Metal2 and
+# Metal4, so Metal2 and Metal3 are held back by 0.4 (release 2.1: 0.65 and
+# 0.5), which the trial global route needs for no overflow.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL ROUTE

@@ -17,8 +17,12 @@ define_corners slow fast
 read_liberty -corner slow $::env(CELL_LIB)
 read_liberty -corner fast $::env(CELL_LIB_FAST)
 if {$flat} {
-  read_liberty -corner slow $::env(SRAM_LIB)
-  read_liberty -corner fast $::env(SRAM_LIB_FAST)
+  foreach lib $::env(SRAM_LIB) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(SRAM_LIB_FAST) {
+    read_liberty -corner fast $lib
+  }
   read_verilog $pair_netlist
 } else {
   read_liberty -corner slow $::env(PAIR_LIB)
