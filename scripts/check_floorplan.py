@@ -2,13 +2,28 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 PAIR_GRID_X = 0.48
 PAIR_GRID_Y = 3.78
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+INNER_BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+OUTER_BANK = "RM_IHPSG13_2P_64x32_c2"
+BANKS = {"inner": ("u_bank_low", INNER_BANK), "outer": ("u_bank_high", OUTER_BANK)}
+STACKS = {                        # slot, orientation of both banks, pin channel in um
+    "echo": ("north-east", "N", 24.0),
+    "next_high": ("north-west", "N", 24.0),
+    "next_low": ("south-west", "FS", 34.0),
+}
+CHANNEL_ROWS = 2
+WEST_CORRIDOR = 12.0
+NORTH_CORRIDOR = 33.0
+PIN_HALO = 12.0
+SOUTH_LANE = PAIR_GRID_Y
+WIDTH_TOLERANCE = 0.5             # um, on channels and corridors
+PLACE_TOLERANCE = 0.01            # um, on edges and alignment
 UTILIZATION = (0.55, 0.72)        # placed, before the tree and repair add their share of the 66%
 CHANNEL_MAX_UM = 30.0
 ASPECT = 1.5
@@ -42,18 +57,120 @@ class Failures:
             print(f"FAIL  {text}")
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+class Library:
+    def __init__(self):
+        self.sizes = {}
+        self.blocks = set()
+        self.pin_edges = {}          # edge of a block's signal pins in R0
+
+
+def read_lefs(paths):
+    library = Library()
     for path in paths:
-        name = None
+        name = pin = None
+        use = "SIGNAL"
+        bottoms, tops = [], []
         with open(path, errors="replace") as handle:
             for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
-    return sizes
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    name, pin, bottoms, tops = words[1], None, [], []
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                    library.sizes[name] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None and words[1:2] == ["BLOCK"]:
+                    library.blocks.add(name)
+                elif words[0] == "PIN" and len(words) >= 2:
+                    pin, use = words[1], "SIGNAL"
+                elif words[0] == "USE" and pin:
+                    use = words[1]
+                elif words[0] == "RECT" and pin and use in ("SIGNAL", "CLOCK"):
+                    y0, y1 = float(words[-3]), float(words[-1])
+                    bottoms.append(min(y0, y1))
+                    tops.append(max(y0, y1))
+                elif words[0] == "OBS":
+                    pin = None
+                elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) >= 2 and words[1] == name:
+                    height = library.sizes.get(name, (0.0, 0.0))[1]
+                    edge = "mixed"
+                    if tops and max(tops) <= 1.0:
+                        edge = "south"
+                    elif bottoms and min(bottoms) >= height - 1.0:
+                        edge = "north"
+                    library.pin_edges[name] = edge
+                    name = None
+    return library
+
+
+# Orientations that keep a block upright; a rotated one leaves its pins sideways.
+FLIPS = {"N": {}, "S": {"south": "north", "north": "south"}, "FN": {}, "FS": {"south": "north", "north": "south"}}
+
+
+def placed_pin_edge(library, master, orient):
+    edge = library.pin_edges.get(master, "mixed")
+    if orient not in FLIPS:
+        return "sideways"
+    return FLIPS[orient].get(edge, edge)
+
+
+def read_rows_and_keep_outs(path):
+    text = open(path, errors="replace").read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        height = PAIR_GRID_Y if count_y == 1 else count_y * step_y / units
+        rows.append((x / units, y / units, (x + count_x * step_x) / units, y / units + height))
+
+    keep_outs = []
+    soft = 0
+    unread = []
+    section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        if not re.match(r"\s*-\s+PLACEMENT\b", entry):
+            continue
+        if re.search(r"\+\s+(SOFT|PARTIAL)\b", entry):
+            soft += 1
+            continue
+        rects = re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not rects or re.search(r"\bPOLYGON\b", entry):
+            unread.append(" ".join(entry.split()))
+        for rect in rects:
+            x0, y0, x1, y1 = (int(value) / units for value in rect)
+            keep_outs.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return rows, keep_outs, soft, unread
+
+
+def overlap(first, second):
+    return (max(0.0, min(first[2], second[2]) - max(first[0], second[0]))
+            * max(0.0, min(first[3], second[3]) - max(first[1], second[1])))
+
+
+def uncovered(region, rects):
+    x0, y0, x1, y1 = region
+    if x1 <= x0 or y1 <= y0:
+        return 0.0
+    clipped = [(max(r[0], x0), max(r[1], y0), min(r[2], x1), min(r[3], y1)) for r in rects]
+    clipped = [r for r in clipped if r[2] > r[0] and r[3] > r[1]]
+    xs = sorted({x0, x1, *(r[0] for r in clipped), *(r[2] for r in clipped)})
+    ys = sorted({y0, y1, *(r[1] for r in clipped), *(r[3] for r in clipped)})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in clipped):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def box_text(box):
+    return f"({box[0]:.2f} {box[1]:.2f}) to ({box[2]:.2f} {box[3]:.2f})"
 
 
 def read_def(path):
@@ -194,26 +311,176 @@ def trace_chains(components, nets, count, failures, used=()):
                    f"{len(spares)} spare flops apart{taken})")
 
 
-def check_pair(args, die, components, pins, nets, sizes, failures):
+def check_pair(args, die, components, pins, nets, library, failures):
+    sizes = library.sizes
     xlo, ylo, xhi, yhi = die
     width, height = xhi - xlo, yhi - ylo
     failures.check(on_grid(width, PAIR_GRID_X) and on_grid(height, PAIR_GRID_Y),
                    f"outline {width:.2f} x {height:.2f} um lies on the {PAIR_GRID_X} x {PAIR_GRID_Y} um grids")
 
-    macros = {name: location for name, (master, location) in components.items() if master == SRAM}
-    failures.check(len(macros) == 3, f"three table macros ({len(macros)})")
-    macro_w, macro_h = sizes[SRAM]
-    north = [name for name, (x, y, orient) in macros.items() if orient == "N" and abs(y + macro_h - yhi) < args.edge_um]
-    corner = [name for name, (x, y, orient) in macros.items() if orient == "FS" and abs(x - xlo) < args.edge_um and abs(y - ylo) < args.edge_um]
-    failures.check(len(north) == 2, f"two macros stand on the north edge in R0 with pins facing south ({len(north)})")
-    failures.check(len(corner) == 1, f"one macro stands at the south-west corner mirrored (MX) with pins facing north ({len(corner)})")
+    rows, blockages, soft, unread = read_rows_and_keep_outs(args.def_file)
+    core = tuple(die)
+    if rows:
+        core = (min(row[0] for row in rows), min(row[1] for row in rows),
+                max(row[2] for row in rows), max(row[3] for row in rows))
+    failures.check(bool(rows), f"core {box_text(core)} from {len(rows)} rows")
+    failures.check(bool(blockages) and not unread, f"BLOCKAGES hold {len(blockages)} hard placement rectangles "
+                   f"({soft} soft or partial apart, {len(unread)} unread: {unread[:2]})")
 
-    corner_east = max((x + macro_w for name, (x, y, orient) in macros.items() if name in corner), default=xlo)
-    wrong = [name for name, (x, y, layer) in pins.items() if side_of(die, x, y) != "south" or x < corner_east]
-    failures.check(not wrong, f"every pin is on the south edge east of the corner macro ({len(wrong)} elsewhere: {wrong[:4]})")
+    # BANKS
+    macros = {name: location for name, (master, location) in components.items() if master in library.blocks}
+    counts = {}
+    for name in macros:
+        counts[components[name][0]] = counts.get(components[name][0], 0) + 1
+    failures.check(len(macros) == 6 and counts.get(INNER_BANK) == 3 and counts.get(OUTER_BANK) == 3,
+                   f"six table banks, three of each master ({len(macros)} macros: {counts})")
+
+    stacks = {}
+    for table, (slot, orient, channel) in STACKS.items():
+        boxes = {}
+        for role, (suffix, master) in BANKS.items():
+            pattern = re.compile(rf"(^|[./])u_table_{table}[./]{suffix}$")
+            found = [name for name in macros if pattern.search(name)]
+            right = len(found) == 1 and components[found[0]][0] == master and macros[found[0]] is not None
+            seen = ", ".join(f"{name} {components[name][0]}" for name in found) or "none"
+            failures.check(right, f"{table}: u_table_{table}.{suffix} is one placed {master} ({seen})")
+            if right:
+                x, y, orientation = macros[found[0]]
+                bank_width, bank_height = sizes[master]
+                boxes[role] = (master, orientation, (x, y, x + bank_width, y + bank_height))
+        if len(boxes) == 2:
+            stacks[table] = check_stack(table, slot, orient, channel, boxes, core, library, failures)
+        else:
+            failures.check(False, f"{table}: stack not measured, a bank is missing or of another master")
+
+    # KEEP-OUTS
+    # Rows lie on the core's grid. A channel keeps the two rows nearest the
+    # inner bank's back, and the rest of it up to the outer bank is blocked.
+    regions = []
+    for table, stack in stacks.items():
+        label = stack["label"]
+        if not stack["in_order"]:
+            failures.check(False, f"{label}: channel rows and keep-outs not measured, the banks are out of order")
+            continue
+        inner, outer = stack["inner"], stack["outer"]
+        if stack["north"]:
+            back = inner[3]
+            rows_edge = core[1] + (math.ceil((back - core[1]) / PAIR_GRID_Y - 1e-6) + CHANNEL_ROWS) * PAIR_GRID_Y
+            band = (inner[0], back, inner[2], rows_edge)
+            regions.append((f"{label} channel", (inner[0], rows_edge, inner[2], outer[1])))
+            regions.append((f"{label} pin halo", (inner[0], inner[1] - PIN_HALO, inner[2], inner[1])))
+        else:
+            back = inner[1]
+            rows_edge = core[1] + (math.floor((back - core[1]) / PAIR_GRID_Y + 1e-6) - CHANNEL_ROWS) * PAIR_GRID_Y
+            band = (inner[0], rows_edge, inner[2], back)
+            regions.append((f"{label} channel", (inner[0], outer[3], inner[2], rows_edge)))
+            regions.append((f"{label} pin halo", (inner[0], inner[3], inner[2], inner[3] + PIN_HALO)))
+        free = []
+        for row in rows:
+            span = (max(row[0], inner[0]), row[1], min(row[2], inner[2]), row[3])
+            if (row[1] >= band[1] - PLACE_TOLERANCE and row[3] <= band[3] + PLACE_TOLERANCE
+                    and row[0] <= inner[0] + PLACE_TOLERANCE and row[2] >= inner[2] - PLACE_TOLERANCE
+                    and not any(overlap(span, blockage) > 1e-6 for blockage in blockages)):
+                free.append(row[1])
+        failures.check(len(free) == CHANNEL_ROWS, f"{label}: {CHANNEL_ROWS} rows across the channel free of keep-outs "
+                       f"against the inner bank's back ({len(free)} at y {', '.join(f'{y:.2f}' for y in sorted(free))})")
+
+    north_west, north_east = stacks.get("next_high"), stacks.get("echo")
+    if north_west and north_east:
+        west_width = north_west["x0"] - core[0]
+        north_width = north_east["x0"] - north_west["x1"]
+        failures.check(abs(west_width - WEST_CORRIDOR) <= WIDTH_TOLERANCE,
+                       f"west corridor {west_width:.2f} um (within {WIDTH_TOLERANCE} of {WEST_CORRIDOR})")
+        failures.check(abs(north_width - NORTH_CORRIDOR) <= WIDTH_TOLERANCE,
+                       f"north corridor {north_width:.2f} um between next_high and echo "
+                       f"(within {WIDTH_TOLERANCE} of {NORTH_CORRIDOR})")
+        regions.append(("west corridor", (core[0], north_west["bottom"] - PIN_HALO, north_west["x0"], core[3])))
+        regions.append(("north corridor", (north_west["x1"], min(north_west["bottom"], north_east["bottom"]) - PIN_HALO,
+                                           north_east["x0"], core[3])))
+    else:
+        failures.check(False, "corridors not measured, a north stack is missing")
+    south_west = stacks.get("next_low")
+    if south_west:
+        regions.append(("south-west lane", (core[0], core[1], south_west["x1"], south_west["bottom"])))
+    else:
+        failures.check(False, "south-west lane not measured, its stack is missing")
+
+    for label, region in regions:
+        missing = uncovered(region, blockages)
+        failures.check(missing < 0.01, f"keep-out over the {label} {box_text(region)}: {missing:.2f} um2 uncovered")
+
+    inside = []
+    keep_outs = [(f"blockage {box_text(blockage)}", blockage) for blockage in blockages] + regions
+    for name, (master, location) in components.items():
+        if name in macros or location is None or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        box = (location[0], location[1], location[0] + cell_width, location[1] + cell_height)
+        hit = next((label for label, region in keep_outs if overlap(box, region) > 1e-6), None)
+        if hit:
+            inside.append(f"{name} in {hit}")
+    failures.check(not inside, f"no cell stands in a keep-out ({len(inside)}: {inside[:3]})")
+
+    # PINS
+    # Release 1.2's pins start under the south-west stack's east end. The lane
+    # below that stack, one row kept free of cells, takes them east, so a pin
+    # may stand west of the stack's east end only where the lane runs.
+    lane_east = south_west["x1"] if south_west else core[0]
+    lane_height = south_west["bottom"] - core[1] if south_west else 0.0
+    off_edge = sorted(name for name, (x, y, layer) in pins.items() if side_of(die, x, y) != "south")
+    under = sorted((x, name) for name, (x, y, layer) in pins.items() if side_of(die, x, y) == "south" and x < lane_east)
+    unserved = [name for x, name in under if x < core[0] or lane_height < SOUTH_LANE - PLACE_TOLERANCE]
+    first = f", from x {under[0][0]:.2f}" if under else ""
+    failures.check(not off_edge and not unserved,
+                   f"every pin is on the south edge, the {len(under)} west of the south-west stack's east end "
+                   f"({lane_east:.2f} um) over its {lane_height:.2f} um lane{first} "
+                   f"({len(off_edge)} off the edge: {off_edge[:4]}, {len(unserved)} with no lane: {unserved[:4]})")
 
     check_common(args, die, components, sizes, failures, macros)
-    trace_chains(components, nets, 2, failures)
+    if not args.floorplan_only:
+        trace_chains(components, nets, 2, failures)
+
+
+def check_stack(table, slot, orient, channel, boxes, core, library, failures):
+    inner_master, inner_orient, inner = boxes["inner"]
+    outer_master, outer_orient, outer = boxes["outer"]
+    label = f"{table} ({slot})"
+    failures.check(inner_orient == orient and outer_orient == orient,
+                   f"{label}: both banks in {orient} ({inner_orient}, {outer_orient})")
+    inner_width, outer_width = inner[2] - inner[0], outer[2] - outer[0]
+    failures.check(abs(inner_width - outer_width) < PLACE_TOLERANCE and abs(inner[0] - outer[0]) < PLACE_TOLERANCE,
+                   f"{label}: banks of equal width and aligned ({inner_width:.2f} and {outer_width:.2f} um at x "
+                   f"{inner[0]:.2f} and {outer[0]:.2f})")
+
+    # Both banks' pins face the same way: the outer bank's toward the inner
+    # bank's back, the inner bank's away from it, toward the logic.
+    outer_above = outer[1] + outer[3] > inner[1] + inner[3]
+    facing = "south" if outer_above else "north"
+    inner_edge = placed_pin_edge(library, inner_master, inner_orient)
+    outer_edge = placed_pin_edge(library, outer_master, outer_orient)
+    failures.check(inner_edge == facing and outer_edge == facing,
+                   f"{label}: the outer bank's pins face the inner bank's back, the inner bank's the logic "
+                   f"({facing}: inner {inner_edge}, outer {outer_edge})")
+
+    north = slot.startswith("north")
+    if north:
+        in_order = outer[1] >= inner[3] - PLACE_TOLERANCE
+        gap = outer[1] - inner[3]
+        failures.check(abs(outer[3] - core[3]) < PLACE_TOLERANCE and in_order,
+                       f"{label}: outer bank at the core's top edge ({outer[3]:.2f}, core {core[3]:.2f}), inner bank below it")
+    else:
+        in_order = inner[1] >= outer[3] - PLACE_TOLERANCE
+        gap = inner[1] - outer[3]
+        lane = outer[1] - core[1]
+        failures.check(abs(outer[0] - core[0]) < PLACE_TOLERANCE and abs(lane - SOUTH_LANE) < PLACE_TOLERANCE and in_order,
+                       f"{label}: at the core's west edge (x {outer[0]:.2f}, core {core[0]:.2f}), outer bank {lane:.2f} um "
+                       f"above its bottom edge ({SOUTH_LANE}), inner bank above it")
+    failures.check(abs(gap - channel) <= WIDTH_TOLERANCE,
+                   f"{label}: pin channel {gap:.2f} um (within {WIDTH_TOLERANCE} of {channel})")
+    return {"label": label, "inner": inner, "outer": outer, "north": north, "in_order": in_order,
+            "x0": min(inner[0], outer[0]), "x1": max(inner[2], outer[2]), "bottom": min(inner[1], outer[1])}
 
 
 def check_top(args, die, components, pins, nets, sizes, failures):
@@ -246,7 +513,8 @@ def check_top(args, die, components, pins, nets, sizes, failures):
     failures.check(not wrong, f"every port is on its interface's edge ({len(wrong)} elsewhere: {wrong[:4]})")
 
     check_common(args, die, components, sizes, failures, blocks)
-    trace_chains(components, nets, 8, failures, args.used)
+    if not args.floorplan_only:
+        trace_chains(components, nets, 8, failures, args.used)
 
 
 def check_common(args, die, components, sizes, failures, macros):
@@ -258,11 +526,15 @@ def check_common(args, die, components, sizes, failures, macros):
     inside_macro = []
     boxes = []
     for name, location in macros.items():
-        master = components[name][0]
-        w, h = sizes[master]
+        if location is None:
+            unplaced.append(name)
+            continue
+        w, h = sizes[components[name][0]]
         if location[2] in ("E", "W", "FE", "FW"):
             w, h = h, w
         boxes.append((location[0], location[1], location[0] + w, location[1] + h))
+    unsized = sorted({master for master, _ in components.values() if master not in sizes})
+    failures.check(not unsized, f"every master has a LEF size ({len(unsized)} without: {unsized[:3]})")
     for name, (master, location) in components.items():
         if master not in sizes:
             continue
@@ -278,22 +550,31 @@ def check_common(args, die, components, sizes, failures, macros):
             continue
         if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master) and not LATCH.match(master):
             plain_flops.append(name)
-        x, y, _ = location
-        if any(bx0 - 1e-3 < x + w / 2 < bx1 + 1e-3 and by0 - 1e-3 < y + h / 2 < by1 + 1e-3 for bx0, by0, bx1, by1 in boxes):
+        x, y, orient = location
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if any(overlap((x, y, x + w, y + h), box) > 1e-6 for box in boxes):
             inside_macro.append(name)
-    core = args.core_area if args.core_area else (xhi - xlo) * (yhi - ylo)
-    if args.pair_def:
-        # A partition counts with what it holds, not its whole outline.
-        _, pair_components, _, _ = read_def(args.pair_def)
-        held = sum(sizes[master][0] * sizes[master][1] for master, _ in pair_components.values()
-                   if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
-        macro_area = len(macros) * held
-    utilization = (cell_area + macro_area) / core
-    failures.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                   f"placed utilization {100 * utilization:.1f}% within {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
-    failures.check(not unplaced, f"every cell is placed ({len(unplaced)} unplaced)")
-    failures.check(not inside_macro, f"no cell stands on a macro ({len(inside_macro)})")
-    failures.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain: {plain_flops[:3]})")
+    if not args.floorplan_only:
+        core = args.core_area if args.core_area else (xhi - xlo) * (yhi - ylo)
+        if args.pair_def:
+            # A partition counts with what it holds, not its whole outline.
+            _, pair_components, _, _ = read_def(args.pair_def)
+            masters = [master for master, _ in pair_components.values()]
+            unsized = sorted({master for master in masters if master not in sizes})
+            banks = sum(master in (INNER_BANK, OUTER_BANK) for master in masters)
+            failures.check(not unsized and banks == 6, f"the partition holds six table banks ({banks}) and every master "
+                           f"it places has a LEF size ({len(unsized)} without: {unsized[:3]})")
+            held = sum(sizes[master][0] * sizes[master][1] for master in masters
+                       if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+            macro_area = len(macros) * held
+        utilization = (cell_area + macro_area) / core
+        failures.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                       f"placed utilization {100 * utilization:.1f}% within {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+    failures.check(not unplaced, f"every cell and macro is placed ({len(unplaced)} unplaced)")
+    failures.check(not inside_macro, f"no cell stands on a macro ({len(inside_macro)}: {inside_macro[:3]})")
+    if not args.floorplan_only:
+        failures.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain: {plain_flops[:3]})")
 
 
 def read_used(path):
@@ -371,16 +652,20 @@ def main():
     parser.add_argument("--used-spares", default="", help="spares used by a metal-only change, as the change lists them")
     parser.add_argument("--write-bad", choices=["bypass"], help="check a copy of the DEF with a used spare flop off its chain")
     parser.add_argument("--bad-def", default="", help="where the copy goes")
-    parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if the check ran and failed")
+    parser.add_argument("--floorplan-only", action="store_true",
+                        help="a cut-down DEF: no utilization, scan flops, chains or routing layers")
+    parser.add_argument("--expect-fail", nargs="*", metavar="PATTERN",
+                        help="exit 0 only if the check ran and failed, each failure matching a pattern and each pattern a failure")
     args = parser.parse_args()
 
     failures = Failures()
-    for path in [args.def_file, *args.lef, *args.settings] + ([args.used_spares] if args.used_spares else []):
+    inputs = [args.def_file, *args.lef, *args.settings] + [path for path in (args.used_spares, args.pair_def) if path]
+    for path in inputs:
         if not os.path.isfile(path):
             print(f"FAIL  missing input {path}")
             print("0 passed, 1 failed")
             return 1
-    sizes = read_lef_sizes([path for pattern in args.lef for path in glob.glob(pattern)])
+    library = read_lefs([path for pattern in args.lef for path in glob.glob(pattern)])
     args.used = set()
     if args.used_spares:
         try:
@@ -398,19 +683,29 @@ def main():
         args.def_file = args.bad_def
     die, components, pins, nets = read_def(args.def_file)
     if args.level == "ec_pair":
-        check_pair(args, die, components, pins, nets, sizes, failures)
+        check_pair(args, die, components, pins, nets, library, failures)
     else:
-        check_top(args, die, components, pins, nets, sizes, failures)
+        check_top(args, die, components, pins, nets, library.sizes, failures)
     if args.used:
         check_used_wires(args, components, nets, failures)
-    check_settings(args, failures)
+    if args.floorplan_only:
+        print("not checked here: utilization, scan flops and chains, routing layers")
+    else:
+        check_settings(args, failures)
     print(f"{failures.passed} passed, {len(failures.items)} failed")
-    if args.expect_fail:
-        if failures.items:
-            print("the check failed, as expected")
-            return 0
-        print("error: the check passed a bad layout")
-        return 1
+    if args.expect_fail is not None:
+        if not failures.items:
+            print("error: the check passed a bad layout")
+            return 1
+        patterns = args.expect_fail
+        unmatched = [pattern for pattern in patterns if not any(re.search(pattern, item) for item in failures.items)]
+        stray = [item for item in failures.items if patterns and not any(re.search(pattern, item) for pattern in patterns)]
+        if unmatched or stray:
+            print(f"error: the bad layout failed otherwise than expected ({len(unmatched)} patterns unmatched: "
+                  f"{unmatched}, {len(stray)} other failures: {stray[:3]})")
+            return 1
+        print("the check failed, as expected")
+        return 0
     return 1 if failures.items else 0
 
 
