@@ -27,15 +27,6 @@ step() {
   fi
 }
 
-# fails_as_expected COMMAND...: a check of our own must reject its bad case
-fails_as_expected() {
-  if "$@"; then
-    echo "the check passed a bad case"
-    return 1
-  fi
-  return 0
-}
-
 LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
       --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
       --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_64x32_c2.lef")
@@ -182,8 +173,10 @@ step floorplan-ec_pair python3 scripts/check_floorplan.py --level ec_pair --def 
   --settings flow/pair/place.tcl
 step floorplan-greengage_ec python3 scripts/check_floorplan.py --level greengage_ec --def build/greengage_ec/2_place.def "${LEFS[@]}" \
   --lef build/ec_pair/views/ec_pair.lef --pair-def build/ec_pair/2_place.def --settings flow/top/place.tcl
-step floorplan-rejects-bad-case fails_as_expected python3 scripts/check_floorplan.py --level ec_pair \
-  --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --settings tests/cases/floorplan_bad_pair.def
+# The bad case holds the banks, rows, pins, keep-outs and channel ties alone.
+# It must fail on the north-west stack and the north corridor, and on nothing else.
+step floorplan-rejects-bad-case python3 scripts/check_floorplan.py --level ec_pair \
+  --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --floorplan-only --expect-fail 'next_high' 'north corridor'
 
 # BACKGROUND VERDICTS
 wait "$function_pid" "$proof_pid"
