@@ -42,17 +42,19 @@ Table words
 A table address a in 0..312 stands for the symbol window w_0..w_3 (w_0 newest) with w_k = digit_k(a) - 2, where digit_k is the k-th base-5 digit of a.
 Address 312 is the all-zero window, whose words are always 0.
 
-=====  ==========  ================================================
-macro  bits        content
-=====  ==========  ================================================
-0      [15:0]      P03 = sat16(sum over k=0..3 of ce_k * w_k)
-0      [31:16]     P47 = sat16(sum over k=0..3 of ce_(4+k) * w_k)
+=====  ==============  ================================================================
+table  bits            content
+=====  ==============  ================================================================
+0      [15:0]          P03 = sat16(sum over k=0..3 of ce_k * w_k)
+0      [31:16]         P47 = sat16(sum over k=0..3 of ce_(4+k) * w_k)
 1      [10v-1:10v-10]  N03(v) = sat10(sum over k=0..3 of cn_(v,k) * w_k), v = 1..3
-1      [31:30]     0
+1      [31:30]         0
 2      [10v-1:10v-10]  N47(v) = sat10(sum over k=0..3 of cn_(v,4+k) * w_k)
-2      [31:30]     0
-=====  ==========  ================================================
+2      [31:30]         0
+=====  ==============  ================================================================
 
+Table 0 is ``u_table_echo``, table 1 ``u_table_next_low`` and table 2 ``u_table_next_high``.
+Each is held in two macros, a bank of 256 words and a bank of 64 words (section Table RAM wrapper).
 The widest intermediate is the echo sum, 4 x 2 x 32768 = 262144, which fits 20 bits before saturation.
 Saturation is symmetric so that the sign fold can negate every stored word exactly.
 
@@ -81,17 +83,17 @@ Pipeline
 
 All latencies count from the cycle in which a value is on an input port to the cycle in which its result is at the subtractor or on an output port.
 
-=====  =======================  ==========================================================================
+=====  =======================  =========================================================================================================
 stage  where                    what
-=====  =======================  ==========================================================================
+=====  =======================  =========================================================================================================
 S0     top centre, free clock   symbol input register, illegal-code replacement, then d = 0..3 delay stages
 S1     partition                symbol line y_0 .. y_(7+TAIL_TAPS)
-S2     partition                fold, macro address (captured by the macro's own input register), ready bit
-S3     partition, macro pins    ``B_DOUT`` capture, sign, ready and bypass registers
+S2     partition                fold, macro address and bank enables (captured by the macros' own input registers), bank bit, ready bit
+S3     partition, macro pins    bank select and ``B_DOUT`` capture, sign, ready and bypass registers
 S4     partition                bypass select, sign, zero if not ready, P47/N47 chains, tail, estimate registers
 S5     top centre               four-estimate sum, subtract, saturate
 S6     top east                 ``dec_sample`` output register
-=====  =======================  ==========================================================================
+=====  =======================  =========================================================================================================
 
 A symbol on the port in cycle t is in S0 in cycle t+1, on the partition's y_0 in cycle t+2+d, and its tap-0 estimate is at the subtractor in cycle t+5+d (at most 8).
 A sample on the port in cycle u is in the west register in cycle u+1, after the sample delay s (0 or 1) at the subtractor in cycle u+1+s, and on ``dec_sample`` in cycle u+3+s (at most 4).
@@ -103,8 +105,8 @@ Read timing in the partition
 
 Let m be the cycle in which y_0..y_3 hold a window.
 
-* Cycle m: fold and address. The read's ready bit is the first-pass flag as it stands in cycle m. The macro edge is the end of m.
-* Cycle m+1: ``B_DOUT`` is valid late in the cycle and is captured at the end of m+1, with no logic in front of the register.
+* Cycle m: fold and address. The read's ready bit is the first-pass flag as it stands in cycle m. The macro edge is the end of m, and it also registers the address's bank bit.
+* Cycle m+1: the registered bank bit selects that bank's ``B_DOUT``, which is valid late in the cycle, and the word is captured at the end of m+1 with only the select in front of the register.
 * Cycle m+2: bypass select, sign, zero if not ready. The P03 and N03 terms of this read, the P47 and N47 terms of the read of cycle m-4, and the tail term are added, and the estimate registers load at the end of m+2.
 * The estimate is on the partition's outputs in cycle m+3.
 
@@ -117,14 +119,15 @@ Refresh
 The refresh counter runs 0, 1, .., 312, 0, .. one step per partition clock, from 0 after a partition reset.
 In the cycle n in which the counter holds r, the three words of address r are computed from the coefficients as they stand in cycle n and registered at the end of n.
 They are written through port A at the edge ending n+1.
-A read whose macro edge is the write edge of the same address returns the new word: the wrapper compares the addresses in cycle n+1, registers the write data, and its output takes the registered data in place of ``B_DOUT``.
+A read whose macro edge is the write edge of the same address returns the new word: the wrapper compares the full 9-bit addresses in cycle n+1, registers the write data, and its output takes the registered data in place of the captured ``B_DOUT``.
 A read at any later edge returns the new word from the macro.
 
 The first-pass flag is set at the edge that writes address 312 for the first time after a partition reset, so the first read marked ready has its macro edge one cycle later.
 Reads before it carry a clear ready bit and contribute 0, including their P47 and N47 terms four cycles later.
 A full refresh takes 313 cycles.
 
-Once no table coefficient (echo taps 0 to 7 or a NEXT word) has loaded for 320 edges, every word of a pass equals the word written at its address one pass before, so the macros' write enables (``A_MEN``, ``A_WEN``) are held low until the next load.
+Once no table coefficient (echo taps 0 to 7 or a NEXT word) has loaded for 320 edges, every word of a pass equals the word written at its address one pass before, so the banks' write enables (``A_WEN``) are held low until the next load.
+``A_MEN`` stays high, and with ``A_WEN`` and ``A_REN`` low the bank's port A does nothing at the edge (section Table RAM wrapper).
 The quiet count restarts at every such load and at a partition reset, so the first 320 edges after a reset write every address.
 The margin over 313 edges covers the two edges from the coefficients to the macro.
 The write registers, the bypass and the first-pass flag run as before.
@@ -325,8 +328,8 @@ Partition units
 ====================  ============================================================================================
 unit                  function
 ====================  ============================================================================================
-ec_table_ram          wraps RM_IHPSG13_2P_512x32_c2_bm_bist: port A writes, port B reads, BIST inputs tied off,
-                      A_DLY and B_DLY tied to 1, same-address bypass
+ec_table_ram          a bank of 256 words and a bank of 64 words (section Table RAM wrapper): port A writes, port B
+                      reads, one driven enable a port and bank, bank bit register and select, same-address bypass
 ec_table_refresh      refresh counter and digit window, word computation, write registers, first-pass flag
 ec_table_read         fold, S3 capture, bypass select, sign, ready bits, P47 and N47 chains
 ec_table_coeffs       echo taps 0-7 and NEXT taps, with their LMS
@@ -375,6 +378,52 @@ An index with no coefficient reads 0 and ignores writes; the top answers it with
 ``TAIL_TAPS`` is a package constant in 8..56 (planned 40), with no parameter override at instantiation.
 The first synthesis gave 28,760, 29,050 and 29,643 cells for 38, 39 and 40 taps, so we set it to 39, which brings the partition nearest the planned 29,000 cells.
 The echo span is then 47 symbols.
+
+Table RAM wrapper
+~~~~~~~~~~~~~~~~~
+
+Each ``ec_table_ram`` holds its table's 313 words of 32 bits in two macros, a bank of 256 words and a bank of 64 words, and bit 8 of an address (the code) selects the bank.
+Port A of each bank writes and port B reads.
+Up to release 2.1 a table was one RM_IHPSG13_2P_512x32_c2_bm_bist, addressed by the whole code.
+
+============  ===============================  ===============  =========================
+codes         macro                            instance         bank address
+============  ===============================  ===============  =========================
+0 to 255      RM_IHPSG13_2P_256x32_c2_bm_bist  ``u_bank_low``   code bits 7..0
+256 to 312    RM_IHPSG13_2P_64x32_c2           ``u_bank_high``  code bits 5..0, 0 to 56
+============  ===============================  ===============  =========================
+
+Codes 313 to 511 never reach a wrapper, because the fold's output and the refresh address are both at most 312.
+The 64-word bank therefore decodes bits 5..0 alone.
+The wrapper is proved equivalent to release 2.1's under that bound, which a proof on the fold's output and the refresh digit proof give (``make prove-table-banks``, with its bad cases in ``make prove-table-banks-bad``).
+
+Each port of a bank has one driven enable.
+``B_REN`` and ``A_WEN`` come from the bank decode, where the write enable is ``write_valid`` with ``write_skip`` clear, and the other enables are tied:
+
+=========  =====================================  =====================================
+pin        ``u_bank_low``                         ``u_bank_high``
+=========  =====================================  =====================================
+``A_MEN``  1                                      1
+``A_WEN``  write enable, write address bit 8 low  write enable, write address bit 8 high
+``A_REN``  0                                      0
+``B_MEN``  1                                      1
+``B_WEN``  0                                      0
+``B_REN``  read address bit 8 low                 read address bit 8 high
+=========  =====================================  =====================================
+
+With ``MEN`` high and ``REN`` and ``WEN`` low a port does nothing at the edge, and the kit's Liberty prices that edge at 0 pJ.
+An idle bank's read port and a skipped write are therefore priced as no access.
+We drive one pin a port, not ``MEN`` and ``REN`` (or ``WEN``) from one decode, because a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent would price a read driven on two pins by one decode at the square of its share.
+
+The bank bit of the read address is registered at the edge that launches the read (``read_bank_q``), and it selects that bank's ``B_DOUT`` in front of the capture register.
+The idle bank's ``B_DOUT`` is never selected.
+The write skip and the same-address bypass are unchanged from release 2.1.
+The bypass compares the full 9-bit addresses, so a write to one bank never replaces a read of the other bank at the same bank address.
+
+The 256-word bank's BIST inputs are tied inactive and its bit masks (``A_BM``, ``B_BM``) to all ones, as the 512x32 macro's were.
+``A_DLY`` and ``B_DLY`` of both banks are tied to 1.
+The 64-word macro has neither BIST nor bit-mask pins.
+``B_DIN`` is tied to 0 and ``A_DOUT`` is left open on both banks.
 
 Top units
 ---------
