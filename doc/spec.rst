@@ -544,15 +544,74 @@ Their width is a multiple of 0.48 um and their height a multiple of 3.78 um, and
 The top's logic is a central strip running west to east in the data's own direction, with samples entering at its west end and cancelled samples leaving at its east end.
 Channels of at most 30 um between the north and south pairs of partitions carry the north and south ports to the strip, and hold only wires and repeaters.
 
-In the partition's R0 frame, two macros stand on the outer north edge with their pins facing south, and the third stands on the outer west edge at the strip side, mirrored (MX) so that its pins face north.
+In the partition's R0 frame each table is a stack of its two banks, which have one width.
+The 256-word bank is the inner one, with its pins facing the logic, and the 64-word bank stands outside it on the partition's edge, with its pins facing the inner bank's back across a pin channel.
+Two stacks stand side by side on the north edge in R0, so that every pin faces south, and the third stands at the south-west corner, mirrored (MX) so that its pins face north.
 None is rotated.
-The read capture registers sit along the macro pin edges, and logic fills the rest.
-Partition pins all sit on the strip-facing (south) edge, east of the corner macro, with estimate outputs and symbol and error inputs nearest the die centre.
+Echo sits north-east, nearest the estimate pins.
+The two NEXT tables stand west, one above the other with their inner banks' pin edges facing, so that their halves of each NEXT sum meet between them.
+The read capture registers and their bank selects sit along the inner banks' pin edges, and logic fills the rest.
+Partition pins all sit on the strip-facing (south) edge, with estimate outputs and symbol and error inputs nearest the die centre.
+They keep their release 1.2 shapes, which start 696.38 um from the die's west edge, under the east end of the south-west stack.
+That stack therefore stands one row up, and the lane below it is kept free of cells for the pins' wires.
+
+=======================  ==========  ===========  ================  ================
+table                    slot        orientation  inner bank (um)   outer bank (um)
+=======================  ==========  ===========  ================  ================
+``u_table_next_high``    north-west  R0           (12.48, 675.14)   (12.48, 836.11)
+``u_table_echo``         north-east  R0           (748.32, 675.14)  (748.32, 836.11)
+``u_table_next_low``     south-west  MX           (0.48, 116.43)    (0.48, 7.56)
+=======================  ==========  ===========  ================  ================
+
+Positions are the banks' lower-left corners in the partition's R0 frame.
+
+No routing layer crosses a macro from north to south, because the macros block Metal1 to Metal4 and Metal5 runs east to west.
+An outer bank's nets, about 82 live pins, therefore run along its channel on Metal3 and Metal5 and turn to the logic at the channel's ends.
+For the north-west stack these are the west corridor and the corridor between the north stacks, and for the north-east stack that corridor and the east strip of rows.
+The south-west stack's west end is the die's edge, so all of its outer nets leave at the east end of its channel.
+Each channel holds two rows against the inner bank's back for repeaters, ties and clock buffers, and the rest of it is kept free of cells.
+Rows stop 12 um short of the inner banks' pin edges (the pin halo), about 28 Metal3 tracks for the pins to turn into the logic, and 5 um short of the macros' sides.
+Hard placement blockages hold the pin halos, the channels but their two rows, the corridors and the lane.
+
+==================  ==========  ======================================================================
+region              width (um)  use
+==================  ==========  ======================================================================
+north channels      24.00       two rows, and the north outer banks' nets
+south-west channel  34.00       two rows, and the south-west outer bank's nets, all leaving at its east end
+west corridor       12.00       half of the north-west outer bank's nets
+north corridor      33.01       the other half, and half of the north-east outer bank's nets
+east strip          33.01       rows, and the other half of the north-east outer bank's nets
+south-west lane     3.78        one row, kept free, under the south-west stack
+pin halo            12.00       the inner bank's pins turning into the logic
+==================  ==========  ======================================================================
+
+A trial global route of the placed partition set the channel and corridor widths before any other layout work (run record "Trial global route of the banked floorplan", ``make trial-route-pair``).
+The corridor is set to 33 um and the strip to 32 um, and the north-east stack's position on the 0.48 um grid and the frozen core make each 33.01 um.
+The channels' keep-outs are 15.85 um (north) and 23.41 um (south-west) high, the channel less its two rows and the step to the core's row grid.
+
+The floorplan derives the outline from the netlist and the banks.
+The partition's core stays frozen at release 1.2's 1483.68 x 907.20 um (``PAIR_CORE_SIZE``), so the derivation shows only how far the netlist has moved from it.
+``make floorplan-pair`` on commit 66eb9fc reports:
+
+::
+
+   cells       27016, 364898 um2 in the netlist, 399691 um2 with scan flops
+   macros      3 x (702.83 x 136.97 + 702.83 x 74.87) = 446663 um2 (6 macros)
+   stack       74.87 + 24.00 channel + 136.97 = 235.84 um, 247.84 um with the pin halo (north)
+   stack       3.78 lane + 74.87 + 34.00 channel + 136.97 = 249.62 um, 261.62 um with the pin halo (south-west)
+   north edge  12.00 corridor + 2 x 702.83 + 33.00 corridor + 32.00 strip = 1482.72 um
+   core area   (399691 x 1.15 + 446663) / 0.66 = 1373192 um2
+   core        1483.68 x 907.20 um (frozen by PAIR_CORE_SIZE), 1345994 um2, aspect 1.64, utilization 62.9% before placement
+   die         1484.64 x 914.76 um, margins 0.48 and 3.78 um
+
+The north edge needs 1482.72 um of the core's 1483.68 um.
+Between the north stacks' pin halos and the south-west stack's, the logic has 397.74 um of height (y = 265.40 to 663.14 um).
 
 Area budget
 ~~~~~~~~~~~
 
-The macro is 685.49 x 219.77 um (0.1507 mm2), so a partition has 0.452 mm2 of macros.
+A table's banks are 702.83 x 136.97 um and 702.83 x 74.87 um (0.1489 mm2 together), so a partition has 0.447 mm2 of macros.
+Release 2.1's 512x32 macro was 685.49 x 219.77 um (0.1507 mm2), 0.452 mm2 a partition.
 Cell areas come from the kit's Liberty: sg13g2_sdfrbpq_1 is 63.5 um2, sg13g2_dfrbpq_1 49.0 um2, two-input gates 7 to 18 um2.
 With about 3,500 scan flops, 25,500 other cells at about 10.5 um2 and 15% for the tree and repair, a partition is about 0.58 mm2 of cells, and at 66% about 1.55 mm2.
 The top is about 0.49 mm2, and the die about 3190 x 2130 um.
@@ -610,6 +669,20 @@ Power
 -----
 
 Partitions have Metal1 rails, Metal5 straps across the logic and over the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps that are the partition's supply pins.
+Over a macro the Metal5 straps are 2.0 um wide, VDD and VSS in turn every 10 um, so that each net repeats every 20 um and crosses the periphery's ``VDD!`` pins, which reach only 47 um in from the pin edge, at least twice.
+Over the 256-word banks the first strap is centred 4.0 um above the macro's lower edge.
+The 64-word bank's ``VDDARRAY!`` band is only 21.46 um high, so a pattern on a fixed offset could leave it without a VDD strap.
+The floorplan therefore finds each band from the placed pin shapes and sets that bank's pattern from the band's middle, which puts one VDD strap wholly inside the band.
+``make floorplan-pair`` on commit 66eb9fc reports the bands and offsets:
+
+::
+
+   strap       u_table_echo.u_bank_high: VDDARRAY! at y 889.52 to 910.98, Metal5 straps from 3.14 um above the macro's edge
+   strap       u_table_next_high.u_bank_high: VDDARRAY! at y 889.52 to 910.98, Metal5 straps from 3.14 um above the macro's edge
+   strap       u_table_next_low.u_bank_high: VDDARRAY! at y 7.56 to 29.02, Metal5 straps from 9.73 um above the macro's edge
+
+In that floorplan the VDD straps that lie inside the bands are centred at y = 909.25 um in the north banks and 27.29 um in the south-west bank.
+A VSS strap runs 1 um below each band's middle, and in the north banks a second VDD strap overlaps the band's lower edge by 0.73 um.
 The top has TopMetal1 in the strip and channels, TopMetal2 straps over the whole die joined to the partitions' TopMetal1, and supply pins on TopMetal2.
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 Static IR drop is held to 1.5% per rail at each level, 3% together.
