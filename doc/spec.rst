@@ -168,7 +168,7 @@ In ``shift`` and ``capture`` the muxes select ``clk_scan``, and the gates' test 
 Insertion is at most 2.7 ns from a partition's clock pin and 5.1 ns from the port, which leaves 2.4 ns from the port to the partition pins.
 Skew is at most 0.5 ns inside a partition and 0.8 ns over all registers of the block.
 The top's own registers are delayed by the partitions' internal insertion, taken from their routed views, so that the two levels balance.
-Inside a partition, each macro's clock pins get their own branch, built 0.2 to 0.3 ns ahead of the capture registers, because the read path has less slack than the skew limit (see Timing budget).
+Inside a partition, each macro's clock pins get their own branch, built 0.2 to 0.3 ns ahead of the capture registers (see Timing budget).
 
 Coefficient clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,9 +692,13 @@ Timing budget
 
 Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, hold at slow and fast with 0.05 ns.
 
-* Macro read. Clock to ``B_DOUT`` is 6.56 to 6.72 ns at slow, up to 7.06 ns with 5% OCV.
-  With 0.24 ns uncertainty and about 0.32 ns of flop setup, 0.38 ns is left, less than the 0.5 ns partition skew limit.
-  Only a register at the pins fits, so the macro clock branch is built early and the capture registers sit at the pins.
+* Macro read. Release 2.1's 512x32 macro took 6.56 to 6.72 ns from clock to ``B_DOUT`` at slow, up to 7.06 ns with 5% OCV.
+  With 0.24 ns uncertainty and about 0.32 ns of flop setup, 0.38 ns was left, less than the 0.5 ns partition skew limit.
+  Only a register at the pins fitted, so the macro clock branch is built early and the capture registers sit at the pins.
+  In the kit's slow Liberty both banks give ``B_DOUT`` about 1.3 ns sooner at the same slews and loads.
+  That time pays for the bank select in front of the capture register and for the outer banks' nets through their channels and corridors.
+* Macro inputs. The macro clock's lead is paid by the paths into the macros: the addresses, the data and the driven enables ``A_WEN`` and ``B_REN``.
+  ``B_REN`` needs 0.24 ns of setup at slow, so the lead is reduced only once the enable and address paths are timed.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
 * Reset trees. 2,381 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in every mode.
