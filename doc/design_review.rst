@@ -222,3 +222,45 @@ The bench has twelve runs at most and may not reach inside the design, so the ne
    * - ``greengage_ec`` all 30
      - bit 0 of the refresh's quiet count inverted, so the skip never starts
      - ``make prove-write-skip`` as 25, since every write then stores the refresh's word; ``make unit-write-skip`` fails on a skip that never starts. It stays a survivor of sign-off's draw, because the bench may not watch the wrapper's ``write_skip``.
+
+Review of the banked tables
+---------------------------
+
+Release 3.0 holds each table in a bank of 256 words and a bank of 64 words in place of its 512x32 macro (specification, sections Table RAM wrapper and Floorplan).
+The review of that change found five cases.
+Where the covering run is still to come, the row names its target or its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Each outer bank stands on the partition's edge behind its inner bank, and no routing layer crosses a macro from north to south (the macros block Metal1 to Metal4, and Metal5 runs east to west). The outer bank's nets had no way to the logic.
+     - serious
+     - A pin channel between the banks, with two rows against the inner bank's back and the rest kept free, and corridors beside the stacks where the outer nets turn to the logic. A trial global route of the placed partition set the channel and corridor widths. The fallback of keeping the north-west table's 512x32 macro was not needed.
+     - the run record "Trial global route of the banked floorplan" (``make trial-route-pair``); the routed partition's router DRC, and the outer banks' read paths at slow
+   * - B2
+     - With ``MEN`` and ``REN`` of a bank driven by one decode, a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent prices each read at the square of its share, and would have read about 6.4 mW a partition low.
+     - serious
+     - One driven enable a port and bank: ``B_REN`` and ``A_WEN`` from the bank decode, ``B_MEN`` and ``A_MEN`` tied high, ``A_REN`` and ``B_WEN`` low. ``MEN`` high with ``REN`` and ``WEN`` low is no operation, which the kit's Liberty prices at 0 pJ.
+     - ``make unit-table-banks``, the enable unit test, which must fail on both banks enabled and on a skipped write that enables a bank; sign-off's per-instance macro power against the power budget's per-bank figures, in the power run record of release 3.0
+   * - B3
+     - The wrapper's equivalence proof fails on codes 313 to 511, because the 64-word bank decodes bits 5..0 alone and these codes share its words, while the 512x32 macro gave each code a word of its own.
+     - minor
+     - A proved bound on the fold's output and the refresh digit proof's bound (the refresh address at most 312) are assumed by the wrapper's equivalence proof.
+     - ``make prove-table-banks`` and ``make prove-table-banks-bad``
+   * - B4
+     - The read enable's setup had been counted as free slack on the paths into the macros, which pay for the macro clock's lead over the capture registers.
+     - minor
+     - ``REN``, with 0.24 ns of setup at slow, is the driven pin. The macro clock's lead is reduced only once the enable and address paths are timed.
+     - the partition's setup paths into the macros at slow, in the timing run record of release 3.0
+   * - B5
+     - The 64-word bank's ``VDDARRAY!`` band is 21.46 um high, so a Metal5 strap pattern on a fixed offset could miss it.
+     - minor
+     - Each 64-word bank's straps are set from its band, which a query of the placed pin shapes finds, so that a VDD strap lies inside the band.
+     - sign-off's unconnected-supply and IR checks at the partition; the strap lines of the floorplan report (``make floorplan-pair``)
