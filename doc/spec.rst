@@ -395,7 +395,7 @@ codes         macro                            instance         bank address
 
 Codes 313 to 511 never reach a wrapper, because the fold's output and the refresh address are both at most 312.
 The 64-word bank therefore decodes bits 5..0 alone.
-The wrapper is proved equivalent to release 2.1's under that bound, which a proof on the fold's output and the refresh digit proof give (``make prove-table-banks``, with its bad cases in ``make prove-table-banks-bad``).
+The proof of the wrapper's equivalence with release 2.1's (``make prove-table-banks``, with its bad cases in ``make prove-table-banks-bad``) assumes that bound, which rests on a proof of the fold's output and on the refresh digit proof.
 
 Each port of a bank has one driven enable.
 ``B_REN`` and ``A_WEN`` come from the bank decode, where the write enable is ``write_valid`` with ``write_skip`` clear, and the other enables are tied:
