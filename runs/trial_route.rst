@@ -83,8 +83,8 @@ channels 24 um with two rows, south-west channel 34 um with two rows, west
 corridor 12 um, north corridor 33 um, east strip 32 um, south-west lane 3.78
 um, Metal2 and Metal3 held back by 0.4. The rows between the north stacks and
 the south-west stack lose 46 um of height against release 2.1 (397.7 um
-against 443.7 um). The north-west table keeps its banks: the fallback of the
-specification (its 512x32 macro) was not needed.
+against 443.7 um). The north-west table keeps its banks, so keeping its 512x32 macro, the
+fallback for a floorplan that would not route, was not needed.
 
 Trial 6, total wire length 2,131,074 um, no gcell edge over capacity:
 

@@ -219,9 +219,44 @@ cut_rows -halo_width_x $halo_side -halo_width_y 0 -row_min_width 14
 # blockages then take the inner banks' pin halos, each channel but its rows
 # against the inner bank's back, and both corridors. The channel's rows lie
 # on the core's row grid.
+# The rows under a keep-out go too, so that no rail or rail via stands at a
+# macro's pin edge.
+proc cut_rows_under {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set site_width [$site getWidth]
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [$box yMin]
+    odb::dbRow_destroy $row
+    set pieces {}
+    if {$x0 - $left >= $site_width} {
+      lappend pieces [list $left [expr {($x0 - $left) / $site_width}]]
+    }
+    if {$right - $x1 >= $site_width} {
+      set start [expr {$left + (($x1 - $left + $site_width - 1) / $site_width) * $site_width}]
+      lappend pieces [list $start [expr {($right - $start) / $site_width}]]
+    }
+    set index 0
+    foreach piece $pieces {
+      lassign $piece start sites
+      odb::dbRow_create $block ${name}_$index $site $start $bottom $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}
+
 proc keep_out {name x0 y0 x1 y1} {
   set block [ord::get_db_block]
   odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  cut_rows_under [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   set line [format "keep-out    %-24s (%.2f %.2f) to (%.2f %.2f), %.2f x %.2f um" $name $x0 $y0 $x1 $y1 \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   puts $line
@@ -297,8 +332,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The periphery's VDD! pins reach only 47 um in from the pin edge, so the
 # macro straps repeat every 20 um to cross them at least twice.
 # The 64-word bank's VDDARRAY! band is 21.46 um tall, so its straps are set
-# from the band's placed pin shapes: one runs along the band's middle, and the
-# others every 20 um from it, which also cross VDD! and VSS!.
+# from the band's placed pin shapes: a VDD strap runs along the band's middle,
+# and the VSS and VDD straps every 10 um from it also cross VDD! and VSS!.
 define_pdn_grid -name sram -macro -cells $inner_master -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -328,7 +363,7 @@ foreach inst $macros {
   set offset [expr {fmod($middle - $strap_width / 2.0, 20.0)}]
   set name "sram_[string map {. _} [$inst getName]]"
   define_pdn_grid -name $name -macro -instances [$inst getName] -voltage_domains CORE -grid_over_boundary
-  add_pdn_stripe -grid $name -layer Metal5 -width $strap_width -pitch 20.0 -offset $offset
+  add_pdn_stripe -grid $name -layer Metal5 -width $strap_width -pitch 20.0 -offset $offset -starts_with POWER
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
   set line [format "strap       %s: VDDARRAY! at y %.2f to %.2f, Metal5 straps from %.2f um above the macro's edge" \

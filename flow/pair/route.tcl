@@ -56,6 +56,17 @@ check_placement
 set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
 detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args -verbose 1
 
+# The outer banks' nets run up to 700 um along their channel on Metal5, and
+# the routed wires break the antenna ratio where the global routes did not,
+# so diodes are added once more on the routed layout.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args -verbose 1
+  incr antenna_rounds
+}
+puts "route: $antenna_rounds rounds of antenna repair after detailed routing"
+
 # Extraction takes up to 0.08 ns more of hold at fast than the global
 # routes showed. The nets of new hold cells are routed again.
 set touched [repair_routed_hold $::env(KIT_RCX_RULES) $build/route 0.1 \
