@@ -97,3 +97,14 @@ timing-figures: $(FIG_OUTPUTS) ## slack by check, reset trees, clock gates, inse
 timing-figures-bad: $(FIG_DIR)/sessions/ec_pair_func_fast.txt ## the table script must reject a session output with a missing section and one with an unparsed line
 	$(FIG_TABLES) --write-bad $(FIG_DIR)/bad --from $<
 	$(FIG_TABLES) --check $(FIG_DIR)/bad/missing_section.txt $(FIG_DIR)/bad/unparsed_line.txt --expect-fail
+
+# MACRO PATHS
+# Setup at slow into every table bank's address, data and enable pins and
+# from its read data, on the routed partition in the functional mode.
+.PHONY: macro-paths
+macro-paths: $(FIG_PAIR_DIR)/final.v $(FIG_PAIR_DIR)/views/ec_pair_slow.spef ## setup at slow of every path into and out of the table banks, by bank and pin group
+	@mkdir -p $(FIG_DIR)
+	$(call fig_env,ec_pair,func,slow) OUTPUT=$(FIG_DIR)/macro_paths.txt \
+	  $(STA) -threads $(FIG_THREADS) -no_init -no_splash -exit scripts/macro_paths.tcl > $(FIG_DIR)/macro_paths.log 2>&1 \
+	  || { tail -20 $(FIG_DIR)/macro_paths.log; exit 1; }
+	@head -40 $(FIG_DIR)/macro_paths.txt

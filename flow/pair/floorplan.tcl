@@ -220,7 +220,8 @@ cut_rows -halo_width_x $halo_side -halo_width_y 0 -row_min_width 14
 # against the inner bank's back, and both corridors. The channel's rows lie
 # on the core's row grid.
 # The rows under a keep-out go too, so that no rail or rail via stands at a
-# macro's pin edge.
+# macro's pin edge, and so do their ends within the side halo of a macro
+# beside it: a cell's well diagonal to a macro corner breaks NW.b1.
 proc cut_rows_under {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -256,7 +257,7 @@ proc cut_rows_under {x0 y0 x1 y1} {
 proc keep_out {name x0 y0 x1 y1} {
   set block [ord::get_db_block]
   odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  cut_rows_under [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  cut_rows_under [dbu [expr {$x0 - $::halo_side}]] [dbu $y0] [dbu [expr {$x1 + $::halo_side}]] [dbu $y1]
   set line [format "keep-out    %-24s (%.2f %.2f) to (%.2f %.2f), %.2f x %.2f um" $name $x0 $y0 $x1 $y1 \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   puts $line
