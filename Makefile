@@ -114,6 +114,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/replay.mk
 -include flow/power.mk
 -include flow/skip_test.mk
+-include flow/table_banks_test.mk
 -include tools/proofs.mk
 
 # CHECKS
