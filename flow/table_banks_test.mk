@@ -12,7 +12,7 @@ BANKS_TEST_RTL = rtl/ec_pkg.sv rtl/ec_table_ram.sv
 # single macro, a write enable without write_valid, the bank select taken at
 # the capture edge, and a bypass that compares the bank address alone.
 BANKS_TEST_FILE_both_read = rtl/ec_table_ram.sv
-BANKS_TEST_EDIT_both_read = s/assign low_read = !read_addr\[8\];/assign low_read = 1'b1;/
+BANKS_TEST_EDIT_both_read = s/\.B_REN  \(high_read\),/.B_REN  (1'b1),/
 BANKS_TEST_FAILS_both_read = read of code [0-9]* enables port B of both banks
 
 BANKS_TEST_FILE_skip_write = rtl/ec_table_ram.sv
