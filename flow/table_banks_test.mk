@@ -35,6 +35,18 @@ BANKS_TEST_FILE_bypass_bank = rtl/ec_table_ram.sv
 BANKS_TEST_EDIT_bypass_bank = s/\(write_addr == read_addr\)/(write_addr[7:0] == read_addr[7:0])/
 BANKS_TEST_FAILS_bypass_bank = read of code [0-9]* returns [0-9a-f]* where [0-9a-f]* is due
 
+# Survivors of the mutation test at the top, as one-line copies: the write
+# skip stuck at 0 in one wrapper's write enable (all 26 and control 98, and
+# release 2.1's all 25 and control 98), and the low bank's read enable stuck
+# at 1, which sign-off sets aside as idle pins (control 102).
+BANKS_TEST_FILE_skip_stuck = rtl/ec_table_ram.sv
+BANKS_TEST_EDIT_skip_stuck = s/assign macro_write = write_valid \&\& !write_skip;/assign macro_write = write_valid \&\& !1'b0;/
+BANKS_TEST_FAILS_skip_stuck = skipped write of code [0-9]* enables port A of bank [a-z]*
+
+BANKS_TEST_FILE_idle_read = rtl/ec_table_ram.sv
+BANKS_TEST_EDIT_idle_read = s/assign low_read = !read_addr\[8\];/assign low_read = 1'b1;/
+BANKS_TEST_FAILS_idle_read = read of code [0-9]* enables port B of both banks
+
 # banks_test_run: case (good or a bad case's name), expected verdict (passes or fails)
 define banks_test_run
 	@start=$$(date +%s); work=$(BANKS_TEST_DIR)/$(1); \
@@ -58,7 +70,7 @@ define banks_test_run
 	test $$result = pass
 endef
 
-.PHONY: unit-table-banks unit-table-banks-bad
+.PHONY: unit-table-banks unit-table-banks-bad unit-table-banks-survivors
 unit-table-banks: ## every table read and unskipped write enables exactly one bank, the right one, and reads return the written words
 	$(call banks_test_run,good,passes)
 
@@ -69,3 +81,7 @@ unit-table-banks-bad: ## the bank test must fail on both banks read, a skipped w
 	$(call banks_test_run,no_write,fails)
 	$(call banks_test_run,late_bank,fails)
 	$(call banks_test_run,bypass_bank,fails)
+
+unit-table-banks-survivors: ## the bank test must fail on the wrapper mutants that the testbench leaves: the write skip stuck at 0 and the idle bank read
+	$(call banks_test_run,skip_stuck,fails)
+	$(call banks_test_run,idle_read,fails)

@@ -129,6 +129,7 @@ step unit-write-skip make unit-write-skip
 step unit-write-skip-rejects-bad-cases make unit-write-skip-bad
 step unit-table-banks make unit-table-banks
 step unit-table-banks-rejects-bad-cases make unit-table-banks-bad
+step unit-table-banks-survivors make unit-table-banks-survivors
 step four-state make four-state
 step four-state-rejects-bad-case make four-state-bad
 step replay-rtl make replay-rtl
