@@ -21,6 +21,12 @@ SKIP_TEST_FILE_never = rtl/ec_table_refresh.sv
 SKIP_TEST_EDIT_never = s/assign write_skip = \(quiet_q == 9'\(QUIET_EDGES\)\);/assign write_skip = 1'b0;/
 SKIP_TEST_FAILS_never = power-up: no write skipped
 
+# Release 2.1's survivor 30 of the mutation test at the top: bit 0 of the
+# quiet count inverted in the skip compare, so the skip never starts.
+SKIP_TEST_FILE_quiet_bit0 = rtl/ec_table_refresh.sv
+SKIP_TEST_EDIT_quiet_bit0 = s/assign write_skip = \(quiet_q == 9'\(QUIET_EDGES\)\);/assign write_skip = ((quiet_q ^ 9'd1) == 9'(QUIET_EDGES));/
+SKIP_TEST_FAILS_quiet_bit0 = power-up: no write skipped
+
 # skip_test_run: case (good or a bad case's name), expected verdict (passes or fails)
 define skip_test_run
 	@start=$$(date +%s); work=$(SKIP_TEST_DIR)/$(1); \
@@ -43,7 +49,7 @@ define skip_test_run
 	test $$result = pass
 endef
 
-.PHONY: unit-write-skip unit-write-skip-bad
+.PHONY: unit-write-skip unit-write-skip-bad unit-write-skip-survivors
 unit-write-skip: ## the refresh skips writes after 320 quiet edges and stops at every table load and partition reset
 	$(call skip_test_run,good,passes)
 
@@ -51,3 +57,6 @@ unit-write-skip-bad: ## the skip test must fail on an early skip, a write that k
 	$(call skip_test_run,quiet300,fails)
 	$(call skip_test_run,write_kept,fails)
 	$(call skip_test_run,never,fails)
+
+unit-write-skip-survivors: ## the skip test must fail on the quiet count's mutant that the testbench leaves, a skip that never starts
+	$(call skip_test_run,quiet_bit0,fails)

@@ -127,6 +127,7 @@ step unit-coef-rails make unit-coef-rails
 step unit-coef-rails-rejects-bad-cases make unit-coef-rails-bad
 step unit-write-skip make unit-write-skip
 step unit-write-skip-rejects-bad-cases make unit-write-skip-bad
+step unit-write-skip-survivors make unit-write-skip-survivors
 step unit-table-banks make unit-table-banks
 step unit-table-banks-rejects-bad-cases make unit-table-banks-bad
 step unit-table-banks-survivors make unit-table-banks-survivors
