@@ -279,13 +279,13 @@ module write_skip_top
 
 endmodule
 
-// The macro model drives no read data. Reads are not part of the claim.
-module RM_IHPSG13_2P_512x32_c2_bm_bist (
+// The bank models drive no read data. Reads are not part of the claim.
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
   input  logic        A_REN,
-  input  logic [8:0]  A_ADDR,
+  input  logic [7:0]  A_ADDR,
   input  logic [31:0] A_DIN,
   input  logic        A_DLY,
   output logic [31:0] A_DOUT,
@@ -295,14 +295,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        A_BIST_MEN,
   input  logic        A_BIST_WEN,
   input  logic        A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [7:0]  A_BIST_ADDR,
   input  logic [31:0] A_BIST_DIN,
   input  logic [31:0] A_BIST_BM,
   input  logic        B_CLK,
   input  logic        B_MEN,
   input  logic        B_WEN,
   input  logic        B_REN,
-  input  logic [8:0]  B_ADDR,
+  input  logic [7:0]  B_ADDR,
   input  logic [31:0] B_DIN,
   input  logic        B_DLY,
   output logic [31:0] B_DOUT,
@@ -312,9 +312,33 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        B_BIST_MEN,
   input  logic        B_BIST_WEN,
   input  logic        B_BIST_REN,
-  input  logic [8:0]  B_BIST_ADDR,
+  input  logic [7:0]  B_BIST_ADDR,
   input  logic [31:0] B_BIST_DIN,
   input  logic [31:0] B_BIST_BM
+);
+
+  assign A_DOUT = '0;
+  assign B_DOUT = '0;
+
+endmodule
+
+module RM_IHPSG13_2P_64x32_c2 (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [5:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [5:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT
 );
 
   assign A_DOUT = '0;
