@@ -10,7 +10,8 @@ BANKS_TEST_RTL = rtl/ec_pkg.sv rtl/ec_table_ram.sv
 # Bad cases: port B of both banks enabled on every read, a skipped write that
 # still enables port A of the low bank, A_MEN following the write as in the
 # single macro, a write enable without write_valid, the bank select taken at
-# the capture edge, and a bypass that compares the bank address alone.
+# the capture edge, a bypass that compares the bank address alone, and the
+# directed steps alone, which leave codes unskipped.
 BANKS_TEST_FILE_both_read = rtl/ec_table_ram.sv
 BANKS_TEST_EDIT_both_read = s/\.B_REN  \(high_read\),/.B_REN  (1'b1),/
 BANKS_TEST_FAILS_both_read = read of code [0-9]* enables port B of both banks
@@ -30,6 +31,9 @@ BANKS_TEST_FAILS_no_write = no write, and port A of bank [a-z]* is enabled
 BANKS_TEST_FILE_late_bank = rtl/ec_table_ram.sv
 BANKS_TEST_EDIT_late_bank = s/capture_q <= read_bank_q \?/capture_q <= high_read ?/
 BANKS_TEST_FAILS_late_bank = read of code [0-9]* returns [0-9a-f]* where [0-9a-f]* is due
+
+BANKS_TEST_ARGS_short = +edges=0
+BANKS_TEST_FAILS_short = codes are not each read, written and skipped
 
 BANKS_TEST_FILE_bypass_bank = rtl/ec_table_ram.sv
 BANKS_TEST_EDIT_bypass_bank = s/\(write_addr == read_addr\)/(write_addr[7:0] == read_addr[7:0])/
@@ -56,7 +60,7 @@ define banks_test_run
 	  echo "$(1): the copy differs on $$changed lines"; test $$changed -eq 1) && \
 	{ timeout $(BANKS_TEST_TIMEOUT) $(SIM) --timescale 1ns/1ps +define+FUNCTIONAL \
 	    $(foreach sram,$(SRAMS) $(SRAM_CORES),$(BANKS_TEST_SRAM)/$(sram).v) \
-	    $(addprefix $$work/src/,$(notdir $(BANKS_TEST_RTL))) tests/unit/table_banks_tb.sv --top table_banks_tb > $$work/run.log 2>&1; \
+	    $(addprefix $$work/src/,$(notdir $(BANKS_TEST_RTL))) tests/unit/table_banks_tb.sv --top table_banks_tb $(BANKS_TEST_ARGS_$(1)) > $$work/run.log 2>&1; \
 	  code=$$?; }; \
 	grep -E '^(BANKS|READS|UNIT) |Error|ERROR' $$work/run.log | head -40 | sed 's/^/$(1): /'; \
 	verdict=none; \
@@ -74,13 +78,14 @@ endef
 unit-table-banks: ## every table read and unskipped write enables exactly one bank, the right one, and reads return the written words
 	$(call banks_test_run,good,passes)
 
-unit-table-banks-bad: ## the bank test must fail on both banks read, a skipped write that enables a bank, and four more faults
+unit-table-banks-bad: ## the bank test must fail on both banks read, a skipped write that enables a bank, four more faults and a short run
 	$(call banks_test_run,both_read,fails)
 	$(call banks_test_run,skip_write,fails)
 	$(call banks_test_run,men_write,fails)
 	$(call banks_test_run,no_write,fails)
 	$(call banks_test_run,late_bank,fails)
 	$(call banks_test_run,bypass_bank,fails)
+	$(call banks_test_run,short,fails)
 
 unit-table-banks-survivors: ## the bank test must fail on the wrapper mutants that the testbench leaves: the write skip stuck at 0 and the idle bank read
 	$(call banks_test_run,skip_stuck,fails)

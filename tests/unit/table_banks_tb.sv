@@ -65,10 +65,17 @@ module table_banks_check
   bit               known [TABLE_WORDS];
 
   initial begin
-    for (int code = 0; code < TABLE_WORDS; code++) known[code] = 1'b0;
+    for (int code = 0; code < TABLE_WORDS; code++) begin
+      known[code] = 1'b0;
+      code_reads[code] = 0;
+      code_meets[code] = 0;
+      code_writes[code] = 0;
+      code_skips[code] = 0;
+    end
   end
 
   // COUNTS
+  int bank_edges [4] = '{0, 255, 256, TABLE_WORDS - 1};
   int unsigned edges = 0;
   int unsigned bank_reads [2] = '{0, 0};
   int unsigned bank_writes [2] = '{0, 0};
@@ -76,6 +83,10 @@ module table_banks_check
   int unsigned idle = 0;                    // edges with no write
   int unsigned compared = 0;
   int unsigned bypassed = 0;
+  int unsigned code_reads [TABLE_WORDS];
+  int unsigned code_meets [TABLE_WORDS];   // reads compared at their write edge
+  int unsigned code_writes [TABLE_WORDS];
+  int unsigned code_skips [TABLE_WORDS];
 
   task automatic error_at(string text);
     errors++;
@@ -105,7 +116,11 @@ module table_banks_check
       if (read_data !== '0) error_at($sformatf("read_data is %h in reset", read_data));
     end else if (capture_due) begin
       compared++;
-      if (capture_bypass) bypassed++;
+      code_reads[capture_code]++;
+      if (capture_bypass) begin
+        bypassed++;
+        code_meets[capture_code]++;
+      end
       if (read_data !== capture_word) begin
         error_at($sformatf("read of code %0d%s returns %h where %h is due", capture_code,
                            capture_bypass ? " at its write edge" : "", read_data, capture_word));
@@ -174,10 +189,21 @@ module table_banks_check
     if (write_valid && !write_skip && write_addr < TABLE_WORDS) begin
       word[write_addr] = write_data[WIDTH-1:0];
       known[write_addr] = 1'b1;
+      code_writes[write_addr]++;
     end
+    if (write_valid && write_skip && write_addr < TABLE_WORDS) code_skips[write_addr]++;
   end
 
+  // Every code is read, written and skipped, and the bank edges meet a write.
   task automatic report();
+    int unsigned missed = 0;
+    for (int code = 0; code < TABLE_WORDS; code++) begin
+      if (code_reads[code] == 0 || code_writes[code] == 0 || code_skips[code] == 0) missed++;
+    end
+    if (missed != 0) error_at($sformatf("%0d codes are not each read, written and skipped", missed));
+    foreach (bank_edges[i]) begin
+      if (code_meets[bank_edges[i]] == 0) error_at($sformatf("no read of code %0d meets its write", bank_edges[i]));
+    end
     $display("BANKS %s low reads %0d writes %0d, high reads %0d writes %0d, skipped %0d, no write %0d",
              NAME, bank_reads[0], bank_writes[0], bank_reads[1], bank_writes[1], skipped, idle);
     $display("READS %s compared %0d, at the write edge %0d", NAME, compared, bypassed);
@@ -190,7 +216,7 @@ module table_banks_tb;
   import ec_pkg::*;
 
   localparam int LAST = TABLE_WORDS - 1;    // 312
-  localparam int RANDOM_EDGES = 40000;
+  int random_edges = 40000;                 // +edges=N
 
   logic clk = 1'b0;
   logic reset_n = 1'b1;                     // falls at the first step, so that the reset has an edge
@@ -301,6 +327,7 @@ module table_banks_tb;
   int other;
 
   initial begin
+    void'($value$plusargs("edges=%d", random_edges));
     repeat (3) idle_step(0);
     in_reset = 1'b0;
 
@@ -330,7 +357,7 @@ module table_banks_tb;
     end
 
     // Random reads, writes, skipped writes and resets.
-    for (int n = 0; n < RANDOM_EDGES; n++) begin
+    for (int n = 0; n < random_edges; n++) begin
       random_step();
       if ($urandom_range(0, 999) == 0) reset_pulse($urandom_range(1, 4));
     end
