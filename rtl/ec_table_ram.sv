@@ -104,16 +104,20 @@ module ec_table_ram
   // READ CAPTURE
   // The bank bit is registered at the edge that launches the read and
   // selects that bank's B_DOUT in front of the capture register. The idle
-  // bank's B_DOUT is never selected.
+  // bank's B_DOUT is never selected. The bank bit has no reset, as the
+  // macros' read registers have none: a read launched in reset then returns
+  // the word that a single macro would return.
   logic             read_bank_q;
   logic [WIDTH-1:0] capture_q;
 
+  always_ff @(posedge clk) begin
+    read_bank_q <= high_read;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_bank_q <= 1'b0;
       capture_q <= '0;
     end else begin
-      read_bank_q <= high_read;
       capture_q <= read_bank_q ? high_dout[WIDTH-1:0] : low_dout[WIDTH-1:0];
     end
   end
