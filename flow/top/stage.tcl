@@ -379,14 +379,14 @@ proc pair_insertion_here {} {
 set delay_cells {}
 set cell_delay [dict create sg13g2_dlygate4sd3_1 0.45 sg13g2_buf_1 0.1 sg13g2_buf_2 0.07]
 
-proc delay_before {pins targets group prefix {measure mean_gap}} {
+proc delay_before {pins targets group prefix {measure mean_gap} {tolerance 0.04}} {
   set count 0
   set times [group_times $group]
   while {$count < 80} {
     set gap [$measure $targets $times]
     set cell ""
     dict for {candidate delay} $::cell_delay {
-      if {$delay <= $gap + 0.04} {
+      if {$delay <= $gap + $tolerance} {
         set cell $candidate
         break
       }
@@ -453,8 +453,11 @@ proc balance_top_and_pairs {} {
   set top [group_times top]
   set pairs [group_times pairs]
   note "top [times_text $top], partitions [times_text $pairs] ns"
+  # The top's registers are the block's port registers, whose arrival chip
+  # integration holds at release 1.2's, so they are delayed towards the
+  # partitions only by cells that fit the gap, without the usual tolerance.
   if {[mean_gap $pairs $top] > 0} {
-    return [delay_before [list [list [pin_name [[branch_buffer clk_sym_top] findITerm A]]]] $pairs top clk_sym least_gap]
+    return [delay_before [list [list [pin_name [[branch_buffer clk_sym_top] findITerm A]]]] $pairs top clk_sym least_gap 0.0]
   }
   set side_pins {}
   foreach side {west east} {
