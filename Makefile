@@ -111,6 +111,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/coef_gating.mk
 -include flow/reset_survivors.mk
 -include flow/write_skip.mk
+-include flow/table_banks.mk
 -include flow/replay.mk
 -include flow/power.mk
 -include flow/skip_test.mk
