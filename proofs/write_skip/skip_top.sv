@@ -1,4 +1,4 @@
-// Partition with the word of each table macro at one free address, for the refresh write skip.
+// Partition with the word of each table at one free address in its banks, for the refresh write skip.
 module write_skip_top
   import ec_pkg::*;
 #(
@@ -134,23 +134,55 @@ module write_skip_top
   end
 
   // MACRO WORDS AT THE ADDRESS
-  // Each shadow follows its macro's port A at the address. None has a reset or
-  // a start value, as the macro array has none.
+  // Each shadow follows port A of the bank that holds the address, at its
+  // word there (codes 0 to 255 in the 256-word bank, codes 256 to 312 at
+  // words 0 to 56 of the 64-word bank). None has a reset or a start value, as
+  // the macro array has none.
   logic [TABLE_DATA_W-1:0] echo_shadow;
   logic [TABLE_DATA_W-1:0] next_low_shadow;
   logic [TABLE_DATA_W-1:0] next_high_shadow;
 
-  always_ff @(posedge clock) begin
-    if (pair.u_table_echo.macro_write && pair.u_table_echo.write_addr == address) begin
-      echo_shadow <= pair.u_table_echo.macro_din;
-    end
-    if (pair.u_table_next_low.macro_write && pair.u_table_next_low.write_addr == address) begin
-      next_low_shadow <= pair.u_table_next_low.macro_din;
-    end
-    if (pair.u_table_next_high.macro_write && pair.u_table_next_high.write_addr == address) begin
-      next_high_shadow <= pair.u_table_next_high.macro_din;
-    end
-  end
+  bank_word echo_word (
+    .clk       (clock),
+    .address,
+    .low_men   (pair.u_table_echo.u_bank_low.A_MEN),
+    .low_wen   (pair.u_table_echo.u_bank_low.A_WEN),
+    .low_addr  (pair.u_table_echo.u_bank_low.A_ADDR),
+    .low_din   (pair.u_table_echo.u_bank_low.A_DIN),
+    .high_men  (pair.u_table_echo.u_bank_high.A_MEN),
+    .high_wen  (pair.u_table_echo.u_bank_high.A_WEN),
+    .high_addr (pair.u_table_echo.u_bank_high.A_ADDR),
+    .high_din  (pair.u_table_echo.u_bank_high.A_DIN),
+    .word      (echo_shadow)
+  );
+
+  bank_word next_low_word (
+    .clk       (clock),
+    .address,
+    .low_men   (pair.u_table_next_low.u_bank_low.A_MEN),
+    .low_wen   (pair.u_table_next_low.u_bank_low.A_WEN),
+    .low_addr  (pair.u_table_next_low.u_bank_low.A_ADDR),
+    .low_din   (pair.u_table_next_low.u_bank_low.A_DIN),
+    .high_men  (pair.u_table_next_low.u_bank_high.A_MEN),
+    .high_wen  (pair.u_table_next_low.u_bank_high.A_WEN),
+    .high_addr (pair.u_table_next_low.u_bank_high.A_ADDR),
+    .high_din  (pair.u_table_next_low.u_bank_high.A_DIN),
+    .word      (next_low_shadow)
+  );
+
+  bank_word next_high_word (
+    .clk       (clock),
+    .address,
+    .low_men   (pair.u_table_next_high.u_bank_low.A_MEN),
+    .low_wen   (pair.u_table_next_high.u_bank_low.A_WEN),
+    .low_addr  (pair.u_table_next_high.u_bank_low.A_ADDR),
+    .low_din   (pair.u_table_next_high.u_bank_low.A_DIN),
+    .high_men  (pair.u_table_next_high.u_bank_high.A_MEN),
+    .high_wen  (pair.u_table_next_high.u_bank_high.A_WEN),
+    .high_addr (pair.u_table_next_high.u_bank_high.A_ADDR),
+    .high_din  (pair.u_table_next_high.u_bank_high.A_DIN),
+    .word      (next_high_shadow)
+  );
 
   // REFRESH STATE
   logic [8:0]              quiet;
@@ -274,6 +306,37 @@ module write_skip_top
       unreached_load_at_319: assert (!(cleared_by_load && config_at_edge && quiet_at_edge == 9'd319));
       unreached_load_at_320_after_skip: assert (!(cleared_by_load && config_at_edge && quiet_at_edge == 9'd320
                                                   && skip_seen));
+    end
+  end
+
+endmodule
+
+// Word of one table at the address, as port A of its two banks stores it.
+// A bank stores the whole word (A_BM all ones) at the rising edge of A_CLK
+// when A_MEN and A_WEN are high.
+module bank_word
+  import ec_pkg::*;
+(
+  input  logic                    clk,
+  input  logic [TABLE_ADDR_W-1:0] address,
+  input  logic                    low_men,
+  input  logic                    low_wen,
+  input  logic [7:0]              low_addr,
+  input  logic [31:0]             low_din,
+  input  logic                    high_men,
+  input  logic                    high_wen,
+  input  logic [5:0]              high_addr,
+  input  logic [31:0]             high_din,
+  output logic [31:0]             word
+);
+
+  always_ff @(posedge clk) begin
+    if (address[8]) begin
+      if (high_men && high_wen && high_addr == address[5:0]) begin
+        word <= high_din;
+      end
+    end else if (low_men && low_wen && low_addr == address[7:0]) begin
+      word <= low_din;
     end
   end
 
