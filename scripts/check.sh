@@ -82,7 +82,8 @@ function_group() {
 
 # The coefficient proof, its bad case and the survivor cases run side by side.
 proof_steps=(refresh-digit refresh-digit-rejects-bad-case reset-survivors reset-survivors-rejects-bad-cases
-  write-skip write-skip-rejects-bad-cases coef-gating-proof-bad-case-and-survivors)
+  write-skip write-skip-rejects-bad-cases table-banks table-banks-rejects-bad-cases
+  coef-gating-proof-bad-case-and-survivors)
 proof_group() {
   run_step refresh-digit make -j3 prove-refresh-digit
   run_step refresh-digit-rejects-bad-case make -j3 prove-refresh-digit-bad
@@ -90,6 +91,8 @@ proof_group() {
   run_step reset-survivors-rejects-bad-cases make -j3 prove-reset-survivors-bad
   run_step write-skip make -j3 prove-write-skip
   run_step write-skip-rejects-bad-cases make -j3 prove-write-skip-bad
+  run_step table-banks make -j3 prove-table-banks
+  run_step table-banks-rejects-bad-cases make -j3 prove-table-banks-bad
   run_step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 }
 
