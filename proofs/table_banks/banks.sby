@@ -18,7 +18,6 @@ fold: depth 2
 fold: multiclock off
 symbols: depth 4
 symbols: multiclock on
-symbols_refute: depth 12
 equal: depth 4
 equal: multiclock off
 refute: depth 8
