@@ -52,8 +52,8 @@ define table_banks_count
 	test $$failed -eq 0
 endef
 
-TABLE_BANKS_CASES = fold_bound symbol_path equal_32 equal_30 cover_32 reset_difference bank_bit_unreset
-TABLE_BANKS_BAD_CASES = bad_unbounded bad_bank_bit_7 bad_fold_positive bad_illegal_kept
+TABLE_BANKS_CASES = fold_bound symbol_path equal_32 equal_30 cover_32
+TABLE_BANKS_BAD_CASES = bad_unbounded bad_bank_bit_7 bad_bank_bit_reset bad_fold_positive bad_illegal_kept
 
 .PHONY: prove-table-banks prove-table-banks-bad
 .PHONY: $(addprefix table-banks-,$(TABLE_BANKS_CASES) $(TABLE_BANKS_BAD_CASES))
@@ -75,25 +75,20 @@ table-banks-equal_30:
 table-banks-cover_32:
 	$(call table_banks_case,cover_32,cover_32,,covered,low_word_read_back high_word_read_back read_meets_write)
 
-# The first capture after a reset is left out of the claim. Claimed too, it
-# fails on the RTL, and holds on a copy whose bank bit has no reset.
-table-banks-reset_difference:
-	$(call table_banks_case,reset_difference,strict_32,,refuted,read_data_equal)
-
-table-banks-bank_bit_unreset:
-	$(call table_banks_case,bank_bit_unreset,strict_32,bank_bit_unreset,proved)
-
-prove-table-banks: $(addprefix table-banks-,$(TABLE_BANKS_CASES)) ## the fold gives codes up to 312, and the banked table wrapper reads as release 2.1's but for the capture after a reset
+prove-table-banks: $(addprefix table-banks-,$(TABLE_BANKS_CASES)) ## the fold gives codes up to 312, and the banked table wrapper reads as release 2.1's at every capture
 	$(call table_banks_count,$(TABLE_BANKS_CASES))
 
-# Codes above 312, a bank chosen by code bit 7, a fold of the wrong half and
-# a symbol register that keeps illegal codes must each fail the claim on a
-# trace from the start.
+# Codes above 312, a bank chosen by code bit 7, a bank bit reset with the
+# capture register, a fold of the wrong half and a symbol register that keeps
+# illegal codes must each fail the claim on a trace from the start.
 table-banks-bad_unbounded:
 	$(call table_banks_case,bad_unbounded,unbounded_32,,refuted,read_data_equal)
 
 table-banks-bad_bank_bit_7:
 	$(call table_banks_case,bad_bank_bit_7,refute_32,bank_bit_7,refuted,read_data_equal)
+
+table-banks-bad_bank_bit_reset:
+	$(call table_banks_case,bad_bank_bit_reset,refute_32,bank_bit_reset,refuted,read_data_equal)
 
 table-banks-bad_fold_positive:
 	$(call table_banks_case,bad_fold_positive,fold_refute,fold_positive,refuted,read_addr_in_table)
@@ -101,5 +96,5 @@ table-banks-bad_fold_positive:
 table-banks-bad_illegal_kept:
 	$(call table_banks_case,bad_illegal_kept,symbols_refute,illegal_kept,refuted,read_addr_in_table)
 
-prove-table-banks-bad: $(addprefix table-banks-,$(TABLE_BANKS_BAD_CASES)) ## the table bank proofs must refute codes above 312, a wrong bank bit, a wrong fold and illegal symbols
+prove-table-banks-bad: $(addprefix table-banks-,$(TABLE_BANKS_BAD_CASES)) ## the table bank proofs must refute codes above 312, a wrong bank bit, a reset bank bit, a wrong fold and illegal symbols
 	$(call table_banks_count,$(TABLE_BANKS_BAD_CASES))

@@ -4,7 +4,7 @@ module table_banks_top
 #(
   parameter int WIDTH = TABLE_DATA_W,
   parameter bit ADDRESS_BOUND = 1'b1,   // read and write codes at most 312
-  parameter bit AFTER_RESET = 1'b0      // claim also the first capture after a reset
+  parameter bit AFTER_RESET = 1'b1      // claim also the first capture after a reset
 ) (
   input logic                    clk,
   input logic                    reset_n,
@@ -94,11 +94,11 @@ module table_banks_top
   end
 
   // CLAIM
-  // The capture register shows the read launched two edges before. The banked
-  // wrapper resets its bank bit, so the read launched at the last edge of a
-  // reset is taken from the 256-word bank. It differs from release 2.1 when
-  // that read was of a code above 255, so the capture that follows is claimed
-  // only with AFTER_RESET.
+  // The capture register shows the read launched two edges before, the first
+  // capture after a reset included. Without AFTER_RESET that capture is left
+  // out where the read launched in reset was of a code above 255, which a
+  // bank bit reset with the capture register would take from the 256-word
+  // bank.
   logic code_read_1 = 1'b0;
   logic code_read_2 = 1'b0;
   logic high_read_in_reset_1 = 1'b0;

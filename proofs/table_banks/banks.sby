@@ -6,7 +6,6 @@ symbols_refute symbols refute
 equal_32 equal prove
 equal_30 equal prove
 cover_32 equal
-strict_32 equal prove
 unbounded_32 equal refute
 refute_32 equal refute
 
@@ -32,7 +31,6 @@ symbols: read_slang --top symbol_top ec_pkg.sv clock_gates.v ec_clock_gate.sv ec
 equal_32: read_slang --top table_banks_top -G WIDTH=32 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
 equal_30: read_slang --top table_banks_top -G WIDTH=30 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
 cover_32: read_slang --top table_banks_top -G WIDTH=32 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
-strict_32: read_slang --top table_banks_top -G WIDTH=32 -G AFTER_RESET=1 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
 unbounded_32: read_slang --top table_banks_top -G WIDTH=32 -G ADDRESS_BOUND=0 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
 refute_32: read_slang --top table_banks_top -G WIDTH=32 ec_pkg.sv ec_table_ram.sv ec_table_ram_rel21.sv bank_models.sv bank_miter.sv
 symbols: read_verilog -formal -overwrite solver_steps.v

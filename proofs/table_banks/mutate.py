@@ -6,9 +6,9 @@ import sys
 HIGH_WRITE = "  assign high_write = macro_write && write_addr[8];\n"
 FOLD_SIGN = "        fold_negative = !window[k][SYMBOL_W-1];\n"
 SYMBOL_TAKE = "        if (take[pair] && !illegal[pair]) begin\n"
-BANK_RESET = "      read_bank_q <= 1'b0;\n"
-BANK_LOAD = "      read_bank_q <= high_read;\n"
-CAPTURE_RESET = "  always_ff @(posedge clk or negedge reset_n) begin\n    if (!reset_n) begin\n      capture_q <= '0;\n"
+BANK_ALONE = "  always_ff @(posedge clk) begin\n    read_bank_q <= high_read;\n  end\n\n"
+CAPTURE_RESET = "      capture_q <= '0;\n"
+CAPTURE_LOAD = "      capture_q <= read_bank_q ?"
 
 
 # CHANGES
@@ -20,11 +20,12 @@ COPIES = {
     "bank_bit_7": ("ec_table_ram.sv", [
         (HIGH_WRITE, "  assign high_write = macro_write && write_addr[7];\n", 1),
     ]),
-    # The bank bit leaves the reset, so it follows every read, in reset or not.
-    "bank_bit_unreset": ("ec_table_ram.sv", [
-        (BANK_RESET, "", 1),
-        (BANK_LOAD, "", 1),
-        (CAPTURE_RESET, "  always_ff @(posedge clk) begin\n    read_bank_q <= high_read;\n  end\n\n" + CAPTURE_RESET, 1),
+    # The bank bit is reset with the capture register, so a read launched in
+    # reset is taken from the 256-word bank.
+    "bank_bit_reset": ("ec_table_ram.sv", [
+        (BANK_ALONE, "", 1),
+        (CAPTURE_RESET, "      read_bank_q <= 1'b0;\n" + CAPTURE_RESET, 1),
+        (CAPTURE_LOAD, "      read_bank_q <= high_read;\n" + CAPTURE_LOAD, 1),
     ]),
     # The fold mirrors the windows whose first nonzero symbol is negative.
     "fold_positive": ("ec_table_read.sv", [
