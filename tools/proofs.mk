@@ -68,3 +68,58 @@ prove-refresh-digit-checker: ## the equivalence checker on the two refresh digit
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# CHECKER ON THE TABLE BANKS
+# Release 2.1's wrapper against the banked one, with the word-array models of
+# the macros and the code bound as logic in front (checker_top.sv). The models
+# go through synthesis as registers, so the memory limit is raised to the 256
+# words of the low bank. The good case passes only when the checker proves the
+# two equal, the bad cases (a bank chosen by code bit 7, a bank bit reset with
+# the capture register) only when it finds them different (tools/proofs.rst).
+TABLE_BANKS_CHECKER_ROOT = $(shell realpath -m $(or $(BUILD),build))/proofs/table_banks_checker
+TABLE_BANKS_CHECKER_THREADS ?= 2
+TABLE_BANKS_CHECKER_COMMON = rtl/ec_pkg.sv proofs/table_banks/bank_models.sv proofs/table_banks/checker_top.sv
+
+# table_banks_checker: case, copy of the wrapper (empty for the RTL), expected exit code
+define table_banks_checker
+	@work=$(TABLE_BANKS_CHECKER_ROOT)/$(1); rm -rf $$work; mkdir -p $$work/job/in $$work/src; start=$$(date +%s); \
+	cp rtl/ec_table_ram.sv $$work/src/ && \
+	$(if $(2),python3 proofs/table_banks/mutate.py rtl $(2) $$work/src &&) \
+	$(EQUIV_REF) --top table_banks_single --ignore-assertions -o $$work/job/in/single.v \
+	  proofs/table_banks/ec_table_ram_rel21.sv $(TABLE_BANKS_CHECKER_COMMON) > $$work/reference.log 2>&1 && \
+	gatesyn --top table_banks_banked --lib $(PROOF_CHECKER_LIB) --threads $(TABLE_BANKS_CHECKER_THREADS) \
+	  --period 8000 --registers keep --same-polarity --provable --mem-max-bits 8192 --ignore-assertions \
+	  -o $$work/job/in/banked.v $$work/src/ec_table_ram.sv $(TABLE_BANKS_CHECKER_COMMON) > $$work/synth.log 2>&1 && \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/single.v', 'in/single.v.boxes']" \
+	  "  - ['in/banked.v', 'in/single.v.boxes']" \
+	  "verilog_design1_top: 'table_banks_single'" \
+	  "verilog_design2_top: 'table_banks_banked'" \
+	  "liberty_files: ['$(PROOF_CHECKER_LIB)']" \
+	  "mode: reset" \
+	  "reset: {reset_n: 0}" \
+	  "reset_cycles: 1" \
+	  "unset_registers: coupled" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "threads: $(TABLE_BANKS_CHECKER_THREADS)" \
+	  "budget_wall_s: $(PROOF_CHECKER_BUDGET)" \
+	  "report_json: 'report.json'" \
+	  "trace_vcd: 'trace.vcd'" \
+	  "log_file: 'check.log'" > $$work/job/job.yaml && \
+	{ (cd $$work/job && timeout $$(( $(PROOF_CHECKER_BUDGET) + 120 )) $(EQUIV) --config job.yaml) > $$work/job/run.log 2>&1; \
+	  code=$$?; }; \
+	$(EQUIV_VERDICT) $$work/job/run.log | sed 's/^/$(1): /'; \
+	echo "$(1): exit $${code:-none} where $(3) is expected, $$(( $$(date +%s) - start )) s"; \
+	test "$${code:-none}" = $(3)
+endef
+
+.PHONY: prove-table-banks-checker prove-table-banks-checker-bad
+prove-table-banks-checker: ## the equivalence checker on release 2.1's table wrapper against the banked one, from reset
+	$(call table_banks_checker,banked,,0)
+
+prove-table-banks-checker-bad: ## the equivalence checker must find a bank chosen by code bit 7 and a reset bank bit different from release 2.1's wrapper
+	$(call table_banks_checker,bank_bit_7,bank_bit_7,1)
+	$(call table_banks_checker,bank_bit_reset,bank_bit_reset,1)
