@@ -223,12 +223,56 @@ The bench has twelve runs at most and may not reach inside the design, so the ne
      - bit 0 of the refresh's quiet count inverted, so the skip never starts
      - ``make prove-write-skip`` as 25, since every write then stores the refresh's word; ``make unit-write-skip`` fails on a skip that never starts. It stays a survivor of sign-off's draw, because the bench may not watch the wrapper's ``write_skip``.
 
+Mutant survivors of release 3.0
+-------------------------------
+
+Release 3.0's RTL differs from release 2.1's in the table wrapper alone, so sign-off drew its mutants again.
+The scores come from the whole sign-off runs of commit c32b751: ``ec_pair`` 28 of 30 (one more proved equivalent by sign-off, one set aside) and 19 of 20 in control logic; ``greengage_ec`` 27 of 30 and 18 of 20 (one set aside in each).
+Sign-off sets aside, and draws again, a mutant that changes only a RAM's idle pins, unused reads or order of words, or scan mode.
+Every survivor is one of release 2.1's, matched by the change it makes, and none is new in the banked wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 38 28
+
+   * - draw
+     - release 2.1's
+     - mutant
+     - caught by, or proved by
+   * - ``ec_pair`` all 23 and 28
+     - 23 and 28
+     - ``u_table_read.next_chain_q`` and ``u_coeff_access.index_q`` without reset
+     - ``make prove-reset-survivors``, as in release 2.1
+   * - ``ec_pair`` control 109
+     - control 107
+     - the tail's most negative compare stuck at 1 in word 29's load enable
+     - ``make coef-survivors`` (case ``pair_control_107``), proved equal
+   * - ``greengage_ec`` all 4, control 104
+     - all 4, control 103
+     - a refresh digit constant bit, and bit 2 of digit 3's register stuck at 0
+     - ``make prove-refresh-digit``
+   * - ``greengage_ec`` all 22
+     - all 22
+     - a history bit stuck at 1 in a tail word's ``moving`` term
+     - ``make coef-survivors`` (case ``top_all_22``), proved equal
+   * - ``greengage_ec`` all 26, control 98
+     - all 25, control 98
+     - the write skip stuck at 0 in one wrapper's write enable, so its banks write every word
+     - ``make prove-write-skip``; ``make unit-table-banks-survivors`` (case ``skip_stuck``) fails at the enable pins
+   * - ``greengage_ec`` control 102, set aside
+     - new
+     - the 256-word bank's read enable stuck at 1, so both banks read at every edge of a high code
+     - ``make unit-table-banks-survivors`` (case ``idle_read``) fails at the enable pins; no port shows it, only the power
+
+Release 2.1's survivor 30 (the quiet count's bit 0 inverted, so the skip never starts) is not drawn in release 3.0; ``make unit-write-skip-survivors`` runs that change through the write skip test, which fails at power-up.
+Sign-off reads none of the project's own tests, so these stay survivors of its draws, within its bars.
+
 Review of the banked tables
 ---------------------------
 
 Release 3.0 holds each table in a bank of 256 words and a bank of 64 words in place of its 512x32 macro (specification, sections Table RAM wrapper and Floorplan).
 The review of that change found five cases.
-Where the covering run is still to come, the row names its target or its run record.
+Figures come from the whole sign-off runs of the layouts of commit c32b751 and the run records named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -243,24 +287,24 @@ Where the covering run is still to come, the row names its target or its run rec
      - Each outer bank stands on the partition's edge behind its inner bank, and no routing layer crosses a macro from north to south (the macros block Metal1 to Metal4, and Metal5 runs east to west). The outer bank's nets had no way to the logic.
      - serious
      - A pin channel between the banks, with two rows against the inner bank's back and the rest kept free, and corridors beside the stacks where the outer nets turn to the logic. A trial global route of the placed partition set the channel and corridor widths. The fallback of keeping the north-west table's 512x32 macro was not needed.
-     - the run record "Trial global route of the banked floorplan" (``make trial-route-pair``); the routed partition's router DRC, and the outer banks' read paths at slow
+     - the run record "Trial global route of the banked floorplan" (``make trial-route-pair``): overflow from 132 tracks to 0 with a 34 um south-west channel and a 33 um north corridor; the routed partition's router DRC (0 markers), sign-off's DRC and LVS at the partition (pass), and the outer banks' read paths at slow (0.90 ns at worst, run record "Layout of the banked partition")
    * - B2
      - With ``MEN`` and ``REN`` of a bank driven by one decode, a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent prices each read at the square of its share, and would have read about 6.4 mW a partition low.
      - serious
      - One driven enable a port and bank: ``B_REN`` and ``A_WEN`` from the bank decode, ``B_MEN`` and ``A_MEN`` tied high, ``A_REN`` and ``B_WEN`` low. ``MEN`` high with ``REN`` and ``WEN`` low is no operation, which the kit's Liberty prices at 0 pJ.
-     - ``make unit-table-banks``, the enable unit test, which must fail on both banks enabled and on a skipped write that enables a bank; sign-off's per-instance macro power against the power budget's per-bank figures, in the power run record of release 3.0
+     - ``make unit-table-banks``, the enable unit test, which must fail on both banks enabled and on a skipped write that enables a bank (``make unit-table-banks-bad``, seven cases); sign-off's per-instance macro power against the budget's per-bank figures, run record "Power of the banked tables": 5.961 to 5.994 mW a 256-word bank against 5.838 mW, 1.282 to 1.316 mW a 64-word bank against 1.153 mW, 50.56 mW a partition
    * - B3
      - The wrapper's equivalence proof fails on codes 313 to 511, because the 64-word bank decodes bits 5..0 alone and these codes share its words, while the 512x32 macro gave each code a word of its own.
      - minor
      - A proved bound on the fold's output and the refresh digit proof's bound (the refresh address at most 312) are assumed by the wrapper's equivalence proof.
-     - ``make prove-table-banks`` and ``make prove-table-banks-bad``
+     - ``make prove-table-banks`` (fold bound and wrapper equivalence by k-induction, the capture after a reset included) and ``make prove-table-banks-bad`` (codes above 312, the bank on code bit 7, a reset bank bit, a wrong fold and illegal symbols refuted); the equivalence checker proves the wrappers equal from reset with the bound in front of both (``make prove-table-banks-checker``, with its bad cases)
    * - B4
      - The read enable's setup had been counted as free slack on the paths into the macros, which pay for the macro clock's lead over the capture registers.
      - minor
      - ``REN``, with 0.24 ns of setup at slow, is the driven pin. The macro clock's lead is reduced only once the enable and address paths are timed.
-     - the partition's setup paths into the macros at slow, in the timing run record of release 3.0
+     - ``make macro-paths``, run record "Layout of the banked partition": ``B_REN`` 0.83 ns and the reads 0.90 ns at worst at slow, so the lead (0.21 to 0.37 ns) was left as it was
    * - B5
      - The 64-word bank's ``VDDARRAY!`` band is 21.46 um high, so a Metal5 strap pattern on a fixed offset could miss it.
      - minor
      - Each 64-word bank's straps are set from its band, which a query of the placed pin shapes finds, so that a VDD strap lies inside the band.
-     - sign-off's unconnected-supply and IR checks at the partition; the strap lines of the floorplan report (``make floorplan-pair``)
+     - sign-off's grid and IR checks at the partition (pass, drop within the limit); the strap lines of the floorplan report (``make floorplan-pair``), which put each 64-word bank's VDD strap on the band's middle

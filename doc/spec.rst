@@ -245,9 +245,9 @@ Where the first level below the root is a repeater, it stands beside the mux, be
      - levels from the root, cell and fanout
      - buffers
    * - ``ec_pair`` (``u_reset_sync``)
-     - 2,381
+     - 2,390
      - buf_8 x1, buf_8 x1, buf_16 x8, buf_8 x1, buf_8 x8, buf_4 x8, buf_2 x8
-     - 407
+     - 390
    * - top, clk_sym (``u_rst_sym``)
      - 373
      - buf_16 x8, buf_8 x1, buf_8 x1, buf_8 x8, buf_2 x8
@@ -263,7 +263,7 @@ Where the first level below the root is a repeater, it stands beside the mux, be
 
 The levels follow from the sink counts and the die:
 
-* Partition. With a fanout of 8, 8\ :sup:`3` = 512 < 2,381 <= 8\ :sup:`4`, so four branching levels are needed.
+* Partition. With a fanout of 8, 8\ :sup:`3` = 512 < 2,390 <= 8\ :sup:`4`, so four branching levels are needed.
   The first branch (buf_16) stands at the centroid of all reset flops, some 770 um from the mux at the south edge, so two repeaters carry the reset there.
   Its six branches are up to 660 um long, and each gets a repeater halfway.
   Below them buf_8 and buf_4 drive up to eight buffers each over 300 and 230 um, and each buf_2 leaf drives up to eight reset pins (4.8 fF each) within about 110 um.
@@ -649,15 +649,15 @@ A metal-only change takes the gates nearest to it, moves their inputs from the t
 
 The count follows the routed cells of release 1.0 (commit 637b4dd): 1% of 32,858 is 329 gates in the partition, about 30 groups, and 1% of 4,425 is 44 gates at the top, 4 groups.
 
-* Partition. The logic lies below the north tables, 1483.68 x 667.43 um from the core's south edge to 20 um short of the tables, less the west table and its 20 um margin (about 706 x 240 um). That is about 821,000 um2, or 27,400 um2 for each of 30 groups, a pitch of about 165 um.
-  A grid of 9 columns by 4 rows over that band has a pitch of 164.85 x 166.86 um, and the 4 points on the west table fall away.
+* Partition. The logic lies below the north stacks, 1483.68 x 651.36 um from the core's south edge to 20 um short of the inner banks, less the south-west stack and its 20 um margin.
+  A grid of 9 columns by 4 rows over that band has a pitch of 164.85 x 162.84 um, and the 8 points on the south-west stack fall away, which leaves 28 groups (release 2.1: a band 667.43 um tall and 32 groups, with 4 points on the single south-west macro).
 * Top. The strip is 2999.04 x 170.10 um, and 4 groups take a pitch of 749.76 um along it.
   They stand on the line a quarter of the strip's height above its south edge (42.5 um), because the clock trunk runs along its centre line.
 
 =============  ===============  ======  ===========  ====  ======  ==================
 level          routed cells     groups  spare gates  ties  area    grid pitch
 =============  ===============  ======  ===========  ====  ======  ==================
-ec_pair        32,858           32      352 (1.07%)  128   5,690   164.85 x 166.86 um
+ec_pair        32,858           28      308 (0.94%)  112   4,979   164.85 x 162.84 um
 greengage_ec   4,425            4       44 (0.99%)   16    711     749.76 um
 =============  ===============  ======  ===========  ====  ======  ==================
 
@@ -701,7 +701,7 @@ Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, ho
   ``B_REN`` needs 0.24 ns of setup at slow, so the lead is reduced only once the enable and address paths are timed.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
-* Reset trees. 2,381 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in every mode.
+* Reset trees. 2,390 reset pins per partition sit behind the partition reset (section Reset trees), and recovery and removal are checked at slow and fast in every mode.
 * Long top wires. West inputs and east outputs are registered at their own edge.
 
 Port budgets count from the mean clock arrival at the registers, so chip integration balances its tree to the block's insertion.

@@ -1,0 +1,94 @@
+Layout of the banked partition
+==============================
+
+The partition's first layout with the banked tables followed the trial global route (Trial global route of the banked floorplan).
+Each step below is one layout run of the partition, judged at the router's reports and then by sign-off's layout checks at the partition before closure, since the kit's 256x32 and 64x32 macros had not been through sign-off's DRC and LVS in this design.
+Timing closed at the first run, so the work went into the router's and the decks' markers.
+
+First routed partition
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - router violations
+     - antenna violations
+     - setup at slow, hold at fast
+     - sign-off
+   * - 1
+     - the floorplan of the trial route, rows cut with no halo above and below the macros
+     - 54 (25 cut spacing, 16 metal spacing, 13 shorts, all VDD rail vias at the outer banks' pin edges)
+     - 48 (long Metal5 wires of the outer banks' nets)
+     - +0.257 ns, +0.117 ns
+     - not run
+   * - 2
+     - rows under every keep-out cut, antennas repaired again after detailed routing
+     - 0
+     - 0
+     - +0.323 ns, +0.121 ns
+     - LVS passes; DRC: 5 markers of NW.b1 (PWell width between NWell regions) at the stacks' east ends
+   * - 3
+     - row ends within the side halo of a bank cut too, and each 64-word bank's VDD strap on its ``VDDARRAY!`` band's middle
+     - 0
+     - 0
+     - +0.320 ns, +0.129 ns
+     - the partition's whole run: DRC and LVS pass, 29 passed, open only on the views, the pending row and the record
+
+Run 1's via markers sit at y = 82.4 to 83.3 um and 835 to 836 um, at the pin edges of the three 64-word banks, where a row just outside the macro put its rail and the rail's via stack to TopMetal1 next to the macro's pins.
+The keep-outs had taken the cells but not the rows, so run 2 removes every row under a keep-out.
+Its NW.b1 markers were at (1451.21, 674.07), (703.38, 83.61) and (703.61, 82.73) um, cells placed right at a bank's corner where the cut rows ended flush with the macro; run 3 cuts those row ends back by the 5 um side halo that the macro sides already had.
+
+Release 2.1's router had no antenna violations after its one repair at global route. Here 48 nets broke the ratio on routed Metal5 along the channels, so the route stage checks again after detailed routing and repairs and reroutes up to three times. Run 2 needed none of those rounds after the row change, and neither did run 3.
+
+Paths into and out of the banks (B4)
+------------------------------------
+
+``make macro-paths`` times the routed partition in ``func`` at slow with the sign-off derates, on the layout of commit c32b751 (the layout of the release).
+Worst setup slack by pin group over the three tables, in ns:
+
+================  ================  ==================
+pin group         256-word banks    64-word banks
+================  ================  ==================
+``A_ADDR``        5.513             4.460
+``A_DIN``         6.063             5.541
+``A_WEN``         4.229             4.032
+``B_ADDR``        1.936             1.472
+``B_REN``         1.340             0.829
+``B_DOUT`` read   1.593             0.900
+================  ================  ==================
+
+The worst read is the south-west stack's 64-word bank, whose data run the whole channel to its east end (bit 4):
+
+::
+
+   0.00    0.88 ^ u_table_next_low.u_bank_high/B_CLK (RM_IHPSG13_2P_64x32_c2)
+   5.54    6.42 ^ u_table_next_low.u_bank_high/B_DOUT[4] (RM_IHPSG13_2P_64x32_c2)
+   0.64    7.06 ^ rebuffer5631/X (sg13g2_buf_2)
+   0.39    7.45 v _47288_/Y (sg13g2_a22oi_1)
+   0.10    7.55 ^ _47289_/Y (sg13g2_inv_1)
+   0.00    7.55 ^ u_table_next_low.capture_q[4]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+
+The read enables, now the driven pin of port B, have 0.83 ns at worst, and the read data 0.90 ns with the repeater in the channel and the bank select in front of the capture register.
+The macro branches lead their capture registers by 0.21 to 0.37 ns at slow (the partition's tree report), and both sides of that lead keep more than 0.8 ns, so the lead was left as release 2.1 set it.
+
+Clocks
+------
+
+=================================================  ====================  ====================
+figure                                             release 2.1           release 3.0
+=================================================  ====================  ====================
+partition port skew at slow (sign-off)             0.096 ns              0.121 ns
+partition insertion at slow, mean (sign-off)       0.958 ns              1.026 ns
+partition clock-pin slew at typical (sign-off)     102.8 ps              129.0 ps
+block insertion and skew at slow                   2.498 and 0.420 ns    2.497 and 0.507 ns
+block insertion and skew at fast                   1.079 and 0.234 ns    1.086 and 0.243 ns
+arrival at the top's registers, slow               2.321 ns              2.307 ns
+arrival at the top's registers, fast               0.964 ns              0.948 ns
+=================================================  ====================  ====================
+
+The release 3.0 figures come from the partition's whole run of the layout of commit c32b751 (sign-off's clocks check) and ``make clock-report-top`` on the same build; release 2.1's from its recorded run.
+The partition has twelve macro clock pins where it had six, each with its own branch, and its registers sit 0.07 ns later.
+A first top on the banked partition (commit 3ff709e) read 2.425 ns at slow: the top's balancing had added a delay cell to the top's registers whose delay was up to 0.04 ns more than the gap to the partitions.
+The balancing of the top against the partitions now takes only cells that fit the gap, which puts the block's port registers within 0.02 ns of release 1.2's 2.321 and 0.966 ns.
