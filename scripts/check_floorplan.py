@@ -21,9 +21,10 @@ CHANNEL_ROWS = 2
 WEST_CORRIDOR = 12.0
 NORTH_CORRIDOR = 33.0
 PIN_HALO = 12.0
-SOUTH_LANE = PAIR_GRID_Y
+SOUTH_LANE = 2 * PAIR_GRID_Y
 WIDTH_TOLERANCE = 0.5             # um, on channels and corridors
 PLACE_TOLERANCE = 0.01            # um, on edges and alignment
+ROW_END_SHORT = 5.0 + 0.48        # um, a channel row may stop a side halo and a site short of a corridor
 UTILIZATION = (0.55, 0.72)        # placed, before the tree and repair add their share of the 66%
 CHANNEL_MAX_UM = 30.0
 ASPECT = 1.5
@@ -356,6 +357,7 @@ def check_pair(args, die, components, pins, nets, library, failures):
     # KEEP-OUTS
     # Rows lie on the core's grid. A channel keeps the two rows nearest the
     # inner bank's back, and the rest of it up to the outer bank is blocked.
+    # The rows end within a side halo of a corridor, which NW.b1 needs.
     regions = []
     for table, stack in stacks.items():
         label = stack["label"]
@@ -379,7 +381,7 @@ def check_pair(args, die, components, pins, nets, library, failures):
         for row in rows:
             span = (max(row[0], inner[0]), row[1], min(row[2], inner[2]), row[3])
             if (row[1] >= band[1] - PLACE_TOLERANCE and row[3] <= band[3] + PLACE_TOLERANCE
-                    and row[0] <= inner[0] + PLACE_TOLERANCE and row[2] >= inner[2] - PLACE_TOLERANCE
+                    and row[0] <= inner[0] + ROW_END_SHORT and row[2] >= inner[2] - ROW_END_SHORT
                     and not any(overlap(span, blockage) > 1e-6 for blockage in blockages)):
                 free.append(row[1])
         failures.check(len(free) == CHANNEL_ROWS, f"{label}: {CHANNEL_ROWS} rows across the channel free of keep-outs "

@@ -94,9 +94,13 @@ set east_strip 32.0
 set halo_side 5.0
 set halo_pins 12.0
 # Release 1.2's pins start 696.38 um from the die's west edge, under the
-# east end of the south-west stack, so that stack stands one row up and the
-# lane below it, kept free of cells, takes those pins east.
-set south_lane $row_height
+# east end of the south-west stack, so that stack stands two rows up and the
+# lane below it, kept free of cells, takes those pins east. The lane's
+# bottom row stays east of where release 1.2's south-west macro and its halo
+# ended (685.97 + 5 um): the partition's TopMetal1 supply pins end on that
+# row's rails as release 1.2's do, which the LEF compare holds.
+set south_lane [expr {2 * $row_height}]
+set release_corner_east 690.97
 set stack_height [expr {$outer_height + $channel + $inner_height}]
 set south_stack_height [expr {$outer_height + $south_channel + $inner_height}]
 set min_width [snap_up [expr {$west_corridor + 2 * $macro_width + $north_corridor + $east_strip}] $site_width]
@@ -254,10 +258,12 @@ proc cut_rows_under {x0 y0 x1 y1} {
   }
 }
 
-proc keep_out {name x0 y0 x1 y1} {
+proc keep_out {name x0 y0 x1 y1 {cut 1}} {
   set block [ord::get_db_block]
   odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  cut_rows_under [dbu [expr {$x0 - $::halo_side}]] [dbu $y0] [dbu [expr {$x1 + $::halo_side}]] [dbu $y1]
+  if {$cut} {
+    cut_rows_under [dbu [expr {$x0 - $::halo_side}]] [dbu $y0] [dbu [expr {$x1 + $::halo_side}]] [dbu $y1]
+  }
   set line [format "keep-out    %-24s (%.2f %.2f) to (%.2f %.2f), %.2f x %.2f um" $name $x0 $y0 $x1 $y1 \
     [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   puts $line
@@ -281,8 +287,21 @@ foreach slot $stacks {
   }
 }
 set corridor_bottom [expr {$inner_y(north_west) - $halo_pins}]
-append derivation "\n" [keep_out "south-west lane" $core_left $core_bottom \
-  [expr {$stack_x(south_west) + $macro_width}] $outer_y(south_west)]
+set lane_east [expr {$stack_x(south_west) + $macro_width}]
+append derivation "\n" [keep_out "south-west lane" $core_left $core_bottom $lane_east $outer_y(south_west) 0]
+cut_rows_under [dbu [expr {$core_left - $halo_side}]] [dbu [expr {$core_bottom + $row_height}]] \
+  [dbu [expr {$lane_east + $halo_side}]] [dbu $outer_y(south_west)]
+set site [[lindex [$block getRows] 0] getSite]
+set orient {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $core_bottom]} {
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+  }
+}
+set lane_row_x [expr {[dbu $core_left] + int(ceil(([dbu $release_corner_east] - [dbu $core_left]) / double([$site getWidth]))) * [$site getWidth]}]
+odb::dbRow_create $block ROW_lane $site $lane_row_x [dbu $core_bottom] $orient HORIZONTAL \
+  [expr {([dbu $core_right] - $lane_row_x) / [$site getWidth]}] [$site getWidth]
 append derivation "\n" [keep_out "west corridor" $core_left $corridor_bottom $stack_x(north_west) $core_top]
 append derivation "\n" [keep_out "north corridor" [expr {$stack_x(north_west) + $macro_width}] $corridor_bottom \
   $stack_x(north_east) $core_top]
