@@ -553,14 +553,14 @@ The two NEXT tables stand west, one above the other with their inner banks' pin 
 The read capture registers and their bank selects sit along the inner banks' pin edges, and logic fills the rest.
 Partition pins all sit on the strip-facing (south) edge, with estimate outputs and symbol and error inputs nearest the die centre.
 They keep their release 1.2 shapes, which start 696.38 um from the die's west edge, under the east end of the south-west stack.
-That stack therefore stands one row up, and the lane below it is kept free of cells for the pins' wires.
+That stack therefore stands two rows up, and the lane below it is kept free of cells for the pins' wires. The lane's bottom row is kept east of where release 1.2's south-west macro and its halo ended (x = 690.97 um), so that the partition's TopMetal1 supply pins end on its rails as release 1.2's do.
 
 =======================  ==========  ===========  ================  ================
 table                    slot        orientation  inner bank (um)   outer bank (um)
 =======================  ==========  ===========  ================  ================
 ``u_table_next_high``    north-west  R0           (12.48, 675.14)   (12.48, 836.11)
 ``u_table_echo``         north-east  R0           (748.32, 675.14)  (748.32, 836.11)
-``u_table_next_low``     south-west  MX           (0.48, 116.43)    (0.48, 7.56)
+``u_table_next_low``     south-west  MX           (0.48, 120.21)    (0.48, 11.34)
 =======================  ==========  ===========  ================  ================
 
 Positions are the banks' lower-left corners in the partition's R0 frame.
@@ -581,7 +581,7 @@ south-west channel  34.00       two rows, and the south-west outer bank's nets, 
 west corridor       12.00       half of the north-west outer bank's nets
 north corridor      33.01       the other half, and half of the north-east outer bank's nets
 east strip          33.01       rows, and the other half of the north-east outer bank's nets
-south-west lane     3.78        one row, kept free, under the south-west stack
+south-west lane     7.56        two rows, kept free, under the south-west stack
 pin halo            12.00       the inner bank's pins turning into the logic
 ==================  ==========  ======================================================================
 
@@ -591,21 +591,21 @@ The channels' keep-outs are 15.85 um (north) and 23.41 um (south-west) high, the
 
 The floorplan derives the outline from the netlist and the banks.
 The partition's core stays frozen at release 1.2's 1483.68 x 907.20 um (``PAIR_CORE_SIZE``), so the derivation shows only how far the netlist has moved from it.
-``make floorplan-pair`` on commit 66eb9fc reports:
+``make floorplan-pair`` on commit f5dcc93 reports:
 
 ::
 
-   cells       27016, 364898 um2 in the netlist, 399691 um2 with scan flops
+   cells       27081, 365182 um2 in the netlist, 399975 um2 with scan flops
    macros      3 x (702.83 x 136.97 + 702.83 x 74.87) = 446663 um2 (6 macros)
    stack       74.87 + 24.00 channel + 136.97 = 235.84 um, 247.84 um with the pin halo (north)
-   stack       3.78 lane + 74.87 + 34.00 channel + 136.97 = 249.62 um, 261.62 um with the pin halo (south-west)
+   stack       7.56 lane + 74.87 + 34.00 channel + 136.97 = 253.40 um, 265.40 um with the pin halo (south-west)
    north edge  12.00 corridor + 2 x 702.83 + 33.00 corridor + 32.00 strip = 1482.72 um
-   core area   (399691 x 1.15 + 446663) / 0.66 = 1373192 um2
+   core area   (399975 x 1.15 + 446663) / 0.66 = 1373688 um2
    core        1483.68 x 907.20 um (frozen by PAIR_CORE_SIZE), 1345994 um2, aspect 1.64, utilization 62.9% before placement
    die         1484.64 x 914.76 um, margins 0.48 and 3.78 um
 
 The north edge needs 1482.72 um of the core's 1483.68 um.
-Between the north stacks' pin halos and the south-west stack's, the logic has 397.74 um of height (y = 265.40 to 663.14 um).
+Between the north stacks' pin halos and the south-west stack's, the logic has 393.96 um of height (y = 269.18 to 663.14 um).
 
 Area budget
 ~~~~~~~~~~~

@@ -40,6 +40,10 @@ Run 1's via markers sit at y = 82.4 to 83.3 um and 835 to 836 um, at the pin edg
 The keep-outs had taken the cells but not the rows, so run 2 removes every row under a keep-out.
 Its NW.b1 markers were at (1451.21, 674.07), (703.38, 83.61) and (703.61, 82.73) um, cells placed right at a bank's corner where the cut rows ended flush with the macro; run 3 cuts those row ends back by the 5 um side halo that the macro sides already had.
 
+A whole run of the layout of commit c32b751 then passed every check of sign-off at both levels but the record, and the project's LEF compare found one of the partition's TopMetal1 VSS pin shapes (x = 695.75 um) ending at y = 3.56 um where release 1.2's ends at 3.15 um: the lane's row under it had gone with the other lane rows, and the strap ends on that row's rail.
+From commit f5dcc93 the lane is two rows, its upper row cut and its bottom row kept east of x = 690.97 um, where release 1.2's south-west macro and its halo ended, so that every supply pin shape ends as release 1.2's does.
+The layout after that change keeps the router's figures (0 violations, 0 antennas) and met timing at +0.302 ns setup and +0.114 ns hold.
+
 Release 2.1's router had no antenna violations after its one repair at global route. Here 48 nets broke the ratio on routed Metal5 along the channels, so the route stage checks again after detailed routing and repairs and reroutes up to three times. Run 2 needed none of those rounds after the row change, and neither did run 3.
 
 Paths into and out of the banks (B4)

@@ -65,8 +65,9 @@ Causes, read from the congestion report and the picture:
 
 - Release 1.2's pins start 696.38 um from the die's west edge, under the east
   end of the south-west stack (702.83 um wide). That stack stands one row
-  (3.78 um) up, and the lane below it is kept free of cells for those five
-  pins.
+  (3.78 um) up in these trials, and the lane below it is kept free of cells for
+  those five pins. The layout later set the lane at two rows (Layout of the
+  banked partition), which no trial here depends on.
 - Every outer net of the south-west stack leaves its channel at the east end,
   since the west end is the die's edge: about 80 nets on Metal3 and Metal5 in
   the last 15 um before the mouth. 24 um held about 60 of them; 34 um holds
@@ -81,9 +82,9 @@ Causes, read from the congestion report and the picture:
 Settings kept (``flow/pair/floorplan.tcl``, ``flow/pair/route.tcl``): north
 channels 24 um with two rows, south-west channel 34 um with two rows, west
 corridor 12 um, north corridor 33 um, east strip 32 um, south-west lane 3.78
-um, Metal2 and Metal3 held back by 0.4. The rows between the north stacks and
+um (7.56 um from commit f5dcc93), Metal2 and Metal3 held back by 0.4. The rows between the north stacks and
 the south-west stack lose 46 um of height against release 2.1 (397.7 um
-against 443.7 um). The north-west table keeps its banks, so keeping its 512x32 macro, the
+against 443.7 um; 394.0 um with the two-row lane). The north-west table keeps its banks, so keeping its 512x32 macro, the
 fallback for a floorplan that would not route, was not needed.
 
 Trial 6, total wire length 2,131,074 um, no gcell edge over capacity:
