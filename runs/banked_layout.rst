@@ -49,33 +49,36 @@ Release 2.1's router had no antenna violations after its one repair at global ro
 Paths into and out of the banks (B4)
 ------------------------------------
 
-``make macro-paths`` times the routed partition in ``func`` at slow with the sign-off derates, on the layout of commit c32b751 (the layout of the release).
+``make macro-paths`` times the routed partition in ``func`` at slow with the sign-off derates, on the layout of commit ed7f039 (the layout of the release).
 Worst setup slack by pin group over the three tables, in ns:
 
 ================  ================  ==================
 pin group         256-word banks    64-word banks
 ================  ================  ==================
-``A_ADDR``        5.513             4.460
-``A_DIN``         6.063             5.541
-``A_WEN``         4.229             4.032
-``B_ADDR``        1.936             1.472
-``B_REN``         1.340             0.829
-``B_DOUT`` read   1.593             0.900
+``A_ADDR``        5.277             4.838
+``A_DIN``         6.329             5.711
+``A_WEN``         4.220             4.205
+``B_ADDR``        0.849             0.766
+``B_REN``         1.183             0.844
+``B_DOUT`` read   1.609             0.547
 ================  ================  ==================
 
-The worst read is the south-west stack's 64-word bank, whose data run the whole channel to its east end (bit 4):
+The worst read is the south-west stack's 64-word bank, whose data run the whole channel to its east end (bit 0):
 
 ::
 
-   0.00    0.88 ^ u_table_next_low.u_bank_high/B_CLK (RM_IHPSG13_2P_64x32_c2)
-   5.54    6.42 ^ u_table_next_low.u_bank_high/B_DOUT[4] (RM_IHPSG13_2P_64x32_c2)
-   0.64    7.06 ^ rebuffer5631/X (sg13g2_buf_2)
-   0.39    7.45 v _47288_/Y (sg13g2_a22oi_1)
-   0.10    7.55 ^ _47289_/Y (sg13g2_inv_1)
-   0.00    7.55 ^ u_table_next_low.capture_q[4]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+   0.00    0.76 ^ u_table_next_low.u_bank_high/B_CLK (RM_IHPSG13_2P_64x32_c2)
+   5.59    6.35 ^ u_table_next_low.u_bank_high/B_DOUT[0] (RM_IHPSG13_2P_64x32_c2)
+   0.33    6.68 v rebuffer708/Y (sg13g2_inv_2)
+   0.70    7.38 ^ rebuffer707/Y (sg13g2_inv_2)
+   0.29    7.67 v _47278_/Y (sg13g2_a22oi_1)
+   0.11    7.78 ^ _47279_/Y (sg13g2_inv_1)
+   0.00    7.78 ^ u_table_next_low.capture_q[0]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
 
-The read enables, now the driven pin of port B, have 0.83 ns at worst, and the read data 0.90 ns with the repeater in the channel and the bank select in front of the capture register.
-The macro branches lead their capture registers by 0.21 to 0.37 ns at slow (the partition's tree report), and both sides of that lead keep more than 0.8 ns, so the lead was left as release 2.1 set it.
+The read enables, now the driven pin of port B, have 0.84 ns at worst, the read addresses 0.77 ns, and the read data 0.55 ns with two repeaters along the channel and the bank select in front of the capture register.
+The macro branches lead their capture registers by 0.21 to 0.37 ns at slow (the partition's tree report).
+Both sides of that lead keep more than 0.5 ns, so the lead was left as release 2.1 set it; moving it would trade the read's slack for the addresses' and enables'.
+On the first layouts (commit c32b751) the same report read 0.90 ns for the worst read and 0.83 ns for the enables; the two-row lane moved the south-west stack 3.78 um and the channel's repeaters with it.
 
 Clocks
 ------
@@ -96,3 +99,23 @@ The release 3.0 figures come from the partition's whole run of the layout of com
 The partition has twelve macro clock pins where it had six, each with its own branch, and its registers sit 0.07 ns later.
 A first top on the banked partition (commit 3ff709e) read 2.425 ns at slow: the top's balancing had added a delay cell to the top's registers whose delay was up to 0.04 ns more than the gap to the partitions.
 The balancing of the top against the partitions now takes only cells that fit the gap, which puts the block's port registers within 0.02 ns of release 1.2's 2.321 and 0.966 ns.
+
+Block views against the routed top
+----------------------------------
+
+``make view-check-top`` holds each mode's Liberty views to the routed top within 0.025 ns at slow, typical and fast.
+On the layouts of commit c32b751 it passed all 168 comparisons. On the layouts of commit ed7f039 (the two-row lane) it fails five, all on the hold of ``cfg_in_valid``:
+
+::
+
+   FAIL func    slow  ``cfg_*`` inputs       hold      -0.0397 ns at cfg_in_valid, beyond 0.025 ns
+   FAIL shift   slow  ``cfg_*`` inputs       hold      -0.0403 ns at cfg_in_valid, beyond 0.025 ns
+   FAIL shift   typ   ``cfg_*`` inputs       hold      -0.0252 ns at cfg_in_valid, beyond 0.025 ns
+   FAIL capture slow  ``cfg_*`` inputs       hold      -0.0403 ns at cfg_in_valid, beyond 0.025 ns
+   FAIL capture typ   ``cfg_*`` inputs       hold      -0.0252 ns at cfg_in_valid, beyond 0.025 ns
+
+The view asks the input to arrive no earlier than 2.0169 ns after the ``clk_mgmt`` edge at slow, where the routed top, timed by the sign-off timer, needs 1.9772 ns: the view is 0.04 ns more demanding than the block, on the safe side for the chip.
+The cause is the timers, not the abstraction. The router's timer writes the views, and on the routed top it reads the same worst hold path (``cfg_in_valid`` through ``input970``, ``_2237_``, ``_2689_``, ``rebuffer583``, ``_2695_`` and ``_2696_`` to ``u_cfg_packet.collect_address_high[1]``) with a slack of 0.6188 ns against the sign-off timer's 0.6577 ns.
+Of the 0.039 ns, 0.033 ns is the one cell ``_2695_`` (sg13g2_a22oi_1), 0.0857 ns against 0.1188 ns at the same input slew and load: the kit's Liberty gives that cell state-dependent arcs (``when`` conditions) beside its default arcs, and the router's timer takes the smallest of them for the early path where the sign-off timer does not.
+The sign-off timer's own model writer is no replacement: its views have one clock-to-output arc an output, without the early arcs, and scalar constraints without the derates.
+The check stays as it is, and the landing checks run it as a listed miss that must fail on these five lines alone and fails the landing if it passes (``scripts/check.sh``, ``known_miss``). That wrapper was seen to count a matching failure as the miss and to fail the landing on a failure of another line, on a crash and on a pass.
