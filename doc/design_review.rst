@@ -287,7 +287,7 @@ Figures come from the whole sign-off runs of the layouts of commit c32b751 and t
      - Each outer bank stands on the partition's edge behind its inner bank, and no routing layer crosses a macro from north to south (the macros block Metal1 to Metal4, and Metal5 runs east to west). The outer bank's nets had no way to the logic.
      - serious
      - A pin channel between the banks, with two rows against the inner bank's back and the rest kept free, and corridors beside the stacks where the outer nets turn to the logic. A trial global route of the placed partition set the channel and corridor widths. The fallback of keeping the north-west table's 512x32 macro was not needed.
-     - the run record "Trial global route of the banked floorplan" (``make trial-route-pair``): overflow from 132 tracks to 0 with a 34 um south-west channel and a 33 um north corridor; the routed partition's router DRC (0 markers), sign-off's DRC and LVS at the partition (pass), and the outer banks' read paths at slow (0.90 ns at worst, run record "Layout of the banked partition")
+     - the run record "Trial global route of the banked floorplan" (``make trial-route-pair``): overflow from 132 tracks to 0 with a 34 um south-west channel and a 33 um north corridor; the routed partition's router DRC (0 markers), sign-off's DRC and LVS at the partition (pass), and the outer banks' read paths at slow (0.55 ns at worst, run record "Layout of the banked partition")
    * - B2
      - With ``MEN`` and ``REN`` of a bank driven by one decode, a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent prices each read at the square of its share, and would have read about 6.4 mW a partition low.
      - serious
@@ -302,7 +302,7 @@ Figures come from the whole sign-off runs of the layouts of commit c32b751 and t
      - The read enable's setup had been counted as free slack on the paths into the macros, which pay for the macro clock's lead over the capture registers.
      - minor
      - ``REN``, with 0.24 ns of setup at slow, is the driven pin. The macro clock's lead is reduced only once the enable and address paths are timed.
-     - ``make macro-paths``, run record "Layout of the banked partition": ``B_REN`` 0.83 ns and the reads 0.90 ns at worst at slow, so the lead (0.21 to 0.37 ns) was left as it was
+     - ``make macro-paths``, run record "Layout of the banked partition": ``B_REN`` 0.84 ns, the read addresses 0.77 ns and the reads 0.55 ns at worst at slow, so the lead (0.21 to 0.37 ns) was left as it was
    * - B5
      - The 64-word bank's ``VDDARRAY!`` band is 21.46 um high, so a Metal5 strap pattern on a fixed offset could miss it.
      - minor
