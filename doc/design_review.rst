@@ -227,7 +227,7 @@ Mutant survivors of release 3.0
 -------------------------------
 
 Release 3.0's RTL differs from release 2.1's in the table wrapper alone, so sign-off drew its mutants again.
-The scores come from the whole sign-off runs of commit c32b751: ``ec_pair`` 28 of 30 (one more proved equivalent by sign-off, one set aside) and 19 of 20 in control logic; ``greengage_ec`` 27 of 30 and 18 of 20 (one set aside in each).
+The scores come from the whole sign-off runs of commits c32b751 and ed7f039, which drew the same mutants: ``ec_pair`` 28 of 30 (one more proved equivalent by sign-off, one set aside) and 19 of 20 in control logic; ``greengage_ec`` 27 of 30 and 18 of 20 (one set aside in each).
 Sign-off sets aside, and draws again, a mutant that changes only a RAM's idle pins, unused reads or order of words, or scan mode.
 Every survivor is one of release 2.1's, matched by the change it makes, and none is new in the banked wrapper.
 
@@ -272,7 +272,7 @@ Review of the banked tables
 
 Release 3.0 holds each table in a bank of 256 words and a bank of 64 words in place of its 512x32 macro (specification, sections Table RAM wrapper and Floorplan).
 The review of that change found five cases.
-Figures come from the whole sign-off runs of the layouts of commit c32b751 and the run records named in each row.
+Figures come from the recorded run of commit ed7f039 and the run records named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,7 @@ Figures come from the whole sign-off runs of the layouts of commit c32b751 and t
      - With ``MEN`` and ``REN`` of a bank driven by one decode, a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent prices each read at the square of its share, and would have read about 6.4 mW a partition low.
      - serious
      - One driven enable a port and bank: ``B_REN`` and ``A_WEN`` from the bank decode, ``B_MEN`` and ``A_MEN`` tied high, ``A_REN`` and ``B_WEN`` low. ``MEN`` high with ``REN`` and ``WEN`` low is no operation, which the kit's Liberty prices at 0 pJ.
-     - ``make unit-table-banks``, the enable unit test, which must fail on both banks enabled and on a skipped write that enables a bank (``make unit-table-banks-bad``, seven cases); sign-off's per-instance macro power against the budget's per-bank figures, run record "Power of the banked tables": 5.961 to 5.994 mW a 256-word bank against 5.838 mW, 1.282 to 1.316 mW a 64-word bank against 1.153 mW, 50.56 mW a partition
+     - ``make unit-table-banks``, the enable unit test, which must fail on both banks enabled and on a skipped write that enables a bank (``make unit-table-banks-bad``, seven cases); sign-off's per-instance macro power against the budget's per-bank figures, run record "Power of the banked tables": 5.961 to 5.994 mW a 256-word bank against 5.838 mW, 1.283 to 1.316 mW a 64-word bank against 1.153 mW, 50.54 mW a partition
    * - B3
      - The wrapper's equivalence proof fails on codes 313 to 511, because the 64-word bank decodes bits 5..0 alone and these codes share its words, while the 512x32 macro gave each code a word of its own.
      - minor

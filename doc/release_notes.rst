@@ -1,6 +1,29 @@
 greengage-ec release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 is a derivative of release 2.1 with other table memories: each of a partition's three tables is a bank of 256 words and a bank of 64 words in place of its 512x32 macro, and each access enables only the bank that it addresses.
+Its ports, pins and pin order, outline, function at every port and register (ID included), locked limits and power goals are release 2.1's, and the locked testbench and model are release 2.1's.
+It meets release 2.0's power goals at 50.54 mW a partition (goal 52.3) and 208.67 mW for the block (goal 215.8), and sign-off ends in SIGNOFF PASS at ``ec_pair`` and ``greengage_ec``.
+
+What changed since release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL freeze was lifted for this release at commit 66eb9fc, with release 2.0's missed power goals and their breakdown as the reason, and set again at commit 3ff709e, the last change to the RTL.
+- ``ec_table_ram`` holds a RM_IHPSG13_2P_256x32_c2_bm_bist bank (codes 0 to 255) and a RM_IHPSG13_2P_64x32_c2 bank (codes 256 to 312). Code bit 8 selects the bank, ``B_REN`` and ``A_WEN`` are each bank's one driven enable, ``B_MEN`` and ``A_MEN`` are tied high, and the bank bit, registered with the read and without reset as the macros' read registers are, selects ``B_DOUT`` in front of the capture register. The bypass and the write skip are unchanged (specification, section Table RAM wrapper).
+- ``make prove-table-banks`` proves by k-induction that the fold gives no code above 312 and that the banked wrapper returns release 2.1's read data at every capture, the one after a reset included; ``make prove-table-banks-bad`` refutes codes above 312, the bank on code bit 7, a reset bank bit, a wrong fold and illegal symbols. The equivalence checker proves the same wrappers equal from reset (``make prove-table-banks-checker``) and finds both bad wrappers different.
+- ``make unit-table-banks`` checks at the wrapper's ports and the banks' enable pins that every read and every write that is not skipped enables exactly the right bank, and a skipped write none; its bad cases include both banks enabled and a skipped write that enables a bank. ``make unit-table-banks-survivors`` and ``unit-write-skip-survivors`` run the survivors of the wrapper and release 2.1's quiet count survivor through the unit tests.
+- The write skip proof runs on the banked wrapper, with models of both banks, and gives every verdict of release 2.1.
+- The floorplan has three stacks with pin channels (24 um north, 34 um south-west), a 12 um and a 33 um corridor, a 32 um east strip and a two-row lane under the south-west stack, all set by a trial global route (run record "Trial global route of the banked floorplan": overflow from 132 tracks to 0). Each 64-word bank's VDD strap lies on its ``VDDARRAY!`` band, found by query of the pin shapes. The floorplan check holds the six banks, the channels, corridors and lane, and a bad case of its own. The macro places are new; the outline and pins are release 1.2's (``make lef-compare``).
+- The route stage repairs antennas again after detailed routing, rows are cut under every keep-out and within a side halo of the banks, and the top's registers are delayed towards the partitions only by cells that fit the gap (run record "Layout of the banked partition").
+
+Runs
+~~~~
+
+- The recorded run of commit ed7f039: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed but the block view check, a listed miss (below).
+
 Release 2.1
 -----------
 

@@ -86,19 +86,19 @@ Clocks
 =================================================  ====================  ====================
 figure                                             release 2.1           release 3.0
 =================================================  ====================  ====================
-partition port skew at slow (sign-off)             0.096 ns              0.121 ns
-partition insertion at slow, mean (sign-off)       0.958 ns              1.026 ns
-partition clock-pin slew at typical (sign-off)     102.8 ps              129.0 ps
-block insertion and skew at slow                   2.498 and 0.420 ns    2.497 and 0.507 ns
-block insertion and skew at fast                   1.079 and 0.234 ns    1.086 and 0.243 ns
-arrival at the top's registers, slow               2.321 ns              2.307 ns
-arrival at the top's registers, fast               0.964 ns              0.948 ns
+partition port skew at slow (sign-off)             \-                    0.146 ns
+partition insertion at slow, mean (sign-off)       0.958 ns              0.937 ns
+partition clock-pin slew at typical (sign-off)     102.8 ps              110.3 ps
+block insertion and skew at slow                   2.498 and 0.420 ns    2.449 and 0.553 ns
+block insertion and skew at fast                   1.079 and 0.234 ns    1.067 and 0.260 ns
+arrival at the top's registers, slow               2.321 ns              2.289 ns
+arrival at the top's registers, fast               0.964 ns              0.944 ns
 =================================================  ====================  ====================
 
-The release 3.0 figures come from the partition's whole run of the layout of commit c32b751 (sign-off's clocks check) and ``make clock-report-top`` on the same build; release 2.1's from its recorded run.
-The partition has twelve macro clock pins where it had six, each with its own branch, and its registers sit 0.07 ns later.
+The release 3.0 figures come from the recorded run of commit ed7f039 (sign-off's clocks check and ``make clock-report-top``); release 2.1's from its records, which do not hold its port skew.
+The partition has twelve macro clock pins where it had six, each with its own branch.
 A first top on the banked partition (commit 3ff709e) read 2.425 ns at slow: the top's balancing had added a delay cell to the top's registers whose delay was up to 0.04 ns more than the gap to the partitions.
-The balancing of the top against the partitions now takes only cells that fit the gap, which puts the block's port registers within 0.02 ns of release 1.2's 2.321 and 0.966 ns.
+The balancing of the top against the partitions now takes only cells that fit the gap, which puts the block's port registers within 0.04 ns of release 1.2's 2.321 and 0.966 ns.
 
 Block views against the routed top
 ----------------------------------

@@ -3,7 +3,7 @@ Power of the banked tables
 
 Release 2.1 measured 56.58 mW a partition and 232.97 mW for the block, against release 2.0's goals of 52.3 and 215.8 mW, and the three 512x32 table macros took 28.80 mW of each partition.
 Release 3.0 splits each table into a bank of 256 words and a bank of 64 words and enables only the bank that an access addresses, with one driven enable per port (``B_REN``, ``A_WEN``; ``MEN`` tied high).
-Every figure below is sign-off's power check at the typical corner in ``func``, on the final netlists with extracted parasitics, under the whole workload run of the testbench, from the whole sign-off runs of the layouts of commit c32b751 (``make signoff`` in a clean checkout with an empty build folder; the recorded run of the release gives the same figures, see the release notes).
+Every figure below is sign-off's power check at the typical corner in ``func``, on the final netlists with extracted parasitics, under the whole workload run of the testbench, from the recorded run of release 3.0 (commit ed7f039, ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder).
 
 Budget and measure by bank
 --------------------------
@@ -17,9 +17,9 @@ bank             budget                               measured        instances
 ===============  ===================================  ==============  ====================================
 256 words        0.781 x 26.006 + 0.789 x 33.450 pJ   5.961 to        ``u_table_*.u_bank_low``
                  = 46.70 pJ, 5.838 mW                 5.994 mW
-64 words         0.219 x 20.363 + 0.180 x 26.462 pJ   1.282 to        ``u_table_*.u_bank_high``
+64 words         0.219 x 20.363 + 0.180 x 26.462 pJ   1.283 to        ``u_table_*.u_bank_high``
                  = 9.22 pJ, 1.153 mW                  1.316 mW
-three tables     20.97 mW                             21.82 mW
+three tables     20.97 mW                             21.83 mW
 ===============  ===================================  ==============  ====================================
 
 The measured figures are sign-off's per-instance power of the six banks (``build/signoff/ec_pair/power/instances.tsv``).
@@ -41,19 +41,19 @@ Before and after
      - top's own cells 3.0
    * - power
      - 56.58
-     - 50.56
+     - 50.54
      - 6.67
-     - 6.37
+     - 6.52
    * - internal
      - 46.54
-     - 39.81
+     - 39.78
      - 4.14
-     - 3.93
+     - 4.01
    * - switching
      - 10.03
      - 10.75
      - 2.53
-     - 2.43
+     - 2.51
    * - leakage
      - 0.007
      - 0.006
@@ -61,28 +61,28 @@ Before and after
      - 0.001
    * - clock
      - 3.80
-     - 4.01
+     - 4.00
      - 1.39
-     - 1.31
+     - 1.35
    * - sequential
      - 14.56
-     - 14.54
+     - 14.52
      - 3.36
-     - 3.35
+     - 3.32
    * - combinational
      - 9.42
      - 10.19
      - 1.92
-     - 1.71
+     - 1.85
    * - macro
      - 28.80
-     - 21.82
+     - 21.83
      - 226.31 (four partitions)
-     - 202.24 (four partitions)
+     - 202.15 (four partitions)
 
 Release 2.1's columns are release 2.0's figures, which its recorded run repeated.
-The block reads 208.61 mW against 232.97 mW (-24.36 mW, -10.5%), and a partition 50.56 mW against 56.58 mW (-6.02 mW, -10.6%).
-The macros fall by 6.98 mW a partition. The partition's combinational power rises by 0.77 mW and its switching power by 0.72 mW: the outer banks' nets run along the channels and corridors (wire length 1.58 m against 1.46 m), with repeaters and the bank select in front of each capture register, and the clock tree drives twelve macro clock pins where it drove six (+0.21 mW).
+The block reads 208.67 mW against 232.97 mW (-24.30 mW, -10.4%), and a partition 50.54 mW against 56.58 mW (-6.04 mW, -10.7%).
+The macros fall by 6.97 mW a partition. The partition's combinational power rises by 0.77 mW and its switching power by 0.72 mW: the outer banks' nets run along the channels and corridors (wire length 1.59 m against 1.46 m), with repeaters and the bank select in front of each capture register, and the clock tree drives twelve macro clock pins where it drove six (+0.20 mW).
 
 Margin
 ------
@@ -90,10 +90,10 @@ Margin
 ================  ========  =========  ==========
 level             goal      measured   margin
 ================  ========  =========  ==========
-``ec_pair``       52.3      50.56      1.74 mW
-``greengage_ec``  215.8     208.61     7.19 mW
+``ec_pair``       52.3      50.54      1.76 mW
+``greengage_ec``  215.8     208.67     7.13 mW
 ================  ========  =========  ==========
 
 The estimate before layout was 48.7 mW a partition and 201.5 mW for the block: release 2.1's partition less its macros, plus the budget above, with the banks' input pins and the bank logic left to the margin.
-The 1.8 mW a partition between it and the measure are the banks' input pins (0.85 mW), the combinational logic and wires that the channels and the bank select add (0.77 mW) and the larger clock tree (0.21 mW).
+The 1.8 mW a partition between it and the measure are the banks' input pins (0.85 mW), the combinational logic and wires that the channels and the bank select add (0.77 mW) and the larger clock tree (0.20 mW).
 The figures rest on the kit's typical-only SRAM Liberty and on activity from a run without cell delays, so glitch power is left out, as sign-off notes.

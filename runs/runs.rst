@@ -333,3 +333,63 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 14
      - as row 14
      - release_notes.rst
+   * - 20
+     - 66eb9fc
+     - ec_pair
+     - release 3.0, trial global routes of the banked floorplan after placement (make trial-route-pair, six trials of 1 s each): overflow 132, 473, 42, 13, 19 and 0 tracks; channels 24 and 34 um, corridors 12 and 33 um and Metal2 and Metal3 held back by 0.4 kept
+     - \-
+     - \-
+     - \-
+     - 132 to 0
+     - \-
+     - 27,016 (synthesis)
+     - \-
+     - trial_route.rst
+   * - 21
+     - 66eb9fc
+     - ec_pair
+     - release 3.0, first routed partition on the banked floorplan: router violations at the outer banks' pin edges and antenna violations on long Metal5 wires
+     - +0.257
+     - 0
+     - +0.117
+     - 0
+     - 54 (router), 48 antennas
+     - \-
+     - \-
+     - banked_layout.rst
+   * - 22
+     - bb7bbdd
+     - ec_pair
+     - release 3.0, rows cut under the keep-outs and antennas repaired after detailed routing, then sign-off's layout checks at the partition: LVS passes, DRC finds 5 markers of NW.b1 at the stacks' east ends (fixed in b0a75d5)
+     - +0.323
+     - 0
+     - +0.121
+     - 0
+     - 0 (router), 5 (DRC)
+     - \-
+     - \-
+     - banked_layout.rst
+   * - 23
+     - c32b751
+     - ec_pair, greengage_ec
+     - release 3.0, whole sign-off from a clean checkout with an empty build folder (make signoff, 3841 s): every check passed at both levels but the record, power 50.56 and 208.61 mW; the own LEF compare found one TopMetal1 VSS pin shape of the partition 0.41 um short of release 1.2's (two-row lane from f5dcc93)
+     - +0.320, +0.865
+     - 0
+     - +0.133, +0.101
+     - \-
+     - 0
+     - \-
+     - 443,220 and 66,547
+     - banked_layout.rst, banked_power.rst
+   * - 24
+     - ed7f039
+     - ec_pair, greengage_ec
+     - release 3.0, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record): SIGNOFF PASS at both, power 50.54 and 208.67 mW, mutants 28 and 27 of 30 (control 19 and 18 of 20), coverage 100%; every own check passed but the block view check (cfg_in_valid's hold 0.040 ns pessimistic, a listed miss)
+     - +0.301, +0.532
+     - 0
+     - +0.114, +0.104
+     - \-
+     - 0
+     - 31,569 and 4,388
+     - 441,291 and 67,525
+     - release_notes.rst, banked_power.rst, banked_layout.rst
