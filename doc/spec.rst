@@ -136,7 +136,7 @@ Adaptation
 ~~~~~~~~~~
 
 Sign-error LMS adapts every coefficient.
-The decoder's errors pass an east input register (E0, free clock), a centre register (E1, gated clock) and the partition's error register (E2), which holds the error valid bit and, for each of the four errors, sg = 0 when |e| <= dead_zone and the sign of e (+1 or -1) otherwise.
+The decoder's errors pass an east input register (E0, free clock), a centre register (E1, gated clock) and the partition's error register (E2), which holds the error valid bit and, for each of the four errors, sg = 0 when \|e\| <= dead_zone and the sign of e (+1 or -1) otherwise.
 At the edge ending cycle n, when E2's valid bit is set and adaptation is enabled, each coefficient becomes
 
     c <- sat(c + sg * h_k(n) * 2^mu)
@@ -182,7 +182,7 @@ A word's gate opens when any of these terms is set:
 term           condition                                                                    reason
 =============  ===========================================================================  ===================================================================
 write          the word's write strobe                                                      a configuration write wins over the update at this edge
-step           E2 valid, the LMS enable, sg of the word's error lane nonzero, h_k nonzero  the update adds a nonzero step
+step           E2 valid, the LMS enable, sg of the word's error lane nonzero, h_k nonzero   the update adds a nonzero step
 most negative  E2 valid, the LMS enable, the word at -2^19 (echo, tail) or -2^13 (NEXT)     sat() takes the word to -(2^19 - 1) or -(2^13 - 1) with a zero step
 =============  ===========================================================================  ===================================================================
 
@@ -524,13 +524,13 @@ The window holds the tester's edge placement and the skew between its channels, 
 * In capture a reset may be asserted in one cycle's window and released in a later one.
   A release then lies at least 15 ns ahead of the next rising edge (recovery), and after the edge that opens its window (removal), which the reset tree's own delay covers.
 
-=================================================  =========  ====================================================
-port                                               level      window after the rising clk_scan edge
-=================================================  =========  ====================================================
+==================================================  =========  ====================================================
+port                                                level      window after the rising clk_scan edge
+==================================================  =========  ====================================================
 ``rst_sym_n``, ``rst_mgmt_n``, ``rst_pair_n[3:0]``  top        0 to 5.0 ns
-``rst_n``                                          partition  0 to 8.0 ns, the top's window and up to 3.0 ns from
-                                                              the ports through the AND gate and the channel wire
-=================================================  =========  ====================================================
+``rst_n``                                           partition  0 to 8.0 ns, the top's window and up to 3.0 ns from
+                                                               the ports through the AND gate and the channel wire
+==================================================  =========  ====================================================
 
 The partition's window takes no credit at its lower end for the top's path, which at both corners is longer than the lag of the partition's registers behind the top's reference register.
 Recovery and removal are timed from these windows on every reset pin, at slow and fast, in shift and in capture.
