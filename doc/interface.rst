@@ -133,14 +133,14 @@ It stays set until a STATUS write with data bit 14 high, or until ``rst_sym_n``.
 
 Coefficients of partition p (pair A..D as p = 0..3) are at 0x1000 + 0x100 p + i:
 
-==============  ===============================  ==============================================
-index i         coefficient                      format in the 24-bit data
-==============  ===============================  ==============================================
-0 .. 7+T        echo tap i (T = TAIL_TAPS)       20-bit signed, sign-extended on read; write
-                                                 takes [19:0]
-64 + 8(v-1) + k NEXT victim v = 1..3, tap k 0..7 14-bit signed, sign-extended on read; write
-                                                 takes [13:0]
-==============  ===============================  ==============================================
+================  ================================  ==============================================
+index i           coefficient                       format in the 24-bit data
+================  ================================  ==============================================
+0 .. 7+T          echo tap i (T = TAIL_TAPS)        20-bit signed, sign-extended on read; write
+                                                    takes [19:0]
+64 + 8(v-1) + k   NEXT victim v = 1..3, tap k 0..7  14-bit signed, sign-extended on read; write
+                                                    takes [13:0]
+================  ================================  ==============================================
 
 Any other address answers ADDRESS.
 Coefficient accesses are answered REFUSED while the LPI controller is not in RUN, and while the target partition is in reset; they are also REFUSED if the partition reports reset in any cycle of the access.
