@@ -22,7 +22,20 @@ What changed since release 2.1
 Runs
 ~~~~
 
-- The recorded run of commit ed7f039: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed but the block view check, a listed miss (below).
+- The recorded run of commit ed7f039: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 3918 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed but the block view check, a listed miss (below). Commit 9dcd1ca holds the figures and the files that it regenerated.
+- In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 19 of 19) and at ``greengage_ec`` (33 passed, record 19 of 19), the two side by side, DRC and LVS included.
+- The landing checks (``.ci/run``) passed on a clean clone of 43722f8 with an empty HOME in 1080 s: 71 of 72 steps passed and the block view check failed as listed, on its five lines alone.
+- Later commits hold documents, run records, the tools' notes and the landing checks' listed miss (6b42870), and change no input of the layouts or of sign-off.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The block's views ask ``cfg_in_valid`` for up to 0.040 ns more hold than the routed top gives, beyond the view check's 0.025 ns, because the router's timer, which writes them, takes a smaller delay through a state-dependent arc of one cell on that port's path than the sign-off timer does. The error is on the safe side for the chip, and the landing checks run the view check as a listed miss.
+- Eight of sign-off's drawn mutants survive within its bars, each one of release 2.1's and each proved equivalent or failed by an own unit test (design review, section Mutant survivors of release 3.0). Survivor 23 is proved for the functional modes only.
+- The table bank and write skip proofs model the banks by the kit's behavioural models and datasheets, and leave scan mode out.
+- The banks' BIST ports are not connected.
+- The SRAM Liberty is typical-only, so the banks' power is an estimate at that corner.
+- Those of release 2.1 still hold, but for the power goals, which are met, and the survivors 25, 98 and 30, which now have unit-test runs of their own.
 
 Release 2.1
 -----------

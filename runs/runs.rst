@@ -393,3 +393,15 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 31,569 and 4,388
      - 441,291 and 67,525
      - release_notes.rst, banked_power.rst, banked_layout.rst
+   * - 25
+     - 9dcd1ca
+     - ec_pair, greengage_ec
+     - release 3.0, signoff run --release at each level in the recorded run's checkout: SIGNOFF PASS at both (32 and 33 checks passed), record 19 of 19, DRC and LVS passed
+     - +0.301, +0.532
+     - 0
+     - +0.114, +0.104
+     - \-
+     - 0
+     - as row 24
+     - as row 24
+     - release_notes.rst

@@ -7,7 +7,7 @@ One transmit-pair partition, `ec_pair` (three tables, each a 256-word and a 64-w
 ![greengage_ec release 3.0, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
 
 Release 3.0 is release 2.1 with banked tables: each access enables only the bank that it addresses, which meets release 2.0's power goals at release 2.1's function, outline and pins.
-**Release 3.0 (commit ed7f039) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`.**
+**Release 3.0 (commit ed7f039) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`.**
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
@@ -69,7 +69,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (72 steps, one a listed miss; see below for the run) |
+| `make check` | the test command, as CI runs it (72 steps, the block view check a listed miss; 1080 s on commit 43722f8) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 3.0's routed top, with the partition |
 | `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
