@@ -7,15 +7,15 @@ The routed pictures show Metal2 to Metal4 alone, so that the signal wiring stand
 
 .. figure:: images/greengage_ec.png
 
-   greengage_ec, routed: four mirrored partitions with their tables on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown).
+   greengage_ec, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown).
 
 .. figure:: images/ec_pair.png
 
-   ec_pair, routed: the three SRAM tables with their pins facing the logic (Metal2 to Metal4 shown).
+   ec_pair, routed: the three tables, each a stack of a 256-word bank (inner, pins facing the logic) and a 64-word bank (outer, on the partition's edge) with a pin channel between them, and the corridors beside the north stacks (Metal2 to Metal4 shown).
 
 .. figure:: images/ec_pair_density.png
 
-   ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the SRAM tables in grey.
+   ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the table banks in grey.
 
 The README shows the block at 480 pixels wide (``doc/images/greengage_ec_small.png``), drawn by the same target with a width of 480.
-All four pictures are release 2.0's, from the recorded run of commit a420f5b (``make signoff``, which runs ``make pictures``).
+All four pictures are release 3.0's, from the recorded run of commit ed7f039 (``make signoff``, which runs ``make pictures``).
