@@ -81,3 +81,7 @@ max = 16
 [[goal]]
 figure = "die_area_um2"        # the 3:2 outline with the four partitions at 66% utilization
 max = 6018000                  # around them the 170.10 um strip and the 29.76 um channel of the first full layout
+
+[[goal]]
+figure = "bench_memtest_cycles"         # FIGURE memtest_cycles: memory test start to done, refill and LMS hold included
+max = 8000
