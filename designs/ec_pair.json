@@ -4,6 +4,7 @@
     "rtl/ec_pkg.sv",
     "rtl/ec_reset_sync.sv",
     "rtl/ec_table_ram.sv",
+    "rtl/ec_table_test.sv",
     "rtl/ec_table_refresh.sv",
     "rtl/ec_table_read.sv",
     "rtl/ec_clock_gate.sv",

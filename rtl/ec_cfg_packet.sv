@@ -13,7 +13,7 @@ module ec_cfg_packet (
   input  logic        ack,
   output logic        held_write,
   output logic [15:0] held_address,
-  output logic [19:0] held_data,           // no register uses bits 23:20
+  output logic [21:0] held_data,           // no register uses bits 23:22
   input  logic [1:0]  held_status,
   input  logic [23:0] held_rdata
 );
@@ -35,7 +35,7 @@ module ec_cfg_packet (
   logic        collect_write;
   logic [7:0]  collect_address_high;
   logic [7:0]  collect_address_low;
-  logic [11:0] collect_data;
+  logic [13:0] collect_data;
   logic        out_write;
   logic [1:0]  out_status;
   logic [23:0] out_data;
@@ -134,7 +134,7 @@ module ec_cfg_packet (
         3'd0: collect_write <= cfg_in_data[7];
         3'd1: collect_address_high <= cfg_in_data;
         3'd2: collect_address_low <= cfg_in_data;
-        3'd3: collect_data[11:8] <= cfg_in_data[3:0];
+        3'd3: collect_data[13:8] <= cfg_in_data[5:0];
         3'd4: collect_data[7:0] <= cfg_in_data;
         default: ;
       endcase

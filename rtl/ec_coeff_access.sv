@@ -13,6 +13,7 @@ module ec_coeff_access
   output logic [ECHO_TAPS-1:0]                  echo_write,
   output logic [23:0]                           next_write,
   output logic [COEF_DATA_W-1:0]                write_data,
+  input  logic [2*COEF_DATA_W-1:0]              record,        // memory test first-fail record
   output logic [COEF_DATA_W-1:0]                coef_rdata
 );
 
@@ -54,11 +55,15 @@ module ec_coeff_access
   assign next_write = write_q ? next_select : '0;
 
   // READ DATA
-  // An index without a coefficient reads 0.
+  // The memory test's record reads at two indices that hold no coefficient,
+  // and every other index without a coefficient reads 0.
   logic [COEF_DATA_W-1:0] read_value;
 
   always_comb begin
     read_value = '0;
+    for (int k = 0; k < 2; k++) begin
+      read_value = read_value | ((index_q == COEF_INDEX_W'(RECORD_INDEX + k)) ? record[COEF_DATA_W*k +: COEF_DATA_W] : '0);
+    end
     for (int k = 0; k < ECHO_TAPS; k++) begin
       read_value = read_value | (echo_select[k] ? echo_coef[k] : '0);
     end

@@ -33,7 +33,15 @@ module ec_pair
   output logic [NEXT_EST_W-1:0]   est_next2,
   output logic [NEXT_EST_W-1:0]   est_next3,
   output logic                    pair_ready,
-  output logic                    pair_alive
+  output logic                    pair_alive,
+  input  logic                    memtest_start,
+  input  logic                    memtest_inject,
+  input  logic [2:0]              memtest_inject_bank,
+  input  logic [TABLE_ADDR_W-1:0] memtest_inject_code,
+  input  logic [4:0]              memtest_inject_bit,
+  output logic                    memtest_busy,
+  output logic                    memtest_done,
+  output logic [5:0]              memtest_fail
 );
 
   localparam int DELAY_TAPS = 1 << LOOP_DELAY_W;
@@ -98,6 +106,7 @@ module ec_pair
   );
 
   // COEFFICIENT ACCESS
+  logic [2*COEF_DATA_W-1:0]              test_record;
   logic [ECHO_TAPS-1:0][ECHO_COEF_W-1:0] echo_coef;
   logic [23:0][NEXT_COEF_W-1:0]          next_coef;
   logic [ECHO_TAPS-1:0]                  echo_write;
@@ -116,6 +125,7 @@ module ec_pair
     .echo_write (echo_write),
     .next_write (next_write),
     .write_data (write_data),
+    .record     (test_record),
     .coef_rdata (coef_rdata)
   );
 
@@ -161,6 +171,43 @@ module ec_pair
     .tail_sum       (tail_sum)
   );
 
+  // MEMORY TEST
+  logic                     test_restart;
+  logic                     test_march;
+  logic                     test_write;
+  logic                     test_read;
+  logic [TABLE_ADDR_W-1:0]  test_addr;
+  logic [1:0]               test_data;
+  logic [TABLE_DATA_W-1:0]  capture_echo;
+  logic [3*NEXT_PS_W-1:0]   capture_next_low;
+  logic [3*NEXT_PS_W-1:0]   capture_next_high;
+
+  ec_table_test u_table_test (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .start             (memtest_start),
+    .inject            (memtest_inject),
+    .inject_bank       (memtest_inject_bank),
+    .inject_code       (memtest_inject_code),
+    .inject_bit        (memtest_inject_bit),
+    .loop_delay        (loop_delay),
+    .first_pass        (pair_ready),
+    .restart           (test_restart),
+    .march             (test_march),
+    .test_write        (test_write),
+    .test_read         (test_read),
+    .test_addr         (test_addr),
+    .test_data         (test_data),
+    .capture_echo      (capture_echo),
+    .capture_next_low  (capture_next_low),
+    .capture_next_high (capture_next_high),
+    .busy              (memtest_busy),
+    .done              (memtest_done),
+    .fail              (memtest_fail),
+    .record            (test_record)
+  );
+
   // REFRESH
   logic                          table_write_valid;
   logic                          table_write_skip;
@@ -175,6 +222,7 @@ module ec_pair
     .echo_coef       (echo_coef[7:0]),
     .next_coef       (next_coef),
     .coef_load       (table_load),
+    .hold            (test_restart || test_march),
     .write_valid     (table_write_valid),
     .write_skip      (table_write_skip),
     .write_addr      (table_write_addr),
@@ -193,43 +241,62 @@ module ec_pair
   ec_table_ram #(
     .WIDTH (TABLE_DATA_W)
   ) u_table_echo (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .write_valid (table_write_valid),
-    .write_skip  (table_write_skip),
-    .write_addr  (table_write_addr),
-    .write_data  (table_write_echo),
-    .read_addr   (table_read_addr),
-    .read_data   (table_read_echo)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .write_valid  (table_write_valid),
+    .write_skip   (table_write_skip),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_echo),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_echo),
+    .march        (test_march),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_addr    (test_addr),
+    .test_data    (test_data),
+    .capture_data (capture_echo)
   );
 
   ec_table_ram #(
     .WIDTH (3 * NEXT_PS_W)
   ) u_table_next_low (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .write_valid (table_write_valid),
-    .write_skip  (table_write_skip),
-    .write_addr  (table_write_addr),
-    .write_data  (table_write_next_low),
-    .read_addr   (table_read_addr),
-    .read_data   (table_read_next_low)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .write_valid  (table_write_valid),
+    .write_skip   (table_write_skip),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_next_low),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_next_low),
+    .march        (test_march),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_addr    (test_addr),
+    .test_data    (test_data),
+    .capture_data (capture_next_low)
   );
 
   ec_table_ram #(
     .WIDTH (3 * NEXT_PS_W)
   ) u_table_next_high (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .write_valid (table_write_valid),
-    .write_skip  (table_write_skip),
-    .write_addr  (table_write_addr),
-    .write_data  (table_write_next_high),
-    .read_addr   (table_read_addr),
-    .read_data   (table_read_next_high)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .write_valid  (table_write_valid),
+    .write_skip   (table_write_skip),
+    .write_addr   (table_write_addr),
+    .write_data   (table_write_next_high),
+    .read_addr    (table_read_addr),
+    .read_data    (table_read_next_high),
+    .march        (test_march),
+    .test_write   (test_write),
+    .test_read    (test_read),
+    .test_addr    (test_addr),
+    .test_data    (test_data),
+    .capture_data (capture_next_high)
   );
 
   // TABLE READ
+  // A read issued at the test's start edge already carries a clear ready bit.
   logic [ECHO_PS_W-1:0]      echo_low;
   logic [ECHO_PS_W-1:0]      echo_high;
   logic [2:0][NEXT_PS_W-1:0] next_low;
@@ -240,7 +307,7 @@ module ec_pair
     .reset_n        (reset_n),
     .hist_clear     (hist_clear),
     .window         (line_q[3:0]),
-    .first_pass     (pair_ready),
+    .first_pass     (pair_ready && !test_restart),
     .read_addr      (table_read_addr),
     .read_echo      (table_read_echo),
     .read_next_low  (table_read_next_low),

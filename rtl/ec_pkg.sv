@@ -9,6 +9,7 @@ package ec_pkg;
   localparam int TABLE_WORDS = 313;         // folded windows of four five-level symbols
   localparam int TABLE_ADDR_W = 9;
   localparam int TABLE_DATA_W = 32;
+  localparam int TEST_WORDS = 320;          // the memory test's codes, 256 and 64 words
 
   // FORMATS
   localparam int SYMBOL_W = 3;
@@ -30,5 +31,6 @@ package ec_pkg;
 
   // COEFFICIENT INDEX
   localparam int NEXT_INDEX_BASE = 64;      // victim v tap k at 64 + 8(v-1) + k
+  localparam int RECORD_INDEX = 120;        // memory test first-fail record at 120 and 121
 
 endpackage

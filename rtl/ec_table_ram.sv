@@ -1,6 +1,6 @@
 // One table: a bank of 256 words (codes 0 to 255) and a bank of 64 words
 // (codes 256 to 312 at bank addresses 0 to 56), with the read capture
-// register and the same-address write bypass.
+// register, the same-address write bypass and the memory test's select.
 module ec_table_ram
   import ec_pkg::*;
 #(
@@ -13,14 +13,21 @@ module ec_table_ram
   input  logic [TABLE_ADDR_W-1:0] write_addr,
   input  logic [WIDTH-1:0]        write_data,
   input  logic [TABLE_ADDR_W-1:0] read_addr,
-  output logic [WIDTH-1:0]        read_data
+  output logic [WIDTH-1:0]        read_data,
+  input  logic                    march,              // the memory test holds both ports
+  input  logic                    test_write,
+  input  logic                    test_read,
+  input  logic [TABLE_ADDR_W-1:0] test_addr,
+  input  logic [1:0]              test_data,          // odd and even bits
+  output logic [WIDTH-1:0]        capture_data
 );
 
   // BANKS
   // Code bit 8 selects the bank. Each port has one driven enable a bank:
   // REN on port B and WEN on port A, with MEN tied high, which the macro
   // takes as no operation while both enables are low. No code above 312
-  // reaches the wrapper, so the 64-word bank decodes bits 5..0 alone.
+  // reaches the wrapper, and no test code above 319, so the 64-word bank
+  // decodes bits 5..0 alone.
   localparam int LOW_ADDR_W = 8;
   localparam int HIGH_ADDR_W = 6;
 
@@ -32,25 +39,40 @@ module ec_table_ram
   logic [TABLE_DATA_W-1:0] high_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic macro_write;
-  logic low_write;
-  logic high_write;
-  logic low_read;
-  logic high_read;
+  logic                    macro_write;
+  logic                    port_a_write;
+  logic                    port_b_read;
+  logic [TABLE_ADDR_W-1:0] port_a_addr;
+  logic [TABLE_ADDR_W-1:0] port_b_addr;
+  logic [WIDTH-1:0]        test_word;
+  logic                    low_write;
+  logic                    high_write;
+  logic                    low_read;
+  logic                    high_read;
 
-  assign macro_din = TABLE_DATA_W'(write_data);
   assign macro_write = write_valid && !write_skip;
-  assign low_write = macro_write && !write_addr[8];
-  assign high_write = macro_write && write_addr[8];
-  assign low_read = !read_addr[8];
-  assign high_read = read_addr[8];
+
+  // TEST SELECT
+  // Ahead of the bank decode, so each port keeps one driven enable a bank.
+  // The NEXT tables' bits 31:30 stay written 0 in the test too.
+  assign test_word = WIDTH'({(TABLE_DATA_W / 2){test_data}});
+  assign port_a_write = march ? test_write : macro_write;
+  assign port_a_addr = march ? test_addr : write_addr;
+  assign port_b_read = !march || test_read;
+  assign port_b_addr = march ? test_addr : read_addr;
+  assign macro_din = TABLE_DATA_W'(march ? test_word : write_data);
+
+  assign low_write = port_a_write && !port_a_addr[8];
+  assign high_write = port_a_write && port_a_addr[8];
+  assign low_read = port_b_read && !port_b_addr[8];
+  assign high_read = port_b_read && port_b_addr[8];
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_bank_low (
     .A_CLK       (clk),
     .A_MEN       (1'b1),
     .A_WEN       (low_write),
     .A_REN       (1'b0),
-    .A_ADDR      (write_addr[LOW_ADDR_W-1:0]),
+    .A_ADDR      (port_a_addr[LOW_ADDR_W-1:0]),
     .A_DIN       (macro_din),
     .A_DLY       (1'b1),
     .A_DOUT      (low_unused),
@@ -67,7 +89,7 @@ module ec_table_ram
     .B_MEN       (1'b1),
     .B_WEN       (1'b0),
     .B_REN       (low_read),
-    .B_ADDR      (read_addr[LOW_ADDR_W-1:0]),
+    .B_ADDR      (port_b_addr[LOW_ADDR_W-1:0]),
     .B_DIN       ({TABLE_DATA_W{1'b0}}),
     .B_DLY       (1'b1),
     .B_DOUT      (low_dout),
@@ -87,7 +109,7 @@ module ec_table_ram
     .A_MEN  (1'b1),
     .A_WEN  (high_write),
     .A_REN  (1'b0),
-    .A_ADDR (write_addr[HIGH_ADDR_W-1:0]),
+    .A_ADDR (port_a_addr[HIGH_ADDR_W-1:0]),
     .A_DIN  (macro_din),
     .A_DLY  (1'b1),
     .A_DOUT (high_unused),
@@ -95,7 +117,7 @@ module ec_table_ram
     .B_MEN  (1'b1),
     .B_WEN  (1'b0),
     .B_REN  (high_read),
-    .B_ADDR (read_addr[HIGH_ADDR_W-1:0]),
+    .B_ADDR (port_b_addr[HIGH_ADDR_W-1:0]),
     .B_DIN  ({TABLE_DATA_W{1'b0}}),
     .B_DLY  (1'b1),
     .B_DOUT (high_dout)
@@ -121,6 +143,8 @@ module ec_table_ram
       capture_q <= read_bank_q ? high_dout[WIDTH-1:0] : low_dout[WIDTH-1:0];
     end
   end
+
+  assign capture_data = capture_q;
 
   // BYPASS
   // The macro returns the old word when a read and a write meet on one

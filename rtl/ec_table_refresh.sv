@@ -7,6 +7,7 @@ module ec_table_refresh
   input  logic [7:0][ECHO_COEF_W-1:0]        echo_coef,    // taps 0..7
   input  logic [23:0][NEXT_COEF_W-1:0]       next_coef,    // victim v tap k at 8(v-1)+k
   input  logic                               coef_load,    // a table coefficient loads at this edge
+  input  logic                               hold,         // memory test: every register as after reset
   output logic                               write_valid,
   output logic                               write_skip,
   output logic [TABLE_ADDR_W-1:0]            write_addr,
@@ -45,7 +46,7 @@ module ec_table_refresh
     if (!reset_n) begin
       addr_q <= '0;
       digit_q <= '0;
-    end else if (last_addr) begin
+    end else if (hold || last_addr) begin
       addr_q <= '0;
       digit_q <= '0;
     end else begin
@@ -172,6 +173,8 @@ module ec_table_refresh
   end
 
   // WRITE REGISTERS
+  // Under the memory test's hold only write_valid is cleared: no word is
+  // written, bypassed or counted as the last without it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
@@ -180,7 +183,7 @@ module ec_table_refresh
       write_next_low <= '0;
       write_next_high <= '0;
     end else begin
-      write_valid <= 1'b1;
+      write_valid <= !hold;
       write_addr <= addr_q;
       write_echo <= echo_word_d;
       write_next_low <= next_low_d;
@@ -200,7 +203,7 @@ module ec_table_refresh
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       quiet_q <= '0;
-    end else if (coef_load) begin
+    end else if (hold || coef_load) begin
       quiet_q <= '0;
     end else if (quiet_q != 9'(QUIET_EDGES)) begin
       quiet_q <= quiet_q + 9'd1;
@@ -213,6 +216,8 @@ module ec_table_refresh
   // Set at the edge that writes the last address.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      first_pass <= 1'b0;
+    end else if (hold) begin
       first_pass <= 1'b0;
     end else if (write_valid && write_addr == TABLE_ADDR_W'(LAST_ADDR)) begin
       first_pass <= 1'b1;
