@@ -33,8 +33,8 @@ set scan [budget_clock clk_scan]
 # In capture every flop takes its functional data, and the top's registers on
 # the other side of each port are clocked by clk_scan as well. The budgets
 # are those of shift, which leave the logic far more than the functional ones.
-set functional_inputs [get_ports {hist_clear symbol* error_* echo_lms_enable next_lms_enable mu_* dead_zone* loop_delay* coef_req coef_write coef_index* coef_wdata*}]
-set functional_outputs [get_ports {coef_rdata* est_* pair_ready pair_alive}]
+set functional_inputs [get_ports {hist_clear symbol* error_* echo_lms_enable next_lms_enable mu_* dead_zone* loop_delay* coef_req coef_write coef_index* coef_wdata* memtest_start memtest_inject*}]
+set functional_outputs [get_ports {coef_rdata* est_* pair_ready pair_alive memtest_busy memtest_done memtest_fail*}]
 set_input_delay {*}$scan -max 5.0 $functional_inputs
 set_input_delay {*}$scan -min 0.0 $functional_inputs
 set_output_delay {*}$scan -max 5.0 $functional_outputs

@@ -37,7 +37,8 @@ source [file join [file dirname [info script]] clock_budget.tcl]
 # about 4.5 ns at the slow corner with derates. The top gets 5.5 ns, and the
 # partition keeps 2.5 ns for a register, an output buffer and the uncertainty.
 #
-# symbol, error_*, dead_zone, coef_*: S0, E1 and the configuration registers
+# symbol, error_*, dead_zone, coef_*, memtest_start and the injection fields:
+# S0, E1 and the configuration registers
 # at the top centre drive all four partitions, clock to Q plus up to 0.8 mm of
 # buffered wire, about 2.0 ns. The partition registers these at once or after
 # the dead-zone compare, so input delay 3.0 ns leaves it plenty.
@@ -47,13 +48,14 @@ source [file join [file dirname [info script]] clock_budget.tcl]
 # coefficient update (step shift, history tap select, add and saturate), the
 # longest logic of the partition. Input delay 2.5 ns leaves it 5.5 ns.
 #
-# coef_rdata, pair_ready, pair_alive: registers here, and the top selects one
-# partition or tests the access state before its own register, about 1.5 ns of
-# logic plus the wire. Output delay 3.0 ns gives the top that and more.
+# coef_rdata, pair_ready, pair_alive, the memory test's busy, done and fail:
+# registers here, and the top selects one partition or tests the access state
+# before its own register, about 1.5 ns of logic plus the wire. Output delay
+# 3.0 ns gives the top that and more.
 set sym [budget_clock clk_sym]
 
-# Symbols, errors, dead zone and coefficient access
-set registered [get_ports {symbol* error_* dead_zone* coef_req coef_write coef_index* coef_wdata*}]
+# Symbols, errors, dead zone, coefficient access and memory test
+set registered [get_ports {symbol* error_* dead_zone* coef_req coef_write coef_index* coef_wdata* memtest_start memtest_inject*}]
 set_input_delay {*}$sym -max 3.0 $registered
 set_input_delay {*}$sym -min 0.0 $registered
 
@@ -67,8 +69,9 @@ set_output_delay {*}$sym -max 5.5 [get_ports est_*]
 set_output_delay {*}$sym -min 0.0 [get_ports est_*]
 
 # Read data and status
-set_output_delay {*}$sym -max 3.0 [get_ports {coef_rdata* pair_ready pair_alive}]
-set_output_delay {*}$sym -min 0.0 [get_ports {coef_rdata* pair_ready pair_alive}]
+set status [get_ports {coef_rdata* pair_ready pair_alive memtest_busy memtest_done memtest_fail*}]
+set_output_delay {*}$sym -max 3.0 $status
+set_output_delay {*}$sym -min 0.0 $status
 
 # Scan ports
 # The chains only move in shift mode. Here the scan ports get a loose budget on clk_sym so that no port is left unclocked.

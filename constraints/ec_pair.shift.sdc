@@ -39,8 +39,8 @@ set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
 
 # Functional ports
 # No flop takes functional data while scan_en is high. These ports still get a budget on clk_scan so that every path from and to them stays bounded.
-set functional_inputs [get_ports {hist_clear symbol* error_* echo_lms_enable next_lms_enable mu_* dead_zone* loop_delay* coef_req coef_write coef_index* coef_wdata*}]
-set functional_outputs [get_ports {coef_rdata* est_* pair_ready pair_alive}]
+set functional_inputs [get_ports {hist_clear symbol* error_* echo_lms_enable next_lms_enable mu_* dead_zone* loop_delay* coef_req coef_write coef_index* coef_wdata* memtest_start memtest_inject*}]
+set functional_outputs [get_ports {coef_rdata* est_* pair_ready pair_alive memtest_busy memtest_done memtest_fail*}]
 set_input_delay {*}$scan -max 5.0 $functional_inputs
 set_input_delay {*}$scan -min 0.0 $functional_inputs
 set_output_delay {*}$scan -max 5.0 $functional_outputs

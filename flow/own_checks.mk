@@ -152,12 +152,18 @@ trees-bad: ## the tree check must reject the top's DEF with one reset pin moved 
 # 1.2's LEFs leave the tree. lef-reference writes them again from git.
 LEF_RELEASE ?= c36f975
 LEF_REFERENCE_DIR ?= views/release_1.2
+# Release 4.0's partition adds the memory test pins: its table is release
+# 1.2's with those rows, and lef-compare writes it again to see that it is.
+PAIR_PIN_TABLE_4 ?= views/release_4.0/ec_pair.pins
 LEF_COMPARE = python3 scripts/lef_compare.py \
   --level $(OWN_TOP_DIR)/views/greengage_ec.lef $(LEF_REFERENCE_DIR)/greengage_ec.pins \
-  --level $(OWN_PAIR_DIR)/views/ec_pair.lef $(LEF_REFERENCE_DIR)/ec_pair.pins
+  --level $(OWN_PAIR_DIR)/views/ec_pair.lef $(PAIR_PIN_TABLE_4)
 
 .PHONY: lef-compare lef-compare-bad lef-reference
-lef-compare: ## size, pins and pin order of the built top and partition LEFs equal release 1.2's
+lef-compare: ## the built top's LEF equals release 1.2's; the partition's equals release 1.2's with the memory test pins added
+	@mkdir -p $(OWN_DIR)/lef_reference
+	python3 scripts/memtest_pins.py $(LEF_REFERENCE_DIR)/ec_pair.pins $(OWN_DIR)/lef_reference/ec_pair_4.0.pins
+	diff $(PAIR_PIN_TABLE_4) $(OWN_DIR)/lef_reference/ec_pair_4.0.pins
 	$(LEF_COMPARE)
 
 lef-compare-bad: ## the LEF compare must reject a copy with one pin shape moved, and one with a pin renamed

@@ -13,8 +13,9 @@ PAIR_SPEFS := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views/ec_pair_$(corne
 # of 3.78 um and 3091 sites of 0.48 um, 1483.68 x 907.20 um (66.2%).
 # Empty, the floorplan derives the core from the netlist instead.
 PAIR_CORE_SIZE ?= 1483.68 907.20
-# Release 1.2's pins, which chip integration expects in place.
-PAIR_PIN_TABLE ?= views/release_1.2/ec_pair.pins
+# Release 1.2's pins, which chip integration expects in place, and the memory
+# test's pins added on the south edge (scripts/memtest_pins.py).
+PAIR_PIN_TABLE ?= views/release_4.0/ec_pair.pins
 
 # KIT
 FLOW_HOME      ?= /opt/orfs/flow

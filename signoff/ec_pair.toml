@@ -48,6 +48,12 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = "memtest_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.0]

@@ -85,16 +85,27 @@ foreach inst [$block getInsts] {
 
 # NETS ALONG THE STRIP
 # A cut across the strip beside the channels is crossed by the nets of the two
-# partitions on one side and by the ports of one end.
+# partitions on one side and by the ports of one end. A net that reaches both
+# partitions of a side, such as the settings and the memory test's injection
+# fields, crosses once.
 set pair_pins 0
 foreach mterm [$pair_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL" || [$mterm getSigType] eq "CLOCK"} {
     incr pair_pins
   }
 }
+set side_nets [dict create]
+foreach name {u_pair0 u_pair2} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set side_nets [$net getName] 1
+    }
+  }
+}
 set west_ports [llength [get_ports {clk_sym afe_*}]]
 set east_ports [llength [get_ports dec_*]]
-set cut_nets [expr {2 * $pair_pins + max($west_ports, $east_ports)}]
+set cut_nets [expr {[dict size $side_nets] + max($west_ports, $east_ports)}]
 
 # DIE
 # The channel takes the widest whole number of sites under 30 um. The strip must

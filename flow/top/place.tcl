@@ -456,7 +456,7 @@ step_done "scan stitching"
 source [file join [file dirname [info script]] .. common reset_tree.tcl]
 reset_tree_build \
   sym {u_rst_sym.sync_n*} {{sg13g2_buf_16 8} {sg13g2_buf_8 1} {sg13g2_buf_8 1} {sg13g2_buf_8 8} {sg13g2_buf_2 8}} \
-  mgmt {u_rst_mgmt.sync_n*} {{sg13g2_buf_8 8} {sg13g2_buf_2 8}} \
+  mgmt {u_rst_mgmt.sync_n*} {{sg13g2_buf_8 2} {sg13g2_buf_8 8} {sg13g2_buf_2 8}} \
   sym_mgmt {u_rst_sym_mgmt.sync_n*} {{sg13g2_buf_2 8}}
 step_done "reset trees"
 
