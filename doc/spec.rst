@@ -116,19 +116,19 @@ The tail term used in cycle m+2 is sum over k of ce_k(m) * y_k(m): the products 
 Refresh
 ~~~~~~~
 
-The refresh counter runs 0, 1, .., 312, 0, .. one step per partition clock, from 0 after a partition reset.
+The refresh counter runs 0, 1, .., 312, 0, .. one step per partition clock, from 0 after a partition reset and after a memory test's March (section Memory test).
 In the cycle n in which the counter holds r, the three words of address r are computed from the coefficients as they stand in cycle n and registered at the end of n.
 They are written through port A at the edge ending n+1.
 A read whose macro edge is the write edge of the same address returns the new word: the wrapper compares the full 9-bit addresses in cycle n+1, registers the write data, and its output takes the registered data in place of the captured ``B_DOUT``.
 A read at any later edge returns the new word from the macro.
 
-The first-pass flag is set at the edge that writes address 312 for the first time after a partition reset, so the first read marked ready has its macro edge one cycle later.
+The first-pass flag is set at the edge that writes address 312 for the first time after a partition reset or a memory test's start, so the first read marked ready has its macro edge one cycle later.
 Reads before it carry a clear ready bit and contribute 0, including their P47 and N47 terms four cycles later.
 A full refresh takes 313 cycles.
 
 Once no table coefficient (echo taps 0 to 7 or a NEXT word) has loaded for 320 edges, every word of a pass equals the word written at its address one pass before, so the banks' write enables (``A_WEN``) are held low until the next load.
 ``A_MEN`` stays high, and with ``A_WEN`` and ``A_REN`` low the bank's port A does nothing at the edge (section Table RAM wrapper).
-The quiet count restarts at every such load and at a partition reset, so the first 320 edges after a reset write every address.
+The quiet count restarts at every such load, at a partition reset and under a memory test's hold, so the first 320 edges after a reset or a March write every address.
 The margin over 313 edges covers the two edges from the coefficients to the macro.
 The write registers, the bypass and the first-pass flag run as before.
 
@@ -147,6 +147,7 @@ h_k(n) = y_0(n - L - k) is the symbol history delayed by the loop delay L (0..31
 It is built as a line of y_0 delayed by 1 to 31 cycles, from which L selects h_0 (y_0 itself for L = 0), and a shift register that gives h_1 onwards, so a change of L reaches h_k after k cycles.
 With a decoder that returns the error of a cancelled sample D cycles after the sample is on ``dec_sample``, the right setting is L = 8 + D, for every d and s.
 A configuration write to a coefficient at the same edge wins over the update.
+During a memory test the top holds both LMS enables low (section Memory test).
 Refresh and tail read the coefficient registers as they stand in the cycle, before that edge's update or write.
 
 Clocks
@@ -329,8 +330,12 @@ Partition units
 unit                  function
 ====================  ============================================================================================
 ec_table_ram          a bank of 256 words and a bank of 64 words (section Table RAM wrapper): port A writes, port B
-                      reads, one driven enable a port and bank, bank bit register and select, same-address bypass
-ec_table_refresh      refresh counter and digit window, word computation, write registers, first-pass flag
+                      reads, the memory test's select, one driven enable a port and bank, bank bit register and
+                      select, same-address bypass
+ec_table_refresh      refresh counter and digit window, word computation, write registers, first-pass flag, hold
+                      for the memory test
+ec_table_test         memory test of the three tables: March C-, compare, fail bits, first-fail record, refill
+                      and LMS hold span (section Memory test)
 ec_table_read         fold, S3 capture, bypass select, sign, ready bits, P47 and N47 chains
 ec_table_coeffs       echo taps 0-7 and NEXT taps, with their LMS
 ec_tail               echo taps 8 .. 7+TAIL_TAPS: coefficients, products, pipelined tree, LMS
@@ -342,38 +347,47 @@ ec_reset_sync         two-flop reset synchronizer with scan bypass
 
 The partition's boundary:
 
-==================  ===  =====  ==============================================================
-port                dir  width  meaning
-==================  ===  =====  ==============================================================
-clk                 in   1      gated clk_sym in ``func``, clk_scan in ``shift`` and ``capture``
-rst_n               in   1      raw partition reset, ``rst_sym_n`` AND ``rst_pair_n[p]``
-scan_mode           in   1      reset bypass
-scan_en             in   1      shift enable
-scan_in             in   2      chain inputs
-scan_out            out  2      chain outputs (tied low in the RTL)
-hist_clear          in   1      closing cycle: clear the histories at the end of it
-symbol              in   3      the pair's symbol after S0 and the delay d
-error_valid         in   1      E1 valid
-error_own           in   8      E1 error of pair p
-error_v1..3         in   8      E1 errors of pairs p+1, p+2, p+3 (mod 4)
-echo_lms_enable     in   1      CONTROL[0]
-next_lms_enable     in   1      CONTROL[1]
-mu_echo, mu_next    in   3      ADAPT steps
-dead_zone           in   7      ADAPT dead zone
-loop_delay          in   5      DELAY loop delay L
-coef_req            in   1      coefficient access in this cycle
-coef_write          in   1      write (1) or read (0)
-coef_index          in   7      coefficient index as in the interface description
-coef_wdata          in   20     write data ([13:0] for NEXT)
-coef_rdata          out  20     read data, sign-extended, valid two cycles after the request
-est_echo            out  14     echo estimate, step A/4
-est_next1..3        out  10     NEXT estimates into pairs p+1, p+2, p+3, step A/4
-pair_ready          out  1      first refresh pass done since reset
-pair_alive          out  1      the partition is out of reset
-==================  ===  =====  ==============================================================
+====================  ===  =====  ==============================================================
+port                  dir  width  meaning
+====================  ===  =====  ==============================================================
+clk                   in   1      gated clk_sym in ``func``, clk_scan in ``shift`` and ``capture``
+rst_n                 in   1      raw partition reset, ``rst_sym_n`` AND ``rst_pair_n[p]``
+scan_mode             in   1      reset bypass
+scan_en               in   1      shift enable
+scan_in               in   2      chain inputs
+scan_out              out  2      chain outputs (tied low in the RTL)
+hist_clear            in   1      closing cycle: clear the histories at the end of it
+symbol                in   3      the pair's symbol after S0 and the delay d
+error_valid           in   1      E1 valid
+error_own             in   8      E1 error of pair p
+error_v1..3           in   8      E1 errors of pairs p+1, p+2, p+3 (mod 4)
+echo_lms_enable       in   1      CONTROL[0], held low during a memory test
+next_lms_enable       in   1      CONTROL[1], held low during a memory test
+mu_echo, mu_next      in   3      ADAPT steps
+dead_zone             in   7      ADAPT dead zone
+loop_delay            in   5      DELAY loop delay L
+coef_req              in   1      coefficient access in this cycle
+coef_write            in   1      write (1) or read (0)
+coef_index            in   7      coefficient index as in the interface description
+coef_wdata            in   20     write data ([13:0] for NEXT)
+coef_rdata            out  20     read data, sign-extended, valid two cycles after the request
+est_echo              out  14     echo estimate, step A/4
+est_next1..3          out  10     NEXT estimates into pairs p+1, p+2, p+3, step A/4
+pair_ready            out  1      first refresh pass done since reset or since a memory test's start
+pair_alive            out  1      the partition is out of reset
+memtest_start         in   1      start the memory test, one cycle
+memtest_inject        in   1      injection on
+memtest_inject_bank   in   3      injection bank, 2t + b
+memtest_inject_code   in   9      injection code
+memtest_inject_bit    in   5      injection bit
+memtest_busy          out  1      memory test running
+memtest_done          out  1      memory test done since the last start
+memtest_fail          out  6      fail of table t, bank b at bit 2t + b
+====================  ===  =====  ==============================================================
 
 Every output is a register cleared by the partition's own reset.
-An index with no coefficient reads 0 and ignores writes; the top answers it with ADDRESS before it reaches the partition.
+An index with no coefficient ignores writes and reads 0, but for indices 120 and 121, which read the memory test's first-fail record (section Memory test).
+The top answers every other such index with ADDRESS before it reaches the partition.
 
 ``TAIL_TAPS`` is a package constant in 8..56 (planned 40), with no parameter override at instantiation.
 The first synthesis gave 28,760, 29,050 and 29,643 cells for 38, 39 and 40 taps, so we set it to 39, which brings the partition nearest the planned 29,000 cells.
@@ -393,37 +407,183 @@ codes         macro                            instance         bank address
 256 to 312    RM_IHPSG13_2P_64x32_c2           ``u_bank_high``  code bits 5..0, 0 to 56
 ============  ===============================  ===============  =========================
 
-Codes 313 to 511 never reach a wrapper, because the fold's output and the refresh address are both at most 312.
+Codes 313 to 511 never reach a wrapper from the function, because the fold's output and the refresh address are both at most 312.
+The memory test also uses codes 313 to 319, words 57 to 63 of the 64-word bank, and no code above 319 (section Memory test).
 The 64-word bank therefore decodes bits 5..0 alone.
-The proof of the wrapper's equivalence with release 2.1's (``make prove-table-banks``, with its bad cases in ``make prove-table-banks-bad``) assumes that bound, which rests on a proof of the fold's output and on the refresh digit proof.
+The proof of the wrapper's equivalence with release 2.1's (``make prove-table-banks``, with its bad cases in ``make prove-table-banks-bad``) assumes the function's bound, which rests on a proof of the fold's output and on the refresh digit proof.
 
 Each port of a bank has one driven enable.
-``B_REN`` and ``A_WEN`` come from the bank decode, where the write enable is ``write_valid`` with ``write_skip`` clear, and the other enables are tied:
+``B_REN`` and ``A_WEN`` come from the bank decode, and the other enables are tied.
+Outside the memory test port A writes when ``write_valid`` is set with ``write_skip`` clear, at the refresh's address, and port B reads at every edge, at the fold's address.
+During the March the test's select hands both ports to the controller ahead of the decode (section Memory test).
 
-=========  =====================================  =====================================
-pin        ``u_bank_low``                         ``u_bank_high``
-=========  =====================================  =====================================
-``A_MEN``  1                                      1
-``A_WEN``  write enable, write address bit 8 low  write enable, write address bit 8 high
-``A_REN``  0                                      0
-``B_MEN``  1                                      1
-``B_WEN``  0                                      0
-``B_REN``  read address bit 8 low                 read address bit 8 high
-=========  =====================================  =====================================
+=========  ======================================  ======================================
+pin        ``u_bank_low``                          ``u_bank_high``
+=========  ======================================  ======================================
+``A_MEN``  1                                       1
+``A_WEN``  port A write, port A address bit 8 low  port A write, port A address bit 8 high
+``A_REN``  0                                       0
+``B_MEN``  1                                       1
+``B_WEN``  0                                       0
+``B_REN``  port B read, port B address bit 8 low   port B read, port B address bit 8 high
+=========  ======================================  ======================================
 
 With ``MEN`` high and ``REN`` and ``WEN`` low a port does nothing at the edge, and the kit's Liberty prices that edge at 0 pJ.
 An idle bank's read port and a skipped write are therefore priced as no access.
 We drive one pin a port, not ``MEN`` and ``REN`` (or ``WEN``) from one decode, because a power check that takes ``MEN``, ``WEN`` and ``REN`` as independent would price a read driven on two pins by one decode at the square of its share.
 
 The bank bit of the read address is registered at the edge that launches the read (``read_bank_q``), and it selects that bank's ``B_DOUT`` in front of the capture register.
-The idle bank's ``B_DOUT`` is never selected.
+Outside the memory test the idle bank's ``B_DOUT`` is never selected.
+At a March edge without a read both enables are low, the 256-word bank's output is selected, and the capture register loads a word that nothing uses.
 The write skip and the same-address bypass are unchanged from release 2.1.
 The bypass compares the full 9-bit addresses, so a write to one bank never replaces a read of the other bank at the same bank address.
 
-The 256-word bank's BIST inputs are tied inactive and its bit masks (``A_BM``, ``B_BM``) to all ones, as the 512x32 macro's were.
+The 256-word bank's BIST inputs are tied inactive and its bit masks (``A_BM``, ``B_BM``) to all ones, as the 512x32 macro's were (section Memory test gives the reason).
 ``A_DLY`` and ``B_DLY`` of both banks are tied to 1.
 The 64-word macro has neither BIST nor bit-mask pins.
 ``B_DIN`` is tied to 0 and ``A_DOUT`` is left open on both banks.
+
+Memory test
+-----------
+
+Each partition tests its own three tables with ``ec_table_test``, a March C- controller that runs the echo, NEXT low and NEXT high tables in parallel, one code at a time in each.
+The host starts it for any set of partitions through MEMTEST, and reads the outcome in MEMSTATUS, MEMFAIL and the first-fail record (interface description, sections Registers and Where requests meet).
+A test takes 6,719 + L partition edges from its start edge, about 54 us, and its last pass leaves the tables as the refresh would.
+The 24 banks of the block are tested by four controllers at once when one MEMTEST write starts all four partitions.
+
+Path to the banks
+~~~~~~~~~~~~~~~~~
+
+The controller reaches the banks through the wrappers' functional ports, writing on port A and reading on port B, as the refresh and the fold do.
+A 2:1 select in ``ec_table_ram`` hands port A's address, data and write and port B's address and read to the controller while its ``march`` output is high.
+The select sits ahead of the bank decode, so each port keeps one driven enable a bank (section Table RAM wrapper), and a port that the controller leaves idle at an edge does nothing there.
+
+The macros' BIST inputs stay tied.
+Each port of the 256-word bank has 77 BIST pins, its own clock pin among them, so a test through them would add a second clock pin on every port and about 150 nets to every stack.
+The 64-word bank has no BIST pins, so its half of a table needs the functional path in any case, and the pin channel between the banks is already full with the outer bank's own nets (section Floorplan).
+The functional path adds no net at a macro, and the nets that the test checks are the wrappers' own nets to the macro pins, which the function uses.
+
+Codes and bits
+~~~~~~~~~~~~~~
+
+A test covers codes 0 to 319 of every table.
+Codes 0 to 255 are the 256-word bank and codes 256 to 319 are words 0 to 63 of the 64-word bank, so words 57 to 63, which the function never uses, are tested like the rest.
+The two banks of a table cannot be tested in parallel, because a wrapper has one address a port and one capture register behind its bank select.
+Each table is therefore tested as one memory of 320 words.
+
+The echo banks are tested in all 32 bits.
+The NEXT wrappers are 30 bits wide, so the test writes and compares bits 29:0 of the NEXT banks (four a partition, 16 in the block), and their bits 31:30 are written 0 and never read.
+Testing them would need their two data inputs driven and their two data outputs read, which adds four nets to each outer NEXT bank's pin channel, and that channel is full.
+A fault in bits 31:30 of a NEXT bank is not found by the test, and it cannot reach an estimate, since the function never reads those bits either.
+
+March
+~~~~~
+
+The controller runs March C- twice, first over the solid background (0 = 0x00000000, 1 = 0xFFFFFFFF) and then over the checkerboard (0 = 0x55555555, 1 = 0xAAAAAAAA), with bits 29:0 of these words in the NEXT tables.
+The checkerboard alternates the bits of a word, odd bits against even ones.
+The start edge E is the partition edge at which busy rises, and every element walks the 320 codes in its order.
+
+=======  ==========  ==========  =====  =============================
+element  order       operations  edges  edges after E, solid
+=======  ==========  ==========  =====  =============================
+0        ascending   w0          320    1 to 320
+1        ascending   r0, w1      640    321 to 960
+2        ascending   r1, w0      640    961 to 1,600
+3        descending  r0, w1      640    1,601 to 2,240
+4        descending  r1, w0      640    2,241 to 2,880
+5        ascending   r0          320    2,881 to 3,200
+=======  ==========  ==========  =====  =============================
+
+The checkerboard runs the same elements 3,200 edges later, at E + 3,201 to E + 6,400.
+Elements 0 and 5 take one edge a code.
+Elements 1 to 4 read a code at one edge and write it at the next, so no edge carries both a read and a write, and every read comes at a later edge than the write of the code before it.
+That gives 10 x 320 = 3,200 edges a background and 6,400 for both.
+``march`` falls at E + 6,400, the edge of the last read.
+
+Compare and results
+~~~~~~~~~~~~~~~~~~~
+
+The word read at edge R is in the capture register from R + 1 and is compared in the cycle that follows.
+The compare point is the capture register, after the bank select and ahead of the bypass and the sign, so the bypass cannot hide a fault.
+Each read's code, expected value, element and background follow it through two registers to the compare.
+
+A mismatch in table t (0 echo, 1 NEXT low, 2 NEXT high) at code c sets fail bit 2t + b at R + 2, where the bank b is c[8].
+The fail bits collect every mismatch of the test.
+The first mismatch also loads the first-fail record with the code, the bank 2t + b of the lowest failing table, that table's lowest failing bit, and the element and background of the read.
+Later mismatches leave the record as it is.
+The record is read through the coefficient read path at indices 120 and 121, and MEMFAIL gathers the fail bits of all four partitions (interface description, section Registers).
+
+Injection gives a fault at a chosen place, so that the compare, the fail bits and the record can be checked on sound tables.
+While it is on, the expected bit ``inject_bit`` of table ``inject_bank[2:1]`` is inverted at every read of code ``inject_code`` whose bank bit c[8] equals ``inject_bank[0]``.
+Bank values 6 and 7 name no table, an injection whose bank bit differs from bit 8 of its code or whose code is above 319 meets no read, and bits 30 and 31 of a NEXT table cannot be injected, so each of these changes nothing.
+The injection fields are registered in the partition at every edge while the controller's clock gate is open, from E to the edge at which done rises, so a setting written during a test applies from the partition's next edge.
+On sound tables an injection set with the start fails at the ten reads of its code, sets the one fail bit 2t + b, and leaves a record of the injected code, bank and bit with element 1 and the solid background.
+
+Refresh and refill
+~~~~~~~~~~~~~~~~~~
+
+The March overwrites every word, so from the start edge on no table word may reach an estimate until the tables have been written again.
+At E the refresh restarts as after a partition reset, with its address and digits at 0, ``write_valid`` clear, the write skip's quiet count at 0 and the first-pass flag clear.
+It is held there at every edge at which ``restart`` or ``march`` is high.
+The coefficients are kept, and a coefficient written during the test reaches the tables in the refill.
+The read issued at E already carries a clear ready bit, because ``restart`` masks the first-pass input of ``ec_table_read``, so every read from E on contributes 0 (section Read timing in the partition).
+The pair's ready bit in STATUS follows the first-pass flag and reads 0 from E.
+
+After the March the refresh leaves its hold at address 0.
+``write_valid`` rises at E + 6,401, and the refill writes codes 0 to 312 at the edges E + 6,402 to E + 6,714.
+The quiet count starts from 0, so no write of the refill is skipped.
+The first-pass flag is set only by the refill's write of 312, at F = E + 6,714, and the first read marked ready has its macro edge at F + 1.
+
+LMS hold
+~~~~~~~~
+
+During a test the partition's estimates carry its tail term alone, and its NEXT estimates reach the other three pairs, so the errors of all four pairs miss that partition's table terms.
+The top therefore holds the LMS of every partition while any partition is under test.
+The hold register ``lms_hold_q`` stands beside CONTROL in ``ec_cfg_regs`` and loads the OR of the four MEMSTATUS busy bits at every edge.
+The echo and NEXT enables at the partition pins are CONTROL's bits AND NOT ``lms_hold_q``, a register through one gate, and CONTROL still reads back what was written.
+The hold is applied on the top's side of ``next_lms_enable`` because that pin starts the partition's worst setup path, which a gate inside the partition would lengthen.
+
+Inside the partition busy stays high for L + 5 edges after the refill has set the first-pass flag.
+The last read whose estimate misses a table term is the read at F + 4, since its P47 and N47 terms come from the read at F, the last without its ready bit.
+With L matched to the decoder, that read's error meets the LMS at F + L + 4, and busy falls and done rises at F + L + 5.
+At the top the hold register rises at the edge after the MEMTEST write and falls two edges after the last partition's busy, so the LMS is held at every edge from E to that partition's F + L + 7.
+Updates from errors of samples estimated before E, which arrive in the first L edges of the hold, are dropped with the rest.
+
+Clock, scan and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start pin's register runs on the partition clock, and ``restart`` is that register AND NOT busy, so a start pulse that meets a running test is ignored.
+The rest of the controller runs on its own ``ec_clock_gate`` below the partition's gate, open while the start register or busy is high, that is from the start edge to the edge at which done rises.
+Its test enable is ``scan_en``, as for the coefficient gates.
+Every register of the controller is a scan register, as in the rest of the partition.
+Scan mode does not run the March, which starts only from a MEMTEST write in the functional mode.
+
+The top takes a start only for partitions that are out of reset and idle, with the LPI controller in RUN (interface description, section Registers).
+A test then meets the modes as follows:
+
+* LPI quiet during a test stops the partition clock whole, with the controller. The test runs on through the drain, resumes at wake and ends with the result of an uninterrupted test. The tables keep their words while the clock is stopped, and MEMSTATUS shows the partition busy throughout.
+* A partition reset abandons the test. Busy, done, the fail bits and the record clear, and the tables are undefined, as after any partition reset, until the refresh's first pass has written them.
+* ``rst_sym_n`` resets the top and all four partitions, and every test with them.
+* ``rst_mgmt_n`` alone does not touch a running test.
+
+Test time
+~~~~~~~~~
+
+The time of a test follows from the RTL of ``ec_cfg_regs`` and ``ec_table_test``, counted in clk_sym edges from the top edge T0 that takes the MEMTEST write.
+
+==================================================================  =====  ==============
+step                                                                edges  ends at
+==================================================================  =====  ==============
+the top's MEMTEST register, then the partition's start register     2      E = T0 + 2
+March, 10 x 320 edges a background, two backgrounds                 6,400  E + 6,400
+refill, 313 writes and the write register ahead of them             314    F = E + 6,714
+LMS hold span after the first-pass flag, done rises                 L + 5  E + 6,719 + L
+the top's register of the partition's done, MEMSTATUS shows done    1      T0 + 6,722 + L
+==================================================================  =====  ==============
+
+A test therefore takes 6,719 + L edges from the partition's start edge, and MEMSTATUS shows done 6,722 + L edges after T0.
+At the largest loop delay (L = 31) that is 6,753 edges, 54.0 us at 125 MHz.
+The testbench reports the time from the MEMTEST write's start edge to the last started partition's done as FIGURE memtest_cycles, and the top's locked limits bound it at 8,000 edges.
 
 Top units
 ---------
@@ -436,7 +596,8 @@ ec_symbol_dist    symbol input registers, illegal-code replacement, delay of 0..
 ec_error_dist     E0 at the east edge, E1 at the centre, rotated distribution
 ec_cancel         S5 at the centre and S6 at the east edge, with the valid pipeline
 ec_cfg_packet     clk_mgmt: packet decoder and encoder, request held for the crossing
-ec_cfg_regs       clk_sym free clock: registers, coefficient access, the crossing's clk_sym side
+ec_cfg_regs       clk_sym free clock: registers, coefficient access, memory test start and results, LMS hold,
+                  the crossing's clk_sym side
 ec_clock_ctrl     LPI controller, gate enables, history clear
 ec_clock_gate     wrapper of sg13g2_slgcp_1
 ec_clock_mux      scan clock select
@@ -698,6 +859,7 @@ Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, ho
   In the kit's slow Liberty both banks give ``B_DOUT`` about 1.3 ns sooner at the same slews and loads.
   That time pays for the bank select in front of the capture register and for the outer banks' nets through their channels and corridors.
 * Macro inputs. The macro clock's lead is paid by the paths into the macros: the addresses, the data and the driven enables ``A_WEN`` and ``B_REN``.
+  Since release 4.0 the memory test's select stands on each of these paths, so the lead is timed again with it.
   ``B_REN`` needs 0.24 ns of setup at slow, so the lead is reduced only once the enable and address paths are timed.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
