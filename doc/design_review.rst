@@ -308,3 +308,55 @@ Figures come from the recorded run of commit ed7f039 and the run records named i
      - minor
      - Each 64-word bank's straps are set from its band, which a query of the placed pin shapes finds, so that a VDD strap lies inside the band.
      - sign-off's grid and IR checks at the partition (pass, drop within the limit); the strap lines of the floorplan report (``make floorplan-pair``), which put each 64-word bank's VDD strap on the band's middle
+
+Review of the memory test
+-------------------------
+
+Release 4.0 adds a memory test of the 24 table banks, one controller a partition that runs March C- through each wrapper's functional ports (specification, section Memory test; interface description, section Memory test registers).
+The review of that change found seven cases.
+Run names are the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - March words reached the estimates. The refresh and the reads ran on under the March, so a read still marked ready returned a March word in place of a table word, which reached the echo and NEXT estimates of every pair and, through their errors, the LMS.
+     - serious
+     - The refresh restarts at the test's start edge as after a partition reset, with the coefficients kept, and is held there until the March ends. The read issued at the start edge already carries a clear ready bit, so every read from that edge on contributes 0 until the refill pass has set the first-pass flag, and the LMS of all four partitions is held over the test.
+     - the model and the testbench compare the outputs during and after the March, in ``memtest_modes`` and ``memtest_inject``
+   * - M2
+     - Bits 31:30 of the 16 NEXT banks are not tested. The NEXT wrappers are 30 bits wide, so the test writes those bits 0 and never reads them, and a fault there is not found.
+     - minor
+     - Kept, because testing them would add four nets to each outer NEXT bank's pin channel, which is full, and the function never reads them. The specification and the integration notes state that they are written 0 and not tested.
+     - the unit test's fault list at bits 29 and 0 of a NEXT bank and its bit-31 case (``make unit-table-test``)
+   * - M3
+     - The first-pass flag was set again after a March that left the refresh held at address 312. The write of 312 alone set the flag at the first edge after the March, and the reads of every other address were marked ready while they still held March words.
+     - serious
+     - M1's restart. The refresh leaves the March at address 0 with ``write_valid`` clear, and the flag is set only by the refill's own write of 312, 314 edges after the March ends.
+     - ``memtest_modes``, with starts at refresh positions 0, 311 and 312; ``make prove-refresh-digit`` and ``make prove-write-skip`` with the start left free
+   * - M4
+     - The bench could not hold the new runs. It already had the twelve runs that its limits allow, so the memory test's runs had no place.
+     - minor
+     - Runs are merged, each sequence and each check unchanged.
+     - sign-off's bench check (twelve runs at most, under 40 s together) and the run list of each level
+   * - M5
+     - The two banks of a table cannot be tested in parallel. A wrapper has one address a port, ahead of the bank decode, and one capture register behind the bank select, so a second bank's read had no path to a compare.
+     - minor
+     - Each table is tested as one memory of 320 words, codes 0 to 255 in the 256-word bank and 256 to 319 in the 64-word bank, which sets the March at 10 x 320 edges a background.
+     - the unit test's faults at codes 0, 255, 256 and 319 (``make unit-table-test``)
+   * - M6
+     - The select costs more than planned. The 2:1 select ahead of the bank decode lies on the addresses, the data and the driven enables into the macros, whose paths pay for the macro clock's lead over the capture registers.
+     - minor
+     - The macro clock's lead is timed again with the select in place.
+     - the setup paths into the macros at slow (``make macro-paths``) in the layout run record of release 4.0
+   * - M7
+     - Controller mutants could pass the port-only bench. On sound tables a controller that skips a compare, a fail bit or an element still ends with done set and MEMFAIL at 0, which is all that the block's ports show of a passing test.
+     - serious
+     - Injection by bank, code and bit inverts one expected bit at every read of its code, so the bench can make each fail bit and field of the first-fail record take a value that it checks at the ports. The record names the code, bank, bit, element and background of the first mismatch.
+     - sign-off's mutant draws at both levels (bars 26 of 30, and 14 of 20 in control logic), with a test or proof of its own for each survivor
