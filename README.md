@@ -77,10 +77,12 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 The RTL freeze of release 1.0 was lifted at commit ba94689 for release 2.0 (release 1.2's change in the sources, then the power recovery) and set again at commit 3c331d0.
 It was lifted again at commit 66eb9fc for release 3.0's banked tables, with release 2.0's missed power goals and their breakdown as the reason, and set again at commit 3ff709e, the last change to the RTL.
+It was lifted again at commit 1933c02 for release 4.0's memory test, with the open item of release 3.0's integration notes (the tables could not be reached by a memory test) as the reason.
 
 ## Releases
 
-Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, for release 1.2 at 7b02b0a and for release 2.1 at 7d79984, in a clean checkout with an empty build folder.
+Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, in a clean checkout with an empty build folder, for release 1.2 at 7b02b0a, release 2.1 at 7d79984 and release 3.0 at ed7f039.
+Release 3.0's landing checks (`make check`) run from commit 63a6020, which lists the block view check as a miss.
 Release 1.2 was built as an ECO on release 1.1's routed top, and its commit still has that stage; commits after 7b02b0a up to c36f975 add run records and notes only.
 
 | release | commit | signed off |
