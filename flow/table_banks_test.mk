@@ -17,7 +17,7 @@ BANKS_TEST_EDIT_both_read = s/\.B_REN  \(high_read\),/.B_REN  (1'b1),/
 BANKS_TEST_FAILS_both_read = read of code [0-9]* enables port B of both banks
 
 BANKS_TEST_FILE_skip_write = rtl/ec_table_ram.sv
-BANKS_TEST_EDIT_skip_write = s/assign low_write = macro_write \&\& !write_addr\[8\];/assign low_write = write_valid \&\& !write_addr[8];/
+BANKS_TEST_EDIT_skip_write = s/assign low_write = port_a_write \&\& !port_a_addr\[8\];/assign low_write = write_valid \&\& !port_a_addr[8];/
 BANKS_TEST_FAILS_skip_write = skipped write of code [0-9]* enables port A of bank low
 
 BANKS_TEST_FILE_men_write = rtl/ec_table_ram.sv
@@ -48,7 +48,7 @@ BANKS_TEST_EDIT_skip_stuck = s/assign macro_write = write_valid \&\& !write_skip
 BANKS_TEST_FAILS_skip_stuck = skipped write of code [0-9]* enables port A of bank [a-z]*
 
 BANKS_TEST_FILE_idle_read = rtl/ec_table_ram.sv
-BANKS_TEST_EDIT_idle_read = s/assign low_read = !read_addr\[8\];/assign low_read = 1'b1;/
+BANKS_TEST_EDIT_idle_read = s/assign low_read = port_b_read \&\& !port_b_addr\[8\];/assign low_read = 1'b1;/
 BANKS_TEST_FAILS_idle_read = read of code [0-9]* enables port B of both banks
 
 # banks_test_run: case (good or a bad case's name), expected verdict (passes or fails)

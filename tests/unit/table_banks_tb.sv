@@ -16,18 +16,26 @@ module table_banks_check
 );
 
   logic [WIDTH-1:0] read_data;
+  logic [WIDTH-1:0] capture_data;           // the memory test's compare, unused here
 
+  // The memory test's select stays idle.
   ec_table_ram #(
     .WIDTH (WIDTH)
   ) dut (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .write_valid (write_valid),
-    .write_skip  (write_skip),
-    .write_addr  (write_addr),
-    .write_data  (write_data[WIDTH-1:0]),
-    .read_addr   (read_addr),
-    .read_data   (read_data)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .write_valid  (write_valid),
+    .write_skip   (write_skip),
+    .write_addr   (write_addr),
+    .write_data   (write_data[WIDTH-1:0]),
+    .read_addr    (read_addr),
+    .read_data    (read_data),
+    .march        (1'b0),
+    .test_write   (1'b0),
+    .test_read    (1'b0),
+    .test_addr    ('0),
+    .test_data    (2'b00),
+    .capture_data (capture_data)
   );
 
   // MACRO PINS
