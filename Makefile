@@ -116,6 +116,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/power.mk
 -include flow/skip_test.mk
 -include flow/table_banks_test.mk
+-include flow/table_test.mk
 -include tools/proofs.mk
 
 # CHECKS
