@@ -125,10 +125,19 @@ proof_group() {
   run_step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 }
 
+# The memory test's unit test and its bad cases.
+unit_steps=(unit-table-test unit-table-test-rejects-bad-cases)
+unit_group() {
+  run_step unit-table-test make unit-table-test
+  run_step unit-table-test-rejects-bad-cases make unit-table-test-bad
+}
+
 function_group &
 function_pid=$!
 proof_group &
 proof_pid=$!
+unit_group &
+unit_pid=$!
 
 # FLOW AT FULL SIZE, THROUGH DETAILED ROUTING
 step flow-ec_pair make final-pair views-pair
@@ -218,8 +227,8 @@ step floorplan-rejects-bad-case python3 scripts/check_floorplan.py --level ec_pa
   --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --floorplan-only --expect-fail 'next_high' 'north corridor'
 
 # BACKGROUND VERDICTS
-wait "$function_pid" "$proof_pid"
-collect "${function_steps[@]}" "${proof_steps[@]}"
+wait "$function_pid" "$proof_pid" "$unit_pid"
+collect "${function_steps[@]}" "${proof_steps[@]}" "${unit_steps[@]}"
 
 echo
 if ((failed)); then
