@@ -33,9 +33,12 @@ module ec_table_test
 
   // START
   // The start pin's register runs on the partition clock, the rest of the
-  // controller on a clock gate that is open from the start to done.
+  // controller on clock gates that are open from the start to done. The
+  // injection registers stand at the pins, far from the rest, so they have
+  // a gate of their own to keep each gated branch of the tree short.
   logic start_q;
   logic clk_test;
+  logic clk_inputs;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -54,13 +57,20 @@ module ec_table_test
     .clk_gated (clk_test)
   );
 
+  ec_clock_gate u_gate_inputs (
+    .clk       (clk),
+    .enable    (start_q || busy),
+    .scan_en   (scan_en),
+    .clk_gated (clk_inputs)
+  );
+
   // INJECTION
   logic                    inject_q;
   logic [2:0]              inject_bank_q;
   logic [TABLE_ADDR_W-1:0] inject_code_q;
   logic [4:0]              inject_bit_q;
 
-  always_ff @(posedge clk_test or negedge reset_n) begin
+  always_ff @(posedge clk_inputs or negedge reset_n) begin
     if (!reset_n) begin
       inject_q <= 1'b0;
       inject_bank_q <= '0;
