@@ -170,11 +170,13 @@ step_done "trunk and branches"
 # Trees are built on the free-running root, the datapath gate and the
 # clk_mgmt mux only; the trunk and branches above stay as placed. Leaves take
 # eight sinks at most for the kit's fanout limit. CTS_ARGS holds the tree
-# builder's own bounds on skew and slew.
+# builder's own bounds on skew and slew. Each tree's root is a buf_16: left
+# to choose, the builder gave the datapath tree a buf_2 root into 73 fF, and
+# its registers came 0.13 ns later than release 3.0's for the same sinks.
 set mgmt_net [[[$block findInst u_clock_mux_mgmt.u_mux] findITerm X] getNet]
 set leaf_nets [list [$free_net getName] [$datapath_net getName] [$mgmt_net getName]]
 clock_tree_synthesis -clk_nets $leaf_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
