@@ -28,7 +28,7 @@ TABLE_TEST_EDIT_solid_only = s/assign last_op = element_end \&\& \(element_q == 
 TABLE_TEST_FAILS_solid_only = bridge_and_next_low_low_code0_bits28_29: fail bits are 000000 where 000100 is due
 
 TABLE_TEST_FILE_compare_bit29 = rtl/ec_table_test.sv
-TABLE_TEST_EDIT_compare_bit29 = s/mismatch\[1\] = TABLE_DATA_W'\(capture_next_low \^ expected\[NEXT_W-1:0\]\);/mismatch[1] = TABLE_DATA_W'(capture_next_low[NEXT_W-2:0] ^ expected[NEXT_W-2:0]);/
+TABLE_TEST_EDIT_compare_bit29 = s/mismatch\[1\] = TABLE_DATA_W'\(read_next_low \^ expected\[NEXT_W-1:0\]\);/mismatch[1] = TABLE_DATA_W'(read_next_low[NEXT_W-2:0] ^ expected[NEXT_W-2:0]);/
 TABLE_TEST_FAILS_compare_bit29 = stuck1_next_low_low_code100_bit29: fail bits are 000000 where 000100 is due
 
 # The record's element taken one compare stage early, which differs only

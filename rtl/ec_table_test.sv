@@ -225,18 +225,27 @@ module ec_table_test
   end
 
   // COMPARE
-  // The word is compared at the capture register, ahead of the bypass.
-  logic [TABLE_DATA_W-1:0]     expected;
+  // The word is compared at the capture register, ahead of the bypass. The
+  // capture registers load at every edge in function, so their words enter
+  // the compare only with a test read, to keep its gates still.
+  logic [TABLE_DATA_W-1:0]      expected;
+  logic [TABLE_DATA_W-1:0]      read_echo;
+  logic [NEXT_W-1:0]            read_next_low;
+  logic [NEXT_W-1:0]            read_next_high;
   logic [2:0][TABLE_DATA_W-1:0] mismatch;
-  logic [2:0]                  table_fail;
+  logic [2:0]                   table_fail;
+
+  assign read_echo = capture_echo & {TABLE_DATA_W{valid_s2_q}};
+  assign read_next_low = capture_next_low & {NEXT_W{valid_s2_q}};
+  assign read_next_high = capture_next_high & {NEXT_W{valid_s2_q}};
 
   always_comb begin
     for (int i = 0; i < TABLE_DATA_W; i++) begin
       expected[i] = (i % 2 == 1) ? polarity_s2_q : (polarity_s2_q ^ background_s2_q);
     end
-    mismatch[0] = capture_echo ^ expected;
-    mismatch[1] = TABLE_DATA_W'(capture_next_low ^ expected[NEXT_W-1:0]);
-    mismatch[2] = TABLE_DATA_W'(capture_next_high ^ expected[NEXT_W-1:0]);
+    mismatch[0] = read_echo ^ expected;
+    mismatch[1] = TABLE_DATA_W'(read_next_low ^ expected[NEXT_W-1:0]);
+    mismatch[2] = TABLE_DATA_W'(read_next_high ^ expected[NEXT_W-1:0]);
     if (inject_q && inject_code_q == code_s2_q && inject_bank_q[0] == code_s2_q[8]) begin
       for (int t = 0; t < 3; t++) begin
         if (inject_bank_q[2:1] == 2'(t) && (t == 0 || inject_bit_q < 5'(NEXT_W))) begin
