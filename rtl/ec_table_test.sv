@@ -34,10 +34,13 @@ module ec_table_test
   // START
   // The start pin's register runs on the partition clock, the rest of the
   // controller on clock gates that are open from the start to done. The
-  // injection registers stand at the pins, far from the rest, so they have
-  // a gate of their own to keep each gated branch of the tree short.
+  // March and compare registers stand by the tables' logic, the status
+  // registers by the output pins and the injection registers between the
+  // input pins and the compare, so each group has a gate of its own to keep
+  // every gated branch of the tree short.
   logic start_q;
   logic clk_test;
+  logic clk_status;
   logic clk_inputs;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -55,6 +58,13 @@ module ec_table_test
     .enable    (start_q || busy),
     .scan_en   (scan_en),
     .clk_gated (clk_test)
+  );
+
+  ec_clock_gate u_gate_status (
+    .clk       (clk),
+    .enable    (start_q || busy),
+    .scan_en   (scan_en),
+    .clk_gated (clk_status)
   );
 
   ec_clock_gate u_gate_inputs (
@@ -154,7 +164,7 @@ module ec_table_test
   // After the March the refresh writes every word again, and the LMS stays
   // held for the loop delay and the drain after the first pass is set, until
   // every error of a sample estimated without the tables has been applied.
-  always_ff @(posedge clk_test or negedge reset_n) begin
+  always_ff @(posedge clk_status or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -283,9 +293,22 @@ module ec_table_test
   logic [2:0]              record_element_q;
   logic                    record_background_q;
 
-  always_ff @(posedge clk_test or negedge reset_n) begin
+  always_ff @(posedge clk_status or negedge reset_n) begin
     if (!reset_n) begin
       fail <= '0;
+    end else if (restart) begin
+      fail <= '0;
+    end else begin
+      for (int t = 0; t < 3; t++) begin
+        if (table_fail[t]) begin
+          fail[2*t + int'(code_s2_q[8])] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_test or negedge reset_n) begin
+    if (!reset_n) begin
       record_valid_q <= 1'b0;
       record_code_q <= '0;
       record_bank_q <= '0;
@@ -293,27 +316,19 @@ module ec_table_test
       record_element_q <= '0;
       record_background_q <= 1'b0;
     end else if (restart) begin
-      fail <= '0;
       record_valid_q <= 1'b0;
       record_code_q <= '0;
       record_bank_q <= '0;
       record_bit_q <= '0;
       record_element_q <= '0;
       record_background_q <= 1'b0;
-    end else if (table_fail != '0) begin
-      for (int t = 0; t < 3; t++) begin
-        if (table_fail[t]) begin
-          fail[2*t + int'(code_s2_q[8])] <= 1'b1;
-        end
-      end
-      if (!record_valid_q) begin
-        record_valid_q <= 1'b1;
-        record_code_q <= code_s2_q;
-        record_bank_q <= {first_table, code_s2_q[8]};
-        record_bit_q <= first_bit;
-        record_element_q <= element_s2_q;
-        record_background_q <= background_s2_q;
-      end
+    end else if (table_fail != '0 && !record_valid_q) begin
+      record_valid_q <= 1'b1;
+      record_code_q <= code_s2_q;
+      record_bank_q <= {first_table, code_s2_q[8]};
+      record_bit_q <= first_bit;
+      record_element_q <= element_s2_q;
+      record_background_q <= background_s2_q;
     end
   end
 
