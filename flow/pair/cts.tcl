@@ -40,8 +40,11 @@ estimate_parasitics -placement
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaves drive 8
 # sinks at most. PAIR_CTS_ARGS brings the router's own bounds on skew and
-# slew.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$::env(PAIR_CTS_ARGS)
+# slew. The root is an inv_8, as in release 3.0's tree: left to choose, the
+# builder took an inv_2, a buf_8 or a buf_16 on nearly equal netlists, and
+# their trees' mean insertion at slow ranged from 1.15 to 1.37 ns, against
+# 1.11 ns with the inv_8.
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -root_buf sg13g2_inv_8 {*}$::env(PAIR_CTS_ARGS)
 estimate_parasitics -placement
 
 # MACRO BRANCHES
