@@ -52,14 +52,11 @@
       "+test=workload",
       "+test=latency",
       "+test=lpi",
-      "+test=reset_mgmt",
-      "+test=reset_sym",
-      "+test=reset_both",
+      "+test=reset_sweep",
       "+test=reset_traffic",
       "+test=quiet_reset",
       "+test=hazards",
-      "+test=bypass",
-      "+test=illegal",
+      "+test=bypass_illegal",
       "+test=fullscale"
     ],
     "instance": "dut.u_pair0"

@@ -43,7 +43,7 @@ $(BENCH_REPORT_LOGS): $(BENCH_REPORT_DIR)/logs/%.log: $(BENCH_REPORT_DIR)/files.
 	mv $@.part $@; tail -2 $@
 
 .PHONY: bench-report bench-report-bad
-bench-report: $(BENCH_REPORT_LOGS) ## the twelve testbench runs on the RTL, then the stop, restart and reset tables
+bench-report: $(BENCH_REPORT_LOGS) ## the testbench runs on the RTL, then the stop, restart and reset tables
 	$(BENCH_TABLES) $(BENCH_REPORT_DIR)/logs --out $(BENCH_REPORT_DOC) --command "make bench-report"
 
 # BAD CASES
@@ -61,7 +61,7 @@ endef
 
 bench-report-bad: $(BENCH_REPORT_LOGS) ## the tables must reject a failed run, missing lines or logs and counts past their limits
 	rm -rf $(BENCH_BAD_DIR)
-	$(call BENCH_FAULT,failed,reset_sym,s/^BENCH PASS$$/BENCH FAIL cycle 4000 time 32000000: dut and model disagree/,BENCH FAIL)
+	$(call BENCH_FAULT,failed,reset_sweep,s/^BENCH PASS$$/BENCH FAIL cycle 4000 time 32000000: dut and model disagree/,BENCH FAIL)
 	$(call BENCH_FAULT,line,lpi,/^TABLE lpi_wake .* state=QUIET /d,no wake in quiet)
 	@echo "== log: quiet_reset.log removed"
 	@mkdir -p $(BENCH_BAD_DIR)/log && cp $(BENCH_REPORT_LOGS) $(BENCH_BAD_DIR)/log/
@@ -72,8 +72,8 @@ bench-report-bad: $(BENCH_REPORT_LOGS) ## the tables must reject a failed run, m
 	$(call BENCH_FAULT,drain_wake,lpi,/^TABLE lpi_wake loop=31 .* state=DRAIN k=17 /d,no wake in the drain cycles with k = [17])
 	$(call BENCH_FAULT,predicted,lpi,/^TABLE lpi_state .* position=100 /s/ predicted=[0-9]* / predicted=199 /,predicted 199 of 260 samples)
 	$(call BENCH_FAULT,kept_words,lpi,/^TABLE lpi_state .* position=250 /s/ kept_old=[0-9]* / kept_old=0 /,read no old or no new kept word)
-	$(call BENCH_FAULT,sweep_offset,reset_mgmt,/^TABLE reset_sweep .* transfer=read offset=3 /d,the read sweep does not cover every offset)
-	$(call BENCH_FAULT,sweep_pulse,reset_both,/^TABLE reset_sweep .* transfer=write offset=2 /s/ pulse_ns=[0-9.]* / pulse_ns=39.00 /,pulse of 39.00 ns)
+	$(call BENCH_FAULT,sweep_offset,reset_sweep,/^TABLE reset_sweep reset=rst_mgmt_n transfer=read offset=3 /d,rst_mgmt_n: the read sweep does not cover every offset)
+	$(call BENCH_FAULT,sweep_pulse,reset_sweep,/^TABLE reset_sweep reset=both transfer=write offset=2 /s/ pulse_ns=[0-9.]* / pulse_ns=39.00 /,both: offset 2 pulse of 39.00 ns)
 	$(call BENCH_FAULT,access,hazards,/^TABLE pair_access /s/ status=REFUSED / status=OK /,both OK and REFUSED)
 	$(call BENCH_FAULT,retrain,reset_traffic,/^TABLE retrain partition=3 /d,does not reset each partition once)
 	$(call BENCH_FAULT,retrain_kept,reset_traffic,/^TABLE retrain partition=1 /s/ others_kept=[0-9]*/ others_kept=2/,dropped valid or lost)

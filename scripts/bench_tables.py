@@ -17,9 +17,7 @@ PREDICTED_LIMIT = 200
 PULSE_NS = 40.0
 NEEDED = {
     "lpi": ["lpi_wake", "lpi_stop", "lpi_state"],
-    "reset_mgmt": ["reset_sweep"],
-    "reset_sym": ["reset_sweep"],
-    "reset_both": ["reset_sweep"],
+    "reset_sweep": ["reset_sweep"],
     "reset_traffic": ["reset_event", "retrain"],
     "quiet_reset": ["quiet_reset"],
     "hazards": ["pair_access"],
@@ -36,6 +34,7 @@ INTEGERS = {
     "quiet_reset": ["fall", "rise", "released", "ready", "predicted"],
 }
 PAIR_NAMES = "ABCD"
+SWEEP_RESETS = ("rst_mgmt_n", "rst_sym_n", "both")  # the parts of the reset_sweep run
 
 
 class Rejected(Exception):
@@ -130,15 +129,16 @@ def check_rows(runs, problems):
         if row["table"] == "lpi_state" and row["predicted"] < PREDICTED_LIMIT:
             problems.append(f"lpi: stop at position {row['position']} predicted {row['predicted']} of "
                             f"{PASS_SAMPLES} samples, fewer than {PREDICTED_LIMIT}")
-    for name in ("reset_mgmt", "reset_sym", "reset_both"):
-        sweep = [row for row in runs.get(name, []) if row["table"] == "reset_sweep"]
+    for reset in SWEEP_RESETS:
+        sweep = [row for row in runs.get("reset_sweep", []) if row["table"] == "reset_sweep" and row["reset"] == reset]
         for transfer in ("write", "read"):
             offsets = sorted(row["offset"] for row in sweep if row["transfer"] == transfer)
             if not offsets or offsets != list(range(len(offsets))):
-                problems.append(f"{name}: the {transfer} sweep does not cover every offset from 0")
+                problems.append(f"reset_sweep, {reset}: the {transfer} sweep does not cover every offset from 0")
         for row in sweep:
             if abs(pulses(row["pulse_ns"])[0] - PULSE_NS) > 0.05:
-                problems.append(f"{name}: offset {row['offset']} pulse of {row['pulse_ns']} ns, not {PULSE_NS}")
+                problems.append(f"reset_sweep, {reset}: offset {row['offset']} pulse of {row['pulse_ns']} ns, "
+                                f"not {PULSE_NS}")
     access = [row for row in runs.get("hazards", []) if row["table"] == "pair_access"]
     if {row["status"] for row in access} != {"OK", "REFUSED"}:
         problems.append("hazards: the partition reset during an access does not give both OK and REFUSED")
@@ -244,8 +244,8 @@ def render(runs, summaries, order, origin):
                                            "coefficients read"], rows))
 
     rows = []
-    for name in ("reset_mgmt", "reset_sym", "reset_both"):
-        sweep = [row for row in runs[name] if row["table"] == "reset_sweep"]
+    for reset in SWEEP_RESETS:
+        sweep = [row for row in runs["reset_sweep"] if row["table"] == "reset_sweep" and row["reset"] == reset]
         for transfer in ("write", "read"):
             cases = [row for row in sweep if row["transfer"] == transfer]
             outcomes = {}
@@ -255,12 +255,12 @@ def render(runs, summaries, order, origin):
             for (answer, status, value), offsets in sorted(outcomes.items()):
                 answer_text = {"dropped": "dropped", "before": "before the reset",
                                "after": "after the reset"}[answer]
-                rows.append([name if first else "", transfer if first else "",
+                rows.append([reset if first else "", transfer if first else "",
                              len(cases) if first else "", answer_text, status if status != "none" else "",
                              value if value != "-" else "", len(offsets)])
                 first = False
     out += section("reset_sweep", list_table(
-        ["run", "transfer", "offsets", "response", "status", "value read or left", "cases"], rows,
+        ["reset", "transfer", "offsets", "response", "status", "value read or left", "cases"], rows,
         [14, 10, 8, 16, 10, 14, 8]) + [
         f"Every pulse is {PULSE_NS:.0f} ns long. The offsets are the clk_sym cycles from the last request byte "
         "but one to idle, each with its own position inside the cycle.", ""])

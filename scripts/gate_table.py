@@ -4,7 +4,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-RUNS = ["lpi", "reset_mgmt", "reset_sym", "reset_both", "reset_traffic", "quiet_reset", "hazards"]
+RUNS = ["lpi", "reset_sweep", "reset_traffic", "quiet_reset", "hazards"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", action="append", required=True, help="LEVEL=PATH of a sign-off report.json")

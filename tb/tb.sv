@@ -51,6 +51,11 @@ module tb;
   // RANDOM NUMBERS
   int unsigned rng_state = 32'h2545_f491;
 
+  function automatic void seed_random();
+    rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
   function automatic int unsigned rnd();
     rng_state ^= rng_state << 13;
     rng_state ^= rng_state >> 17;
@@ -1277,11 +1282,86 @@ module tb;
     smp_amp = 120;
   endtask
 
+  // PARTS OF A RUN
+  // A run of several parts starts each part as a run of its own starts: from every
+  // reset at once, with the bench's settings and its random numbers as at power-on.
+  // Counts that a part checks start again from 0, and the summary adds them up.
+  int pred_checks_before = 0;
+  int pred_skips_before = 0;
+
+  task automatic bench_defaults();
+    for (int p = 0; p < 4; p++) begin
+      sym_mode[p] = SM_ZERO;
+      sym_const[p] = 0;
+      err_const[p] = 0;
+    end
+    illegal_pm = 0;
+    invalid_pm = 0;
+    lpi_silence = 1'b0;
+    smp_mode = XM_ZERO;
+    smp_amp = 100;
+    noise_en = 1'b0;
+    dec_loop = 1'b0;
+    dec_lat = 0;
+    err_mode = EM_ZERO;
+    bp_en = 1'b0;
+    gap_en = 1'b0;
+    pred_en = 1'b0;
+    dbg = 1'b0;
+    pred_from = 0;
+    valid_chk_from = 0;
+    valid_count = 0;
+    count_from = NEVER;
+    count_to = NEVER;
+    resid_from = NEVER;
+    sat_hi = 0;
+    sat_lo = 0;
+    for (int i = 0; i < 64; i++) begin
+      resid_sum[i] = 0;
+      resid_cnt[i] = 0;
+    end
+    for (int i = 0; i < HN; i++) begin
+      ovr_inv[i] = 1'b0;
+      ovr_quiet[i] = 1'b0;
+      ovr_wake[i] = 1'b0;
+      ovr_err[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        ovr_sym_on[p][i] = 1'b0;
+        ovr_smp_on[p][i] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic next_part(string name);
+    cycles(20);
+    wait_idle();
+    cycles(10);
+    bench_defaults();
+    reset_edge(0);
+    rst_sym_n = 1'b0;
+    rst_mgmt_n = 1'b0;
+    rst_pair_n = 4'h0;
+    repeat (12) @(negedge clk_sym);
+    #(1.52);
+    rst_mgmt_n = 1'b1;
+    rst_sym_n = 1'b1;
+    rst_pair_n = 4'hf;
+    wait_ready();
+    wait_idle();
+    pred_checks_before += pred_checks;
+    pred_skips_before += pred_skips;
+    pred_checks = 0;
+    pred_skips = 0;
+    seed_random();
+    $display("part %s from cycle %0d", name, cyc);
+  endtask
+
   task automatic finish_run();
     cycles(20);
     wait_idle();
     cycles(10);
-    $display("compares %0d, predicted samples %0d (skipped %0d)", compares, pred_checks, pred_skips);
+    $display("compares %0d, predicted samples %0d (skipped %0d)", compares, pred_checks_before + pred_checks,
+             pred_skips_before + pred_skips);
     if (errors != 0) fail($sformatf("%0d failed checks", errors));
     if (!failed) begin
       $display("BENCH PASS");
@@ -3158,17 +3238,15 @@ module tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
-    if (rng_state == 0) rng_state = 1;
+    seed_random();
     case (test)
       "workload": watchdog_cycles = 12000;
       "latency": watchdog_cycles = 14000;
       "lpi": watchdog_cycles = 16000;
-      "reset_mgmt": watchdog_cycles = 24000;
-      "reset_sym": watchdog_cycles = 30000;
-      "reset_both": watchdog_cycles = 24000;
+      "reset_sweep": watchdog_cycles = 80000;
       "hazards": watchdog_cycles = 34000;
       "reset_traffic": watchdog_cycles = 20000;
+      "bypass_illegal": watchdog_cycles = 32000;
       "fullscale": watchdog_cycles = 200000;
       default: watchdog_cycles = 16000;
     endcase
@@ -3178,14 +3256,21 @@ module tb;
       "workload": run_workload();
       "latency": run_latency();
       "lpi": run_lpi();
-      "reset_mgmt": run_reset_sweep(0);
-      "reset_sym": run_reset_sweep(1);
-      "reset_both": run_reset_sweep(2);
+      "reset_sweep": begin
+        run_reset_sweep(0);
+        next_part("rst_sym_n alone");
+        run_reset_sweep(1);
+        next_part("both resets");
+        run_reset_sweep(2);
+      end
       "reset_traffic": run_reset_traffic();
       "quiet_reset": run_quiet_reset();
       "hazards": run_hazards();
-      "bypass": run_bypass();
-      "illegal": run_illegal();
+      "bypass_illegal": begin
+        run_bypass();
+        next_part("illegal codes");
+        run_illegal();
+      end
       "fullscale": run_fullscale();
       default: fail($sformatf("unknown test %s", test));
     endcase
