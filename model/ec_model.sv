@@ -142,7 +142,7 @@ module ec_model
   logic [2:0]  byte_count;
   logic        collect_write;
   logic [7:0]  collect_address;
-  logic [3:0]  collect_data2;                      // write data [19:16]
+  logic [5:0]  collect_data2;                      // write data [21:16]
   logic [7:0]  collect_data1;
   logic        req;
   logic        ack_sync1, ack_sync2;
@@ -151,7 +151,7 @@ module ec_model
   logic [23:0] response_data;                      // no reset
   logic        held_write;                         // no reset
   logic [15:0] held_address;                       // no reset
-  logic [19:0] held_data;                          // no reset, bits 23:20 are never used
+  logic [21:0] held_data;                          // no reset, bits 23:22 are never used
 
   logic        ack;
   logic [7:0]  sym_held_status;                    // no reset
@@ -186,7 +186,7 @@ module ec_model
       response_count <= 2'd0;
       collect_write <= 1'b0;
       collect_address <= 8'd0;
-      collect_data2 <= 4'd0;
+      collect_data2 <= 6'd0;
       collect_data1 <= 8'd0;
     end else begin
       ack_sync1 <= ack;
@@ -197,7 +197,7 @@ module ec_model
             case (byte_count)
               3'd0: collect_write <= cfg_in_data[7];
               3'd1: collect_address <= cfg_in_data;
-              3'd3: collect_data2 <= cfg_in_data[3:0];
+              3'd3: collect_data2 <= cfg_in_data[5:0];
               3'd4: collect_data1 <= cfg_in_data;
               default: ;
             endcase
@@ -307,7 +307,23 @@ module ec_model
   logic [6:0]  coef_index;
   logic [19:0] coef_wdata;
 
+  // Memory test, top side
+  logic [3:0]  test_start;                          // start pulse of each partition
+  logic [3:0]  test_launch1;
+  logic [3:0]  test_launch2;
+  logic [3:0]  test_busy_seen;                      // partition outputs registered at the top
+  logic [3:0]  test_done_seen;
+  logic [5:0]  test_fail_seen [4];
+  logic        inject_on;
+  logic [2:0]  inject_bank;
+  logic [8:0]  inject_code;
+  logic [4:0]  inject_bit;
+  logic        lms_hold;
+
   // Partition outputs seen by the top.
+  logic [3:0]  test_busy;
+  logic [3:0]  test_done;
+  logic [5:0]  test_fail [4];
   int          est_echo [4];
   int          est_next [4][3];
   logic [3:0]  pair_ready;
@@ -344,14 +360,28 @@ module ec_model
   assign dec_sample3 = s6_sample[3][11:0];
   assign dec_sample_valid = s6_valid;
 
+  // A start counts as busy from its pulse until the partition's own busy bit is
+  // seen, and hides the partition's done and fail bits meanwhile.
+  wire [3:0] test_launching = test_start | test_launch1 | test_launch2;
+  wire [3:0] status_busy = test_launching | test_busy_seen;
+  wire [3:0] status_done = test_done_seen & ~test_launching;
+  logic [23:0] status_fail;
+
+  always_comb
+    for (int q = 0; q < 4; q++)
+      status_fail[6 * q +: 6] = test_launching[q] ? 6'd0 : test_fail_seen[q];
+
   // Register file read view.
   function automatic logic [23:0] register_value(input logic [15:0] address);
     case (address)
-      16'h0000: return {16'hEC01, 8'(TAIL_TAPS)};
+      16'h0000: return {16'hEC10, 8'(TAIL_TAPS)};
       16'h0001: return {22'd0, control};
       16'h0002: return {11'd0, loop_delay, sample_delay, 2'd0, symbol_delay};
       16'h0003: return {9'd0, dead_zone, 1'b0, mu_next, 1'b0, mu_echo};
       16'h0004: return {9'd0, refused_seen, lpi_state, pair_alive, pair_ready, illegal_seen};
+      16'h0005: return {2'd0, inject_bit, inject_code, inject_bank, inject_on, 4'd0};
+      16'h0006: return {16'd0, status_done, status_busy};
+      16'h0007: return status_fail;
       default: return 24'd0;
     endcase
   endfunction
@@ -360,7 +390,8 @@ module ec_model
   wire [7:0] request_index = held_address[7:0];
   wire       request_coef = held_address[15:10] == 6'b000100;
   wire       request_index_ok = int'(request_index) < TAPS ||
-                                (request_index >= 8'd64 && request_index < 8'd88);
+                                (request_index >= 8'd64 && request_index < 8'd88) ||
+                                request_index == 8'(RECORD_INDEX) || request_index == 8'(RECORD_INDEX + 1);
   wire [1:0] request_pair = held_address[9:8];
   wire       request_write = held_write;
 
@@ -408,11 +439,24 @@ module ec_model
       coef_write <= 1'b0;
       coef_index <= 7'd0;
       coef_wdata <= 20'd0;
+      test_start <= 4'd0;
+      test_launch1 <= 4'd0;
+      test_launch2 <= 4'd0;
+      test_busy_seen <= 4'd0;
+      test_done_seen <= 4'd0;
+      for (int q = 0; q < 4; q++)
+        test_fail_seen[q] <= 6'd0;
+      inject_on <= 1'b0;
+      inject_bank <= 3'd0;
+      inject_code <= 9'd0;
+      inject_bit <= 5'd0;
+      lms_hold <= 1'b0;
     end else begin
       logic [3:0] illegal_set;
       logic [3:0] illegal_clear;
       logic       refused_set;
       logic       refused_clear;
+      logic [3:0] start_now;
 
       // LPI controller
       if (pcs_lpi_wake) begin
@@ -452,6 +496,7 @@ module ec_model
       illegal_clear = 4'd0;
       refused_set = 1'b0;
       refused_clear = 1'b0;
+      start_now = 4'd0;
 
       if (ack && !req_sync2)
         ack <= 1'b0;
@@ -463,8 +508,12 @@ module ec_model
         if (!request_coef) begin
           sym_held_data <= 24'd0;
           ack <= 1'b1;
-          if (held_address > 16'h0004) begin
+          if (held_address > 16'h0007) begin
             sym_held_status <= {request_write, 5'd0, ADDRESS};
+          end else if (request_write && held_address == 16'h0005 && held_data[3:0] != 4'd0 &&
+                       (lpi_state != RUN || (held_data[3:0] & (~pair_alive | status_busy)) != 4'd0)) begin
+            sym_held_status <= {request_write, 5'd0, REFUSED};
+            refused_set = 1'b1;
           end else begin
             sym_held_status <= {request_write, 5'd0, OK};
             if (request_write) begin
@@ -483,6 +532,13 @@ module ec_model
                 3'd4: begin
                   illegal_clear = held_data[3:0];
                   refused_clear = held_data[14];
+                end
+                3'd5: begin
+                  start_now = held_data[3:0];
+                  inject_on <= held_data[4];
+                  inject_bank <= held_data[7:5];
+                  inject_code <= held_data[16:8];
+                  inject_bit <= held_data[21:17];
                 end
                 default: ;
               endcase
@@ -528,6 +584,16 @@ module ec_model
 
       illegal_seen <= (illegal_seen & ~illegal_clear) | illegal_set;
       refused_seen <= (refused_seen & ~refused_clear) | refused_set;
+
+      // Memory test starts and results
+      test_start <= start_now;
+      test_launch1 <= test_start;
+      test_launch2 <= test_launch1;
+      test_busy_seen <= test_busy;
+      test_done_seen <= test_done;
+      for (int q = 0; q < 4; q++)
+        test_fail_seen[q] <= test_fail[q];
+      lms_hold <= status_busy != 4'd0;
 
       // Gated datapath: sample delay, S5, S6 and E1
       if (gate_open) begin
@@ -591,7 +657,7 @@ module ec_model
     for (int p = 0; p < 4; p++)
       pair_ready[p] = first_pass[p];
 
-  int   table_word [4][8][TABLE_WORDS];
+  int   table_word [4][8][TEST_WORDS];              // every code that the memory test writes
   int   read_word [4][8];                            // macro output after the read edge
   logic read_sign [4];
   logic read_ready [4];
@@ -607,6 +673,79 @@ module ec_model
   logic access_is_write [4];
   int   access_index [4];
   int   access_wdata [4];
+
+  // MEMORY TEST
+  // March C- over codes 0 to 319, one operation an edge from the edge after the
+  // restart edge: elements 0 to 5 are w0, up(r0 w1), up(r1 w0), down(r0 w1),
+  // down(r1 w0) and r0, first over the solid background, then the checkerboard.
+  localparam int MARCH_OPS = 6400;
+
+  logic       test_start_q [4];                      // start pin's register
+  logic       inject_on_q [4];                       // injection fields, loaded while the test's clock runs
+  logic [2:0] inject_bank_q [4];
+  logic [8:0] inject_code_q [4];
+  logic [4:0] inject_bit_q [4];
+  logic       marching [4];
+  int         march_done [4];                        // operations done
+  logic       refilling [4];                         // March over, first pass not yet set
+  logic       draining [4];                          // first pass set, LMS still held
+  int         drain_left [4];
+  logic       read1_valid [4];                       // word read at the last edge
+  logic       read2_valid [4];                       // and at the edge before, compared now
+  logic [31:0] read1_word [4][3];
+  logic [31:0] read2_word [4][3];
+  logic [8:0] read1_code [4];
+  logic [8:0] read2_code [4];
+  logic [31:0] read1_expect [4];
+  logic [31:0] read2_expect [4];
+  logic [2:0] read1_element [4];
+  logic [2:0] read2_element [4];
+  logic       read1_background [4];
+  logic       read2_background [4];
+  logic       record_valid [4];
+  logic [8:0] record_code [4];
+  logic [2:0] record_bank [4];
+  logic [4:0] record_bit [4];
+  logic [2:0] record_element [4];
+  logic       record_background [4];
+
+  // Operation n (1 to 6400) of the March
+  function automatic void march_op(input int n, output bit read, output int code, output int element,
+                                   output bit background, output bit value);
+    int j;
+    int i;
+    background = (n - 1) >= MARCH_OPS / 2;
+    j = (n - 1) % (MARCH_OPS / 2);
+    if (j < TEST_WORDS) begin
+      element = 0;
+      code = j;
+      read = 1'b0;
+      value = 1'b0;
+    end else if (j < 9 * TEST_WORDS) begin
+      element = 1 + (j - TEST_WORDS) / (2 * TEST_WORDS);
+      i = (j - TEST_WORDS) % (2 * TEST_WORDS);
+      code = (element == 3 || element == 4) ? TEST_WORDS - 1 - i / 2 : i / 2;
+      read = i % 2 == 0;
+      value = read ? element % 2 == 0 : element % 2 == 1;
+    end else begin
+      element = 5;
+      code = j - 9 * TEST_WORDS;
+      read = 1'b1;
+      value = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [31:0] march_word(input bit background, input bit value);
+    if (background) return value ? 32'haaaa_aaaa : 32'h5555_5555;
+    return value ? 32'hffff_ffff : 32'h0000_0000;
+  endfunction
+
+  // The stored words as the three tables hold them. The NEXT tables' bits 31:30 stay 0.
+  function automatic logic [31:0] table_bits(input int p, input int t, input int code);
+    if (t == 0) return {16'(table_word[p][1][code]), 16'(table_word[p][0][code])};
+    return {2'b00, 10'(table_word[p][3 * t + 1][code]), 10'(table_word[p][3 * t][code]),
+            10'(table_word[p][3 * t - 1][code])};
+  endfunction
 
   function automatic int digit(input int address, input int k);
     int value;
@@ -630,6 +769,8 @@ module ec_model
     bit  echo_update;
     bit  next_update;
     bit  clear;
+    bit  restart;
+    bit  held;
 
     clear = hist_clear;
 
@@ -684,8 +825,34 @@ module ec_model
           access_wdata[p] <= 0;
           coef_rdata[p] <= 0;
           pair_alive[p] <= 1'b0;
+          test_start_q[p] <= 1'b0;
+          inject_on_q[p] <= 1'b0;
+          inject_bank_q[p] <= 3'd0;
+          inject_code_q[p] <= 9'd0;
+          inject_bit_q[p] <= 5'd0;
+          marching[p] <= 1'b0;
+          march_done[p] <= 0;
+          refilling[p] <= 1'b0;
+          draining[p] <= 1'b0;
+          drain_left[p] <= 0;
+          read1_valid[p] <= 1'b0;
+          read2_valid[p] <= 1'b0;
+          test_busy[p] <= 1'b0;
+          test_done[p] <= 1'b0;
+          test_fail[p] <= 6'd0;
+          record_valid[p] <= 1'b0;
+          record_code[p] <= 9'd0;
+          record_bank[p] <= 3'd0;
+          record_bit[p] <= 5'd0;
+          record_element[p] <= 3'd0;
+          record_background[p] <= 1'b0;
         end else begin
           pair_alive[p] <= 1'b1;                 // one edge after the reset releases
+
+          // The refresh restarts at the memory test's restart edge and stays as after a
+          // reset through the March. The read at the restart edge is not ready.
+          restart = test_start_q[p] && !test_busy[p];
+          held = restart || marching[p];
 
           // Symbol line, loop delay line and LMS history
           line[p][0] <= clear ? 0 : symbol_out[p];
@@ -708,8 +875,8 @@ module ec_model
             e2_sign[p][j] <= error_sign(e1_error[(p + j) % 4], int'(dead_zone));
 
           // Echo coefficients with LMS and access write
-          echo_update = e2_valid[p] && control[0];
-          next_update = e2_valid[p] && control[1];
+          echo_update = e2_valid[p] && control[0] && !lms_hold;
+          next_update = e2_valid[p] && control[1] && !lms_hold;
           sign_own = e2_sign[p][0];
           step = 1 << mu_echo;
           for (int k = 0; k < TAPS; k++) begin
@@ -748,6 +915,10 @@ module ec_model
             else if (access_index[p] >= NEXT_INDEX_BASE && access_index[p] < NEXT_INDEX_BASE + 24)
               coef_rdata[p] <= next_coef[p][(access_index[p] - NEXT_INDEX_BASE) / 8]
                                            [(access_index[p] - NEXT_INDEX_BASE) % 8];
+            else if (access_index[p] == RECORD_INDEX)
+              coef_rdata[p] <= int'({record_bit[p], record_bank[p], record_code[p]});
+            else if (access_index[p] == RECORD_INDEX + 1)
+              coef_rdata[p] <= int'({record_valid[p], record_background[p], record_element[p]});
             else
               coef_rdata[p] <= 0;
           end
@@ -775,6 +946,11 @@ module ec_model
           refresh_count[p] <= refresh_count[p] == ZERO_ADDR ? 0 : refresh_count[p] + 1;
           if (refresh_valid[p] && refresh_address[p] == ZERO_ADDR)
             first_pass[p] <= 1'b1;
+          if (held) begin
+            refresh_count[p] <= 0;
+            refresh_valid[p] <= 1'b0;
+            first_pass[p] <= 1'b0;
+          end
 
           // Fold, read with same-edge bypass, then the write
           fold = 0;
@@ -787,7 +963,7 @@ module ec_model
             else
               read_word[p][f] <= table_word[p][f][address];
           read_sign[p] <= fold > ZERO_ADDR;
-          read_ready[p] <= clear ? 1'b0 : first_pass[p];
+          read_ready[p] <= clear ? 1'b0 : first_pass[p] && !restart;
           if (refresh_valid[p])
             for (int f = 0; f < 8; f++)
               table_word[p][f][refresh_address[p]] <= refresh_word[p][f];
@@ -825,6 +1001,124 @@ module ec_model
           for (int g = 0; g < GROUPS; g++)
             sum += tail_group[p][g];
           tail_total[p] <= clear ? 0 : sum;
+
+          // Memory test: the start pin's register, then the test on a clock of its own
+          // that runs from the start until done.
+          test_start_q[p] <= test_start[p];
+          if (test_start_q[p] || test_busy[p]) begin
+            bit          read;
+            int          code;
+            int          element;
+            bit          background;
+            bit          value;
+            logic [31:0] written;
+            logic [31:0] mismatch [3];
+            logic [5:0]  fail;
+            int          first_table;
+            int          first_bit;
+
+            inject_on_q[p] <= inject_on;
+            inject_bank_q[p] <= inject_bank;
+            inject_code_q[p] <= inject_code;
+            inject_bit_q[p] <= inject_bit;
+
+            // March operation of this edge
+            read1_valid[p] <= 1'b0;
+            if (marching[p]) begin
+              march_op(march_done[p] + 1, read, code, element, background, value);
+              if (read) begin
+                read1_valid[p] <= 1'b1;
+                for (int t = 0; t < 3; t++)
+                  read1_word[p][t] <= table_bits(p, t, code);
+                read1_code[p] <= 9'(code);
+                read1_expect[p] <= march_word(background, value);
+                read1_element[p] <= 3'(element);
+                read1_background[p] <= background;
+              end else begin
+                written = march_word(background, value);
+                table_word[p][0][code] <= int'($signed(written[15:0]));
+                table_word[p][1][code] <= int'($signed(written[31:16]));
+                for (int v = 0; v < 3; v++) begin
+                  table_word[p][2 + v][code] <= int'($signed(written[10 * v +: 10]));
+                  table_word[p][5 + v][code] <= int'($signed(written[10 * v +: 10]));
+                end
+              end
+              march_done[p] <= march_done[p] + 1;
+              if (march_done[p] + 1 == MARCH_OPS) begin
+                marching[p] <= 1'b0;
+                refilling[p] <= 1'b1;
+              end
+            end
+            read2_valid[p] <= read1_valid[p];
+            for (int t = 0; t < 3; t++)
+              read2_word[p][t] <= read1_word[p][t];
+            read2_code[p] <= read1_code[p];
+            read2_expect[p] <= read1_expect[p];
+            read2_element[p] <= read1_element[p];
+            read2_background[p] <= read1_background[p];
+
+            // Compare of the word read two edges before, with the injection
+            if (read2_valid[p]) begin
+              for (int t = 0; t < 3; t++) begin
+                mismatch[t] = read2_word[p][t] ^ read2_expect[p];
+                if (t != 0) mismatch[t][31:30] = 2'b00;
+              end
+              if (inject_on_q[p] && inject_code_q[p] == read2_code[p] && inject_bank_q[p][0] == read2_code[p][8] &&
+                  inject_bank_q[p][2:1] != 2'd3 && (inject_bank_q[p][2:1] == 2'd0 || inject_bit_q[p] < 5'd30))
+                mismatch[inject_bank_q[p][2:1]][inject_bit_q[p]] = !mismatch[inject_bank_q[p][2:1]][inject_bit_q[p]];
+              fail = test_fail[p];
+              first_table = -1;
+              for (int t = 2; t >= 0; t--) begin
+                if (mismatch[t] != 32'd0) begin
+                  fail[2 * t + int'(read2_code[p][8])] = 1'b1;
+                  first_table = t;
+                end
+              end
+              test_fail[p] <= fail;
+              if (first_table >= 0 && !record_valid[p]) begin
+                first_bit = 0;
+                for (int i = 31; i >= 0; i--)
+                  if (mismatch[first_table][i]) first_bit = i;
+                record_valid[p] <= 1'b1;
+                record_code[p] <= read2_code[p];
+                record_bank[p] <= 3'(2 * first_table + int'(read2_code[p][8]));
+                record_bit[p] <= 5'(first_bit);
+                record_element[p] <= read2_element[p];
+                record_background[p] <= read2_background[p];
+              end
+            end
+
+            // Refill, then the LMS hold for the loop delay and the drain
+            if (refilling[p] && first_pass[p]) begin
+              refilling[p] <= 1'b0;
+              draining[p] <= 1'b1;
+              drain_left[p] <= int'(loop_delay) + 4;
+            end else if (draining[p]) begin
+              if (drain_left[p] == 1) begin
+                draining[p] <= 1'b0;
+                test_busy[p] <= 1'b0;
+                test_done[p] <= 1'b1;
+              end else begin
+                drain_left[p] <= drain_left[p] - 1;
+              end
+            end
+
+            if (restart) begin
+              test_busy[p] <= 1'b1;
+              test_done[p] <= 1'b0;
+              test_fail[p] <= 6'd0;
+              record_valid[p] <= 1'b0;
+              record_code[p] <= 9'd0;
+              record_bank[p] <= 3'd0;
+              record_bit[p] <= 5'd0;
+              record_element[p] <= 3'd0;
+              record_background[p] <= 1'b0;
+              marching[p] <= 1'b1;
+              march_done[p] <= 0;
+              refilling[p] <= 1'b0;
+              draining[p] <= 1'b0;
+            end
+          end
         end
       end
   end

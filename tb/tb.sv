@@ -24,7 +24,7 @@ module tb;
   localparam int A_ADAPT = 16'h0003;
   localparam int A_STATUS = 16'h0004;
 
-  localparam int ID_VALUE = 'hEC01 << 8 | TAIL_TAPS;   // metal revision 0x01 in [15:8]
+  localparam int ID_VALUE = 'hEC10 << 8 | TAIL_TAPS;   // base revision 1 in [15:12], metal revision 0 in [11:8]
   localparam int REFUSED_SEEN = 1 << 14;                // STATUS bit, write 1 to clear
 
   localparam int SM_ZERO = 0;
@@ -2664,7 +2664,7 @@ module tb;
     // ADDRESS answers
     begin
       int bad [18];
-      bad = '{16'h0005, 16'h0006, 16'h000f, 16'h00ff, 16'h0100, 16'h0fff, 16'h1000 + ECHO_TAPS, 16'h103f,
+      bad = '{16'h0008, 16'h0009, 16'h000f, 16'h00ff, 16'h0100, 16'h0fff, 16'h1000 + ECHO_TAPS, 16'h103f,
               16'h1040 + 24, 16'h107f, 16'h1080, 16'h10ff, 16'h1300 + ECHO_TAPS, 16'h1400, 16'h1401,
               16'h2000, 16'h8001, 16'hffff};
       for (int i = 0; i < 18; i++) begin
