@@ -57,7 +57,9 @@
       "+test=quiet_reset",
       "+test=hazards",
       "+test=bypass_illegal",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=memtest_inject",
+      "+test=memtest_modes"
     ],
     "instance": "dut.u_pair0"
   },

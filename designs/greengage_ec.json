@@ -79,7 +79,9 @@
       "+test=quiet_reset",
       "+test=hazards",
       "+test=bypass_illegal",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=memtest_inject",
+      "+test=memtest_modes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,6 +26,9 @@ module tb;
 
   localparam int ID_VALUE = 'hEC10 << 8 | TAIL_TAPS;   // base revision 1 in [15:12], metal revision 0 in [11:8]
   localparam int REFUSED_SEEN = 1 << 14;                // STATUS bit, write 1 to clear
+  localparam int A_MEMTEST = 16'h0005;
+  localparam int A_MEMSTATUS = 16'h0006;
+  localparam int A_MEMFAIL = 16'h0007;
 
   localparam int SM_ZERO = 0;
   localparam int SM_RAND = 1;
@@ -363,6 +366,18 @@ module tb;
   int raw_fall [4] = '{4{0}};
   int raw_rise [4] = '{4{0}};
 
+  // Memory test of each partition: the refresh stays as after a reset from the
+  // restart edge through the March, 6401 of the partition's edges, and done
+  // rises 6719 + L edges after the restart edge.
+  localparam int HOLD_EDGES = 6401;
+  localparam int DONE_EDGES = 6719;
+
+  int mt_start [4] = '{4{NEVER}};            // start edge of the write that started the last test
+  int mt_restart [4] = '{4{NEVER}};          // its restart edge
+  int mt_hold [4] = '{4{0}};                 // edges of the hold left
+  int mt_count [4] = '{4{-1}};               // edges since the restart edge, -1 when no test runs
+  int mt_done [4] = '{4{NEVER}};             // edge at which done rose
+
   function automatic bit raw_n(int p);
     return rst_sym_n & rst_pair_n[p];
   endfunction
@@ -419,14 +434,31 @@ module tb;
       prst_h[p][ci] = !pp2[p];
       clr_h[p][ci] = !pp2[p] || closing;
       r_h[p][ci] = rpos[p];
-      fp_h[p][ci] = fpass[p];
+      fp_h[p][ci] = fpass[p] && !(gated && pp2[p] && c == mt_restart[p]);
       was_out = pp2[p];
       if (gated) begin
         if (pp2[p]) begin
-          if (wr_on[p] && wr_addr[p] == 312) fpass[p] = 1'b1;
-          wr_addr[p] = rpos[p];
-          wr_on[p] = 1'b1;
-          rpos[p] = (rpos[p] + 1) % 313;
+          if (c == mt_restart[p]) begin
+            mt_hold[p] = HOLD_EDGES;
+            mt_count[p] = 0;
+          end else if (mt_count[p] >= 0) begin
+            mt_count[p]++;
+            if (mt_count[p] == DONE_EDGES + sh_L) begin
+              mt_done[p] = c;
+              mt_count[p] = -1;
+            end
+          end
+          if (mt_hold[p] > 0) begin
+            mt_hold[p]--;
+            rpos[p] = 0;
+            fpass[p] = 1'b0;
+            wr_on[p] = 1'b0;
+          end else begin
+            if (wr_on[p] && wr_addr[p] == 312) fpass[p] = 1'b1;
+            wr_addr[p] = rpos[p];
+            wr_on[p] = 1'b1;
+            rpos[p] = (rpos[p] + 1) % 313;
+          end
         end
         pp2[p] = pp1[p];
         pp1[p] = ps2[p];
@@ -441,6 +473,11 @@ module tb;
         rpos[p] = 0;
         fpass[p] = 1'b0;
         wr_on[p] = 1'b0;
+        mt_hold[p] = 0;
+        mt_count[p] = -1;
+        mt_start[p] = NEVER;
+        mt_restart[p] = NEVER;
+        mt_done[p] = NEVER;
       end
       if (!was_out && pp2[p]) n0[p] = c + 1;
     end
@@ -941,6 +978,7 @@ module tb;
   int resp_data = 0;
   real resp_load_time = 0.0;                 // clk_mgmt edge at which the response was loaded
   real req_taken_time = 0.0;                 // clk_mgmt edge that took the last request byte
+  int req_cycle = 0;                         // first clk_sym edge after it
   bit resp_seen = 1'b0;
   bit out_held = 1'b0;                       // a response byte is waiting for cfg_out_ready
   logic [7:0] out_last = 8'd0;
@@ -971,6 +1009,7 @@ module tb;
           rq_n = 0;
           xfer_open = 1'b1;
           req_taken_time = $realtime + 0.01;
+          req_cycle = cyc;
           ->req_taken;
         end
       end
@@ -3234,6 +3273,706 @@ module tb;
     coef_words();
   endtask
 
+  // MEMORY TEST
+  // Bank k of partition p is table k / 2 (echo, NEXT low, NEXT high), half k % 2
+  // (codes 0 to 255 or 256 to 319), and bit 6p + k of MEMFAIL.
+  localparam int MARCH_OPS = 6400;
+  localparam int RECORD = RECORD_INDEX;
+
+  function automatic int memtest_word(int start, bit inject, int bank, int code, int bitn);
+    return (start & 15) | (int'(inject) << 4) | ((bank & 7) << 5) | ((code & 511) << 8) | ((bitn & 31) << 17);
+  endfunction
+
+  // Step n (1 to 6400) of the March: element, background, code, and whether it reads.
+  // Elements 1 to 4 read a code at one edge and write it at the next.
+  function automatic void march_step(int n, output int element, output bit background, output int code,
+                                     output bit read);
+    int k;
+    background = n > MARCH_OPS / 2;
+    k = (n - 1) % (MARCH_OPS / 2);
+    if (k < 320) begin
+      element = 0;
+      code = k;
+      read = 1'b0;
+    end else if (k >= 2880) begin
+      element = 5;
+      code = k - 2880;
+      read = 1'b1;
+    end else begin
+      element = (k - 320) / 640 + 1;
+      code = (k - 320) % 640 / 2;
+      if (element >= 3) code = 319 - code;
+      read = k % 2 == 0;
+    end
+  endfunction
+
+  // Last step of an element
+  function automatic int element_end(int element, bit background);
+    return int'(background) * MARCH_OPS / 2 + (element == 0 ? 320 : element == 5 ? 3200 : 320 + 640 * element);
+  endfunction
+
+  // Code that partition p reads at edge r of its test, -1 for none; no stop in between
+  function automatic int read_code(int p, int r, output int element, output bit background);
+    int n;
+    int code;
+    bit read;
+    element = -1;
+    background = 1'b0;
+    if (mt_restart[p] == NEVER) return -1;
+    n = r - mt_restart[p];
+    if (n < 1 || n > MARCH_OPS) return -1;
+    march_step(n, element, background, code, read);
+    return read ? code : -1;
+  endfunction
+
+  function automatic int edge_after(real t);
+    return int'($floor((t - sym_half_ns) / (2.0 * sym_half_ns))) + 1;
+  endfunction
+
+  // Start edge of a six-byte write sent from the clk_mgmt falling edge at time t
+  // onto an idle port: the last byte is taken at the sixth rising edge, and the
+  // request crosses in two clk_sym edges.
+  function automatic int planned_start(real t);
+    return edge_after(t + 6.0 * 40.1 + 20.1) + 2;
+  endfunction
+
+  // A MEMTEST write. An accepted start enters the refresh and done tracking at
+  // its start edge, before the response returns.
+  task automatic memtest_write(input int data, output int t0, input int expect_status = OK);
+    int t;
+    t = NEVER;
+    fork
+      begin
+        @(req_taken);
+        t = req_cycle + 2;
+        if (expect_status == OK) begin
+          for (int p = 0; p < 4; p++) begin
+            if (data[p]) begin
+              mt_start[p] = t;
+              mt_restart[p] = t + 2;
+              mt_done[p] = NEVER;
+            end
+          end
+        end
+      end
+      reg_write(A_MEMTEST, data, expect_status);
+    join
+    t0 = t;
+  endtask
+
+  // A start shows busy from the edge after its start edge, and done two edges
+  // after the partition's done edge.
+  function automatic bit busy_at(int p, int s);
+    return s > mt_start[p] && (mt_done[p] == NEVER || s <= mt_done[p] + 1);
+  endfunction
+
+  function automatic bit done_at(int p, int s);
+    return mt_done[p] != NEVER && s >= mt_done[p] + 2;
+  endfunction
+
+  task automatic check_memstatus(string where, output int busy, output int done);
+    int value;
+    int s;
+    fork
+      begin
+        @(req_taken);
+        s = req_cycle + 2;
+      end
+      reg_read(A_MEMSTATUS, value);
+    join
+    busy = value & 15;
+    done = (value >> 4) & 15;
+    check((value >> 8) == 0, $sformatf("MEMSTATUS[23:8] read 0x%0h %s", value >> 8, where));
+    for (int p = 0; p < 4; p++) begin
+      check(busy[p] == busy_at(p, s) && done[p] == done_at(p, s),
+            $sformatf("MEMSTATUS of partition %0d sampled at edge %0d %s: busy %0d done %0d, expected %0d %0d",
+                      p, s, where, busy[p], done[p], busy_at(p, s), done_at(p, s)));
+    end
+  endtask
+
+  // Expected first-fail records
+  bit rec_valid [4] = '{4{1'b0}};
+  int rec_code [4] = '{4{0}};
+  int rec_bank [4] = '{4{0}};
+  int rec_bit [4] = '{4{0}};
+  int rec_element [4] = '{4{0}};
+  bit rec_background [4] = '{4{1'b0}};
+
+  function automatic void clear_record(int p);
+    rec_valid[p] = 1'b0;
+    rec_code[p] = 0;
+    rec_bank[p] = 0;
+    rec_bit[p] = 0;
+    rec_element[p] = 0;
+    rec_background[p] = 1'b0;
+  endfunction
+
+  task automatic check_record(int p, string where);
+    int low;
+    int high;
+    coef_read(p, RECORD, low);
+    coef_read(p, RECORD + 1, high);
+    check(low == (rec_code[p] | rec_bank[p] << 9 | rec_bit[p] << 12),
+          $sformatf("partition %0d record %s: code %0d bank %0d bit %0d (0x%05h), expected code %0d bank %0d bit %0d",
+                    p, where, low & 511, (low >> 9) & 7, (low >> 12) & 31, low, rec_code[p], rec_bank[p], rec_bit[p]));
+    check(high == (rec_element[p] | int'(rec_background[p]) << 3 | int'(rec_valid[p]) << 4),
+          $sformatf("partition %0d record %s: element %0d background %0d valid %0d (0x%05h), expected %0d %0d %0d",
+                    p, where, high & 7, (high >> 3) & 1, (high >> 4) & 1, high, rec_element[p], rec_background[p],
+                    rec_valid[p]));
+  endtask
+
+  int mdl_done [4] = '{4{NEVER}};            // the model's done edges
+  bit mdl_done_q [4] = '{4{1'b0}};
+
+  always @(negedge clk_sym) begin
+    for (int p = 0; p < 4; p++) begin
+      if (model.test_done[p] && !mdl_done_q[p]) mdl_done[p] = cyc - 1;
+      mdl_done_q[p] = model.test_done[p];
+    end
+  end
+
+  // INJECTION MOVES
+  // A move turns the injection on for one bank, code and bit with a write whose
+  // start bits are 0, and off again with the next write. The code is one that
+  // the partition reads just after the first write's start edge and that no
+  // other partition under test reads before the second write.
+  localparam int MOVES = 32;
+  localparam int MOVE_LEAD = 4;              // the read that the injection meets, after the start edge
+  localparam int MOVE_SPAN = 90;             // edges after the start edge kept free of other reads of the code
+
+  int mv_p [MOVES];
+  int mv_bank [MOVES];
+  int mv_bit [MOVES];
+  int mv_element [MOVES];                    // element of the read for a record move, -1 for any
+  bit mv_background [MOVES];
+  bit mv_null [MOVES];                       // the injection must set nothing
+  bit mv_cross [MOVES];                      // code from the other half than the bank names
+  bit mv_done [MOVES];
+  int n_moves = 0;
+  int fails [4] = '{4{0}};                   // expected MEMFAIL bits of each partition
+  int rec_seen [2][6];                       // records read, by background and element
+
+  function automatic void add_move(int p, int bank, int bitn, int element = -1, bit background = 1'b0,
+                                   bit null_move = 1'b0, bit other_half = 1'b0);
+    mv_p[n_moves] = p;
+    mv_bank[n_moves] = bank;
+    mv_bit[n_moves] = bitn;
+    mv_element[n_moves] = element;
+    mv_background[n_moves] = background;
+    mv_null[n_moves] = null_move;
+    mv_cross[n_moves] = other_half;
+    mv_done[n_moves] = 1'b0;
+    n_moves++;
+  endfunction
+
+  // A record move goes while its partition has no fail yet, the others after it.
+  function automatic bit move_ready(int m);
+    if (mv_element[m] < 0) return rec_valid[mv_p[m]];
+    if (rec_valid[mv_p[m]]) return 1'b0;
+    for (int j = 0; j < m; j++)
+      if (mv_p[j] == mv_p[m] && mv_element[j] >= 0 && !mv_done[j]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Code for move m when its first write starts at edge t0, -1 when none fits.
+  // The partition reads it once while the injection is on, so that the read
+  // gives the record: at the end of element 2 and the start of element 3 a code
+  // is read twice within a few edges.
+  function automatic int move_code(int m, int t0, output int r, output int element, output bit background);
+    int p;
+    int code;
+    int e;
+    bit g;
+    bit clash;
+    p = mv_p[m];
+    for (r = t0 + MOVE_LEAD; r <= t0 + MOVE_LEAD + 1; r++) begin
+      code = read_code(p, r, element, background);
+      if (code < 0 || (code >> 8) != ((mv_bank[m] & 1) ^ int'(mv_cross[m]))) continue;
+      if (mv_element[m] >= 0 && (element != mv_element[m] || background != mv_background[m])) continue;
+      clash = 1'b0;
+      for (int q = 0; q < 4 && !clash; q++) begin
+        if (q != p && mv_null[m]) continue;
+        for (int c = t0; c <= t0 + MOVE_SPAN && !clash; c++)
+          clash = c != r && read_code(q, c, e, g) == code;
+      end
+      if (!clash) return code;
+    end
+    return -1;
+  endfunction
+
+  task automatic inject_move(int m, int t0_plan, int code, int r, int element, bit background);
+    int p;
+    int t0;
+    int t1;
+    int value;
+    int expected;
+    p = mv_p[m];
+    memtest_write(memtest_word(0, 1'b1, mv_bank[m], code, mv_bit[m]), t0);
+    memtest_write(memtest_word(0, 1'b0, 0, 0, 0), t1);
+    check(t0 == t0_plan, $sformatf("bench: injection write started at edge %0d, planned %0d", t0, t0_plan));
+    check(r < t1 && t1 <= t0 + MOVE_SPAN + 1, $sformatf("bench: injection on from edge %0d to %0d, read at %0d", t0, t1, r));
+    if (!mv_null[m]) begin
+      fails[p] |= 1 << mv_bank[m];
+      if (!rec_valid[p]) begin
+        rec_valid[p] = 1'b1;
+        rec_code[p] = code;
+        rec_bank[p] = mv_bank[m];
+        rec_bit[p] = mv_bit[m];
+        rec_element[p] = element;
+        rec_background[p] = background;
+        rec_seen[background][element]++;
+      end
+    end
+    reg_read(A_MEMFAIL, value);
+    expected = fails[0] | fails[1] << 6 | fails[2] << 12 | fails[3] << 18;
+    check(value == expected, $sformatf("MEMFAIL 0x%06h after injecting bank %0d code %0d bit %0d of partition %0d, expected 0x%06h",
+                                       value, mv_bank[m], code, mv_bit[m], p, expected));
+    check_record(p, $sformatf("after bank %0d code %0d bit %0d", mv_bank[m], code, mv_bit[m]));
+    $display("injection partition %0d bank %0d code %0d bit %0d read at step %0d (element %0d background %0d, on for %0d edges)%s: MEMFAIL %06h",
+             p, mv_bank[m], code, mv_bit[m], r - mt_restart[p], element, background, t1 - t0,
+             mv_null[m] ? ", none expected" : "", value);
+    mv_done[m] = 1'b1;
+  endtask
+
+  // Moves for the first read of a record and for the short halves of codes 256
+  // to 319 find a code in a few windows only, so one of them goes ahead of a
+  // move that would still be in flight when its window opens.
+  localparam int SEARCH = 600;               // clk_mgmt periods searched ahead
+  localparam int MOVE_PERIODS = 80;          // clk_mgmt periods of a move
+  localparam int MOVE_EDGES = 340;           // clk_sym edges of a move, from its first start edge
+
+  // A partition's moves are scarce as well once its test has less than three
+  // moves' time left for each of them.
+  function automatic bit move_scarce(int m);
+    int left;
+    if (mv_null[m]) return 1'b0;
+    if (mv_element[m] >= 0 || mv_bank[m] % 2 == 1) return 1'b1;
+    left = 0;
+    for (int j = 0; j < n_moves; j++) left += mv_p[j] == mv_p[m] && !mv_done[j];
+    return mt_restart[mv_p[m]] + MARCH_OPS - cyc < 3 * MOVE_EDGES * left;
+  endfunction
+
+  // First clk_mgmt falling edge, counted from now, from which move m can go
+  function automatic int move_first(int m, real now);
+    int r;
+    int element;
+    bit background;
+    for (int k = 1; k <= SEARCH; k++)
+      if (move_code(m, planned_start(now + 40.1 * k), r, element, background) >= 0) return k;
+    return NEVER;
+  endfunction
+
+  // Makes the chosen move, or starts a partition that is due before it: 1 after a
+  // move, 2 after a start, 0 when neither could go.
+  task automatic next_step(ref int start_due [4], output int outcome);
+    int best;
+    int best_k;
+    int scarce;
+    int scarce_k;
+    int k;
+    int code;
+    int r;
+    int element;
+    bit background;
+    int t0;
+    int first_due;
+    real now;
+    outcome = 0;
+    wait_idle();
+    now = $realtime;
+    first_due = NEVER;
+    for (int p = 0; p < 4; p++) if (start_due[p] < first_due) first_due = start_due[p];
+    best = -1;
+    best_k = NEVER;
+    scarce = -1;
+    scarce_k = NEVER;
+    for (int m = 0; m < n_moves; m++) begin
+      if (mv_done[m] || !move_ready(m)) continue;
+      if (mv_element[m] >= 0 && mt_restart[mv_p[m]] != NEVER && cyc > mt_restart[mv_p[m]] + element_end(mv_element[m], mv_background[m]))
+        fail($sformatf("bench: partition %0d is past element %0d of background %0d without its record move",
+                       mv_p[m], mv_element[m], mv_background[m]));
+      k = move_first(m, now);
+      if (k < best_k || (k == best_k && mv_null[best])) begin
+        best = m;
+        best_k = k;
+      end
+      if (move_scarce(m) && k < scarce_k) begin
+        scarce = m;
+        scarce_k = k;
+      end
+    end
+    if (scarce >= 0 && scarce_k <= best_k + MOVE_PERIODS) begin
+      best = scarce;
+      best_k = scarce_k;
+    end
+    if (best >= 0 && (first_due == NEVER || planned_start(now + 40.1 * best_k) + MOVE_EDGES < first_due)) begin
+      repeat (best_k) @(negedge clk_mgmt);
+      t0 = planned_start($realtime);
+      code = move_code(best, t0, r, element, background);
+      if (code < 0) fail("bench: the planned injection move lost its code");
+      inject_move(best, t0, code, r, element, background);
+      outcome = 1;
+    end else if (first_due != NEVER) begin
+      while (cyc < first_due) @(negedge clk_mgmt);
+      for (int p = 0; p < 4 && outcome == 0; p++) begin
+        if (start_due[p] <= cyc) begin
+          memtest_write(1 << p, t0);
+          fails[p] = 0;
+          clear_record(p);
+          start_due[p] = NEVER;
+          $display("partition %0d started at edge %0d", p, t0);
+          outcome = 2;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_memtest_inject();
+    int start_due [4];
+    int outcome;
+    int busy;
+    int done;
+    int value;
+    int expected;
+    int plan;
+    int polls;
+    bit again;
+    int bits [4][6];
+    pred_en = 1'b1;
+    start_traffic();
+    reg_write(A_DELAY, delay_word(1, 4'b0110, 31));
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) coef_write(p, k, 150000 - 37000 * k + 9000 * p);
+      coef_write(p, 8 + 5 * p, -110000 + 30000 * p);
+      for (int v = 0; v < 3; v++) coef_write(p, NEXT_INDEX_BASE + 8 * v + (p + v) % 8, 3000 - 1100 * v - 600 * p);
+    end
+    cycles(330);
+    check_record(0, "after power-on");
+
+    // Each partition's first move gives its record: elements 1, 3, 4 and 5 of the
+    // solid background, and element 2 of the checkerboard when partition A runs
+    // again. Then every bank of every partition fails alone, while bits 30 and 31
+    // of the NEXT tables, a fourth table and a code from the other half set nothing.
+    bits = '{'{31, 7, 0, 29, 14, 22}, '{3, 30, 17, 9, 25, 1}, '{19, 12, 28, 4, 11, 26}, '{8, 24, 6, 21, 2, 15}};
+    add_move(0, 2, bits[0][2], 1, 1'b0);
+    add_move(1, 3, bits[1][3], 3, 1'b0);
+    add_move(2, 4, bits[2][4], 4, 1'b0);
+    add_move(3, 0, bits[3][0], 5, 1'b0);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 6; k++)
+        if (!(p == 0 && k == 2) && !(p == 1 && k == 3) && !(p == 2 && k == 4) && !(p == 3 && k == 0))
+          add_move(p, k, bits[p][k]);
+    add_move(0, 2, 30, -1, 1'b0, 1'b1);
+    add_move(0, 5, 31, -1, 1'b0, 1'b1);
+    add_move(0, 6, 5, -1, 1'b0, 1'b1);
+    add_move(0, 0, 9, -1, 1'b0, 1'b1, 1'b1);
+    add_move(0, 5, 16, 2, 1'b1);
+
+    // A, B, C and D start 2080 edges apart, so that their moves share the port
+    // and no two partitions read the same codes in step (their steps are 160
+    // edges or more apart modulo an element of 640). A starts again once its
+    // first test is done.
+    start_due = '{cyc, cyc + 2080, cyc + 4160, cyc + 6240};
+    again = 1'b0;
+    forever begin
+      bit left;
+      if (!again && start_due[0] == NEVER && mt_done[0] != NEVER) begin
+        start_due[0] = mt_done[0] + 4;
+        again = 1'b1;
+      end
+      left = !again;
+      for (int m = 0; m < n_moves; m++) left |= !mv_done[m];
+      for (int p = 0; p < 4; p++) left |= start_due[p] != NEVER;
+      if (!left) break;
+      next_step(start_due, outcome);
+      if (outcome == 0) begin
+        if (again) fail("bench: no partition under test reads a code that a move needs");
+        cycles(200);
+      end
+    end
+
+    // The last start's done, sampled before and after
+    plan = mt_restart[0] + DONE_EDGES + sh_L;
+    until_cycle(plan - 90);
+    polls = 0;
+    done = 0;
+    while (!done[0]) begin
+      check_memstatus("around the last done", busy, done);
+      polls++;
+      if (polls > 8) fail("the last partition under test is not done");
+    end
+    check(mt_done[0] == plan && mdl_done[0] == plan,
+          $sformatf("done at edge %0d, the model's at %0d, expected %0d", mt_done[0], mdl_done[0], plan));
+    for (int p = 0; p < 4; p++)
+      check(mdl_done[p] == mt_done[p], $sformatf("partition %0d done at edge %0d, the model's at %0d", p, mt_done[p], mdl_done[p]));
+    $display("FIGURE memtest_cycles %0d", mdl_done[0] - mt_start[0]);
+    $display("memory test of partition A from start edge %0d to done edge %0d at loop delay %0d, %0d MEMSTATUS reads",
+             mt_start[0], mdl_done[0], sh_L, polls);
+
+    reg_read(A_MEMFAIL, value);
+    expected = fails[0] | fails[1] << 6 | fails[2] << 12 | fails[3] << 18;
+    check(value == expected, $sformatf("MEMFAIL 0x%06h after every test, expected 0x%06h", value, expected));
+    for (int p = 0; p < 4; p++) check_record(p, "after every test");
+    for (int g = 0; g < 2; g++)
+      for (int e = 1; e < 6; e++)
+        $display("records of element %0d background %0d: %0d", e, g, rec_seen[g][e]);
+    for (int e = 1; e < 6; e++)
+      check(rec_seen[0][e] + rec_seen[1][e] > 0, $sformatf("no record of element %0d", e));
+    check(rec_seen[1][1] + rec_seen[1][2] + rec_seen[1][3] + rec_seen[1][4] + rec_seen[1][5] > 0,
+          "no record of the checkerboard");
+    check(pred_checks > 5000, "too few predicted samples");
+  endtask
+
+  // MODES DURING A TEST
+  // A partition reset whose raw release falls in the clk_sym cycle before edge
+  // n0 - 4 leaves the partition out of reset from edge n0 on.
+  task automatic pair_pulse_until(int p, int n0);
+    while (cyc < n0 - 9) @(negedge clk_sym);
+    #(0.52);
+    rst_pair_n[p] = 1'b0;
+    #(40.0);
+    rst_pair_n[p] = 1'b1;
+  endtask
+
+  task automatic memtest_status_word(int expected, string where);
+    int value;
+    reg_read(A_MEMTEST, value);
+    check(value == expected, $sformatf("MEMTEST reads 0x%06h %s, expected 0x%06h", value, where, expected));
+  endtask
+
+  task automatic check_memfail(int expected, string where);
+    int value;
+    reg_read(A_MEMFAIL, value);
+    check(value == expected, $sformatf("MEMFAIL reads 0x%06h %s, expected 0x%06h", value, where, expected));
+  endtask
+
+  task automatic run_memtest_modes();
+    int inject_a;
+    int inject_b;
+    int t0;
+    int value;
+    int first;
+    int busy;
+    int done;
+    int position [4];
+    int n0_plan [4];
+    int launch;
+    int e_plan;
+    int stopped;
+    int q;
+    int polls;
+    int last_done;
+    real settling;
+    real marching;
+    real settled;
+    dec_lat = 4;
+    for (int p = 0; p < 4; p++) sym_mode[p] = SM_RAND;
+    smp_mode = XM_CHAN;
+    noise_en = 1'b1;
+    dec_loop = 1'b1;
+    lpi_silence = 1'b1;
+    reg_write(A_DELAY, delay_word(1, 4'b0011, 8 + dec_lat));
+    reg_write(A_ADAPT, adapt_word(7, 5, 2));
+    reg_write(A_CONTROL, 3);
+    inject_a = memtest_word(0, 1'b1, 2, 77, 13);
+    inject_b = memtest_word(0, 1'b1, 0, 5, 3);
+
+    // REFUSED: partition in reset. Nothing changes, the injection fields included.
+    reset_edge(3);
+    rst_pair_n[0] = 1'b0;
+    cycles(8);
+    memtest_write(inject_a | 1, t0, REFUSED);
+    check_refused_seen(1'b1, "after a start of a partition in reset");
+    memtest_status_word(0, "after a refused start");
+    check_memstatus("after a refused start", busy, done);
+    reset_edge(1);
+    rst_pair_n[0] = 1'b1;
+    cycles(10);
+    reg_write(A_STATUS, REFUSED_SEEN);
+
+    // Partitions B, C and D start in one write, with the injection loaded by the
+    // same write, at refresh positions 0, 311 and 312: the refresh address at the
+    // restart edge, reached by releasing each partition's reset the right number
+    // of edges before it.
+    wait_idle();
+    launch = 90;
+    e_plan = planned_start($realtime + 40.1 * launch) + 2;
+    position = '{0, 0, 311, 312};
+    for (int p = 1; p < 4; p++) n0_plan[p] = e_plan - position[p] - (position[p] == 0 ? 313 : 0);
+    fork
+      pair_pulse_until(1, n0_plan[1]);
+      pair_pulse_until(2, n0_plan[2]);
+      pair_pulse_until(3, n0_plan[3]);
+      begin
+        repeat (launch) @(negedge clk_mgmt);
+        resid_from = cyc;
+        memtest_write(inject_a | 4'b1110, t0);
+      end
+    join
+    check(t0 + 2 == e_plan, $sformatf("bench: start edge %0d, planned %0d", t0, e_plan - 2));
+    until_cycle(e_plan + 2);
+    for (int p = 1; p < 4; p++) begin
+      check(n0[p] == n0_plan[p], $sformatf("bench: partition %0d out of reset at edge %0d, planned %0d", p, n0[p], n0_plan[p]));
+      check(r_h[p][e_plan & HM] == position[p], $sformatf("partition %0d restarted at refresh position %0d, planned %0d",
+                                                         p, r_h[p][e_plan & HM], position[p]));
+      $display("partition %0d out of reset at edge %0d, restarted at edge %0d at refresh position %0d", p, n0[p], e_plan,
+               r_h[p][e_plan & HM]);
+    end
+    memtest_status_word(inject_a, "after the start");
+    check_memstatus("after the start", busy, done);
+
+    // Once the injected code has been read, the injection goes off with a write
+    // while B, C and D are busy, and a start of B and A together is refused.
+    until_cycle(e_plan + 320 + 2 * 77 + 10);
+    memtest_write(0, t0);
+    memtest_write(inject_b | 4'b0011, t0, REFUSED);
+    memtest_status_word(0, "after a refused start of a busy partition");
+    check_memstatus("after a refused start of a busy partition", busy, done);
+    check_refused_seen(1'b1, "after a start of a busy partition");
+    reg_write(A_STATUS, REFUSED_SEEN);
+    check_memfail(1 << 8 | 1 << 14 | 1 << 20, "after the injected read");
+
+    // Every LMS holds while any partition is busy: A's taps stay as they are.
+    coef_read(0, 1, first);
+    cycles(150);
+    coef_read(0, 1, value);
+    check(value == first, $sformatf("partition A's tap 1 moved from %0d to %0d while B, C and D were busy", first, value));
+
+    // Coefficient accesses during the test. Writes to the record's indices are
+    // answered OK and change nothing.
+    coef_write(1, 2, 123456);
+    coef_read(1, 2, value);
+    check(value == 123456, $sformatf("partition B's tap 2 reads %0d during the test, written 123456", value));
+    coef_write(2, NEXT_INDEX_BASE + 9, -3210);
+    for (int p = 1; p < 4; p++) begin
+      rec_valid[p] = 1'b1;
+      rec_code[p] = 77;
+      rec_bank[p] = 2;
+      rec_bit[p] = 13;
+      rec_element[p] = 1;
+      rec_background[p] = 1'b0;
+    end
+    check_record(2, "during the test");
+    coef_write(2, RECORD, 24'h0fffff);
+    coef_write(3, RECORD + 1, 24'h000007);
+    check_record(2, "after writes to its indices");
+    check_record(3, "after writes to its indices");
+
+    // rst_mgmt_n alone leaves the test running.
+    wait_idle();
+    reset_edge(2);
+    rst_mgmt_n = 1'b0;
+    #(40.0);
+    rst_mgmt_n = 1'b1;
+    cycles(10);
+    check_memstatus("after rst_mgmt_n alone", busy, done);
+    check(busy == 4'b1110, $sformatf("MEMSTATUS busy %04b after rst_mgmt_n alone", busy));
+
+    // A stop in the test: a start of the idle partition A is refused in the
+    // drain and in quiet, coefficient reads are refused, and a write with start
+    // bits 0 loads the injection fields.
+    fork
+      begin
+        @(req_taken);
+        q = cyc + 1;
+        ovr_quiet[q & HM] = 1'b1;
+      end
+      memtest_write(inject_b | 1, t0, REFUSED);
+    join
+    check(st_h[t0 & HM] == DRAIN, $sformatf("bench: the start was taken in state %s", state_name(st_h[t0 & HM])));
+    memtest_write(inject_b | 1, t0, REFUSED);
+    check(st_h[t0 & HM] == QUIET, $sformatf("bench: the start was taken in state %s", state_name(st_h[t0 & HM])));
+    check_memstatus("in quiet", busy, done);
+    coef_read(1, RECORD, value, REFUSED);
+    memtest_write(inject_b, t0);
+    memtest_status_word(inject_b, "after a write in quiet");
+    reg_write(A_STATUS, REFUSED_SEEN);
+    ovr_wake[(cyc + 2) & HM] = 1'b1;
+    cycles(4);
+    stopped = cyc - 2 - (q + sh_L + 5);
+    $display("quiet during the test from edge %0d, wake at edge %0d, partition clocks stopped for %0d edges", q, cyc - 2, stopped);
+
+    // A starts while the others are busy, with the injection moved by the same
+    // write, and is reset during its March.
+    memtest_write(0, t0);
+    memtest_write(inject_b | 1, t0);
+    clear_record(0);
+    until_cycle(mt_restart[0] + 320 + 2 * 5 + 10);
+    rec_valid[0] = 1'b1;
+    rec_code[0] = 5;
+    rec_bank[0] = 0;
+    rec_bit[0] = 3;
+    rec_element[0] = 1;
+    check_record(0, "after its first injected read");
+    reg_read(A_MEMFAIL, value);
+    check((value & 63) == 1 && (value & (1 << 8 | 1 << 14 | 1 << 20)) == (1 << 8 | 1 << 14 | 1 << 20),
+          $sformatf("MEMFAIL reads 0x%06h with A under test, expected A's bank 0 and bank 2 of B, C and D", value));
+    reset_edge(5);
+    rst_pair_n[0] = 1'b0;
+    #(40.0);
+    rst_pair_n[0] = 1'b1;
+    cycles(12);
+    check_memstatus("after A's reset during its test", busy, done);
+    check(busy == 4'b1110 && done == 0, $sformatf("MEMSTATUS busy %04b done %04b after A's reset", busy, done));
+    clear_record(0);
+    check_record(0, "after its reset");
+
+    // B, C and D end with the result of a test without a stop: each read of code
+    // 5 after the move fails bank 0 as well, and the record keeps the first fail.
+    last_done = 0;
+    for (int p = 1; p < 4; p++) begin
+      while (mt_done[p] == NEVER) cycles(50);
+      if (mt_done[p] > last_done) last_done = mt_done[p];
+    end
+    cycles(4);
+    for (int p = 1; p < 4; p++) begin
+      check(mdl_done[p] == mt_done[p], $sformatf("partition %0d done at edge %0d, the model's at %0d", p, mt_done[p], mdl_done[p]));
+      check(mt_done[p] - mt_restart[p] == DONE_EDGES + sh_L + stopped,
+            $sformatf("partition %0d done %0d edges after its restart, expected %0d with %0d stopped", p,
+                      mt_done[p] - mt_restart[p], DONE_EDGES + sh_L + stopped, stopped));
+      $display("partition %0d: start edge %0d, restart edge %0d, done edge %0d (%0d + L %0d + stopped %0d)", p, mt_start[p],
+               mt_restart[p], mt_done[p], DONE_EDGES, sh_L, stopped);
+    end
+    check_memstatus("after the tests", busy, done);
+    check(busy == 0 && done == 4'b1110, $sformatf("MEMSTATUS busy %04b done %04b after the tests", busy, done));
+    check_memfail(5 << 6 | 5 << 12 | 5 << 18, "after the tests");
+    for (int p = 1; p < 4; p++) check_record(p, "after the tests");
+
+    // The canceller converges again once the LMS hold is released, with the step
+    // lowered after 800 cycles, and the taps of partition A move.
+    coef_read(0, 1, first);
+    until_cycle(last_done + 800);
+    reg_write(A_ADAPT, adapt_word(5, 4, 2));
+    coef_read(0, 1, value);
+    check(value != first, "partition A's tap 1 did not move after the tests");
+    until_cycle(last_done + 2500);
+    settling = real'(resid_sum[0]) / real'(resid_cnt[0]);
+    marching = real'(resid_sum[2]) / real'(resid_cnt[2]);
+    settled = real'(resid_sum[(last_done + 2000 - resid_from) / 500]) / real'(resid_cnt[(last_done + 2000 - resid_from) / 500]);
+    $display("residual mean |dec_sample| %0.1f before the tests, %0.1f in the March, %0.1f 2000 cycles after done (A/4)",
+             settling, marching, settled);
+    check(settled < settling / 3.0, "the canceller did not converge again after the tests");
+
+    // rst_sym_n during a test ends it and clears every result.
+    memtest_write(inject_a | 4'b0101, t0);
+    until_cycle(mt_restart[0] + 320 + 2 * 77 + 10);
+    check_memfail(1 << 2 | 5 << 6 | 1 << 14 | 5 << 18, "with A and C under test");
+    reset_edge(4);
+    rst_sym_n = 1'b0;
+    #(40.0);
+    rst_sym_n = 1'b1;
+    cycles(12);
+    check_defaults();
+    memtest_status_word(0, "after rst_sym_n");
+    check_memstatus("after rst_sym_n", busy, done);
+    check(busy == 0 && done == 0, "MEMSTATUS after rst_sym_n");
+    check_memfail(0, "after rst_sym_n");
+    clear_record(0);
+    clear_record(2);
+    check_record(0, "after rst_sym_n");
+    check_record(2, "after rst_sym_n");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -3248,6 +3987,8 @@ module tb;
       "reset_traffic": watchdog_cycles = 20000;
       "bypass_illegal": watchdog_cycles = 32000;
       "fullscale": watchdog_cycles = 200000;
+      "memtest_inject": watchdog_cycles = 20000;
+      "memtest_modes": watchdog_cycles = 20000;
       default: watchdog_cycles = 16000;
     endcase
     $display("test %s seed %0d", test, seed);
@@ -3272,6 +4013,8 @@ module tb;
         run_illegal();
       end
       "fullscale": run_fullscale();
+      "memtest_inject": run_memtest_inject();
+      "memtest_modes": run_memtest_modes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
