@@ -3398,13 +3398,14 @@ module tb;
   int rec_element [4] = '{4{0}};
   bit rec_background [4] = '{4{1'b0}};
 
-  function automatic void clear_record(int p);
-    rec_valid[p] = 1'b0;
-    rec_code[p] = 0;
-    rec_bank[p] = 0;
-    rec_bit[p] = 0;
-    rec_element[p] = 0;
-    rec_background[p] = 1'b0;
+  function automatic void set_record(int p, bit valid, int code = 0, int bank = 0, int bitn = 0, int element = 0,
+                                     bit background = 1'b0);
+    rec_valid[p] = valid;
+    rec_code[p] = code;
+    rec_bank[p] = bank;
+    rec_bit[p] = bitn;
+    rec_element[p] = element;
+    rec_background[p] = background;
   endfunction
 
   task automatic check_record(int p, string where);
@@ -3450,7 +3451,7 @@ module tb;
   bit mv_done [MOVES];
   int n_moves = 0;
   int fails [4] = '{4{0}};                   // expected MEMFAIL bits of each partition
-  int rec_seen [2][6];                       // records read, by background and element
+  int rec_seen [2][6] = '{'{6{0}}, '{6{0}}};  // records read, by background and element
 
   function automatic void add_move(int p, int bank, int bitn, int element = -1, bit background = 1'b0,
                                    bit null_move = 1'b0, bit other_half = 1'b0);
@@ -3514,12 +3515,7 @@ module tb;
     if (!mv_null[m]) begin
       fails[p] |= 1 << mv_bank[m];
       if (!rec_valid[p]) begin
-        rec_valid[p] = 1'b1;
-        rec_code[p] = code;
-        rec_bank[p] = mv_bank[m];
-        rec_bit[p] = mv_bit[m];
-        rec_element[p] = element;
-        rec_background[p] = background;
+        set_record(p, 1'b1, code, mv_bank[m], mv_bit[m], element, background);
         rec_seen[background][element]++;
       end
     end
@@ -3618,7 +3614,7 @@ module tb;
         if (start_due[p] <= cyc) begin
           memtest_write(1 << p, t0);
           fails[p] = 0;
-          clear_record(p);
+          set_record(p, 1'b0);
           start_due[p] = NEVER;
           $display("partition %0d started at edge %0d", p, t0);
           outcome = 2;
@@ -3760,8 +3756,9 @@ module tb;
     int e_plan;
     int stopped;
     int q;
-    int polls;
+    int wake;
     int last_done;
+    int bin;
     real settling;
     real marching;
     real settled;
@@ -3785,6 +3782,7 @@ module tb;
     check_refused_seen(1'b1, "after a start of a partition in reset");
     memtest_status_word(0, "after a refused start");
     check_memstatus("after a refused start", busy, done);
+    coef_read(0, RECORD, value, REFUSED);
     reset_edge(1);
     rst_pair_n[0] = 1'b1;
     cycles(10);
@@ -3844,19 +3842,18 @@ module tb;
     coef_read(1, 2, value);
     check(value == 123456, $sformatf("partition B's tap 2 reads %0d during the test, written 123456", value));
     coef_write(2, NEXT_INDEX_BASE + 9, -3210);
-    for (int p = 1; p < 4; p++) begin
-      rec_valid[p] = 1'b1;
-      rec_code[p] = 77;
-      rec_bank[p] = 2;
-      rec_bit[p] = 13;
-      rec_element[p] = 1;
-      rec_background[p] = 1'b0;
-    end
+    for (int p = 1; p < 4; p++) set_record(p, 1'b1, 77, 2, 13, 1, 1'b0);
     check_record(2, "during the test");
     coef_write(2, RECORD, 24'h0fffff);
     coef_write(3, RECORD + 1, 24'h000007);
     check_record(2, "after writes to its indices");
     check_record(3, "after writes to its indices");
+
+    // MEMSTATUS and MEMFAIL are read-only.
+    reg_write(A_MEMSTATUS, 24'hffffff);
+    reg_write(A_MEMFAIL, 24'hffffff);
+    check_memstatus("after writes to MEMSTATUS and MEMFAIL", busy, done);
+    check_memfail(1 << 8 | 1 << 14 | 1 << 20, "after writes to MEMSTATUS and MEMFAIL");
 
     // rst_mgmt_n alone leaves the test running.
     wait_idle();
@@ -3887,22 +3884,19 @@ module tb;
     memtest_write(inject_b, t0);
     memtest_status_word(inject_b, "after a write in quiet");
     reg_write(A_STATUS, REFUSED_SEEN);
-    ovr_wake[(cyc + 2) & HM] = 1'b1;
-    cycles(4);
-    stopped = cyc - 2 - (q + sh_L + 5);
-    $display("quiet during the test from edge %0d, wake at edge %0d, partition clocks stopped for %0d edges", q, cyc - 2, stopped);
+    wake = cyc + 2;
+    ovr_wake[wake & HM] = 1'b1;
+    until_cycle(wake + 2);
+    stopped = wake - (q + sh_L + 5);
+    $display("quiet during the test from edge %0d, wake at edge %0d, partition clocks stopped for %0d edges", q, wake, stopped);
 
     // A starts while the others are busy, with the injection moved by the same
     // write, and is reset during its March.
     memtest_write(0, t0);
     memtest_write(inject_b | 1, t0);
-    clear_record(0);
+    set_record(0, 1'b0);
     until_cycle(mt_restart[0] + 320 + 2 * 5 + 10);
-    rec_valid[0] = 1'b1;
-    rec_code[0] = 5;
-    rec_bank[0] = 0;
-    rec_bit[0] = 3;
-    rec_element[0] = 1;
+    set_record(0, 1'b1, 5, 0, 3, 1, 1'b0);
     check_record(0, "after its first injected read");
     reg_read(A_MEMFAIL, value);
     check((value & 63) == 1 && (value & (1 << 8 | 1 << 14 | 1 << 20)) == (1 << 8 | 1 << 14 | 1 << 20),
@@ -3914,8 +3908,32 @@ module tb;
     cycles(12);
     check_memstatus("after A's reset during its test", busy, done);
     check(busy == 4'b1110 && done == 0, $sformatf("MEMSTATUS busy %04b done %04b after A's reset", busy, done));
-    clear_record(0);
+    set_record(0, 1'b0);
     check_record(0, "after its reset");
+
+    // A start of A whose partition reset falls before the start edge, while A
+    // still reads alive at it: the start is taken and the test never begins.
+    wait_idle();
+    e_plan = planned_start($realtime + 40.1 * 4);
+    fork
+      begin
+        while (cyc < e_plan) @(negedge clk_sym);
+        #(0.52);
+        rst_pair_n[0] = 1'b0;
+        #(40.0);
+        rst_pair_n[0] = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge clk_mgmt);
+        memtest_write(inject_b | 1, t0);
+      end
+    join
+    check(t0 == e_plan, $sformatf("bench: start edge %0d, planned %0d", t0, e_plan));
+    check(!prst_h[0][(t0 - 1) & HM] && prst_h[0][(t0 + 2) & HM], "bench: A is alive at the start edge and in reset at the restart edge");
+    cycles(12);
+    check_memstatus("after a reset at A's start", busy, done);
+    check(busy == 4'b1110 && done == 0, $sformatf("MEMSTATUS busy %04b done %04b after a reset at A's start", busy, done));
+    check_record(0, "after a reset at its start");
 
     // B, C and D end with the result of a test without a stop: each read of code
     // 5 after the move fails bank 0 as well, and the record keeps the first fail.
@@ -3948,7 +3966,8 @@ module tb;
     until_cycle(last_done + 2500);
     settling = real'(resid_sum[0]) / real'(resid_cnt[0]);
     marching = real'(resid_sum[2]) / real'(resid_cnt[2]);
-    settled = real'(resid_sum[(last_done + 2000 - resid_from) / 500]) / real'(resid_cnt[(last_done + 2000 - resid_from) / 500]);
+    bin = (last_done + 2000 - resid_from) / 500;
+    settled = real'(resid_sum[bin]) / real'(resid_cnt[bin]);
     $display("residual mean |dec_sample| %0.1f before the tests, %0.1f in the March, %0.1f 2000 cycles after done (A/4)",
              settling, marching, settled);
     check(settled < settling / 3.0, "the canceller did not converge again after the tests");
@@ -3967,8 +3986,8 @@ module tb;
     check_memstatus("after rst_sym_n", busy, done);
     check(busy == 0 && done == 0, "MEMSTATUS after rst_sym_n");
     check_memfail(0, "after rst_sym_n");
-    clear_record(0);
-    clear_record(2);
+    set_record(0, 1'b0);
+    set_record(2, 1'b0);
     check_record(0, "after rst_sym_n");
     check_record(2, "after rst_sym_n");
   endtask
