@@ -360,3 +360,26 @@ Run names are the testbench's ``+test=`` names.
      - serious
      - Injection by bank, code and bit inverts one expected bit at every read of its code, so the bench can make each fail bit and field of the first-fail record take a value that it checks at the ports. The record names the code, bank, bit, element and background of the first mismatch.
      - sign-off's mutant draws at both levels (bars 26 of 30, and 14 of 20 in control logic), with a test or proof of its own for each survivor
+
+Testbench runs of release 4.0
+-----------------------------
+
+Release 4.0 adds the runs ``memtest_inject`` and ``memtest_modes``, and the bench has twelve runs at most, so five of release 3.0's runs are now the parts of two runs.
+The parts run in the order given, each from every reset at once and with the bench's settings and random seed as at power-on, so that each keeps the sequence and checks of the run that it was.
+A count that a part checks, such as the samples predicted, starts again from 0 in each part, and the run's summary line adds the parts up.
+No check was removed or weakened.
+Two checks follow release 4.0's registers: the ID reads 0xEC1027, and ``hazards`` looks for ADDRESS answers at 0x0008 and 0x0009 in place of 0x0005 and 0x0006, which are now registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - run
+     - parts, release 3.0's runs
+     - bench tables and other users
+   * - ``reset_sweep``
+     - ``reset_mgmt``, ``reset_sym``, ``reset_both``
+     - the sweep tables tell the parts apart by the reset named in each row; the gate-level table reads the one run
+   * - ``bypass_illegal``
+     - ``bypass``, ``illegal``
+     - none
