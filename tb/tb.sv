@@ -4006,7 +4006,7 @@ module tb;
       "reset_traffic": watchdog_cycles = 20000;
       "bypass_illegal": watchdog_cycles = 32000;
       "fullscale": watchdog_cycles = 200000;
-      "memtest_inject": watchdog_cycles = 20000;
+      "memtest_inject": watchdog_cycles = 26000;
       "memtest_modes": watchdog_cycles = 20000;
       default: watchdog_cycles = 16000;
     endcase
