@@ -6,6 +6,7 @@
 # budget counts from the ideal edge. Macros are left out, because their
 # branches are built early on purpose.
 proc budget_clock {clock} {
+  set ::budget_gap($clock) 0.0
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock $clock]
   }
@@ -47,5 +48,11 @@ proc budget_clock {clock} {
       set best_gap $gap
     }
   }
+  set ::budget_gap($clock) $best_gap
   return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
+# The reference register's arrivals may lie up to this far from the means.
+proc budget_gap {clock} {
+  return $::budget_gap($clock)
 }

@@ -57,10 +57,14 @@ set_output_delay {*}$sym -min 0.0 [get_ports scan_out*]
 set mgmt [budget_clock clk_mgmt]
 
 # Configuration packets, south
-set_input_delay {*}$mgmt -max 16.0 [get_ports cfg_* -filter "direction == input"]
-set_input_delay {*}$mgmt -min 0.0 [get_ports cfg_* -filter "direction == input"]
-set_output_delay {*}$mgmt -max 16.0 [get_ports cfg_* -filter "direction == output"]
-set_output_delay {*}$mgmt -min 0.0 [get_ports cfg_* -filter "direction == output"]
+# No clk_mgmt register lies at both means of the tree, so the budget is
+# widened by the reference register's distance from them (34 ps in release
+# 4.0), so that it holds against the mean on either side.
+set mgmt_gap [budget_gap clk_mgmt]
+set_input_delay {*}$mgmt -max [expr {16.0 + $mgmt_gap}] [get_ports cfg_* -filter "direction == input"]
+set_input_delay {*}$mgmt -min [expr {-$mgmt_gap}] [get_ports cfg_* -filter "direction == input"]
+set_output_delay {*}$mgmt -max [expr {16.0 + $mgmt_gap}] [get_ports cfg_* -filter "direction == output"]
+set_output_delay {*}$mgmt -min [expr {-$mgmt_gap}] [get_ports cfg_* -filter "direction == output"]
 
 # RESETS
 # rst_sym_n and rst_pair_n assert asynchronously and release through two-flop synchronizers on clk_sym (top and partitions), so one clk_sym period bounds them.
