@@ -7,10 +7,10 @@ TABLE_BANKS_SRC = proofs/table_banks
 TABLE_BANKS_TIMEOUT ?= 600
 TABLE_BANKS_RTL = rtl/ec_pkg.sv rtl/ec_clock_gate.sv rtl/ec_coef_word.sv rtl/ec_reset_sync.sv rtl/ec_lms_error.sv \
   rtl/ec_coeff_access.sv rtl/ec_table_coeffs.sv rtl/ec_tail.sv rtl/ec_table_refresh.sv rtl/ec_table_ram.sv \
-  rtl/ec_table_read.sv rtl/ec_estimate.sv rtl/ec_pair.sv rtl/ec_symbol_dist.sv
+  rtl/ec_table_read.sv rtl/ec_table_test.sv rtl/ec_estimate.sv rtl/ec_pair.sv rtl/ec_symbol_dist.sv
 TABLE_BANKS_MODELS = tests/models/clock_gates.v
 TABLE_BANKS_HARNESS = ec_table_ram_rel21.sv bank_models.sv bank_miter.sv read_bound.sv fold_top.sv symbol_top.sv \
-  solver_steps.v banks.sby
+  test_bound.sv test_top.sv solver_steps.v banks.sby
 
 # table_banks_case: case, task of banks.sby, copy (empty for the RTL), expected verdict, names
 # The verdict is read from the log alone. A case is proved by k-induction,
@@ -52,8 +52,9 @@ define table_banks_count
 	test $$failed -eq 0
 endef
 
-TABLE_BANKS_CASES = fold_bound symbol_path equal_32 equal_30 cover_32
-TABLE_BANKS_BAD_CASES = bad_unbounded bad_bank_bit_7 bad_bank_bit_reset bad_fold_positive bad_illegal_kept
+TABLE_BANKS_CASES = fold_bound symbol_path test_bound equal_32 equal_30 cover_32
+TABLE_BANKS_BAD_CASES = bad_unbounded bad_bank_bit_7 bad_bank_bit_reset bad_fold_positive bad_illegal_kept \
+  bad_test_last_320
 
 .PHONY: prove-table-banks prove-table-banks-bad
 .PHONY: $(addprefix table-banks-,$(TABLE_BANKS_CASES) $(TABLE_BANKS_BAD_CASES))
@@ -66,6 +67,9 @@ table-banks-fold_bound:
 table-banks-symbol_path:
 	$(call table_banks_case,symbol_path,symbols_prove,,proved)
 
+table-banks-test_bound:
+	$(call table_banks_case,test_bound,test_prove,,proved)
+
 table-banks-equal_32:
 	$(call table_banks_case,equal_32,equal_32,,proved)
 
@@ -75,12 +79,13 @@ table-banks-equal_30:
 table-banks-cover_32:
 	$(call table_banks_case,cover_32,cover_32,,covered,low_word_read_back high_word_read_back read_meets_write)
 
-prove-table-banks: $(addprefix table-banks-,$(TABLE_BANKS_CASES)) ## the fold gives codes up to 312, and the banked table wrapper reads as release 2.1's at every capture
+prove-table-banks: $(addprefix table-banks-,$(TABLE_BANKS_CASES)) ## the fold gives codes up to 312, the memory test codes up to 319, and the banked table wrapper reads as release 2.1's at every capture
 	$(call table_banks_count,$(TABLE_BANKS_CASES))
 
 # Codes above 312, a bank chosen by code bit 7, a bank bit reset with the
-# capture register, a fold of the wrong half and a symbol register that keeps
-# illegal codes must each fail the claim on a trace from the start.
+# capture register, a fold of the wrong half, a symbol register that keeps
+# illegal codes and a memory test that runs up to code 320 must each fail the
+# claim on a trace from the start.
 table-banks-bad_unbounded:
 	$(call table_banks_case,bad_unbounded,unbounded_32,,refuted,read_data_equal)
 
@@ -96,5 +101,8 @@ table-banks-bad_fold_positive:
 table-banks-bad_illegal_kept:
 	$(call table_banks_case,bad_illegal_kept,symbols_refute,illegal_kept,refuted,read_addr_in_table)
 
-prove-table-banks-bad: $(addprefix table-banks-,$(TABLE_BANKS_BAD_CASES)) ## the table bank proofs must refute codes above 312, a wrong bank bit, a reset bank bit, a wrong fold and illegal symbols
+table-banks-bad_test_last_320:
+	$(call table_banks_case,bad_test_last_320,test_refute,test_last_320,refuted,test_addr_in_banks)
+
+prove-table-banks-bad: $(addprefix table-banks-,$(TABLE_BANKS_BAD_CASES)) ## the table bank proofs must refute codes above 312, a wrong bank bit, a reset bank bit, a wrong fold, illegal symbols and test codes up to 320
 	$(call table_banks_count,$(TABLE_BANKS_BAD_CASES))

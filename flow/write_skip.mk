@@ -7,7 +7,7 @@ WRITE_SKIP_SRC = proofs/write_skip
 WRITE_SKIP_TIMEOUT ?= 600
 WRITE_SKIP_RTL = rtl/ec_pkg.sv rtl/ec_clock_gate.sv rtl/ec_coef_word.sv rtl/ec_reset_sync.sv rtl/ec_lms_error.sv \
   rtl/ec_coeff_access.sv rtl/ec_table_coeffs.sv rtl/ec_tail.sv rtl/ec_table_refresh.sv rtl/ec_table_ram.sv \
-  rtl/ec_table_read.sv rtl/ec_estimate.sv rtl/ec_pair.sv
+  rtl/ec_table_read.sv rtl/ec_table_test.sv rtl/ec_estimate.sv rtl/ec_pair.sv
 WRITE_SKIP_MODELS = tests/models/clock_gates.v
 WRITE_SKIP_CLAIM = echo_kept next_low_kept next_high_kept echo_current next_low_current next_high_current
 
@@ -66,7 +66,8 @@ write-skip-margin_314:
 	$(call write_skip_case,margin_314,prove,quiet_314,proved)
 
 write-skip-cover:
-	$(call write_skip_case,cover,cover,,covered,lms_load_at_1 config_write_at_2 reset_at_3 count_after_stop)
+	$(call write_skip_case,cover,cover,,covered,lms_load_at_1 config_write_at_2 reset_at_3 count_after_stop \
+	  test_writes_address)
 
 write-skip-reach_319:
 	$(call write_skip_case,reach_319,reach_319,,refuted,unreached_load_at_319)

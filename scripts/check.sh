@@ -109,7 +109,7 @@ function_group() {
 # The coefficient proof, its bad case and the survivor cases run side by side.
 proof_steps=(refresh-digit refresh-digit-rejects-bad-case reset-survivors reset-survivors-rejects-bad-cases
   write-skip write-skip-rejects-bad-cases table-banks table-banks-rejects-bad-cases
-  table-banks-checker table-banks-checker-rejects-bad-cases
+  table-banks-checker table-banks-checker-rejects-bad-cases memtest-idle memtest-idle-rejects-bad-cases
   coef-gating-proof-bad-case-and-survivors)
 proof_group() {
   run_step refresh-digit make -j3 prove-refresh-digit
@@ -122,6 +122,8 @@ proof_group() {
   run_step table-banks-rejects-bad-cases make -j3 prove-table-banks-bad
   run_step table-banks-checker make prove-table-banks-checker
   run_step table-banks-checker-rejects-bad-cases make prove-table-banks-checker-bad
+  run_step memtest-idle make prove-memtest-idle
+  run_step memtest-idle-rejects-bad-cases make prove-memtest-idle-bad
   run_step coef-gating-proof-bad-case-and-survivors make -j3 prove-coef-gating prove-coef-gating-bad coef-survivors
 }
 

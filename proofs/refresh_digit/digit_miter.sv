@@ -5,7 +5,9 @@ module refresh_digit_miter
   input logic                         clk,
   input logic                         reset_n,
   input logic [7:0][ECHO_COEF_W-1:0]  echo_coef,
-  input logic [23:0][NEXT_COEF_W-1:0] next_coef
+  input logic [23:0][NEXT_COEF_W-1:0] next_coef,
+  input logic                         coef_load,
+  input logic                         hold             // memory test, free
 );
 
   logic                    original_valid, mutant_valid;
@@ -14,13 +16,17 @@ module refresh_digit_miter
   logic [3*NEXT_PS_W-1:0]  original_next_low, mutant_next_low;
   logic [3*NEXT_PS_W-1:0]  original_next_high, mutant_next_high;
   logic                    original_first_pass, mutant_first_pass;
+  logic                    original_skip, mutant_skip;
 
   ec_table_refresh original (
     .clk,
     .reset_n,
     .echo_coef,
     .next_coef,
+    .coef_load,
+    .hold,
     .write_valid(original_valid),
+    .write_skip(original_skip),
     .write_addr(original_addr),
     .write_echo(original_echo),
     .write_next_low(original_next_low),
@@ -33,7 +39,10 @@ module refresh_digit_miter
     .reset_n,
     .echo_coef,
     .next_coef,
+    .coef_load,
+    .hold,
     .write_valid(mutant_valid),
+    .write_skip(mutant_skip),
     .write_addr(mutant_addr),
     .write_echo(mutant_echo),
     .write_next_low(mutant_next_low),
@@ -57,6 +66,7 @@ module refresh_digit_miter
   // OUTPUTS
   always_comb begin
     write_valid_equal: assert (mutant_valid == original_valid);
+    write_skip_equal: assert (mutant_skip == original_skip);
     write_addr_equal: assert (mutant_addr == original_addr);
     write_echo_equal: assert (mutant_echo == original_echo);
     write_next_low_equal: assert (mutant_next_low == original_next_low);

@@ -5,15 +5,22 @@ module refresh_digit_top
   input logic                         clk,
   input logic                         reset_n,
   input logic [7:0][ECHO_COEF_W-1:0]  echo_coef,
-  input logic [23:0][NEXT_COEF_W-1:0] next_coef
+  input logic [23:0][NEXT_COEF_W-1:0] next_coef,
+  input logic                         coef_load,
+  input logic                         hold
 );
 
+  // The memory test reaches the unit only through hold, which is free here,
+  // so a test may start at any edge and hold the unit for any length.
   ec_table_refresh refresh (
     .clk,
     .reset_n,
     .echo_coef,
     .next_coef,
+    .coef_load,
+    .hold,
     .write_valid(),
+    .write_skip(),
     .write_addr(),
     .write_echo(),
     .write_next_low(),

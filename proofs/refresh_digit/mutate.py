@@ -8,6 +8,10 @@ LAST = "localparam int LAST_ADDR = TABLE_WORDS - 1;"
 DECLARATION = "logic [3:0][2:0]         digit_q;"
 RESET = "      digit_q <= '0;"
 UPDATE = "      digit_q <= digit_next;"
+HOLD = """    end else if (hold || last_addr) begin
+      addr_q <= '0;
+      digit_q <= '0;
+"""
 
 
 # CHANGES
@@ -34,12 +38,20 @@ def last_address(value):
     return [(LAST, f"localparam int LAST_ADDR = {value};", 1)]
 
 
+def hold_keeps_digits():
+    # The memory test's hold clears the address and leaves the digits running.
+    changed = ("    end else if (hold && !last_addr) begin\n      addr_q <= '0;\n"
+               "    end else if (last_addr) begin\n      addr_q <= '0;\n      digit_q <= '0;\n")
+    return [(HOLD, changed, 1)]
+
+
 COPIES = {
     "constant_digit3": constant(3),
     "stuck_digit3": stuck(3, 2),
     "constant_digit2": constant(2),
     "stuck_digit2": stuck(2, 2),
     "last_437": last_address(437),
+    "hold_keeps_digits": hold_keeps_digits(),
 }
 
 

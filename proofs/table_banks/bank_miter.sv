@@ -16,6 +16,8 @@ module table_banks_top
 );
 
   // WRAPPERS
+  // The memory test's select is held on the functional side, which is the
+  // only side that release 2.1's wrapper has.
   logic [WIDTH-1:0] banked_data;
   logic [WIDTH-1:0] single_data;
 
@@ -29,7 +31,13 @@ module table_banks_top
     .write_addr,
     .write_data,
     .read_addr,
-    .read_data (banked_data)
+    .read_data    (banked_data),
+    .march        (1'b0),
+    .test_write   (1'b0),
+    .test_read    (1'b0),
+    .test_addr    ('0),
+    .test_data    (2'b00),
+    .capture_data ()
   );
 
   ec_table_ram_rel21 #(

@@ -3,12 +3,13 @@ import argparse
 import pathlib
 import sys
 
-HIGH_WRITE = "  assign high_write = macro_write && write_addr[8];\n"
+HIGH_WRITE = "  assign high_write = port_a_write && port_a_addr[8];\n"
 FOLD_SIGN = "        fold_negative = !window[k][SYMBOL_W-1];\n"
 SYMBOL_TAKE = "        if (take[pair] && !illegal[pair]) begin\n"
 BANK_ALONE = "  always_ff @(posedge clk) begin\n    read_bank_q <= high_read;\n  end\n\n"
 CAPTURE_RESET = "      capture_q <= '0;\n"
 CAPTURE_LOAD = "      capture_q <= read_bank_q ?"
+LAST_CODE = "localparam logic [TABLE_ADDR_W-1:0] LAST_CODE = TABLE_ADDR_W'(TEST_WORDS - 1);"
 
 
 # CHANGES
@@ -18,7 +19,7 @@ CAPTURE_LOAD = "      capture_q <= read_bank_q ?"
 COPIES = {
     # The 64-word bank's write enable decodes code bit 7 instead of bit 8.
     "bank_bit_7": ("ec_table_ram.sv", [
-        (HIGH_WRITE, "  assign high_write = macro_write && write_addr[7];\n", 1),
+        (HIGH_WRITE, "  assign high_write = port_a_write && port_a_addr[7];\n", 1),
     ]),
     # The bank bit is reset with the capture register, so a read launched in
     # reset is taken from the 256-word bank.
@@ -26,6 +27,11 @@ COPIES = {
         (BANK_ALONE, "", 1),
         (CAPTURE_RESET, "      read_bank_q <= 1'b0;\n" + CAPTURE_RESET, 1),
         (CAPTURE_LOAD, "      read_bank_q <= high_read;\n" + CAPTURE_LOAD, 1),
+    ]),
+    # The memory test runs its ascending elements up to code 320, one past
+    # the 64-word bank, where code 320 lands on the word of code 256.
+    "test_last_320": ("ec_table_test.sv", [
+        (LAST_CODE, "localparam logic [TABLE_ADDR_W-1:0] LAST_CODE = TABLE_ADDR_W'(TEST_WORDS);", 1),
     ]),
     # The fold mirrors the windows whose first nonzero symbol is negative.
     "fold_positive": ("ec_table_read.sv", [

@@ -28,3 +28,17 @@ module first_step (
   end
 
 endmodule
+
+module plain_clock (
+  output reg clock
+);
+
+  (* gclk *) reg step;
+
+  initial clock = 1'b0;
+
+  always @(posedge step) begin
+    clock <= !clock;
+  end
+
+endmodule

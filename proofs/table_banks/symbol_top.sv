@@ -28,7 +28,12 @@ module symbol_top
   input logic                     coef_req,
   input logic                     coef_write,
   input logic [COEF_INDEX_W-1:0]  coef_index,
-  input logic [COEF_DATA_W-1:0]   coef_wdata
+  input logic [COEF_DATA_W-1:0]   coef_wdata,
+  input logic                     memtest_start,
+  input logic                     memtest_inject,
+  input logic [2:0]               memtest_inject_bank,
+  input logic [TABLE_ADDR_W-1:0]  memtest_inject_code,
+  input logic [4:0]               memtest_inject_bit
 );
 
   // SYMBOL INPUT REGISTER AND PARTITION
@@ -78,7 +83,15 @@ module symbol_top
     .est_next2  (),
     .est_next3  (),
     .pair_ready (),
-    .pair_alive ()
+    .pair_alive (),
+    .memtest_start,
+    .memtest_inject,
+    .memtest_inject_bank,
+    .memtest_inject_code,
+    .memtest_inject_bit,
+    .memtest_busy (),
+    .memtest_done (),
+    .memtest_fail ()
   );
 
   // START IN RESET

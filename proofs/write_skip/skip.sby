@@ -19,8 +19,8 @@ free: smtbmc yices
 plain: abc bmc3
 
 [script]
-free: read_slang --top write_skip_top ec_pkg.sv clock_gates.v ec_clock_gate.sv ec_coef_word.sv ec_reset_sync.sv ec_lms_error.sv ec_coeff_access.sv ec_table_coeffs.sv ec_tail.sv ec_table_refresh.sv ec_table_ram.sv ec_table_read.sv ec_estimate.sv ec_pair.sv skip_top.sv
-plain: read_slang --top write_skip_top -G PLAIN_RUN=1 ec_pkg.sv clock_gates.v ec_clock_gate.sv ec_coef_word.sv ec_reset_sync.sv ec_lms_error.sv ec_coeff_access.sv ec_table_coeffs.sv ec_tail.sv ec_table_refresh.sv ec_table_ram.sv ec_table_read.sv ec_estimate.sv ec_pair.sv skip_top.sv
+free: read_slang --top write_skip_top ec_pkg.sv clock_gates.v ec_clock_gate.sv ec_coef_word.sv ec_reset_sync.sv ec_lms_error.sv ec_coeff_access.sv ec_table_coeffs.sv ec_tail.sv ec_table_refresh.sv ec_table_ram.sv ec_table_read.sv ec_table_test.sv ec_estimate.sv ec_pair.sv skip_top.sv
+plain: read_slang --top write_skip_top -G PLAIN_RUN=1 ec_pkg.sv clock_gates.v ec_clock_gate.sv ec_coef_word.sv ec_reset_sync.sv ec_lms_error.sv ec_coeff_access.sv ec_table_coeffs.sv ec_tail.sv ec_table_refresh.sv ec_table_ram.sv ec_table_read.sv ec_table_test.sv ec_estimate.sv ec_pair.sv skip_top.sv
 read_verilog -sv -formal -overwrite skip_steps.v
 hierarchy -top write_skip_top
 proc
@@ -44,6 +44,7 @@ src/ec_tail.sv
 src/ec_table_refresh.sv
 src/ec_table_ram.sv
 src/ec_table_read.sv
+src/ec_table_test.sv
 src/ec_estimate.sv
 src/ec_pair.sv
 src/skip_top.sv

@@ -22,13 +22,21 @@ module write_skip_top
   input logic                    coef_req,
   input logic                    coef_write,
   input logic [COEF_INDEX_W-1:0] coef_index,
-  input logic [COEF_DATA_W-1:0]  coef_wdata
+  input logic [COEF_DATA_W-1:0]  coef_wdata,
+  input logic                    memtest_start,
+  input logic                    memtest_inject,
+  input logic [2:0]              memtest_inject_bank,
+  input logic [TABLE_ADDR_W-1:0] memtest_inject_code,
+  input logic [4:0]              memtest_inject_bit
 );
 
   // PARTITION
   // Functional mode only. Outside the plain run the proof script cuts the
   // partition reset (pair.reset_n) at the synchronizer's output, so it asserts
-  // and releases at any step, also between clock edges.
+  // and releases at any step, also between clock edges. The memory test's
+  // start and injection pins are free, so a test may start at any edge. The
+  // plain run holds the start low, because its traces end within 330 edges
+  // of the reset, far short of a March.
   logic clock;
   logic step_clock;
   logic started;
@@ -65,7 +73,15 @@ module write_skip_top
     .est_next2       (),
     .est_next3       (),
     .pair_ready      (),
-    .pair_alive      ()
+    .pair_alive      (),
+    .memtest_start   (memtest_start && !PLAIN_RUN),
+    .memtest_inject,
+    .memtest_inject_bank,
+    .memtest_inject_code,
+    .memtest_inject_bit,
+    .memtest_busy    (),
+    .memtest_done    (),
+    .memtest_fail    ()
   );
 
   logic reset_n;
@@ -234,7 +250,9 @@ module write_skip_top
 
   // INDUCTION STRENGTHENING
   // The stored words stay current while the count covers their age. The rest
-  // ties the write registers to the address counter and its digits.
+  // ties the write registers to the address counter and its digits, and keeps
+  // the refresh as after a reset while the memory test's March holds the
+  // banks, whose words the test then writes with the count at 0.
   logic [9:0] digit_value;
 
   assign digit_value = 10'(refresh_digit[0]) + 10'd5 * 10'(refresh_digit[1])
@@ -266,6 +284,10 @@ module write_skip_top
     digit_1_in_range: assert (refresh_digit[1] <= 3'd4);
     digit_2_in_range: assert (refresh_digit[2] <= 3'd4);
     digit_3_in_range: assert (refresh_digit[3] <= 3'd4);
+
+    if (pair.test_march) begin
+      march_holds_refresh: assert (!write_valid && refresh_addr == '0 && quiet == '0);
+    end
   end
 
   // COVERAGE
@@ -297,6 +319,7 @@ module write_skip_top
     config_write_at_2: cover (cleared_by_load && config_at_edge && quiet_at_edge == 9'd2);
     reset_at_3: cover (!reset_n && quiet_before == 9'd3);
     count_after_stop: cover (stopped_in_count && reset_n && quiet == 9'd4);
+    test_writes_address: cover (reset_n && pair.test_march && pair.test_write && pair.test_addr == address);
   end
 
   // Over 600 steps deep. The bounded search of the plain run reports each as a
