@@ -123,3 +123,102 @@ prove-table-banks-checker: ## the equivalence checker on release 2.1's table wra
 prove-table-banks-checker-bad: ## the equivalence checker must find a bank chosen by code bit 7 and a reset bank bit different from release 2.1's wrapper
 	$(call table_banks_checker,bank_bit_7,bank_bit_7,1)
 	$(call table_banks_checker,bank_bit_reset,bank_bit_reset,1)
+
+# CHECKER ON THE IDLE MEMORY TEST
+# Release 4.0's partition with the memory test's start held low against
+# release 3.0's, from reset (proofs/memtest_idle/README.rst). The candidate is
+# gatesyn's netlist of release 4.0 with every register kept, so the good case
+# runs a second job that proves this netlist equal to release 4.0's RTL with
+# every input free. A bad case passes only when the checker finds its copy
+# different from release 3.0.
+MEMTEST_IDLE_ROOT = $(shell realpath -m $(or $(BUILD),build))/proofs/memtest_idle
+MEMTEST_IDLE_SRC = proofs/memtest_idle
+MEMTEST_IDLE_THREADS ?= 3
+MEMTEST_IDLE_BUDGET ?= 1200
+MEMTEST_IDLE_LIBS = $(PROOF_CHECKER_LIB) $(SRAM_LIB_SLOW)
+MEMTEST_IDLE_COPIES = ec_pair ec_table_ram ec_table_refresh ec_coeff_access
+MEMTEST_IDLE_RELEASE30 = $(foreach file,$(filter-out rtl/ec_table_test.sv,$(PAIR_RTL)), \
+  $(if $(filter $(basename $(notdir $(file))),$(MEMTEST_IDLE_COPIES)),$(MEMTEST_IDLE_SRC)/release30/$(notdir $(file)),$(file))) \
+  $(MEMTEST_IDLE_SRC)/release30_shell.sv
+MEMTEST_IDLE_CASES = port_b_test record_valid_set
+
+# The reset comes through the synchronizer's scan bypass, so that it reaches
+# every register at the first tick. Through the retiming flops both releases
+# would first run two edges from their power-up state, and the macro pins of
+# those edges are compared too.
+MEMTEST_IDLE_CLAIM_idle = "mode: reset" "reset: {rst_n: 0, scan_mode: 1}" "reset_cycles: 3" \
+  "constants: {memtest_start: 0}"
+MEMTEST_IDLE_CLAIM_netlist = "mode: replace"
+
+# memtest_idle_job: folder, golden, golden's top, claim
+# The netlist builds the reset synchronizer's scan bypass of gates, which the
+# control rule rejects, so the rule is off. The routed partition's own
+# equivalence run checks pulses on clocks and resets.
+define memtest_idle_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(2).v', 'in/$(2).v.boxes']" \
+	  "  - ['in/candidate.v', 'in/$(2).v.boxes']" \
+	  "verilog_design1_top: '$(3)'" \
+	  "verilog_design2_top: 'memtest_idle_release40'" \
+	  "liberty_files: [$(call equiv_list,$(MEMTEST_IDLE_LIBS))]" \
+	  $(MEMTEST_IDLE_CLAIM_$(4)) \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "control_rule: off" \
+	  "threads: $(MEMTEST_IDLE_THREADS)" \
+	  "budget_wall_s: $(MEMTEST_IDLE_BUDGET)" \
+	  "report_json: 'report.json'" \
+	  "trace_vcd: 'trace.vcd'" \
+	  "log_file: 'check.log'" > $(1)/job.yaml
+endef
+
+# memtest_idle_case: case, copy (empty for the RTL), expected exit against release 3.0
+define memtest_idle_case
+	@work=$(MEMTEST_IDLE_ROOT)/$(1); rm -rf $$work; mkdir -p $$work/src $$work/idle/in $$work/netlist/in; \
+	start=$$(date +%s); jobs="idle $(if $(2),,netlist)"; \
+	cp $(PAIR_RTL) $(MEMTEST_IDLE_SRC)/release40_shell.sv $$work/src/ && \
+	$(if $(2),python3 $(MEMTEST_IDLE_SRC)/mutate.py rtl $(2) $$work/src &&) \
+	$(EQUIV_REF) --top memtest_idle_release30 $(addprefix --lib ,$(MEMTEST_IDLE_LIBS)) -o $$work/idle/in/release30.v \
+	  $(MEMTEST_IDLE_RELEASE30) > $$work/release30.log 2>&1 && \
+	$(EQUIV_REF) --top memtest_idle_release40 $(addprefix --lib ,$(MEMTEST_IDLE_LIBS)) -o $$work/netlist/in/release40.v \
+	  $(PAIR_RTL) $(MEMTEST_IDLE_SRC)/release40_shell.sv > $$work/release40.log 2>&1 && \
+	gatesyn --top memtest_idle_release40 $(addprefix --lib ,$(MEMTEST_IDLE_LIBS)) --threads $(MEMTEST_IDLE_THREADS) \
+	  --period 8000 --registers keep --same-polarity --provable -o $$work/idle/in/candidate.v \
+	  $(addprefix $$work/src/,$(notdir $(PAIR_RTL) $(MEMTEST_IDLE_SRC)/release40_shell.sv)) > $$work/synth.log 2>&1 && \
+	cp $$work/idle/in/candidate.v $$work/netlist/in/ && \
+	$(call memtest_idle_job,$$work/idle,release30,memtest_idle_release30,idle) && \
+	$(call memtest_idle_job,$$work/netlist,release40,memtest_idle_release40,netlist) && \
+	for job in $$jobs; do \
+	  (cd $$work/$$job && timeout $$(( $(MEMTEST_IDLE_BUDGET) + 120 )) $(EQUIV) --config job.yaml) > $$work/$$job/run.log 2>&1; \
+	  echo $$? > $$work/$$job/code; \
+	  $(EQUIV_VERDICT) $$work/$$job/run.log | sed "s/^/$(1) $$job: /"; \
+	done; \
+	idle=$$(cat $$work/idle/code 2>/dev/null || echo none); \
+	netlist=$$(cat $$work/netlist/code 2>/dev/null || echo none); \
+	if [ "$$idle" = $(3) ] && { [ -n "$(2)" ] || [ "$$netlist" = 0 ]; }; then result=pass; else result=fail; fi; \
+	echo $$result > $$work/result; \
+	echo "$(1): $$result, exit $$idle against release 3.0 where $(3) is expected$(if $(2),,$(equiv_comma) $$netlist against its own RTL where 0 is expected), $$(( $$(date +%s) - start )) s"
+endef
+
+# memtest_idle_count: cases
+define memtest_idle_count
+	@passed=0; failed=0; \
+	for run in $(1); do \
+	  if [ "$$(cat $(MEMTEST_IDLE_ROOT)/$$run/result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: prove-memtest-idle prove-memtest-idle-bad
+prove-memtest-idle: ## the equivalence checker on release 4.0's ec_pair with the memory test's start held low against release 3.0's, from reset
+	$(call memtest_idle_case,idle,,0)
+	$(call memtest_idle_count,idle)
+
+prove-memtest-idle-bad: ## the equivalence checker must find port B stuck on the test side and a record valid from reset different from release 3.0
+	$(call memtest_idle_case,port_b_test,port_b_test,1)
+	$(call memtest_idle_case,record_valid_set,record_valid_set,1)
+	$(call memtest_idle_count,$(MEMTEST_IDLE_CASES))
