@@ -118,3 +118,36 @@ What it does not show
 - The equivalence runs rest on the invariant run through their constraints, and neither tool gives a certificate.
 - The proof covers the unit alone. Each instance at the top drives the unit's inputs alike in both versions, so the result carries over, but that step is not machine-checked.
 - The equivalence checker did not prove either mutant, so the result comes from the open tools alone.
+
+Release 4.0: the memory test's hold
+-----------------------------------
+
+Release 4.0 gives the refresh unit a ``hold`` input from the memory test (``restart || march``), which clears the address, the digits, the quiet count, the first-pass flag and ``write_valid`` at every edge at which it is high.
+The digit bound has to hold with a test starting at any edge, so both harnesses now take ``hold`` as a free input, and ``coef_load`` too, which they had left open.
+A free hold covers every start and every March length of the controller, since the unit sees the test through this input alone.
+The miter also compares ``write_skip``, which it had left open, so that every output of the unit is compared.
+
+None of the earlier bad cases touches the hold, so one is added.
+``hold_keeps_digits`` clears the address under the hold and leaves the digits running.
+The induction would stop it at ``digits_track_address`` in a few cycles, so the new ``refute`` task of ``invariant.sby`` removes every assertion but ``digit_3_below_3`` and searches 400 cycles with ABC's ``bmc3``.
+In a trial with smtbmc and Yices in its place, the search had reached cycle 313 after 15 minutes.
+
+We ran ``make -j3 prove-refresh-digit`` and ``make -j3 prove-refresh-digit-bad`` at commit 9bc9542, one after the other on a shared machine.
+
+=======================  =================  ========  ==========================================  ======
+case                     copy               expected  result                                      time
+=======================  =================  ========  ==========================================  ======
+invariant                RTL                proved    proved by k-induction                       31 s
+constant_digit3          constant_digit3    proved    every output equal                          5 s
+stuck_digit3             stuck_digit3       proved    every output equal                          5 s
+bad_last_437             last_437           refuted   ``digit_3_below_3`` fails at cycle 376      34 s
+bad_constant_digit2      constant_digit2    refuted   ``write_next_low`` differs at cycle 127     164 s
+bad_stuck_digit2         stuck_digit2       refuted   ``write_next_low`` differs at cycle 102     44 s
+bad_hold_keeps_digits    hold_keeps_digits  refuted   ``digit_3_below_3`` fails at cycle 377      19 s
+=======================  =================  ========  ==========================================  ======
+
+``prove-refresh-digit`` took 32 s and ``prove-refresh-digit-bad`` 164 s of wall time.
+Every case of release 3.0 gives the verdict and the cycle that it gave at commit e9ac656.
+In ``bad_hold_keeps_digits`` the hold comes at address 168, the address starts again from 0 while the digits run on from 168, and digit 3 reaches 3 when they stand at 375.
+
+The controller itself is not in these harnesses. The write skip proof runs the whole partition with the test's start free (Refresh write skip proof, Model).
