@@ -141,6 +141,9 @@ MEMTEST_IDLE_RELEASE30 = $(foreach file,$(filter-out rtl/ec_table_test.sv,$(PAIR
   $(if $(filter $(basename $(notdir $(file))),$(MEMTEST_IDLE_COPIES)),$(MEMTEST_IDLE_SRC)/release30/$(notdir $(file)),$(file))) \
   $(MEMTEST_IDLE_SRC)/release30_shell.sv
 MEMTEST_IDLE_CASES = port_b_test record_valid_set
+# A case passes on its exit code and on the checker's own verdict line.
+MEMTEST_IDLE_VERDICT_0 = EQUIVALENT
+MEMTEST_IDLE_VERDICT_1 = NOT-EQUIVALENT
 
 # The reset comes through the synchronizer's scan bypass, so that it reaches
 # every register at the first tick. Through the retiming flops both releases
@@ -197,9 +200,15 @@ define memtest_idle_case
 	done; \
 	idle=$$(cat $$work/idle/code 2>/dev/null || echo none); \
 	netlist=$$(cat $$work/netlist/code 2>/dev/null || echo none); \
-	if [ "$$idle" = $(3) ] && { [ -n "$(2)" ] || [ "$$netlist" = 0 ]; }; then result=pass; else result=fail; fi; \
+	for job in idle netlist; do \
+	  sed -n 's/^.*\] Verdict: \([A-Z-]*\) (exit \([0-9]*\)).*/\1 \2/p' $$work/$$job/run.log 2>/dev/null > $$work/$$job/verdict; \
+	done; \
+	if [ "$$idle" = $(3) ] && [ "$$(cat $$work/idle/verdict)" = "$(MEMTEST_IDLE_VERDICT_$(3)) $(3)" ] && \
+	  { [ -n "$(2)" ] || { [ "$$netlist" = 0 ] && [ "$$(cat $$work/netlist/verdict)" = "EQUIVALENT 0" ]; }; }; then \
+	  result=pass; else result=fail; fi; \
 	echo $$result > $$work/result; \
-	echo "$(1): $$result, exit $$idle against release 3.0 where $(3) is expected$(if $(2),,$(equiv_comma) $$netlist against its own RTL where 0 is expected), $$(( $$(date +%s) - start )) s"
+	echo "$(1): $$result, exit $$idle ($$(cat $$work/idle/verdict 2>/dev/null)) against release 3.0 where $(3) is expected$(if $(2),,$(equiv_comma)" \
+	  "exit $$netlist ($$(cat $$work/netlist/verdict 2>/dev/null)) against its own RTL where 0 is expected), $$(( $$(date +%s) - start )) s"
 endef
 
 # memtest_idle_count: cases
