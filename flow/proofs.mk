@@ -115,6 +115,7 @@ refresh-digit-bad_constant_digit2:
 refresh-digit-bad_stuck_digit2:
 	$(call refresh_digit_equivalence,bad_stuck_digit2,stuck_digit2,refuted)
 
-prove-refresh-digit-bad: refresh-digit-bad_last_437 refresh-digit-bad_constant_digit2 refresh-digit-bad_stuck_digit2 \
-  refresh-digit-bad_hold_keeps_digits ## the digit proofs must refute a raised last address, both changes moved to digit 2 and a hold that keeps the digits
-	$(call refresh_digit_count,bad_last_437 bad_constant_digit2 bad_stuck_digit2 bad_hold_keeps_digits)
+REFRESH_DIGIT_BAD_CASES = bad_last_437 bad_constant_digit2 bad_stuck_digit2 bad_hold_keeps_digits
+
+prove-refresh-digit-bad: $(addprefix refresh-digit-,$(REFRESH_DIGIT_BAD_CASES)) ## the digit proofs must refute a raised last address, both changes moved to digit 2 and a hold that keeps the digits
+	$(call refresh_digit_count,$(REFRESH_DIGIT_BAD_CASES))
