@@ -9,7 +9,8 @@ module index_miter
   input logic [COEF_INDEX_W-1:0]               coef_index,
   input logic [COEF_DATA_W-1:0]                coef_wdata,
   input logic [ECHO_TAPS-1:0][ECHO_COEF_W-1:0] echo_coef,
-  input logic [23:0][NEXT_COEF_W-1:0]          next_coef
+  input logic [23:0][NEXT_COEF_W-1:0]          next_coef,
+  input logic [2*COEF_DATA_W-1:0]              record
 );
 
   logic [ECHO_TAPS-1:0]   original_echo_write, mutant_echo_write;
@@ -29,6 +30,7 @@ module index_miter
     .echo_write (original_echo_write),
     .next_write (original_next_write),
     .write_data (original_write_data),
+    .record,
     .coef_rdata (original_rdata)
   );
 
@@ -44,6 +46,7 @@ module index_miter
     .echo_write (mutant_echo_write),
     .next_write (mutant_next_write),
     .write_data (mutant_write_data),
+    .record,
     .coef_rdata (mutant_rdata)
   );
 
