@@ -109,3 +109,20 @@ load-rates-skip-bad: $(LOAD_DIR)/files.f
 	  echo "load-rates passed the refresh that skips too early"; exit 1; fi
 	@tail -1 $(LOAD_DIR)/skip_bad/run.out
 	@echo "load-rates rejects the refresh that skips too early"
+
+# POWER UNDER THE MEMORY TEST
+# Sign-off's power and IR checks at both levels, with the activity of the
+# memory test's run in place of the workload's, from a copy of each level's
+# configuration. The top counts each partition at its own level's run, so the
+# block's figure under the test is the top's own cells here plus four times
+# the partition's here.
+POWER_MEMTEST_RUN ?= test=memtest_inject
+POWER_MEMTEST_DIR = $(POWER_DIR)/memtest
+
+.PHONY: power-memtest
+power-memtest: ## sign-off's power and IR at both levels under the memory test run of the testbench (after make signoff)
+	@mkdir -p $(POWER_MEMTEST_DIR)
+	for level in ec_pair greengage_ec; do \
+	  { cat signoff/$$level.toml && printf '\n[power]\nworkload = "%s"\n' "$(POWER_MEMTEST_RUN)"; } > $(POWER_MEMTEST_DIR)/$$level.toml && \
+	  signoff run $(POWER_MEMTEST_DIR)/$$level.toml --only power,ir --out $(POWER_MEMTEST_DIR)/$$level || exit 1; \
+	done
