@@ -35,9 +35,25 @@ These figures come from ``make floorplan-top`` and ``make final-top`` on commit 
 Pins
 ----
 
-Every signal pin of both levels stays at its release 1.2 shape, so that the chip can take release 2.0 in place of release 1.2.
-The floorplans place each pin from the tables in ``views/release_1.2``, which were generated from release 1.2's LEFs, and stop if a port of the netlist has no row there or a row has no port.
-``make lef-compare`` holds both built abstracts to the same tables.
+Every signal pin of the block stays at its release 1.2 shape, so that the chip can take release 4.0 in place of release 1.2.
+The partition keeps every pin of release 1.2 at its shape and, since release 4.0, adds the memory test's 27 pins on its south edge, from x = 968.16 to 993.12 um in its own frame, two tracks after ``mu_echo[2]``:
+
+============================  =========  =====
+pin                           direction  count
+============================  =========  =====
+``memtest_start``             input      1
+``memtest_inject``            input      1
+``memtest_inject_bank[2:0]``  input      3
+``memtest_inject_code[8:0]``  input      9
+``memtest_inject_bit[4:0]``   input      5
+``memtest_busy``              output     1
+``memtest_done``              output     1
+``memtest_fail[5:0]``         output     6
+============================  =========  =====
+
+Each is registered on both sides of the boundary, and all four copies are wired alike by the top.
+The floorplans place each pin from a table, ``views/release_1.2/greengage_ec.pins`` for the block and ``views/release_4.0/ec_pair.pins`` for the partition, which ``scripts/memtest_pins.py`` writes from release 1.2's table of the partition, and stop if a port of the netlist has no row there or a row has no port.
+``make lef-compare`` holds both built abstracts to their tables, and writes the partition's table again to see that it is release 1.2's with the added rows.
 Each group of ports stands on one edge, with the clock ports where the interface description places them (section Ports):
 
 - West: ``clk_sym`` and ``afe_sample*``, beside the strip, on Metal3 and Metal5.
@@ -301,7 +317,7 @@ Since release 4.0 the block tests its own tables through the configuration regis
 The test covers every word of both banks, words 57 to 63 of the 64-word bank included, in all 32 bits of the echo banks and in bits 29:0 of the NEXT banks.
 Bits 31:30 of the 16 NEXT banks are written 0 and not tested, and the function never reads them.
 The macros' places inside the partition are new in release 3.0 (specification, section Floorplan).
-The partition's outline, pins and pin order are still release 1.2's, and so are the block's.
+The partition's outline is still release 1.2's, and so are its pins but for the memory test's (section Pins); the block's outline, pins and pin order are release 1.2's.
 
 Block views
 -----------
