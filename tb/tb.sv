@@ -3972,10 +3972,11 @@ module tb;
              settling, marching, settled);
     check(settled < settling / 3.0, "the canceller did not converge again after the tests");
 
+    // A start clears the fail bits of the test before, B's and C's here.
     // rst_sym_n during a test ends it and clears every result.
-    memtest_write(inject_a | 4'b0101, t0);
+    memtest_write(inject_a | 4'b0111, t0);
     until_cycle(mt_restart[0] + 320 + 2 * 77 + 10);
-    check_memfail(1 << 2 | 5 << 6 | 1 << 14 | 5 << 18, "with A and C under test");
+    check_memfail(1 << 2 | 1 << 8 | 1 << 14 | 5 << 18, "with A, B and C under test");
     reset_edge(4);
     rst_sym_n = 1'b0;
     #(40.0);
@@ -3986,10 +3987,10 @@ module tb;
     check_memstatus("after rst_sym_n", busy, done);
     check(busy == 0 && done == 0, "MEMSTATUS after rst_sym_n");
     check_memfail(0, "after rst_sym_n");
-    set_record(0, 1'b0);
-    set_record(2, 1'b0);
-    check_record(0, "after rst_sym_n");
-    check_record(2, "after rst_sym_n");
+    for (int p = 0; p < 3; p++) begin
+      set_record(p, 1'b0);
+      check_record(p, "after rst_sym_n");
+    end
   endtask
 
   // MAIN
