@@ -20,6 +20,11 @@ RESET_SURVIVORS_RTL_chain = rtl/ec_pkg.sv rtl/ec_reset_sync.sv rtl/ec_table_read
 RESET_SURVIVORS_READ_chain = read_slang --top chain_miter -G SCAN_FREE=$(1) src/ec_pkg.sv src/ec_reset_sync.sv \
   src/ec_table_read.sv src/ec_table_read_mutant.sv src/ec_estimate.sv src/chain_miter.sv
 
+RESET_SURVIVORS_UNIT_start = ec_table_test
+RESET_SURVIVORS_RTL_start = rtl/ec_pkg.sv rtl/ec_reset_sync.sv rtl/ec_clock_gate.sv rtl/ec_table_test.sv tests/models/clock_gates.v
+RESET_SURVIVORS_READ_start = read_slang --top start_miter -G START_FREE=$(1) src/ec_pkg.sv src/ec_reset_sync.sv \
+  src/clock_gates.v src/ec_clock_gate.sv src/ec_table_test.sv src/ec_table_test_mutant.sv src/start_miter.sv
+
 # BDD reachability is turned off (-V 0). On the index miter's 115 flops left
 # after signal correspondence it blew up after 25 s, where PDR alone takes a second.
 RESET_SURVIVORS_ABC = read_aiger miter.aig; strash; scorr -c; fold; \
@@ -65,8 +70,8 @@ define reset_survivor_count
 	test $$failed -eq 0
 endef
 
-RESET_SURVIVORS_CASES = index_no_reset index_held_in_reset stage1_no_reset
-RESET_SURVIVORS_BAD_CASES = bad_index_write_only bad_stage1_reset_8 bad_stage1_scan_mode
+RESET_SURVIVORS_CASES = index_no_reset index_held_in_reset stage1_no_reset start_no_reset
+RESET_SURVIVORS_BAD_CASES = bad_index_write_only bad_stage1_reset_8 bad_stage1_scan_mode bad_start_reset_1 bad_start_free
 
 .PHONY: prove-reset-survivors prove-reset-survivors-bad
 .PHONY: $(addprefix reset-survivor-,$(RESET_SURVIVORS_CASES) $(RESET_SURVIVORS_BAD_CASES))
@@ -81,6 +86,9 @@ reset-survivor-index_held_in_reset:
 
 reset-survivor-stage1_no_reset:
 	$(call reset_survivor_case,stage1_no_reset,chain,stage1_no_reset,proved)
+
+reset-survivor-start_no_reset:
+	$(call reset_survivor_case,start_no_reset,start,start_no_reset,proved)
 
 prove-reset-survivors: $(addprefix reset-survivor-,$(RESET_SURVIVORS_CASES)) ## the partition's survivors 28 (index register) and 23 (NEXT chain word) without reset change no output, in the functional modes
 	$(call reset_survivor_count,$(RESET_SURVIVORS_CASES))
@@ -97,6 +105,15 @@ reset-survivor-bad_stage1_reset_8:
 
 reset-survivor-bad_stage1_scan_mode:
 	$(call reset_survivor_case,bad_stage1_scan_mode,chain,stage1_no_reset,refuted,est_next1_equal,1)
+
+# The start register reset to 1 must fail on restart. Without reset it must be
+# refuted once the start pin may rise in reset: the top's rules on its start
+# register are what keep the register's reset value from showing.
+reset-survivor-bad_start_reset_1:
+	$(call reset_survivor_case,bad_start_reset_1,start,start_reset_1,refuted,restart_equal)
+
+reset-survivor-bad_start_free:
+	$(call reset_survivor_case,bad_start_free,start,start_no_reset,refuted,restart_equal,1)
 
 prove-reset-survivors-bad: $(addprefix reset-survivor-,$(RESET_SURVIVORS_BAD_CASES)) ## the survivor proofs must refute a write-only index, a chain word reset to 8, and survivor 23 with scan_mode free
 	$(call reset_survivor_count,$(RESET_SURVIVORS_BAD_CASES))

@@ -1,6 +1,10 @@
 prep -auto-top
 flatten
 
+# An index past a word's end reads as x, which no case can reach: it is
+# taken as 0.
+setundef -zero
+
 # CLOCK AND RESET
 # Every flop becomes logic on one global step, with the clock and the reset as
 # free inputs, so the reset can assert and release between edges and the clock

@@ -61,6 +61,24 @@ def stage1_victim1(reset):
             (CHAIN_OUTPUT, process + CHAIN_OUTPUT, 1)]
 
 
+# MEMORY TEST CONTROLLER
+START_PROCESS = ("  always_ff @(posedge clk or negedge reset_n) begin\n"
+                 "    if (!reset_n) begin\n"
+                 "      start_q <= 1'b0;\n"
+                 "    end else begin\n"
+                 "      start_q <= start;\n"
+                 "    end\n"
+                 "  end\n")
+
+
+def start_process(reset):
+    # The start register without its reset, as sign-off builds the mutant,
+    # or with another reset value.
+    if reset is None:
+        return [(START_PROCESS, "  always_ff @(posedge clk) begin\n    start_q <= start;\n  end\n", 1)]
+    return [(START_PROCESS, START_PROCESS.replace("start_q <= 1'b0;", f"start_q <= 1'b{reset};"), 1)]
+
+
 # copy: (unit, changes)
 COPIES = {
     # Survivor 28 with the cell's reset dropped, as sign-off builds it.
@@ -74,6 +92,10 @@ COPIES = {
     "stage1_no_reset": ("ec_table_read", stage1_victim1(None)),
     # Observable: the same word reset to 8.
     "stage1_reset_8": ("ec_table_read", stage1_victim1(8)),
+    # The memory test's start register without reset.
+    "start_no_reset": ("ec_table_test", start_process(None)),
+    # Observable: the start register reset to 1.
+    "start_reset_1": ("ec_table_test", start_process(1)),
 }
 
 
