@@ -6,7 +6,6 @@ import sys
 PORT_B_READ = "  assign port_b_read = !march || test_read;\n"
 PORT_B_ADDR = "  assign port_b_addr = march ? test_addr : read_addr;\n"
 RECORD_RESET = """    if (!reset_n) begin
-      fail <= '0;
       record_valid_q <= 1'b0;
 """
 
