@@ -584,6 +584,7 @@ the top's register of the partition's done, MEMSTATUS shows done    1      T0 + 
 A test therefore takes 6,719 + L edges from the partition's start edge, and MEMSTATUS shows done 6,722 + L edges after T0.
 At the largest loop delay (L = 31) that is 6,753 edges, 54.0 us at 125 MHz.
 The testbench reports the time from the MEMTEST write's start edge to the last started partition's done as FIGURE memtest_cycles, and the top's locked limits bound it at 8,000 edges.
+The ``memtest_inject`` run, at the largest loop delay (L = 31), reads 6,752 edges (sign-off's bench check of commit 25f8bfe).
 
 Top units
 ---------
@@ -860,6 +861,7 @@ Setup is checked at slow (1.08 V, 125 C) with 5% OCV and 0.24 ns uncertainty, ho
   That time pays for the bank select in front of the capture register and for the outer banks' nets through their channels and corridors.
 * Macro inputs. The macro clock's lead is paid by the paths into the macros: the addresses, the data and the driven enables ``A_WEN`` and ``B_REN``.
   Since release 4.0 the memory test's select stands on each of these paths, so the lead is timed again with it.
+  With the select, the read addresses keep 1.14 ns at slow and the driven read enables 1.05 ns, so the lead of 0.24 to 0.26 ns is kept (run record "Layout of the memory test").
   ``B_REN`` needs 0.24 ns of setup at slow, so the lead is reduced only once the enable and address paths are timed.
 * Tap-0 and cancel. S4 to S5 crosses the partition boundary into a five-operand add, subtract and saturate at the centre.
   Estimate pins sit at the partition's inner corner, and the sample arrives across the strip from the west register.
