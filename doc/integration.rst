@@ -207,9 +207,25 @@ Configuration requests arrive as bytes on ``cfg_in_data`` and responses leave on
 The interface description gives the packets, their outcomes and the register map (sections Configuration packets and Registers).
 One transfer is in flight at a time, and a coefficient access takes three clk_sym cycles once the request has crossed.
 
-A memory test, started by a MEMTEST write, takes 6,722 + L clk_sym edges from the write to done, at most 6,753 edges or 54.0 us (specification, section Memory test).
-In that time the tested partition's NEXT estimates are 0 and its echo estimate carries the tail term alone, so the cancelled samples of all four pairs lose its table terms, and the LMS of all four partitions is held.
-The chip should therefore run the test while the link does not rely on the cancelled samples.
+Memory test
+-----------
+
+Each partition tests its own three tables, 2 x 320 words of 32 bits (echo) and 4 x 320 words of 30 bits (NEXT), with March C- over a solid and a checkerboard background (specification, section Memory test; interface description, section Memory test registers).
+A chip's memory test runs it through the configuration port:
+
+1. Hold the link out of use: the LPI controller must be in RUN (STATUS[13:12] = 0), and the partitions to be tested out of reset (STATUS[11:8]).
+2. Write MEMTEST with the start bits of the partitions to test, bit 4 (injection) 0. The answer is OK, or REFUSED with STATUS[14] set and nothing started, if a named partition is in reset or already busy, or the block is not in RUN.
+3. Poll MEMSTATUS until the started partitions' busy bits [3:0] are 0 and their done bits [7:4] are 1. A test takes 6,722 + L clk_sym edges from the write's edge, L being DELAY[12:8]: 6,753 edges or 54.0 us at L = 31 and 125 MHz. The testbench reads 6,752 edges at L = 31 from the write's edge to the partition's own done (FIGURE memtest_cycles), which MEMSTATUS shows one edge later.
+4. Read MEMFAIL. Bit 6p + 2t + b set means that bank b (0 the 256-word bank, 1 the 64-word bank) of table t (0 echo, 1 NEXT low, 2 NEXT high) in partition p (pair A to D as 0 to 3) failed at least one compare. All 0 means that every tested bit of the 24 banks passed.
+5. For a failed partition, read its coefficients 120 and 121 (0x1000 + 0x100 p + 120 and + 121): the code (address 0 to 319 over both banks), bank 2t + b and lowest failing bit of the first mismatch, and the March element (1 to 5) and background (0 solid, 1 checkerboard) that found it, with bit 4 of index 121 as the record's valid bit.
+
+The injection fields exist to test the test: with bit 4 set, every read of the named code in the named bank expects the named bit inverted, so that bank's fail bit and the record must show it.
+Bits 31:30 of the 16 NEXT banks are written 0 and never read, by the test or the function, and are not tested.
+
+While a partition is under test and until the refill that ends its test, its table terms are 0 in every estimate, so the cancelled samples of all four pairs lose its echo and NEXT table terms, and the LMS of all four partitions is held from the write to one edge after the last busy bit falls.
+Coefficient accesses stay allowed, and the coefficients are kept.
+The chip should therefore run the test while the link does not rely on the cancelled samples, for example before training.
+LPI quiet during a test stops it with the partition's clock and it resumes at wake with the same result; a partition reset abandons it and clears its results, and so does ``rst_sym_n``; ``rst_mgmt_n`` alone leaves it running.
 
 Scan
 ----
