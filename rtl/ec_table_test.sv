@@ -33,11 +33,13 @@ module ec_table_test
 
   // START
   // The start pin's register runs on the partition clock, the rest of the
-  // controller on clock gates that are open from the start to done. The
-  // March and compare registers stand by the tables' logic, the status
-  // registers by the output pins and the injection registers between the
-  // input pins and the compare, so each group has a gate of its own to keep
-  // every gated branch of the tree short.
+  // controller on clock gates that are open from the start to done, and in
+  // reset, so that a simulation that starts in reset with no falling edge of
+  // reset_n still clears these registers at a clock edge. The March and
+  // compare registers stand by the tables' logic, the status registers by the
+  // output pins and the injection registers between the input pins and the
+  // compare, so each group has a gate of its own to keep every gated branch
+  // of the tree short.
   logic start_q;
   logic clk_test;
   logic clk_status;
@@ -55,21 +57,21 @@ module ec_table_test
 
   ec_clock_gate u_gate (
     .clk       (clk),
-    .enable    (start_q || busy),
+    .enable    (start_q || busy || !reset_n),
     .scan_en   (scan_en),
     .clk_gated (clk_test)
   );
 
   ec_clock_gate u_gate_status (
     .clk       (clk),
-    .enable    (start_q || busy),
+    .enable    (start_q || busy || !reset_n),
     .scan_en   (scan_en),
     .clk_gated (clk_status)
   );
 
   ec_clock_gate u_gate_inputs (
     .clk       (clk),
-    .enable    (start_q || busy),
+    .enable    (start_q || busy || !reset_n),
     .scan_en   (scan_en),
     .clk_gated (clk_inputs)
   );
