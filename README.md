@@ -77,7 +77,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 The RTL freeze of release 1.0 was lifted at commit ba94689 for release 2.0 (release 1.2's change in the sources, then the power recovery) and set again at commit 3c331d0.
 It was lifted again at commit 66eb9fc for release 3.0's banked tables, with release 2.0's missed power goals and their breakdown as the reason, and set again at commit 3ff709e, the last change to the RTL.
-It was lifted again at commit 1933c02 for release 4.0's memory test, with the open item of release 3.0's integration notes (the tables could not be reached by a memory test) as the reason, and set again at commit 6d2e491, the last change to the RTL.
+It was lifted again at commit 1933c02 for release 4.0's memory test, with the open item of release 3.0's integration notes (the tables could not be reached by a memory test) as the reason, and set again at commit 64b4790, the last change to the RTL.
 
 ## Releases
 
