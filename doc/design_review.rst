@@ -383,3 +383,34 @@ Two checks follow release 4.0's registers: the ID reads 0xEC1027, and ``hazards`
    * - ``bypass_illegal``
      - ``bypass``, ``illegal``
      - none
+
+Mutant survivors of release 4.0
+-------------------------------
+
+Release 4.0's RTL adds the memory test, so sign-off drew its mutants again (review case M7).
+The scores come from the recorded run of commit 05cf0f2: ``ec_pair`` 29 of 30 (two more proved equivalent by sign-off, one set aside) and 20 of 20 in control logic; ``greengage_ec`` 27 of 30 (one set aside) and 19 of 20 (one proved equivalent, one set aside).
+A draw of commit 6d2e491 left one more survivor at the top, the fail bits' clear at the test's start stuck off in partition B; ``memtest_modes`` now starts B again after a failing test and reads MEMFAIL during the new test, and that change fails both memory test runs.
+Every survivor below has a test or proof of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - draw
+     - mutant
+     - caught by, or proved by
+   * - ``ec_pair`` all 28
+     - word 0 of stage 1 of ``u_table_read.next_chain_q`` without reset
+     - ``make prove-reset-survivors``, case ``stage1_no_reset``, as in release 2.1
+   * - ``greengage_ec`` all 0
+     - the memory test's start register ``u_table_test.start_q`` without reset, in partition D
+     - ``make prove-reset-survivors``, case ``start_no_reset``: no output of the controller changes, ``restart`` in reset aside, behind the partition's synchronizer with resets of 40 ns and the top's rules on its start register; with the start pin free the bad case is refuted
+   * - ``greengage_ec`` all 5
+     - a refresh digit constant bit inverted
+     - ``make prove-refresh-digit``, which now takes the refresh's hold as a free input, as release 2.1's survivor 4
+   * - ``greengage_ec`` all 26
+     - a history bit stuck at 1 in a tail word's ``moving`` term
+     - ``make coef-survivors``, as release 2.1's survivor 22
+   * - ``greengage_ec`` control 103
+     - the write skip stuck at 0 inside ``ec_table_ram``
+     - ``make prove-write-skip``, run with the test's start free, and ``make unit-table-banks-survivors``, as release 2.1's survivor 98
