@@ -359,7 +359,7 @@ Run names are the testbench's ``+test=`` names.
      - Controller mutants could pass the port-only bench. On sound tables a controller that skips a compare, a fail bit or an element still ends with done set and MEMFAIL at 0, which is all that the block's ports show of a passing test.
      - serious
      - Injection by bank, code and bit inverts one expected bit at every read of its code, so the bench can make each fail bit and field of the first-fail record take a value that it checks at the ports. The record names the code, bank, bit, element and background of the first mismatch.
-     - sign-off's mutant draws at both levels (bars 26 of 30, and 14 of 20 in control logic), with a test or proof of its own for each survivor
+     - sign-off's mutant draws at both levels (bars 26 of 30, and 14 of 20 in control logic): 29 and 20 at ``ec_pair``, 27 and 19 at ``greengage_ec`` in the recorded run of commit 05cf0f2, with a test or proof of its own for each survivor (section Mutant survivors of release 4.0)
 
 Testbench runs of release 4.0
 -----------------------------
