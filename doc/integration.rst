@@ -6,7 +6,7 @@ Inside it, four copies of the partition ``ec_pair`` stand in the corners, the to
 These notes give what chip integration needs to place, clock, reset and connect the block, and what lies inside it for reference.
 The signals themselves are described in the interface description, and the behaviour behind them in the specification.
 
-Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock, scan and power figures are release 3.0's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit ed7f039 in a clean checkout.
+Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock, scan and power figures are release 4.0's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit 05cf0f2 in a clean checkout.
 Rules and cycle counts come from the specification.
 
 Outline
@@ -93,30 +93,30 @@ The flat clock report times every clk_sym register of the block, the partitions'
 ======  =========  =========  =============  =========  ===========  ===========
 corner  group      registers  earliest (ns)  mean (ns)  latest (ns)  spread (ns)
 ======  =========  =========  =============  =========  ===========  ===========
-slow    top        402        2.198          2.289      2.339        0.141
-slow    each pair  2409       1.898          2.302      2.449        0.551
-fast    top        402        0.909          0.944      0.967        0.057
-fast    each pair  2409       0.810          0.996      1.067        0.257
+slow    top        465        2.196          2.287      2.407        0.211
+slow    each pair  2511       2.134          2.622      2.699        0.561
+fast    top        465        0.938          0.963      0.992        0.054
+fast    each pair  2511       0.868          1.100      1.132        0.262
 ======  =========  =========  =============  =========  ===========  ===========
 
 The four partitions agree to within 0.005 ns.
-The table comes from ``make clock-report-top`` in the recorded run of commit ed7f039 (release 3.0), whose log closes with these lines.
+The table comes from ``make clock-report-top`` in the recorded run of commit 05cf0f2 (release 4.0), whose log closes with these lines.
 
 ::
 
-   slow   insertion 2.449 ns, skew 0.553 ns over 10038 registers
-   fast   insertion 1.067 ns, skew 0.260 ns over 10038 registers
+   slow   insertion 2.699 ns, skew 0.566 ns over 10509 registers
+   fast   insertion 1.132 ns, skew 0.264 ns over 10509 registers
 
 The integration figures of release 1.2 (commit 1cc4179's build) had the top's 401 registers at a mean of 2.321 ns at slow and 0.966 ns at fast, and each partition's 2,391 registers at 2.387 and 1.027 ns.
-Release 3.0 keeps the top's mean within 0.04 ns of those figures (``make clock-arrival``: 2.289 and 0.944 ns), so a chip balanced to release 1.2 needs no change.
-The partitions' own tree passes the 71 coefficient gates and, since release 3.0, twelve macro clock pins, and their registers spread further (0.551 ns at slow, against 0.339 in release 1.2 and 0.414 in release 2.0), inside the block's 0.8 ns.
+Release 4.0 keeps the top's mean within 0.04 ns of those figures (``make clock-arrival``: 2.287 and 0.963 ns), so a chip balanced to release 1.2 needs no change.
+The partitions' own tree passes the 71 coefficient gates, since release 3.0 twelve macro clock pins and since release 4.0 the memory test's three gates, and their registers spread further (0.561 ns at slow, against 0.339 in release 1.2 and 0.414 in release 2.0), inside the block's 0.8 ns. They arrive 0.34 ns after the top's registers at slow and 0.14 ns after at fast, which the boundary paths absorb (sign-off's timing of the top, and ``make flat-timing``).
 
 The specification allows 5.1 ns of insertion from the pin and 0.8 ns of skew over the block (section Clocks).
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 Each input and output delay is set against a reference register whose clock arrival is nearest the mean of the clock's registers at every corner.
 At the top the partitions are macros and clock gates are not counted, so the mean is taken over the top's own registers, which are also the registers behind the data ports.
-In the clock report the top's 402 clk_sym registers average 2.289 ns at slow and 0.944 ns at fast (release 1.2: 2.321 and 0.966 ns).
+In the clock report the top's 465 clk_sym registers average 2.287 ns at slow and 0.963 ns at fast (release 1.2: 2.321 and 0.966 ns).
 Before the tree is built the same delays count from the ideal clock.
 
 The chip should therefore balance its own tree so that the registers on the other side of each port see the clock edge when the block's registers do.
@@ -225,6 +225,7 @@ Bits 31:30 of the 16 NEXT banks are written 0 and never read, by the test or the
 While a partition is under test and until the refill that ends its test, its table terms are 0 in every estimate, so the cancelled samples of all four pairs lose its echo and NEXT table terms, and the LMS of all four partitions is held from the write to one edge after the last busy bit falls.
 Coefficient accesses stay allowed, and the coefficients are kept.
 The chip should therefore run the test while the link does not rely on the cancelled samples, for example before training.
+A partition under test draws 29.10 mW at typical, against 51.44 mW under the workload, and its static IR drop stays at 0.083% (``make power-memtest`` in the recorded run of commit 05cf0f2).
 LPI quiet during a test stops it with the partition's clock and it resumes at wake with the same result; a partition reset abandons it and clears its results, and so does ``rst_sym_n``; ``rst_mgmt_n`` alone leaves it running.
 
 Scan
@@ -301,7 +302,7 @@ TopMetal1   pairs of 4.0 um straps, 2.0 um apart, every 25.2 um    16 pin straps
 TopMetal2   the supply pins above, over the whole die
 ==========  =====================================================  =====================================================
 
-The recorded run of commit ed7f039 (release 3.0) gives 208.67 mW for the block, in the functional mode at the typical corner under the testbench's workload: 50.54 mW in each partition and 6.52 mW in the top's own cells. Release 2.1 gave 232.97 mW (56.58 mW a partition) and release 1.2 239.85 mW (58.31 mW). The partition's six table banks take 21.83 mW of it, by the kit's SRAM Liberty, which has typical tables only, so the figure is an estimate at that corner.
+The recorded run of commit 05cf0f2 (release 4.0) gives 212.83 mW for the block, in the functional mode at the typical corner under the testbench's workload: 51.44 mW in each partition and 7.07 mW in the top's own cells. Release 3.0 gave 208.67 mW (50.54 mW a partition), release 2.1 232.97 mW (56.58 mW) and release 1.2 239.85 mW (58.31 mW). Under the memory test's run (``make power-memtest``, the same run's layouts) a partition draws 29.10 mW and the top's own cells 6.47 mW, so the block draws about 122.9 mW while every partition is tested, since each table makes at most one access an edge and the LMS is held. The partition's six table banks take 21.83 mW of it, by the kit's SRAM Liberty, which has typical tables only, so the figure is an estimate at that corner.
 The sign-off's IR check feeds every supply pin as an ideal source.
 The specification holds it to 1.5% a rail at each level and 3% for the block (section Power), and the chip's own drop comes on top of that.
 

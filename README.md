@@ -2,17 +2,17 @@
 
 greengage-ec is the echo and near-end crosstalk canceller of a 1000BASE-T PHY, in IHP SG13G2 at 125 MHz.
 It subtracts echo and NEXT estimates from the four receive pairs' ADC samples, one cancelled sample per pair per cycle, and adapts its coefficients by sign-error LMS on the decoder's errors.
-One transmit-pair partition, `ec_pair` (three tables, each a 256-word and a 64-word two-port SRAM bank, about 31,000 placed cells), is hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
+One transmit-pair partition, `ec_pair` (three tables, each a 256-word and a 64-word two-port SRAM bank, a memory test of its tables, about 33,000 placed cells), is hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
 
-![greengage_ec release 3.0, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
+![greengage_ec release 4.0, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
 
-Release 3.0 is release 2.1 with banked tables: each access enables only the bank that it addresses, which meets release 2.0's power goals at release 2.1's function, outline and pins.
-**Release 3.0 (commit ed7f039) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`.**
+Release 4.0 is release 3.0 with a memory test of the 24 table banks: each partition runs March C- over a solid and a checkerboard background on its three tables, started and read through the configuration registers (MEMTEST, MEMSTATUS, MEMFAIL and a first-fail record), at release 1.2's pins and outline and release 3.0's function when no test runs.
+**Release 4.0 (commit 05cf0f2) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`.**
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
 
-Figures are release 3.0's, from the recorded run of commit ed7f039 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder), unless the last column names another.
+Figures are release 4.0's, from the recorded run of commit 05cf0f2 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder), unless the last column names another.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -20,44 +20,53 @@ Figures are release 3.0's, from the recorded run of commit ed7f039 (`make signof
 | tap-0 latency, symbol port to subtractor (d = 3) | at most 8 cycles | 8 | testbench `latency` |
 | sample latency, port to port (s = 1) | at most 4 cycles | 4 | testbench `latency` |
 | first valid sample after wake | at most 16 cycles | 4 | testbench `lpi` |
-| partition setup at slow, hold at fast | no negative slack | +0.301 ns, +0.114 ns | sign-off, `ec_pair` |
-| top setup at slow, hold at fast | no negative slack | +0.532 ns, +0.104 ns | sign-off, `greengage_ec` |
-| flat block, every mode, slow to fast | no negative slack | setup +0.363 ns, hold +0.114 ns | `make flat-timing` |
-| clk_sym over the block, 10,038 registers | skew at most 0.8 ns, insertion at most 5.1 ns | 0.553 ns and 2.449 ns at slow, 0.260 ns and 1.067 ns at fast | `make clock-report-top` |
-| clock arrival at the block's port registers | release 1.2's 2.321 ns (slow) and 0.966 ns (fast), within 0.1 ns | 2.289 ns and 0.944 ns | `make clock-arrival` |
-| partition clock-pin slew at typical | at most 150 ps | 110.3 ps | sign-off, `ec_pair` |
-| pins and outline | release 1.2's | equal (the macro places are new) | `make lef-compare` |
+| memory test, MEMTEST write to done at L = 31 | at most 8,000 cycles | 6,752 | testbench `memtest_inject` |
+| partition setup at slow, hold at fast | no negative slack | +0.247 ns, +0.138 ns | sign-off, `ec_pair` |
+| top setup at slow, hold at fast | no negative slack | +0.629 ns, +0.110 ns | sign-off, `greengage_ec` |
+| flat block, every mode, slow to fast | no negative slack | setup +0.363 ns, hold +0.011 ns | `make flat-timing` |
+| partition clock, port registers at slow | skew at most 0.5 ns | skew 0.122 ns, mean insertion 1.319 ns | sign-off, `ec_pair` |
+| partition clock-pin slew at typical | at most 150 ps | 124.0 ps | sign-off, `ec_pair` |
+| clk_sym over the block, 10,509 registers | skew at most 0.8 ns, insertion at most 5.1 ns | 0.566 ns and 2.699 ns at slow, 0.264 ns and 1.132 ns at fast | `make clock-report-top` |
+| clock arrival at the block's port registers | release 1.2's 2.321 ns (slow) and 0.966 ns (fast), within 0.1 ns | 2.287 ns and 0.963 ns | `make clock-arrival` |
+| pins and outline | release 1.2's | block equal; partition equal with 27 memory test pins added | `make lef-compare` |
 | partition and block die | at most 1,363,100 and 6,018,000 um2 | 1,358,089 and 5,996,940 um2 | sign-off goals |
-| partition utilization | 60% to 75% | 66.0% | `make utilization` |
-| static IR drop per rail | 1.5% per level | at most 0.103% | sign-off ir |
-| power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 50.54 mW and 208.67 mW | sign-off power and goals |
-| mutants caught by the testbench | 26 of 30 (control 14 of 20) | partition 28 (19), top 27 (18); each survivor proved equivalent or tested | sign-off mutants, `doc/design_review.rst` |
+| partition utilization | 60% to 75% | 67.6% (release 3.0: 66.0%) | `make utilization` |
+| static IR drop per rail | 1.5% per level | at most 0.106% | sign-off ir |
+| power at 125 MHz, typical, whole workload | goals 52.3 mW a partition, 215.8 mW the block | 51.44 mW and 212.83 mW | sign-off power and goals |
+| power under the memory test run | reported | partition 29.10 mW, the top's own cells 6.47 mW, so about 122.9 mW for the block; IR drop at most 0.083% | `make power-memtest` |
+| mutants caught by the testbench | 26 of 30 (control 14 of 20) | partition 29 (20), top 27 (19); each survivor proved equivalent or tested | sign-off mutants, `doc/design_review.rst` |
 | coverage of the RTL's lines and branches | 90% | 100% and 100% at both levels | sign-off coverage |
-| banked wrapper reads as release 2.1's | proved | proved by k-induction, and by the equivalence checker from reset | `make prove-table-banks`, `prove-table-banks-checker` |
-| every access enables exactly the right bank | tested | passes, 7 bad cases fail | `make unit-table-banks` |
-| refresh write skip leaves every table word as the refresh writes it | proved | proved by k-induction on the banked wrapper | `make prove-write-skip` |
-| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 163 of 168 within; **cfg_in_valid's hold up to 0.040 ns pessimistic** | `make view-check-top` |
+| memory test finds each fault in its bank, with the right record | tested | 37 cases pass, 5 bad cases fail | `make unit-table-test` |
+| partition with the test idle equals release 3.0's | proved | equivalent from reset | `make prove-memtest-idle` |
+| refresh write skip and refresh digits, with the test's start free | proved | proved | `make prove-write-skip`, `prove-refresh-digit` |
+| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 168 of 168 within | `make view-check-top` |
 | router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
+
+The memory test covers all 320 words of each table, all 32 bits of the echo banks and bits 29:0 of the NEXT banks; bits 31:30 of the 16 NEXT banks are written 0 and not tested.
+Its unit test finds stuck-at, transition, address decoder, inter-word coupling (aggressor below and above) and bridge faults, at the first and last word of each bank, each with exactly its bank's fail bit and record.
+The integration notes give the test's procedure (section Memory test).
 
 ## Power by release
 
-| | release 1.2 | release 2.1 | release 3.0 |
-|---|---|---|---|
-| `ec_pair` | 58.31 mW | 56.58 mW | 50.54 mW |
-| of which the table macros | 29.70 mW | 28.80 mW | 21.83 mW |
-| top's own cells | 6.60 mW | 6.67 mW | 6.52 mW |
-| `greengage_ec` | 239.85 mW | 232.97 mW | 208.67 mW |
+| | release 1.2 | release 2.1 | release 3.0 | release 4.0 |
+|---|---|---|---|---|
+| `ec_pair` | 58.31 mW | 56.58 mW | 50.54 mW | 51.44 mW |
+| of which the table macros | 29.70 mW | 28.80 mW | 21.83 mW | 21.83 mW |
+| of which the memory test's controller | - | - | - | 0.03 mW |
+| top's own cells | 6.60 mW | 6.67 mW | 6.52 mW | 7.07 mW |
+| `greengage_ec` | 239.85 mW | 232.97 mW | 208.67 mW | 212.83 mW |
 
 Release 2.1's figures equal release 2.0's, as its layouts do.
-A 256-word bank reads about 6.0 mW and a 64-word bank 1.3 mW, against 5.84 and 1.15 mW from the load rates and the kit's SRAM Liberty; the run record "Power of the banked tables" (under `runs/`) gives the budget, the breakdown by class and the margin, and "Layout of the banked partition" the floorplan, paths and clocks.
+In release 4.0 the idle memory test draws about 0.03 mW in the controller and about 0.25 mW in the tables' selects, against a budget of 0.5 mW a partition; the top's registers of the test add 0.36 mW and its clock buffers 0.19 mW, and the rest of the partition's 0.9 mW rise follows its denser placement (run record "Layout of the memory test").
 
 ## Open
 
-- The block's Liberty views ask `cfg_in_valid` for up to 0.040 ns more hold than the routed top gives (func, shift and capture at slow, shift and capture at typical), beyond the view check's 0.025 ns. The router's timer, which writes the views, takes a smaller delay through a state-dependent arc of one sg13g2_a22oi_1 on that port's path than the sign-off timer does. The error is on the safe side for the chip; `make check` runs the view check as a listed miss (run record "Layout of the banked partition", section Block views against the routed top).
-- Sign-off's draws leave eight survivors within its bars, each one of release 2.1's and each proved equivalent or caught by an own unit test (`doc/design_review.rst`, section Mutant survivors of release 3.0). Survivor 23 is proved for the functional modes only.
-- The proofs of the table banks and the write skip model the macros by the kit's behavioural models and datasheets, and leave scan mode out.
+- The flat block's hold at fast is +0.011 ns on the `dec_sample3` output ports (release 3.0: +0.114 ns), since the partitions' registers now arrive 0.14 ns after the top's at fast and the flat check counts the port budget from the mean over all registers; sign-off's hold at the top, which counts from the top's registers, is +0.110 ns.
+- The partition's clock tree is 0.34 ns longer than release 3.0's (mean 1.255 ns at slow by the flow's report), and the tree builder's insertion moves by up to 0.15 ns with small changes of the netlist at a given root (run record "Layout of the memory test").
+- The final placement's trial global route overflows by up to four tracks in 46 gcell edges at the south-west stack's east end, which the route stage routes clean.
+- Sign-off's draws leave five survivors within its bars, each proved equivalent or caught by an own test or proof (`doc/design_review.rst`, section Mutant survivors of release 4.0). Survivor 28 of the partition is proved for the functional modes only.
+- The proofs of the table banks, the write skip and the idle memory test model the macros by the kit's behavioural models and datasheets and leave scan mode out; the idle equivalence resets through the synchronizer's scan bypass and does not pair the registers one to one.
 - The block's views carry the derates in their clock-to-output arcs, so chip integration must set the block instance's cell derates to 1.0; the partition's views are not derated, and the views' clock tree paths are nominal (integration notes, section Block views).
-- The banks' BIST ports are not connected, so the chip's memory test cannot reach the tables (integration notes, section Table macros).
 - The SRAM Liberty is typical-only, so the macros' power is an estimate at that corner, and the activity comes from a run without cell delays.
 - The SPEF corners are scaled from one nominal extraction, since the kit's extraction rules are nominal only.
 - The partition reset's crossing at the top and the scan-mode reset entries are listed as scheme other and not verified by the crossing check.
@@ -81,8 +90,9 @@ It was lifted again at commit 1933c02 for release 4.0's memory test, with the op
 
 ## Releases
 
-Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, in a clean checkout with an empty build folder, for release 1.2 at 7b02b0a, release 2.1 at 7d79984 and release 3.0 at ed7f039.
+Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, in a clean checkout with an empty build folder, for release 1.2 at 7b02b0a, release 2.1 at 7d79984, release 3.0 at ed7f039 and release 4.0 at 05cf0f2.
 Release 3.0's landing checks (`make check`) run from commit 63a6020, which lists the block view check as a miss.
+Sign-off compares every checkout with today's locked limits, so an older release's own run now fails the lock item, and its record item compares with the figures recorded at that commit: release 3.0's whole build at ed7f039 in a clean checkout on the build machine (5216 s, four jobs) gave 30 passed checks at `ec_pair` with lock and record failed, and the same at the top with its levels item following the partition's verdict; every other check and own check passed but the block view check, release 3.0's listed miss.
 Release 1.2 was built as an ECO on release 1.1's routed top, and its commit still has that stage; commits after 7b02b0a up to c36f975 add run records and notes only.
 
 | release | commit | signed off |
@@ -93,3 +103,4 @@ Release 1.2 was built as an ECO on release 1.1's routed top, and its commit stil
 | 2.0 | a420f5b (records and documents after it) | no: power goals and mutant scores open |
 | 2.1 | 7d79984 (records and documents after it) | no: release 2.0's power goals |
 | 3.0 | ed7f039 (records, documents and the landing checks' listed miss after it) | yes: SIGNOFF PASS at both levels |
+| 4.0 | 05cf0f2 (records and documents after it) | yes: SIGNOFF PASS at both levels, recorded and with `--release` |
