@@ -405,3 +405,63 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 24
      - as row 24
      - release_notes.rst
+   * - 26
+     - 05b684f
+     - ec_pair, greengage_ec
+     - release 4.0, first layouts with the memory test and its 27 partition pins; sign-off's layout checks (--only) at the partition passed; the partition's tree took an inv_2 root, 1.37 ns of mean insertion at slow (run record "Layout of the memory test")
+     - +0.085, +0.560
+     - 0
+     - +0.127, +0.130
+     - 0
+     - 0
+     - 33,256 and \-
+     - \-
+     - memtest_layout.rst
+   * - 27
+     - 9a229e0
+     - ec_pair, greengage_ec
+     - release 4.0, the injection registers on a gate of their own and the top's leaf roots given; sign-off's layout checks (--only) passed at the partition, power 51.70 mW, the idle compares 0.27 mW of it; the block's clock arrival 2.324 and 0.981 ns
+     - +0.312, +0.630
+     - 0
+     - +0.129, +0.130
+     - \-
+     - 0
+     - \-
+     - \-
+     - memtest_layout.rst
+   * - 28
+     - aea2d1a
+     - ec_pair, greengage_ec
+     - release 4.0, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record, stopped in the own checks): SIGNOFF PASS at the partition; the top failed its gate-level runs from one random start (a March left running in a partition whose gated registers saw no edge in reset) and its planted W1C fault, whose patch no longer applied
+     - +0.275, +0.564
+     - 0
+     - +0.133, +0.114
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_notes.rst
+   * - 29
+     - 05cf0f2
+     - ec_pair, greengage_ec
+     - release 4.0, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record): SIGNOFF PASS at both, power 51.44 and 212.83 mW, memory test 6,752 cycles, mutants 29 and 27 of 30 (control 20 and 19 of 20), coverage 100%
+     - +0.247, +0.629
+     - 0
+     - +0.138, +0.110
+     - 72 (trial route)
+     - 0
+     - 33,415 and 4,838
+     - 463,556 and 74,641
+     - release_notes.rst, memtest_layout.rst
+   * - 30
+     - 05cf0f2
+     - ec_pair, greengage_ec
+     - release 4.0, signoff run --release at each level in the recorded run's checkout: SIGNOFF PASS at both (32 and 33 checks passed), record 20 of 20, DRC and LVS passed
+     - +0.247, +0.629
+     - 0
+     - +0.138, +0.110
+     - \-
+     - 0
+     - as row 29
+     - as row 29
+     - release_notes.rst
