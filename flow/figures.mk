@@ -84,8 +84,8 @@ $(foreach level,$(FIG_LEVELS),$(foreach mode,$(FIG_MODES),$(foreach corner,$(FIG
 # Generated pages name the build, the command and the commit they came from.
 # Status runs without optional locks, so that it never rewrites the index.
 FIG_TABLES = python3 scripts/timing_tables.py
-fig_commit = $$(git rev-parse --short HEAD)$$(test -z "$$(git --no-optional-locks status --porcelain \
-  --untracked-files=no)" || echo ' with uncommitted changes')
+fig_commit = $$(git rev-parse --short HEAD)$$(changed=$$(git --no-optional-locks status --porcelain \
+  --untracked-files=no | cut -c4- | paste -sd ' ' -); test -z "$$changed" || echo " with changes to $$changed")
 fig_origin = from the sessions on $(FIG_BUILD) by make BUILD=$(FIG_BUILD) timing-figures, commit $(fig_commit)
 
 .PHONY: timing-figures timing-figures-bad

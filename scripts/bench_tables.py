@@ -302,7 +302,8 @@ def origin(command):
                               check=True).stdout.strip()
     commit = git("rev-parse", "--short", "HEAD")
     changed = git("status", "--porcelain", "--", "tb", "model", "rtl", "designs")
-    return f"made by {command} on commit {commit}" + (" with uncommitted bench changes" if changed else "")
+    files = ", ".join(line.split(maxsplit=1)[1] for line in changed.splitlines())
+    return f"made by {command} on commit {commit}" + (f" with changes to {files}" if files else "")
 
 
 def main():

@@ -24,7 +24,8 @@ def commit():
                                  capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "commit unknown"
-    return f"commit {head}" + (", with uncommitted changes" if changes else "")
+    changed = ", ".join(line.split(maxsplit=1)[1] for line in changes.splitlines())
+    return f"commit {head}" + (f", with changes to {changed}" if changed else "")
 
 
 def listed(folder):

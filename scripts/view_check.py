@@ -134,7 +134,8 @@ def provenance(command):
                                  text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return f"made by {command}, commit unknown"
-    return f"made by {command} on commit {head}" + (" with uncommitted changes" if changes else "")
+    changed = ", ".join(line.split(maxsplit=1)[1] for line in changes.splitlines())
+    return f"made by {command} on commit {head}" + (f" with changes to {changed}" if changed else "")
 
 
 def simple_table(header, rows):
