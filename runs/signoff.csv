@@ -1,38 +1,40 @@
 name,figure,value
+ec_pair,bench_memtest_cycles,6752
 ec_pair,bench_sample_latency_cycles,4
 ec_pair,bench_samples_per_cycle,1
 ec_pair,bench_tap0_latency_cycles,8
 ec_pair,bench_wake_to_valid_cycles,4
-ec_pair,cell_area_um2,441291
+ec_pair,cell_area_um2,463556
 ec_pair,core_area_um2,1.34599e+06
 ec_pair,die_area_um2,1.35809e+06
 ec_pair,excepted_endpoints,4
 ec_pair,exceptions,8
-ec_pair,hold_slack_ns,0.113654
+ec_pair,hold_slack_ns,0.137698
 ec_pair,max_delays_ns,8
 ec_pair,period_ns,8
-ec_pair,power_mw,50.5367
-ec_pair,setup_slack_ns,0.301118
-ec_pair,synth_cells,27081
-ec_pair,timed_endpoints,22806
-ec_pair,wire_length_um,1.59133e+06
+ec_pair,power_mw,51.4423
+ec_pair,setup_slack_ns,0.246522
+ec_pair,synth_cells,28684
+ec_pair,timed_endpoints,23760
+ec_pair,wire_length_um,1.78476e+06
+greengage_ec,bench_memtest_cycles,6752
 greengage_ec,bench_sample_latency_cycles,4
 greengage_ec,bench_samples_per_cycle,1
 greengage_ec,bench_tap0_latency_cycles,8
 greengage_ec,bench_wake_to_valid_cycles,4
-greengage_ec,cell_area_um2,67524.7
+greengage_ec,cell_area_um2,74640.8
 greengage_ec,core_area_um2,5.97427e+06
 greengage_ec,die_area_um2,5.99694e+06
-greengage_ec,excepted_endpoints,288
+greengage_ec,excepted_endpoints,328
 greengage_ec,exceptions,13
-greengage_ec,hold_slack_ns,0.103637
+greengage_ec,hold_slack_ns,0.10963
 greengage_ec,max_delays_ns,48
 greengage_ec,period_ns,8
-greengage_ec,power_mw,208.671
-greengage_ec,setup_slack_ns,0.532107
-greengage_ec,synth_cells,2264
-greengage_ec,timed_endpoints,5712
-greengage_ec,wire_length_um,601412
+greengage_ec,power_mw,212.834
+greengage_ec,setup_slack_ns,0.628806
+greengage_ec,synth_cells,2517
+greengage_ec,timed_endpoints,6531
+greengage_ec,wire_length_um,659517
 greengage_ec_eco,bench_sample_latency_cycles,4
 greengage_ec_eco,bench_samples_per_cycle,1
 greengage_ec_eco,bench_tap0_latency_cycles,8
