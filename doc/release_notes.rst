@@ -1,6 +1,47 @@
 greengage-ec release notes
 ==========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds a memory test of the 24 table banks to release 3.0: one controller in each partition runs March C- over a solid and a checkerboard background on its three tables through the wrappers' functional ports, and the configuration registers start it and read its results.
+The block's ports, pins, pin order and outline stay release 1.2's, every locked limit, target and power goal stays, and with no test started the function at every block port and register is release 3.0's, but for the ID and the new registers.
+The partition gains 27 pins on its south edge.
+The top's locked limits gain the goal ``bench_memtest_cycles``, at most 8,000 edges, which the testbench meets at 6,752 at the largest loop delay.
+It draws 51.44 mW a partition (goal 52.3) and 212.83 mW for the block (goal 215.8), and sign-off ends in SIGNOFF PASS at ``ec_pair`` and ``greengage_ec``, in the recorded run and with ``--release``.
+
+What changed since release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL freeze was lifted for this release at commit 1933c02, with the integration notes' open item (the tables could not be reached by a memory test) as the reason, and set again at commit 64b4790, the last change to the RTL.
+- ``ec_table_test`` in each partition tests codes 0 to 319 of each table (the 64-word bank's words 57 to 63 included), all 32 bits of the echo banks and bits 29:0 of the NEXT banks, in 6,400 edges, and compares each read at the capture register ahead of the bypass. It keeps a sticky fail bit a bank and a first-fail record (code, bank, lowest failing bit, element, background) read at coefficient indices 120 and 121, and takes an injected error by bank, code and bit. At its start the partition's refresh restarts as after a partition reset and is held through the March, every read from the start edge on carries a clear ready bit, the refill pass writes every word again, and the top holds every partition's LMS until the loop delay and the drain after the refill (specification, section Memory test).
+- ``ec_table_ram`` takes the test's address, data and enables through a select ahead of its bank decode, so each port keeps one driven enable a bank. The macros' BIST inputs stay tied.
+- The top gains MEMTEST, MEMSTATUS, MEMFAIL, the start register a partition, the registers of the partitions' results, the LMS hold register beside CONTROL, and ID 0xEC10tt; the packet's write data carries bits 21:0 (interface description, sections Registers and Memory test registers). The configuration port's budgets are widened by the clk_mgmt reference register's 34 ps from the tree's means.
+- The block view check passes every comparison on release 4.0's layouts, so it is no longer a listed miss of the landing checks.
+- The controller's registers are behind three clock gates of their own, one over each group that placement keeps together, with the test enable, open from the start to done and in reset; the compares take the capture words only with a test read, so the idle test logic stays still in function: the controller draws 0.03 mW and the tables' selects about 0.25 mW of a partition under the workload, against a budget of 0.5 mW, and the top's test registers 0.36 mW. Under the memory test's run a partition draws 29.10 mW and the top's own cells 6.47 mW, with at most 0.083% of IR drop (``make power-memtest``).
+- The testbench's twelve runs are eleven: release 3.0's five reset and bypass runs are the parts of ``reset_sweep`` and ``bypass_illegal``, each sequence and check unchanged (design review, section Testbench runs of release 4.0), and ``memtest_inject`` and ``memtest_modes`` test the memory test at the block's ports against the model, cycle by cycle, during and after a test.
+- ``make unit-table-test`` runs the controller and the three wrappers on a faulty memory model of the project's own over 37 cases (stuck-at, transition, decoder, coupling from below and above, bridges, bank edges, NEXT bits 0, 29, 30 and 31, injection), each with exactly its bank's fail bit and record; its bad cases leave out an element, run every element up, test one background or drop a compare bit.
+- ``make prove-memtest-idle`` proves the partition with the start held low equivalent to release 3.0's from reset, with the equivalence checker, and finds its two bad cases different. The refresh digit, write skip and table bank proofs run again with the test's start free or its select tied off, with a new bound of the test codes at 319, and ``make prove-reset-survivors`` proves the start register's mutant without reset.
+- The partition's pins come from ``views/release_4.0/ec_pair.pins``, release 1.2's table with the 27 pins added, which ``make lef-compare`` writes again and holds the abstract to. The partition's clock tree root is an inv_8 and the top's leaf trees' roots are buf_16s (run record "Layout of the memory test").
+
+Runs
+~~~~
+
+- The recorded run of commit 05cf0f2: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 5549 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed, the block view check included (168 of 168 comparisons). Commit 361e521 holds the figures and the files that it regenerated, their headers written again in that checkout by the generators of commit 0bd24ce, which name the files that differed from 05cf0f2; later commits hold documents.
+- In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), the two side by side in 1249 s and 1207 s, DRC and LVS included.
+- A first whole run of commit aea2d1a passed at the partition and failed the top's gate-level runs from one random start: partition A's March registers, behind a closed clock gate, never saw a clock edge in reset, since the simulation's reset was low from time zero. The controller's gates are now open in reset too (commit 64b4790). The same run's planted fault of the W1C flag no longer applied to the configuration registers and was moved to their new line.
+- The landing checks (``.ci/run``) on a clean clone with an empty HOME: 00fec19 passed in 1364 s, 76 of 76 steps, with the mutants and coverage of both levels.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Bits 31:30 of the 16 NEXT banks are written 0 and not tested.
+- Five of sign-off's drawn mutants survive within its bars, each proved equivalent or caught by an own test or proof (design review, section Mutant survivors of release 4.0). The partition's survivor 28 and the top's survivor 0 are proved for the functional modes only.
+- The flat block's hold at fast is +0.011 ns at the ``dec_sample3`` outputs (release 3.0: +0.114 ns), since the partitions' registers arrive 0.14 ns after the top's at fast; sign-off's hold at the top is +0.110 ns.
+- The idle equivalence proof resets both partitions through the synchronizer's scan bypass and does not pair registers one to one, the write skip proof's deep searches hold the start low, and the proofs model the banks by the kit's behavioural models and leave scan mode out.
+- The partition's clock tree is 0.34 ns longer than release 3.0's, and the tree builder's result moves with small changes of the netlist (run record "Layout of the memory test"). The final placement's trial global route overflows in 46 gcell edges, which the route stage routes clean.
+- The SRAM Liberty is typical-only, so the banks' power is an estimate at that corner.
+
 Release 3.0
 -----------
 
