@@ -30,7 +30,7 @@ Runs
 - The recorded run of commit 05cf0f2: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 5549 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed, the block view check included (168 of 168 comparisons). Commit 361e521 holds the figures and the files that it regenerated, their headers written again in that checkout by the generators of commit 0bd24ce, which name the files that differed from 05cf0f2; later commits hold documents.
 - In the same checkout, ``signoff run ... --release``, which allows no open item, ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), the two side by side in 1249 s and 1207 s, DRC and LVS included.
 - A first whole run of commit aea2d1a passed at the partition and failed the top's gate-level runs from one random start: partition A's March registers, behind a closed clock gate, never saw a clock edge in reset, since the simulation's reset was low from time zero. The controller's gates are now open in reset too (commit 64b4790). The same run's planted fault of the W1C flag no longer applied to the configuration registers and was moved to their new line.
-- The landing checks (``.ci/run``) on a clean clone with an empty HOME: 00fec19 passed in 1364 s, 76 of 76 steps, with the mutants and coverage of both levels.
+- The landing checks (``.ci/run``) on clean clones with an empty HOME: 00fec19 passed in 1364 s and fee4e54 in 1657 s, 76 of 76 steps each, with the mutants and coverage of both levels.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -78,7 +78,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (76 steps; 1364 s on commit 00fec19) |
+| `make check` | the test command, as CI runs it (76 steps; 1657 s on commit fee4e54) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 4.0's routed top, with the partition |
 | `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
