@@ -69,7 +69,7 @@ def read_netlist(path):
 def cell_class(name, cell):
     if cell.startswith("RM_IHP"):
         return "macro"
-    if re.match(r"clkbuf|clkload|cts", name):
+    if re.match(r"clkbuf|clkload|cts|clock_plan_", name):
         return "clock buffer"
     if "lgcp" in cell:
         return "clock gate"

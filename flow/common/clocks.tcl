@@ -128,18 +128,22 @@ proc branch_cell {name master location input output pin} {
 }
 
 # The branch is a driver at the macro, fed from the tree net directly or,
-# with a feed size, through a buffer that stands beside that net's driver.
+# with a feed cell, through a buffer or a delay cell that stands beside that
+# net's driver. The delay cells serve a shorter tree, where no buffer puts
+# the macro far enough behind the tree net above it.
+set macro_branch_feeds {0 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc set_branch {stem net parity size feed location output} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set input $net
-  if {$feed} {
+  if {$feed ne "0"} {
     set input [$block findNet ${stem}_feed_net]
     if {$input eq "NULL"} {
       set input [odb::dbNet_create $block ${stem}_feed_net]
       $input setSigType CLOCK
     }
-    branch_cell ${stem}_feed [$db findMaster sg13g2_buf_$feed] [net_location $net] $net $input X
+    branch_cell ${stem}_feed [$db findMaster $feed] [net_location $net] $net $input X
   } elseif {[$block findInst ${stem}_feed] ne "NULL"} {
     odb::dbInst_destroy [$block findInst ${stem}_feed]
     odb::dbNet_destroy [$block findNet ${stem}_feed_net]
@@ -187,7 +191,7 @@ proc tune_macro_branch {macro scene low high} {
     if {$net eq "NULL" || [net_loads $net ${stem}] >= 8} {
       continue
     }
-    foreach feed {0 1 2 4 8 16} {
+    foreach feed $::macro_branch_feeds {
       foreach size {1 2 4 8 16} {
         set_branch $stem $net $parity $size $feed $location $output
         estimate_parasitics -placement
@@ -207,7 +211,7 @@ proc tune_macro_branch {macro scene low high} {
   estimate_parasitics -placement
   set lead [macro_lead $macro $scene]
   puts [format "clocks: %s on %s (%s%s) from %s, %.3f ns ahead of its capture registers at %s" \
-    $macro [$driver getName] [[$driver getMaster] getName] [expr {$feed ? ", fed by sg13g2_buf_$feed" : ""}] \
+    $macro [$driver getName] [[$driver getMaster] getName] [expr {$feed ne "0" ? ", fed by $feed" : ""}] \
     $name $lead $scene]
   if {$lead < $low || $lead > $high} {
     error "clocks: no branch puts $macro between $low and $high ns ahead at $scene"

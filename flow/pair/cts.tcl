@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. common timing.tcl]
 source [file join [file dirname [info script]] .. common clocks.tcl]
 source [file join [file dirname [info script]] .. common modes.tcl]
 source [file join [file dirname [info script]] .. common ports.tcl]
+source [file join [file dirname [info script]] .. common reset_tree.tcl]
+source [file join [file dirname [info script]] .. common clock_plan.tcl]
 
 set build $::env(PAIR_DIR)
 file mkdir $build/reports
@@ -15,7 +17,9 @@ read_db $build/2_place.odb
 read_block_sdc $::env(PAIR_SDC) 0
 set_kit_rc
 set_kit_dont_use
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The tree's nets above the registers' leaves run on Metal4 and Metal5,
+# whose resistance is a quarter of Metal2's (clock plan, below).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -38,13 +42,26 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaves drive 8
-# sinks at most. PAIR_CTS_ARGS brings the router's own bounds on skew and
-# slew. The root is an inv_8, as in release 3.0's tree: left to choose, the
-# builder took an inv_2, a buf_8 or a buf_16 on nearly equal netlists, and
-# their trees' mean insertion at slow ranged from 1.15 to 1.37 ns, against
-# 1.11 ns with the inv_8.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -root_buf sg13g2_inv_8 {*}$::env(PAIR_CTS_ARGS)
+# The tree is built to the plan of the specification (section Clock,
+# "Partition clock tree plan"), which gives each setting its reason: four
+# levels of cells from the clock pin to every register, so that no gated
+# branch sets the depth of the others. A free-running register hangs on a
+# leaf, a tap, a branch and a root; a coefficient word's register on a leaf
+# beside its gate, the gate, a branch and a root; a register of the memory
+# test on a leaf, a driver beside its gate, the gate and a root. The kit's
+# fanout limit of 8 holds at every level.
+set clock_plan [dict create \
+  root sg13g2_buf_16 root_fanout 8 \
+  branch sg13g2_buf_16 branch_fanout 7 \
+  tap sg13g2_buf_8 \
+  leaf sg13g2_buf_8 leaf_diameter 100 \
+  gate_leaf sg13g2_buf_4 gate_leaf_at gate \
+  driver sg13g2_buf_8 \
+  high {u_table_test.u_gate*} \
+  root_at port]
+clock_plan_build clk $clock_plan
+detailed_placement
+clock_tree_synthesis -keep_tree -apply_ndr none
 estimate_parasitics -placement
 
 # MACRO BRANCHES
@@ -54,7 +71,12 @@ set macros [block_macros]
 foreach macro $macros {
   tune_macro_branch $macro slow 0.2 0.3
 }
+clock_plan_keep
 detailed_placement
+set faults [clock_plan_report $build/reports/cts_plan.txt clk 4]
+if {[llength $faults]} {
+  error "clock plan: [llength $faults] faults, the first [lindex $faults 0] (reports/cts_plan.txt)"
+}
 
 # TIMING BEHIND THE TREE
 # The port budgets now count from the mean register arrival.

@@ -20,8 +20,9 @@ read_block_modes $::env(PAIR_SDC) $::env(PAIR_SHIFT_SDC) $::env(PAIR_CAPTURE_SDC
 
 # LAYERS
 # Signals and clocks stay on Metal2 to Metal5. TopMetal1 holds the supply
-# pins and belongs to the top above it.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# pins and belongs to the top above it. The clock tree's nets above the
+# registers' leaves keep to Metal4 and Metal5 (cts.tcl).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Metal2 carries most pin access, so the global router leaves part of it
 # empty, which keeps the detailed router's work on it short. With the banked
