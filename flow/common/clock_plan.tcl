@@ -272,11 +272,11 @@ proc clock_plan_build {port plan} {
     lappend leaves [clock_plan_cell leaf [dict get $plan leaf] $pins]
   }
   if {[dict get $plan tap] ne "none"} {
-    set taps [clock_plan_level tap [dict get $plan tap] $leaves $fanout]
+    set taps [clock_plan_level tap [dict get $plan tap] $leaves $fanout [expr {[dict get $plan tap_diameter] * 1000}]]
   } else {
     set taps $leaves
   }
-  set branches [clock_plan_level branch [dict get $plan branch] [concat $taps $tap_items] [dict get $plan branch_fanout]]
+  set branches [clock_plan_level branch [dict get $plan branch] [concat $taps $tap_items] [dict get $plan branch_fanout] [expr {[dict get $plan branch_diameter] * 1000}]]
 
   # The roots stand beside the port, which drives each of them.
   set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -51,9 +51,9 @@ estimate_parasitics -placement
 # test on a leaf, a driver beside its gate, the gate and a root. The kit's
 # fanout limit of 8 holds at every level.
 set clock_plan [dict create \
-  root sg13g2_buf_16 root_fanout 8 \
+  root sg13g2_buf_16 root_fanout 7 \
   branch sg13g2_buf_16 branch_fanout 7 \
-  tap sg13g2_buf_8 \
+  tap sg13g2_buf_8 tap_diameter 300 branch_diameter 800 \
   leaf sg13g2_buf_8 leaf_diameter 100 \
   gate_leaf sg13g2_buf_4 gate_leaf_at gate \
   driver sg13g2_buf_8 \
