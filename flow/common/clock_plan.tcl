@@ -282,7 +282,12 @@ proc clock_plan_build {port plan} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set root_at [expr {[dict exists $plan root_at] ? [dict get $plan root_at] : "port"}]
-  foreach group [clock_plan_groups [concat $branches $root_items] [dict get $plan root_fanout]] {
+  set root_children [concat $branches $root_items]
+  set roots [dict get $plan roots]
+  if {[llength $root_children] > $roots * ($fanout - 1)} {
+    error "clock plan: [llength $root_children] branches and gates for $roots roots"
+  }
+  foreach group [reset_tree_split $root_children $roots] {
     set place $at
     if {$root_at eq "centroid"} {
       set place [reset_tree_centroid $group]
@@ -339,7 +344,7 @@ proc clock_plan_walk {net depth {parity 0}} {
     incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set next [expr {$parity ^ [string match sg13g2_inv_* $master]}]
       clock_plan_walk [[$inst getFirstOutput] getNet] [expr {$depth + 1}] $next
     } elseif {[clock_plan_is_gate $inst]} {

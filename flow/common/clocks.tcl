@@ -127,23 +127,31 @@ proc branch_cell {name master location input output pin} {
   return $inst
 }
 
-# The branch is a driver at the macro, fed from the tree net directly or,
-# with a feed cell, through a buffer or a delay cell that stands beside that
-# net's driver. The delay cells serve a shorter tree, where no buffer puts
-# the macro far enough behind the tree net above it.
-set macro_branch_feeds {0 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The branch is a driver at the macro, fed from the tree net directly or
+# through a feed cell. A buffer of 4 or more may stand beside that net's
+# driver and drive the way to the macro; a small buffer or a delay cell
+# stands at the macro, so that the long wire always has a strong driver (a
+# buf_2 feed at the driver moved a bank's lead by 0.1 ns from placement to
+# routing). The delay cells serve the shorter tree, where no buffer puts the
+# macro far enough behind the tree net above it.
+set macro_branch_feeds {
+  {0 -} {sg13g2_buf_4 driver} {sg13g2_buf_8 driver} {sg13g2_buf_16 driver}
+  {sg13g2_buf_1 macro} {sg13g2_buf_2 macro} {sg13g2_buf_4 macro}
+  {sg13g2_dlygate4sd1_1 macro} {sg13g2_dlygate4sd2_1 macro} {sg13g2_dlygate4sd3_1 macro}
+}
 proc set_branch {stem net parity size feed location output} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set input $net
-  if {$feed ne "0"} {
+  lassign $feed cell place
+  if {$cell ne "0"} {
     set input [$block findNet ${stem}_feed_net]
     if {$input eq "NULL"} {
       set input [odb::dbNet_create $block ${stem}_feed_net]
       $input setSigType CLOCK
     }
-    branch_cell ${stem}_feed [$db findMaster $feed] [net_location $net] $net $input X
+    set at [expr {$place eq "macro" ? $location : [net_location $net]}]
+    branch_cell ${stem}_feed [$db findMaster $cell] $at $net $input X
   } elseif {[$block findInst ${stem}_feed] ne "NULL"} {
     odb::dbInst_destroy [$block findInst ${stem}_feed]
     odb::dbNet_destroy [$block findNet ${stem}_feed_net]
@@ -191,7 +199,13 @@ proc tune_macro_branch {macro scene low high} {
     if {$net eq "NULL" || [net_loads $net ${stem}] >= 8} {
       continue
     }
+    # The clock pin's own net takes no long wire: only a buffer beside the
+    # pin may feed a branch from it, or the roots all see the wire's load.
+    set from_port [expr {[$net getFirstOutput] eq "NULL"}]
     foreach feed $::macro_branch_feeds {
+      if {$from_port && [lindex $feed 1] ne "driver"} {
+        continue
+      }
       foreach size {1 2 4 8 16} {
         set_branch $stem $net $parity $size $feed $location $output
         estimate_parasitics -placement
@@ -211,7 +225,8 @@ proc tune_macro_branch {macro scene low high} {
   estimate_parasitics -placement
   set lead [macro_lead $macro $scene]
   puts [format "clocks: %s on %s (%s%s) from %s, %.3f ns ahead of its capture registers at %s" \
-    $macro [$driver getName] [[$driver getMaster] getName] [expr {$feed ne "0" ? ", fed by $feed" : ""}] \
+    $macro [$driver getName] [[$driver getMaster] getName] \
+    [expr {[lindex $feed 0] ne "0" ? ", fed by [lindex $feed 0] at the [lindex $feed 1]" : ""}] \
     $name $lead $scene]
   if {$lead < $low || $lead > $high} {
     error "clocks: no branch puts $macro between $low and $high ns ahead at $scene"

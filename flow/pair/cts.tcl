@@ -51,7 +51,7 @@ estimate_parasitics -placement
 # test on a leaf, a driver beside its gate, the gate and a root. The kit's
 # fanout limit of 8 holds at every level.
 set clock_plan [dict create \
-  root sg13g2_buf_16 root_fanout 7 \
+  root sg13g2_buf_16 roots 4 \
   branch sg13g2_buf_16 branch_fanout 7 \
   tap sg13g2_buf_8 tap_diameter 300 branch_diameter 800 \
   leaf sg13g2_buf_8 leaf_diameter 100 \
