@@ -162,6 +162,8 @@ proc clock_plan_cell {level cell children {at {}}} {
   }
   if {[llength $at] == 2} {
     lassign $at x y
+  } elseif {![llength $children]} {
+    error "clock plan: $name has neither children nor a place"
   } else {
     lassign [reset_tree_centroid $children] x y
   }
@@ -262,7 +264,7 @@ proc clock_plan_build {port plan} {
       }
       lappend tap_items [clock_plan_item $gate]
     }
-    lappend ::clock_plan_gates [list [$inst getName] [llength $sinks] [llength $leaves] $high]
+    lappend ::clock_plan_gates [list [$inst getName] [llength $sinks] [llength $leaves] $high [clock_plan_span $sinks]]
   }
 
   # Free-running registers. Each macro's two clock pins get a leaf of their
@@ -284,7 +286,7 @@ proc clock_plan_build {port plan} {
   set root_at [expr {[dict exists $plan root_at] ? [dict get $plan root_at] : "port"}]
   set root_children [concat $branches $root_items]
   set roots [dict get $plan roots]
-  if {[llength $root_children] > $roots * ($fanout - 1)} {
+  if {[llength $root_children] > $roots * $fanout} {
     error "clock plan: [llength $root_children] branches and gates for $roots roots"
   }
   foreach group [reset_tree_split $root_children $roots] {
@@ -298,9 +300,43 @@ proc clock_plan_build {port plan} {
     set root [clock_plan_cell root [dict get $plan root] $group $place]
     [lindex $root 0] connect $net
   }
+  # A root of their own for the macro branches, which tune_macro_branch
+  # (clocks.tcl) hangs on it, so that their long wires load no register's
+  # root.
+  if {[dict exists $plan macro_root]} {
+    set root [clock_plan_cell macro_root [dict get $plan macro_root] {} $at]
+    [lindex $root 0] connect $net
+  }
+
   set counts [lmap level {root branch tap driver leaf} {llength [clock_plan_insts $level]}]
   puts "clock plan: [llength $free] free sinks and [llength $gates] gates on $port;\
  root, branch, tap, driver and leaf cells [join $counts { + }]"
+}
+
+# SIZES
+# Each cell of a level takes the smallest of its sizes for the load that it
+# drives at the scene, in pF, against the upper limits of all but the last
+# size. A leaf's few registers need no more than a buf_2, which is as fast
+# as a buf_4 up to 40 fF and loads the level above less; a leaf that drives
+# a long way from a gate takes a larger size.
+proc clock_plan_size {level sizes limits scene} {
+  set counts [dict create]
+  foreach inst [clock_plan_insts $level] {
+    set net [get_nets [[[$inst getFirstOutput] getNet] getName]]
+    set load [expr {[sta::Net_capacitance $net [sta::find_scene $scene] max] * 1e12}]
+    set cell [lindex $sizes end]
+    foreach size [lrange $sizes 0 end-1] limit $limits {
+      if {$load <= $limit} {
+        set cell $size
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    dict incr counts $cell
+  }
+  puts "clock plan: $level cells sized at $scene, [join [lmap {cell count} $counts {list $count $cell}] {, }]"
 }
 
 # The repairs keep the tree's cells as built; call once the macro branches
@@ -385,7 +421,7 @@ proc clock_plan_report {path port levels} {
 
   set channel [open $path w]
   puts $channel [format "%-8s %-16s %6s %10s %12s" level cell cells fanout "span, um"]
-  foreach level {root branch tap driver leaf} {
+  foreach level {root macro_root branch tap driver leaf} {
     set insts [clock_plan_insts $level]
     if {![llength $insts]} {
       continue
@@ -400,10 +436,10 @@ proc clock_plan_report {path port levels} {
       "[tcl::mathfunc::min {*}$fanouts] to [tcl::mathfunc::max {*}$fanouts]" $span]
   }
   puts $channel ""
-  puts $channel [format "%-56s %9s %7s %s" gate registers leaves level]
+  puts $channel [format "%-56s %9s %7s %9s  %s" gate registers leaves "span, um" level]
   foreach gate [lsort -index 0 $::clock_plan_gates] {
-    lassign $gate name sinks leaves high
-    puts $channel [format "%-56s %9d %7d %s" $name $sinks $leaves [expr {$high ? "branch" : "tap"}]]
+    lassign $gate name sinks leaves high span
+    puts $channel [format "%-56s %9d %7d %9.1f  %s" $name $sinks $leaves $span [expr {$high ? "root" : "branch"}]]
   }
   puts $channel ""
   puts $channel "sinks by kind and depth (cells from the port, a gate counting as one)"

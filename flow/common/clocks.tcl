@@ -178,6 +178,20 @@ proc tune_macro_branch {macro scene low high} {
   }
   set names [lmap candidate $candidates {list [[lindex $candidate 0] getName] [lindex $candidate 1]}]
 
+  # Nets of the clock's own polarity that any branch may hang on besides
+  # those above its leaf, or in their place, such as the roots of a planned
+  # tree.
+  if {[info exists ::macro_branch_sources]} {
+    if {[info exists ::macro_branch_sources_only] && $::macro_branch_sources_only} {
+      set names {}
+    }
+    foreach name $::macro_branch_sources {
+      if {[lsearch -exact -index 0 $names $name] < 0} {
+        lappend names [list $name 0]
+      }
+    }
+  }
+
   # The tree cells that fed only the macro go before the trials, so that
   # their loads are not counted against the fanout limit.
   set output [odb::dbNet_create $block ${stem}_clock_net]

@@ -43,31 +43,38 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 # The tree is built to the plan of the specification (section Clock,
-# "Partition clock tree plan"), which gives each setting its reason: four
-# levels of cells from the clock pin to every register, so that no gated
-# branch sets the depth of the others. A free-running register hangs on a
-# leaf, a tap, a branch and a root; a coefficient word's register on a leaf
-# beside its gate, the gate, a branch and a root; a register of the memory
-# test on a leaf, a driver beside its gate, the gate and a root. The kit's
-# fanout limit of 8 holds at every level.
+# "Partition clock tree"), which gives each setting its reason. Every
+# register is four cells from the clock pin: a free-running one behind a
+# leaf, a tap, a branch and a root; a coefficient word's behind a leaf beside
+# its gate, the gate, a branch and a root; the memory test's behind a leaf, a
+# driver beside its gate, the gate and a root. The macro branches hang on a
+# root of their own. Leaves and taps are then sized for the load that they
+# drive.
 set clock_plan [dict create \
-  root sg13g2_buf_16 roots 4 \
-  branch sg13g2_buf_16 branch_fanout 7 \
-  tap sg13g2_buf_8 tap_diameter 300 branch_diameter 800 \
+  root sg13g2_buf_16 roots 3 \
+  branch sg13g2_buf_16 branch_fanout 8 branch_diameter 800 \
+  tap sg13g2_buf_8 tap_diameter 300 \
   leaf sg13g2_buf_8 leaf_diameter 100 \
   gate_leaf sg13g2_buf_4 gate_leaf_at gate \
   driver sg13g2_buf_8 \
   high {u_table_test.u_gate*} \
+  macro_root sg13g2_buf_16 \
   root_at port]
 clock_plan_build clk $clock_plan
 detailed_placement
 clock_tree_synthesis -keep_tree -apply_ndr none
 estimate_parasitics -placement
+clock_plan_size leaf {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {0.040 0.090} slow
+clock_plan_size tap {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {0.090 0.180} slow
+estimate_parasitics -placement
 
 # MACRO BRANCHES
 # The read from B_DOUT leaves under 0.4 ns with ideal clocks, so each macro's
-# clock pins lead their capture registers by 0.2 to 0.3 ns at slow.
+# clock pins lead their capture registers by 0.2 to 0.3 ns at slow. Every
+# branch hangs on the macro root.
 set macros [block_macros]
+set macro_branch_sources [lmap inst [clock_plan_insts macro_root] {[[$inst getFirstOutput] getNet] getName}]
+set macro_branch_sources_only 1
 foreach macro $macros {
   tune_macro_branch $macro slow 0.2 0.3
 }
