@@ -282,6 +282,14 @@ foreach slot $stacks {
     set rows_bottom [expr {$core_bottom + floor(($back - $core_bottom) / $row_height + 1e-9) * $row_height - $channel_rows * $row_height}]
     set outer_top [expr {$outer_y($slot) + $outer_height}]
     append derivation "\n" [keep_out "$slot channel" $x0 $outer_top $x1 $rows_bottom]
+    # A soft blockage keeps global placement out of this channel's rows. The
+    # south pins drew NEXT estimate registers and their buffers into them,
+    # and every net from there ran the channel to its east end to turn north,
+    # which overflowed the trial route. Ties and repair buffers may still go
+    # into the rows.
+    create_blockage -soft -region [list $x0 $rows_bottom $x1 $back]
+    append derivation [format "\nsoft        %-24s (%.2f %.2f) to (%.2f %.2f), %.2f x %.2f um" "$slot channel rows" \
+      $x0 $rows_bottom $x1 $back [expr {$x1 - $x0}] [expr {$back - $rows_bottom}]]
     set inner_top [expr {$inner_y($slot) + $inner_height}]
     append derivation "\n" [keep_out "$slot pin halo" $x0 $inner_top $x1 [expr {$inner_top + $halo_pins}]]
   }
