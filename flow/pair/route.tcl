@@ -34,6 +34,9 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL ROUTE
+# The router writes the report only where a gcell edge is short of tracks,
+# so it is emptied first to leave no markers of an earlier run.
+close [open $build/reports/route_congestion.rpt w]
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scene_slacks $build/reports/groute_timing.txt "ec_pair after global routing, estimated wires"
