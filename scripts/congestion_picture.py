@@ -37,11 +37,15 @@ for name, master, x, y in re.findall(r"- (\S+) (RM_IHPSG13\S+)[^;]*?\+ (?:FIXED|
         sys.exit(f"no size for {master}")
     width, height = sizes[master]
     macro_boxes.append(db.DBox(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height))
+# Soft and partial blockages admit some cells, so they are only outlined.
 keep_outs = []
+soft_outs = []
 if "\nBLOCKAGES" in text:
     blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
-    for x0, y0, x1, y1 in re.findall(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages):
-        keep_outs.append(db.DBox(*(float(value) / units for value in (x0, y0, x1, y1))))
+    for options, x0, y0, x1, y1 in re.findall(
+            r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages):
+        box = db.DBox(*(float(value) / units for value in (x0, y0, x1, y1)))
+        (soft_outs if re.search(r"\+ (SOFT|PARTIAL)\b", options) else keep_outs).append(box)
 
 # CONGESTION
 # Each marker is one gcell edge with its overflow.
@@ -69,6 +73,7 @@ top = layout.create_cell("congestion")
 cell_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 keep_layer = layout.layer(3, 0)
+soft_layer = layout.layer(5, 0)
 levels = [layout.layer(10 + index, 0) for index in range(3)]
 top.shapes(layout.layer(4, 0)).insert(db.DBox(*die))
 for x, y in cells:
@@ -77,6 +82,8 @@ for box in macro_boxes:
     top.shapes(macro_layer).insert(box)
 for box in keep_outs:
     top.shapes(keep_layer).insert(box)
+for box in soft_outs:
+    top.shapes(soft_layer).insert(box)
 for amount, box in markers:
     top.shapes(levels[min(2, (amount - 1) // 2)]).insert(box.enlarged(2.0, 2.0))
 
@@ -87,8 +94,8 @@ scratch = tempfile.NamedTemporaryFile(suffix=".gds")
 layout.write(scratch.name)
 view.load_layout(scratch.name, False)
 styles = [("4/0", 0xffffff, 0x000000, 0), ("1/0", 0x9fc5e8, 0x9fc5e8, 0), ("3/0", 0xfff2a8, 0xc9a800, 0),
-          ("2/0", 0xb0b0b0, 0x404040, 0), ("10/0", 0xf5a94a, 0xf5a94a, 0), ("11/0", 0xe8643a, 0xe8643a, 0),
-          ("12/0", 0xb01010, 0xb01010, 0)]
+          ("2/0", 0xb0b0b0, 0x404040, 0), ("5/0", 0xfff2a8, 0xc9a800, 1), ("10/0", 0xf5a94a, 0xf5a94a, 0),
+          ("11/0", 0xe8643a, 0xe8643a, 0), ("12/0", 0xb01010, 0xb01010, 0)]
 for source, fill, frame, dither in styles:
     node = lay.LayerPropertiesNode()
     node.source = source
@@ -105,7 +112,8 @@ regions = {}
 for amount, box in markers:
     key = (int(box.left // 50) * 50, int(box.bottom // 50) * 50)
     regions[key] = regions.get(key, 0) + amount
-print(f"{args.def_file}: {len(cells)} cells, {len(macro_boxes)} macros, {len(keep_outs)} keep-outs")
+print(f"{args.def_file}: {len(cells)} cells, {len(macro_boxes)} macros, {len(keep_outs)} keep-outs, "
+      f"{len(soft_outs)} soft")
 print(f"final overflow {final} tracks; {len(markers)} congested gcell edges in {args.report}")
 for (x, y), amount in sorted(regions.items(), key=lambda item: -item[1])[:12]:
     print(f"  region x {x}-{x + 50} y {y}-{y + 50} um: {amount} tracks")
