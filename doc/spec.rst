@@ -734,6 +734,8 @@ The south-west stack's west end is the die's edge, so all of its outer nets leav
 Each channel holds two rows against the inner bank's back for repeaters, ties and clock buffers, and the rest of it is kept free of cells.
 Rows stop 12 um short of the inner banks' pin edges (the pin halo), about 28 Metal3 tracks for the pins to turn into the logic, and 5 um short of the macros' sides.
 Hard placement blockages hold the pin halos, the channels but their two rows, the corridors and the lane.
+A soft blockage over the south-west channel's rows keeps global placement out of them, because cells placed there for the logic north of the inner bank would send their nets along the channel to its east end.
+Ties and repair buffers can still be placed in those rows.
 
 ==================  ==========  ======================================================================
 region              width (um)  use

@@ -465,3 +465,15 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 29
      - as row 29
      - release_notes.rst
+   * - 31
+     - 898759e
+     - ec_pair
+     - release 4.1, a soft blockage over the south-west channel's rows added to 898759e's floorplan (on a5018c4's clock plan the partition stops in its clock tree stage, trial_route.rst): the final placement's trial route without overflow (72 tracks before), the route stage's global route 99 tracks to 0; sign-off's layout and timing checks (--only) passed at the partition; mean insertion 0.947 ns at slow (0.950 before); at the top, flat hold +0.066 ns (+0.100 before) and the top registers' arrival 2.162 ns at slow, which fails make clock-arrival (2.332 before)
+     - +0.251
+     - 0
+     - +0.114
+     - 0 (trial route)
+     - 0
+     - 33,331
+     - 464,652
+     - trial_route.rst
