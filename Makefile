@@ -28,7 +28,9 @@ WIRE_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 RTL_ALL := rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PAIR_ONLY := ec_table_ram ec_table_refresh ec_table_read ec_table_coeffs ec_coef_word ec_tail ec_lms_error ec_estimate ec_coeff_access
 TOP_ONLY := greengage_ec ec_sample_align ec_symbol_dist ec_error_dist ec_cancel ec_cfg_packet ec_cfg_regs ec_clock_ctrl ec_clock_mux ec_sync
-PAIR_RTL := $(filter-out $(TOP_ONLY:%=rtl/%.sv),$(RTL_ALL))
+# A partition build can take the memory test's unit from another file (flow/clock_stability.mk).
+PAIR_TABLE_TEST ?= rtl/ec_table_test.sv
+PAIR_RTL := $(filter-out $(TOP_ONLY:%=rtl/%.sv),$(patsubst rtl/ec_table_test.sv,$(PAIR_TABLE_TEST),$(RTL_ALL)))
 TOP_RTL := $(filter-out $(PAIR_ONLY:%=rtl/%.sv),$(RTL_ALL))
 
 # PARTITION VIEWS

@@ -16,6 +16,10 @@ PAIR_CORE_SIZE ?= 1483.68 907.20
 # Release 1.2's pins, which chip integration expects in place, and the memory
 # test's pins added on the south edge (scripts/memtest_pins.py).
 PAIR_PIN_TABLE ?= views/release_4.0/ec_pair.pins
+# Placement and tree scripts, which a build of earlier scripts replaces
+# (flow/clock_stability.mk).
+PAIR_PLACE_SCRIPT ?= flow/pair/place.tcl
+PAIR_CTS_SCRIPT ?= flow/pair/cts.tcl
 
 # KIT
 FLOW_HOME      ?= /opt/orfs/flow
@@ -85,13 +89,13 @@ $(PAIR_DIR)/stamps/floorplan: pair-stamps $(PAIR_NETLIST)
 	$(call pair_stamp,$(PAIR_NETLIST) $(PAIR_PIN_TABLE) flow/pair/floorplan.tcl $(PAIR_COMMON) $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/place: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/1_floorplan.odb flow/pair/place.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_LIBS))
+	$(call pair_stamp,$(PAIR_DIR)/1_floorplan.odb $(PAIR_PLACE_SCRIPT) $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_LIBS))
 
 $(PAIR_DIR)/stamps/image: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/2_place.def flow/pair/image.tcl $(PAIR_LEFS))
 
 $(PAIR_DIR)/stamps/cts: pair-stamps
-	$(call pair_stamp,$(PAIR_DIR)/2_place.odb flow/pair/cts.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS))
+	$(call pair_stamp,$(PAIR_DIR)/2_place.odb $(PAIR_CTS_SCRIPT) $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS))
 
 $(PAIR_DIR)/stamps/route: pair-stamps
 	$(call pair_stamp,$(PAIR_DIR)/3_cts.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_CAPTURE_SDC) $(PAIR_LIBS) \
@@ -129,7 +133,7 @@ place-pair: $(PAIR_DIR)/2_place.odb $(PAIR_DIR)/reports/place.png ## place ec_pa
 $(PAIR_DIR)/stamps/place: $(PAIR_DIR)/1_floorplan.odb
 
 $(PAIR_DIR)/2_place.odb: $(PAIR_DIR)/stamps/place
-	$(call pair_run,2_place,flow/pair/place.tcl)
+	$(call pair_run,2_place,$(PAIR_PLACE_SCRIPT))
 
 $(PAIR_DIR)/2_place.def: $(PAIR_DIR)/2_place.odb
 
@@ -149,7 +153,7 @@ cts-pair: $(PAIR_DIR)/3_cts.odb ## clock tree of ec_pair with its macro branches
 $(PAIR_DIR)/stamps/cts: $(PAIR_DIR)/2_place.odb
 
 $(PAIR_DIR)/3_cts.odb: $(PAIR_DIR)/stamps/cts
-	$(call pair_run,3_cts,flow/pair/cts.tcl)
+	$(call pair_run,3_cts,$(PAIR_CTS_SCRIPT))
 
 $(PAIR_DIR)/3_cts.def: $(PAIR_DIR)/3_cts.odb
 
