@@ -119,6 +119,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/skip_test.mk
 -include flow/table_banks_test.mk
 -include flow/table_test.mk
+-include flow/clock_stability.mk
 -include tools/proofs.mk
 
 # CHECKS
