@@ -102,13 +102,13 @@ TOP_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/final_$(corner).spef)
 $(TOP_DIR)/stamps/final_image: top-stamps $(TOP_DIR)/final.def
 	$(call top_stamp,$(TOP_DIR)/final.def flow/top/image.tcl $(TOP_PAIR_LEF))
 
-$(TOP_DIR)/stamps/cts: top-stamps $(TOP_DIR)/2_place.odb
+$(TOP_DIR)/stamps/cts: top-stamps $(TOP_DIR)/2_place.odb $(TOP_PAIR_LIB_FAST)
 	$(call top_stamp,$(TOP_DIR)/2_place.odb flow/top/cts.tcl tools/tools.mk $(TOP_STAGE_COMMON))
 
-$(TOP_DIR)/stamps/route: top-stamps $(TOP_DIR)/3_cts.odb
+$(TOP_DIR)/stamps/route: top-stamps $(TOP_DIR)/3_cts.odb $(TOP_PAIR_LIB_FAST)
 	$(call top_stamp,$(TOP_DIR)/3_cts.odb flow/top/route.tcl $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_STAGE_COMMON))
 
-$(TOP_DIR)/stamps/final: top-stamps $(TOP_DIR)/4_route.odb
+$(TOP_DIR)/stamps/final: top-stamps $(TOP_DIR)/4_route.odb $(TOP_PAIR_LIB_FAST)
 	$(call top_stamp,$(TOP_DIR)/4_route.odb flow/top/final.tcl flow/common/spares.tcl flow/common/reset_tree.tcl $(TOP_CAPTURE_SDC) $(TOP_STAGE_COMMON) $(TOP_RCX_RULES))
 
 $(TOP_DIR)/stamps/gds: top-stamps $(TOP_DIR)/final.def

@@ -161,7 +161,7 @@ proc set_branch {stem net parity size feed location output} {
   return [branch_cell ${stem}_clock [$db findMaster ${family}_$size] $location $input $output $pin]
 }
 
-proc tune_macro_branch {macro scene low high} {
+proc tune_macro_branch {macro scene low high {strict 1}} {
   set block [ord::get_db_block]
   set inst [$block findInst $macro]
   set stem [string map {. _} $macro]
@@ -205,6 +205,35 @@ proc tune_macro_branch {macro scene low high} {
     remove_dead_drivers $old
   }
 
+  # The old leaf stood at the pins, over the macro: the branch is legalised
+  # once, and every trial stands where the repairs will find it, so that the
+  # lead does not shrink when the cell moves off the macro.
+  set probe [set_branch $stem [$block findNet [lindex $names 0 0]] [lindex $names 0 1] 4 {0 -} $location $output]
+  detailed_placement
+  set location [$probe getLocation]
+  dict set ::macro_branch_names $macro $names
+  return [search_macro_branch $macro $names $location $output $scene $low $high $strict]
+}
+
+# Branches that share a net load one another, so each is tuned again once
+# all stand, on the nets that its first tuning had.
+proc retune_macro_branch {macro scene low high {strict 1}} {
+  set block [ord::get_db_block]
+  set stem [string map {. _} $macro]
+  set output [$block findNet ${stem}_clock_net]
+  set driver [$block findInst ${stem}_clock]
+  if {$output eq "NULL" || $driver eq "NULL"} {
+    error "clocks: $macro has no branch to tune again"
+  }
+  return [search_macro_branch $macro [dict get $::macro_branch_names $macro] [$driver getLocation] $output \
+    $scene $low $high $strict]
+}
+
+# Tries every net, feed and size, and keeps the branch whose lead lies
+# nearest the middle of the window.
+proc search_macro_branch {macro names location output scene low high strict} {
+  set block [ord::get_db_block]
+  set stem [string map {. _} $macro]
   set target [expr {($low + $high) / 2.0}]
   set best ""
   foreach pair $names {
@@ -242,7 +271,7 @@ proc tune_macro_branch {macro scene low high} {
     $macro [$driver getName] [[$driver getMaster] getName] \
     [expr {[lindex $feed 0] ne "0" ? ", fed by [lindex $feed 0] at the [lindex $feed 1]" : ""}] \
     $name $lead $scene]
-  if {$lead < $low || $lead > $high} {
+  if {$strict && ($lead < $low || $lead > $high)} {
     error "clocks: no branch puts $macro between $low and $high ns ahead at $scene"
   }
   return $lead

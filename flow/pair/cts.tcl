@@ -76,7 +76,17 @@ set macros [block_macros]
 set macro_branch_sources [lmap inst [clock_plan_insts macro_root] {[[$inst getFirstOutput] getNet] getName}]
 set macro_branch_sources_only 1
 foreach macro $macros {
-  tune_macro_branch $macro slow 0.2 0.3
+  tune_macro_branch $macro slow 0.2 0.3 0
+}
+foreach macro $macros {
+  retune_macro_branch $macro slow 0.2 0.3
+}
+set leads [lmap macro $macros {format %.3f [macro_lead $macro slow]}]
+puts "clocks: macro leads at slow, all branches in place: [join $leads {, }] ns"
+foreach lead $leads {
+  if {$lead < 0.2 || $lead > 0.3} {
+    error "clocks: a macro lead of $lead ns lies outside 0.2 to 0.3 ns once all branches stand"
+  }
 }
 clock_plan_keep
 detailed_placement
