@@ -21,8 +21,8 @@ PNR_VERSION = laypnr --version
 # Options of the router's own tree builder, beyond OpenROAD's. Unbounded, it
 # spends skew on slack; the top's own balancing needs the leaf trees even.
 PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.25
-# The partition aims its register clock pins at 0.20 ns at slow: at 0.25 its
-# leaves reached 0.152 ns at typical, over sign-off's 0.150.
+# Release 4.0's partition tree, which the clock tree stability check's bad
+# case builds again; release 4.1's partition builds its own tree.
 PNR_PAIR_CTS_ARGS = -max_skew 0.15 -max_slew 0.20
 
 # SIMULATION
