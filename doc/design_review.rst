@@ -414,3 +414,39 @@ Every survivor below has a test or proof of its own.
    * - ``greengage_ec`` control 103
      - the write skip stuck at 0 inside ``ec_table_ram``
      - ``make prove-write-skip``, run with the test's start free, and ``make unit-table-banks-survivors``, as release 2.1's survivor 98
+
+Review of the partition clock tree plan
+---------------------------------------
+
+Release 4.1 lays release 4.0 out again with the partition's clock tree built to a written plan (specification, section Clocks, "Partition clock tree").
+The plan's first version, which also asked for power, was read against the requirements, the plan and release 4.0's run records, and four cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The power goal could not be reached with the levers listed. It asked 0.40 mW off release 4.0's 51.44 mW a partition from the tree, density, hold buffers and sizing, where the idle test logic was already inside its budget, a denser placement had drawn more in release 2.0, the hold buffers serve the macros' inputs, and the longer tree had cost little; the block goal was also below four such partitions and the top.
+     - serious
+     - Power is not a lever of release 4.1. The goals of 52.3 and 215.8 mW stay, and power is reported against release 4.0.
+     - sign-off's power at both levels on the routed layouts of the recorded run, with the breakdown by unit and clock buffers against release 4.0 (run record "Partition clock tree plan", section Power)
+   * - C2
+     - The stability test could not show stability. A second placement start or a moved spare cell moves no clock sink, so such builds agree by construction, and the goal mixed the tree stage's estimate with sign-off's mean.
+     - serious
+     - Stability is shown on the memory test units of commits 3e9b3cc and 6d2e491 and on release 4.0's, each laid out through routing by release 4.1's scripts, with sign-off's means within 0.05 ns and the tree stage's estimate beside each.
+     - ``make clock-stability`` (0.957, 0.943 and 0.946 ns, a spread of 0.015 ns, on commit 8015b96) and its bad case ``make clock-stability-bad``, release 4.0's placement and tree scripts on the same netlists (spread 0.614 ns)
+   * - C3
+     - The RTL was declared both frozen and open, and release 4.0's last change to three gate enables had moved the tree by 0.15 ns at one root.
+     - serious
+     - Release 4.1 changes the layout only. An RTL change would lift the freeze as the README records, with a reason from a report, and the stability builds would run again.
+     - sign-off's equivalence of the final netlists to release 4.0's RTL at both levels, ``make equiv-pair`` and ``make equiv-top``, and the README's freeze line (the RTL is unchanged since commit 64b4790)
+   * - C4
+     - Power would have been judged where sign-off sees no wires, since its power check runs on the final netlist with extracted parasitics and the rise being chased was wire switching.
+     - serious
+     - With power no longer a lever, each layout change is judged at placement and global route by overflow and timing, and power is read on routed layouts only.
+     - the run record's power table, from sign-off's power check on routed partitions only

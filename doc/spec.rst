@@ -171,6 +171,51 @@ Skew is at most 0.5 ns inside a partition and 0.8 ns over all registers of the b
 The top's own registers are delayed by the partitions' internal insertion, taken from their routed views, so that the two levels balance.
 Inside a partition, each macro's clock pins get their own branch, built 0.2 to 0.3 ns ahead of the capture registers (see Timing budget).
 
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is built to a fixed plan by the layout's own script (``flow/common/clock_plan.tcl``), not by the router's tree builder.
+Every register is four cells from the clock pin, and no branch is delayed to match another, so the insertion follows the die and the plan, not small changes of the netlist.
+Release 4.0's builder balanced every register to its deepest gated branch: it reached the memory test's main gate 0.60 ns before that gate's last register and the coefficient words' gates at about 0.85 ns at slow, and its mean insertion moved between 0.96 and 1.26 ns with the netlist at one root cell.
+
+==========  =============================  ======  ============================  ==========================================
+level       cell                           count   drives                        placed
+==========  =============================  ======  ============================  ==========================================
+root        sg13g2_buf_16                  3       branches, memory test gates   beside the clock pin
+macro root  sg13g2_buf_16                  1       the six macro branches        beside the clock pin
+branch      sg13g2_buf_16                  15      taps, coefficient word gates  centroid of its loads
+tap         sg13g2_buf_4 to _16 by load    38      leaves                        centroid of its leaves
+leaf        sg13g2_buf_2 to _8 by load     420     at most 8 registers           centroid of its registers, or beside the gate
+driver      sg13g2_buf_8                   4       a memory test gate's leaves   beside the gate
+==========  =============================  ======  ============================  ==========================================
+
+The counts are those of release 4.0's netlist, and they follow the netlist while the levels do not.
+A free-running register hangs on a leaf, a tap, a branch and a root.
+A coefficient word's register hangs on a leaf, the word's gate, a branch and a root, so the gate takes the place of a tap.
+A register of the memory test hangs on a leaf, a driver, its gate and a root, so the gate and its driver take the places of a branch and a tap.
+The memory test's gates hang one level higher because ``u_table_test.u_gate`` clocks 67 registers, which need more leaves than a gate may drive, and because placement spreads each of the three groups over 400 to 540 um (width plus height of their box), against at most about 170 um for a coefficient word.
+Their drivers, not the sg13g2_slgcp_1, drive the long wires, and their registers arrive with the rest, so placement is not constrained for these groups.
+
+The settings and their reasons:
+
+* Cells. Buffers only: a gate must see the clock's own polarity, and an inverter's input loads the level above 2.5 times as much as a buffer of the same drive.
+  The roots and branches drive up to about 1,000 um of wire to the west of the pin, so they are buf_16.
+  Leaves and taps take the smallest size for their load at slow: a buf_2 up to 40 fF, a buf_4 up to 90 fF, a buf_8 above (taps buf_4 up to 90 fF, buf_8 up to 180 fF, buf_16 above).
+  Up to 40 fF a buf_2 is as fast as a buf_4, loads the level above less and draws less, so most leaves are buf_2.
+  Behind a gate the leaves stand beside the gate, so the gate drives three or four inputs over a few microns, which takes about 0.19 ns at slow against 0.24 ns for leaves at their registers.
+* Roots. Three roots and the macro root share the pin's net, which stays short, and each root drives a third of the partition's branches.
+  One root for each half put the far branches' inputs 0.23 ns behind its output, with 0.46 ns edges.
+* Clusters. A leaf takes at most eight registers (the kit's fanout limit) within 50 um of its first register, a tap its leaves within 150 um and a branch its loads within 400 um.
+  Clusters grow from the outermost sink inwards, so that a straggler joins its neighbours, not the last cluster.
+* Layers. The nets above the leaves are routed on Metal4 and Metal5, whose resistance is a quarter of Metal2's; on the same netlist this took the tree stage's mean from 1.03 to 0.96 ns.
+* Macro branches. Each macro's clock pins get a driver of their own, hung on the macro root and tuned to lead the capture registers by 0.2 to 0.3 ns at slow, as in release 3.0.
+  Branches on one net load one another, so each is tuned again once all six stand, and the stage stops unless every lead lies in the window.
+  The long wire to a macro always has a buf_4 or larger driver, either beside the macro root or the macro root itself, with a small buffer or a delay cell at the macro.
+
+At slow the pin's net takes about 0.1 ns, a root 0.2 ns, a branch with its wire 0.2 to 0.45 ns, a tap or a gate 0.17 to 0.2 ns and a leaf 0.15 to 0.2 ns, so the mean insertion is expected at 0.9 to 1.0 ns at slow.
+Skew is not bounded by the plan beyond what the equal depth gives: the registers near the pin arrive first and the coefficient words in the west last, about 0.4 ns apart at slow, within the 0.5 ns above.
+The tree stage writes the plan's table, the gates with their registers' spans and the depth of every register to ``reports/cts_plan.txt``, and stops if a register is at another depth, a gate sees an inverted clock or a cell drives more than eight loads.
+
 Coefficient clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 

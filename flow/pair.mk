@@ -41,8 +41,9 @@ KIT_GDS        ?= $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(KIT_SRAM),$
 
 # TOOLS
 # PNR, PNR_PAIR_CTS_ARGS and THREADS come from tools/tools.mk. PNR runs one Tcl
-# script in batch, and PNR_PAIR_CTS_ARGS holds the router's own options of the
-# tree builder.
+# script in batch. PNR_PAIR_CTS_ARGS holds the router's own options of its
+# tree builder, which only release 4.0's tree script reads (the clock tree
+# stability check's bad case).
 PNR      ?= $(error PNR is not set, include tools/tools.mk ahead of flow/pair.mk)
 THREADS  ?= 4
 PAIR_CTS_ARGS ?= $(PNR_PAIR_CTS_ARGS)
