@@ -249,3 +249,19 @@ trial-route-pair: $(PAIR_DIR)/2_place.odb ## global route of the placed ec_pair 
 	@grep -E "Total|overflow" $(PAIR_DIR)/logs/2_trial_route.log | tail -12
 	$(PYTHON_EXE) scripts/congestion_picture.py --def $(PAIR_DIR)/2_place.def --report $(PAIR_TRIAL_DIR)/congestion.rpt \
 	  --log $(PAIR_DIR)/logs/2_trial_route.log -o $(PAIR_TRIAL_DIR)/congestion.png
+
+# The final placement routes globally without overflow. The bad case gives
+# the check a copy of the log whose total line reads 72 tracks, as release
+# 4.0's placement did, and must see it fail.
+.PHONY: trial-route-overflow trial-route-overflow-bad
+trial-route-overflow: trial-route-pair ## the trial global route of the final placement has no overflow
+	$(PYTHON_EXE) scripts/congestion_picture.py --def $(PAIR_DIR)/2_place.def --report $(PAIR_TRIAL_DIR)/congestion.rpt \
+	  --log $(PAIR_DIR)/logs/2_trial_route.log -o $(PAIR_TRIAL_DIR)/congestion.png --max-overflow 0
+
+trial-route-overflow-bad: trial-route-pair ## the overflow check must reject a log with 72 tracks of overflow
+	@mkdir -p $(PAIR_TRIAL_DIR)/bad
+	sed -E 's/^(Total +[0-9]+ +[0-9]+ +[0-9.]+% +)[0-9]+ \/ +[0-9]+ \/ +[0-9]+/\172 \/ 0 \/ 72/' \
+	  $(PAIR_DIR)/logs/2_trial_route.log > $(PAIR_TRIAL_DIR)/bad/2_trial_route.log
+	grep -qE '^Total .* 72 / 0 / 72' $(PAIR_TRIAL_DIR)/bad/2_trial_route.log
+	! $(PYTHON_EXE) scripts/congestion_picture.py --def $(PAIR_DIR)/2_place.def --report $(PAIR_TRIAL_DIR)/congestion.rpt \
+	  --log $(PAIR_TRIAL_DIR)/bad/2_trial_route.log -o $(PAIR_TRIAL_DIR)/bad/congestion.png --max-overflow 0

@@ -198,6 +198,8 @@ step floorplan-greengage_ec python3 scripts/check_floorplan.py --level greengage
 # It must fail on the north-west stack and the north corridor, and on nothing else.
 step floorplan-rejects-bad-case python3 scripts/check_floorplan.py --level ec_pair \
   --def tests/cases/floorplan_bad_pair.def "${LEFS[@]}" --floorplan-only --expect-fail 'next_high' 'north corridor'
+step trial-route-overflow make trial-route-overflow
+step trial-route-overflow-rejects-bad-case make trial-route-overflow-bad
 
 # BACKGROUND VERDICTS
 wait "$function_pid" "$proof_pid" "$unit_pid"

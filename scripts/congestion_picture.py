@@ -17,6 +17,7 @@ parser.add_argument("--report", required=True, help="the router's congestion rep
 parser.add_argument("--log", required=True, help="the global route log, for its final overflow")
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("-o", "--output", required=True)
+parser.add_argument("--max-overflow", type=int, help="fail when the final overflow exceeds this many tracks")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -118,3 +119,7 @@ print(f"final overflow {final} tracks; {len(markers)} congested gcell edges in {
 for (x, y), amount in sorted(regions.items(), key=lambda item: -item[1])[:12]:
     print(f"  region x {x}-{x + 50} y {y}-{y + 50} um: {amount} tracks")
 print(f"wrote {args.output}")
+if args.max_overflow is not None and final > args.max_overflow:
+    sys.exit(f"FAIL: final overflow {final} tracks, at most {args.max_overflow} allowed ({args.log})")
+if args.max_overflow is not None:
+    print(f"PASS: final overflow {final} tracks, at most {args.max_overflow} allowed")
