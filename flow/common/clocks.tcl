@@ -128,37 +128,67 @@ proc branch_cell {name master location input output pin} {
 }
 
 # The branch is a driver at the macro, fed from the tree net directly or
-# through a feed cell. A buffer of 4 or more may stand beside that net's
-# driver and drive the way to the macro; a small buffer or a delay cell
-# stands at the macro, so that the long wire always has a strong driver (a
-# buf_2 feed at the driver moved a bank's lead by 0.1 ns from placement to
-# routing). The delay cells serve the shorter tree, where no buffer puts the
-# macro far enough behind the tree net above it.
+# through feed cells: a buffer of 4 or more beside that net's driver, which
+# drives the way to the macro, and a small buffer or a delay cell at the
+# macro. The long wire always has a strong driver (a buf_2 feed at the
+# driver moved a bank's lead by 0.1 ns from placement to routing). The delay
+# cells serve the shorter tree, where no buffer puts the macro far enough
+# behind the tree net above it. Each feed is {cell beside the driver, cell
+# at the macro}, 0 for none.
 set macro_branch_feeds {
-  {0 -} {sg13g2_buf_4 driver} {sg13g2_buf_8 driver} {sg13g2_buf_16 driver}
-  {sg13g2_buf_1 macro} {sg13g2_buf_2 macro} {sg13g2_buf_4 macro}
-  {sg13g2_dlygate4sd1_1 macro} {sg13g2_dlygate4sd2_1 macro} {sg13g2_dlygate4sd3_1 macro}
+  {0 0} {sg13g2_buf_4 0} {sg13g2_buf_8 0} {sg13g2_buf_16 0}
+  {0 sg13g2_buf_1} {0 sg13g2_buf_2} {0 sg13g2_buf_4}
+  {0 sg13g2_dlygate4sd1_1} {0 sg13g2_dlygate4sd2_1} {0 sg13g2_dlygate4sd3_1}
 }
-proc set_branch {stem net parity size feed location output} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set input $net
-  lassign $feed cell place
-  if {$cell ne "0"} {
-    set input [$block findNet ${stem}_feed_net]
-    if {$input eq "NULL"} {
-      set input [odb::dbNet_create $block ${stem}_feed_net]
-      $input setSigType CLOCK
-    }
-    set at [expr {$place eq "macro" ? $location : [net_location $net]}]
-    branch_cell ${stem}_feed [$db findMaster $cell] $at $net $input X
-  } elseif {[$block findInst ${stem}_feed] ne "NULL"} {
-    odb::dbInst_destroy [$block findInst ${stem}_feed]
-    odb::dbNet_destroy [$block findNet ${stem}_feed_net]
+
+# On a net that several branches share, each branch starts with a buffer of
+# its own beside the net's driver, so that the net carries short stubs and
+# tuning one branch leaves the others' leads as they were.
+set macro_branch_shared_feeds {}
+foreach driver {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  foreach at_macro {0 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    lappend macro_branch_shared_feeds [list $driver $at_macro]
   }
+}
+
+# Nets that a branch may hang on besides those above its leaf (or, with
+# sources_only, in their place), and those among them that several branches
+# share; a flow that plans its tree sets them.
+set macro_branch_sources {}
+set macro_branch_sources_only 0
+set macro_branch_sources_shared {}
+
+# feed_cell: the branch's cell of one kind, made, changed or taken out; it
+# returns the net that the next cell takes as its input.
+proc feed_cell {stem kind cell location input} {
+  set block [ord::get_db_block]
+  if {$cell eq "0"} {
+    set inst [$block findInst ${stem}_$kind]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    return $input
+  }
+  set output [$block findNet ${stem}_${kind}_net]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${stem}_${kind}_net]
+    $output setSigType CLOCK
+  }
+  branch_cell ${stem}_$kind [[ord::get_db] findMaster $cell] $location $input $output X
+  return $output
+}
+
+proc set_branch {stem net parity size feed location output} {
+  lassign $feed at_driver at_macro
+  set input [feed_cell $stem feed $at_driver [net_location $net] $net]
+  set input [feed_cell $stem delay $at_macro $location $input]
   set family [expr {$parity ? "sg13g2_inv" : "sg13g2_buf"}]
   set pin [expr {$parity ? "Y" : "X"}]
-  return [branch_cell ${stem}_clock [$db findMaster ${family}_$size] $location $input $output $pin]
+  return [branch_cell ${stem}_clock [[ord::get_db] findMaster ${family}_$size] $location $input $output $pin]
 }
 
 proc tune_macro_branch {macro scene low high {strict 1}} {
@@ -182,7 +212,7 @@ proc tune_macro_branch {macro scene low high {strict 1}} {
   # those above its leaf, or in their place, such as the roots of a planned
   # tree.
   if {[info exists ::macro_branch_sources]} {
-    if {[info exists ::macro_branch_sources_only] && $::macro_branch_sources_only} {
+    if {$::macro_branch_sources_only} {
       set names {}
     }
     foreach name $::macro_branch_sources {
@@ -208,7 +238,7 @@ proc tune_macro_branch {macro scene low high {strict 1}} {
   # The old leaf stood at the pins, over the macro: the branch is legalised
   # once, and every trial stands where the repairs will find it, so that the
   # lead does not shrink when the cell moves off the macro.
-  set probe [set_branch $stem [$block findNet [lindex $names 0 0]] [lindex $names 0 1] 4 {0 -} $location $output]
+  set probe [set_branch $stem [$block findNet [lindex $names 0 0]] [lindex $names 0 1] 4 {0 0} $location $output]
   detailed_placement
   set location [$probe getLocation]
   dict set ::macro_branch_names $macro $names
@@ -242,13 +272,13 @@ proc search_macro_branch {macro names location output scene low high strict} {
     if {$net eq "NULL" || [net_loads $net ${stem}] >= 8} {
       continue
     }
-    # The clock pin's own net takes no long wire: only a buffer beside the
-    # pin may feed a branch from it, or the roots all see the wire's load.
-    set from_port [expr {[$net getFirstOutput] eq "NULL"}]
-    foreach feed $::macro_branch_feeds {
-      if {$from_port && [lindex $feed 1] ne "driver"} {
-        continue
-      }
+    # The clock pin's own net and a shared net take no long wire: only a
+    # buffer beside their driver may feed a branch from them.
+    set feeds $::macro_branch_feeds
+    if {[$net getFirstOutput] eq "NULL" || [lsearch -exact $::macro_branch_sources_shared $name] >= 0} {
+      set feeds $::macro_branch_shared_feeds
+    }
+    foreach feed $feeds {
       foreach size {1 2 4 8 16} {
         set_branch $stem $net $parity $size $feed $location $output
         estimate_parasitics -placement
@@ -267,10 +297,17 @@ proc search_macro_branch {macro names location output scene low high strict} {
   set driver [set_branch $stem [$block findNet $name] $parity $size $feed $location $output]
   estimate_parasitics -placement
   set lead [macro_lead $macro $scene]
+  lassign $feed at_driver at_macro
+  set fed {}
+  if {$at_driver ne "0"} {
+    lappend fed "$at_driver at the driver"
+  }
+  if {$at_macro ne "0"} {
+    lappend fed "$at_macro at the macro"
+  }
   puts [format "clocks: %s on %s (%s%s) from %s, %.3f ns ahead of its capture registers at %s" \
     $macro [$driver getName] [[$driver getMaster] getName] \
-    [expr {[lindex $feed 0] ne "0" ? ", fed by [lindex $feed 0] at the [lindex $feed 1]" : ""}] \
-    $name $lead $scene]
+    [expr {[llength $fed] ? ", fed by [join $fed { and }]" : ""}] $name $lead $scene]
   if {$strict && ($lead < $low || $lead > $high)} {
     error "clocks: no branch puts $macro between $low and $high ns ahead at $scene"
   }

@@ -75,17 +75,25 @@ estimate_parasitics -placement
 set macros [block_macros]
 set macro_branch_sources [lmap inst [clock_plan_insts macro_root] {[[$inst getFirstOutput] getNet] getName}]
 set macro_branch_sources_only 1
+set macro_branch_sources_shared $macro_branch_sources
 foreach macro $macros {
   tune_macro_branch $macro slow 0.2 0.3 0
 }
-foreach macro $macros {
-  retune_macro_branch $macro slow 0.2 0.3
+# Each branch is tuned again with the others in place, until every lead
+# lies in the window, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set leads [lmap macro $macros {macro_lead $macro slow}]
+  puts "clocks: macro leads at slow, round $round: [join [lmap lead $leads {format %.3f $lead}] {, }] ns"
+  if {[llength [lmap lead $leads {if {$lead >= 0.2 && $lead <= 0.3} continue; set lead}]] == 0} {
+    break
+  }
+  foreach macro $macros {
+    retune_macro_branch $macro slow 0.2 0.3 0
+  }
 }
-set leads [lmap macro $macros {format %.3f [macro_lead $macro slow]}]
-puts "clocks: macro leads at slow, all branches in place: [join $leads {, }] ns"
-foreach lead $leads {
+foreach macro $macros lead [lmap macro $macros {macro_lead $macro slow}] {
   if {$lead < 0.2 || $lead > 0.3} {
-    error "clocks: a macro lead of $lead ns lies outside 0.2 to 0.3 ns once all branches stand"
+    error "clocks: $macro leads its capture registers by [format %.3f $lead] ns at slow, outside 0.2 to 0.3 ns"
   }
 }
 clock_plan_keep
