@@ -238,7 +238,18 @@ proc tune_macro_branch {macro scene low high {strict 1}} {
   # The old leaf stood at the pins, over the macro: the branch is legalised
   # once, and every trial stands where the repairs will find it, so that the
   # lead does not shrink when the cell moves off the macro.
-  set probe [set_branch $stem [$block findNet [lindex $names 0 0]] [lindex $names 0 1] 4 {0 0} $location $output]
+  # The first candidate net that still stands carries the probe: the leaf
+  # itself may have gone with its drivers.
+  set standing {}
+  foreach pair $names {
+    if {[$block findNet [lindex $pair 0]] ne "NULL"} {
+      lappend standing $pair
+    }
+  }
+  if {![llength $standing]} {
+    error "clocks: no net above $macro stands"
+  }
+  set probe [set_branch $stem [$block findNet [lindex $standing 0 0]] [lindex $standing 0 1] 4 {0 0} $location $output]
   detailed_placement
   set location [$probe getLocation]
   dict set ::macro_branch_names $macro $names
