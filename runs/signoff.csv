@@ -4,37 +4,37 @@ ec_pair,bench_sample_latency_cycles,4
 ec_pair,bench_samples_per_cycle,1
 ec_pair,bench_tap0_latency_cycles,8
 ec_pair,bench_wake_to_valid_cycles,4
-ec_pair,cell_area_um2,463556
+ec_pair,cell_area_um2,464626
 ec_pair,core_area_um2,1.34599e+06
 ec_pair,die_area_um2,1.35809e+06
 ec_pair,excepted_endpoints,4
 ec_pair,exceptions,8
-ec_pair,hold_slack_ns,0.137698
+ec_pair,hold_slack_ns,0.132404
 ec_pair,max_delays_ns,8
 ec_pair,period_ns,8
-ec_pair,power_mw,51.4423
-ec_pair,setup_slack_ns,0.246522
+ec_pair,power_mw,51.3617
+ec_pair,setup_slack_ns,0.354455
 ec_pair,synth_cells,28684
 ec_pair,timed_endpoints,23760
-ec_pair,wire_length_um,1.78476e+06
+ec_pair,wire_length_um,1.73757e+06
 greengage_ec,bench_memtest_cycles,6752
 greengage_ec,bench_sample_latency_cycles,4
 greengage_ec,bench_samples_per_cycle,1
 greengage_ec,bench_tap0_latency_cycles,8
 greengage_ec,bench_wake_to_valid_cycles,4
-greengage_ec,cell_area_um2,74640.8
+greengage_ec,cell_area_um2,76598.5
 greengage_ec,core_area_um2,5.97427e+06
 greengage_ec,die_area_um2,5.99694e+06
-greengage_ec,excepted_endpoints,328
+greengage_ec,excepted_endpoints,332
 greengage_ec,exceptions,13
-greengage_ec,hold_slack_ns,0.10963
+greengage_ec,hold_slack_ns,0.108836
 greengage_ec,max_delays_ns,48
 greengage_ec,period_ns,8
-greengage_ec,power_mw,212.834
-greengage_ec,setup_slack_ns,0.628806
-greengage_ec,synth_cells,2517
-greengage_ec,timed_endpoints,6531
-greengage_ec,wire_length_um,659517
+greengage_ec,power_mw,212.693
+greengage_ec,setup_slack_ns,0.636883
+greengage_ec,synth_cells,2526
+greengage_ec,timed_endpoints,6534
+greengage_ec,wire_length_um,664677
 greengage_ec_eco,bench_sample_latency_cycles,4
 greengage_ec_eco,bench_samples_per_cycle,1
 greengage_ec_eco,bench_tap0_latency_cycles,8
