@@ -439,7 +439,7 @@ The plan's first version, which also asked for power, was read against the requi
      - The stability test could not show stability. A second placement start or a moved spare cell moves no clock sink, so such builds agree by construction, and the goal mixed the tree stage's estimate with sign-off's mean.
      - serious
      - Stability is shown on the memory test units of commits 3e9b3cc and 6d2e491 and on release 4.0's, each laid out through routing by release 4.1's scripts, with sign-off's means within 0.05 ns and the tree stage's estimate beside each.
-     - ``make clock-stability`` (0.957, 0.943 and 0.946 ns, a spread of 0.015 ns, on commit 8015b96) and its bad case ``make clock-stability-bad``, release 4.0's placement and tree scripts on the same netlists (spread 0.614 ns)
+     - ``make clock-stability`` (0.968, 0.950 and 0.944 ns, a spread of 0.025 ns, in the recorded run of commit b874950) and its bad case ``make clock-stability-bad``, release 4.0's placement and tree scripts on the same netlists (1.230, 1.248 and 1.102 ns, a spread of 0.146 ns, commit 69733d4)
    * - C3
      - The RTL was declared both frozen and open, and release 4.0's last change to three gate enables had moved the tree by 0.15 ns at one root.
      - serious

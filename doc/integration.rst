@@ -6,7 +6,7 @@ Inside it, four copies of the partition ``ec_pair`` stand in the corners, the to
 These notes give what chip integration needs to place, clock, reset and connect the block, and what lies inside it for reference.
 The signals themselves are described in the interface description, and the behaviour behind them in the specification.
 
-Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock, scan and power figures are release 4.0's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit 05cf0f2 in a clean checkout.
+Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock and power figures are release 4.1's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit b874950 in a clean checkout, and the scan figures release 4.0's.
 Rules and cycle counts come from the specification.
 
 Outline
@@ -93,30 +93,48 @@ The flat clock report times every clk_sym register of the block, the partitions'
 ======  =========  =========  =============  =========  ===========  ===========
 corner  group      registers  earliest (ns)  mean (ns)  latest (ns)  spread (ns)
 ======  =========  =========  =============  =========  ===========  ===========
-slow    top        465        2.196          2.287      2.407        0.211
-slow    each pair  2511       2.134          2.622      2.699        0.561
-fast    top        465        0.938          0.963      0.992        0.054
-fast    each pair  2511       0.868          1.100      1.132        0.262
+slow    top        465        2.251          2.347      2.424        0.173
+slow    each pair  2511       2.157          2.428      2.599        0.437
+fast    top        465        0.959          0.996      1.020        0.061
+fast    each pair  2511       0.906          1.055      1.152        0.243
 ======  =========  =========  =============  =========  ===========  ===========
 
 The four partitions agree to within 0.005 ns.
-The table comes from ``make clock-report-top`` in the recorded run of commit 05cf0f2 (release 4.0), whose log closes with these lines.
+The table comes from ``make clock-report-top`` in the recorded run of commit b874950 (release 4.1), whose log closes with these lines.
 
 ::
 
-   slow   insertion 2.699 ns, skew 0.566 ns over 10509 registers
-   fast   insertion 1.132 ns, skew 0.264 ns over 10509 registers
+   slow   insertion 2.599 ns, skew 0.442 ns over 10509 registers
+   fast   insertion 1.152 ns, skew 0.247 ns over 10509 registers
 
 The integration figures of release 1.2 (commit 1cc4179's build) had the top's 401 registers at a mean of 2.321 ns at slow and 0.966 ns at fast, and each partition's 2,391 registers at 2.387 and 1.027 ns.
-Release 4.0 keeps the top's mean within 0.04 ns of those figures (``make clock-arrival``: 2.287 and 0.963 ns), so a chip balanced to release 1.2 needs no change.
-The partitions' own tree passes the 71 coefficient gates, since release 3.0 twelve macro clock pins and since release 4.0 the memory test's three gates, and their registers spread further (0.561 ns at slow, against 0.339 in release 1.2 and 0.414 in release 2.0), inside the block's 0.8 ns. They arrive 0.34 ns after the top's registers at slow and 0.14 ns after at fast, which the boundary paths absorb (sign-off's timing of the top, and ``make flat-timing``).
+Release 4.1 keeps the top's mean within 0.04 ns of those figures (``make clock-arrival``: 2.347 and 0.996 ns), so a chip balanced to release 1.2 needs no change to its tree.
+The partitions' own tree passes the 71 coefficient gates, twelve macro clock pins and the memory test's three gates, and their registers spread 0.437 ns at slow, inside the block's 0.8 ns. They arrive 0.08 ns after the top's registers at slow and 0.06 ns after at fast, which the boundary paths absorb (sign-off's timing of the top, and ``make flat-timing``).
+
+Partition insertion
+~~~~~~~~~~~~~~~~~~~
+
+Since release 4.1 the partition's tree is built to a fixed plan (specification, section Clocks, "Partition clock tree"), so its insertion no longer moves with the netlist.
+The mean insertion from the partition's clock pin to its 2,499 registers, as sign-off reads it on the routed partition, is:
+
+======  =============  =============
+corner  release 4.0    release 4.1
+======  =============  =============
+slow    1.319 ns       0.944 ns
+typ     0.829 ns       0.623 ns
+fast    0.543 ns       0.433 ns
+======  =============  =============
+
+The block's own clock pins and its port budgets are unchanged, so the chip's tree and constraints need no change.
+What the chip must take again are the block's views: the LEF of ``greengage_ec`` (pins and shapes equal to release 1.2's, antenna figures of a few pins new) and its nine Liberty views under ``views/greengage_ec/``, whose arcs and clock tree paths follow the new layout.
+Views of release 4.0 are not to be mixed with release 4.1's GDS.
 
 The specification allows 5.1 ns of insertion from the pin and 0.8 ns of skew over the block (section Clocks).
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 Each input and output delay is set against a reference register whose clock arrival is nearest the mean of the clock's registers at every corner.
 At the top the partitions are macros and clock gates are not counted, so the mean is taken over the top's own registers, which are also the registers behind the data ports.
-In the clock report the top's 465 clk_sym registers average 2.287 ns at slow and 0.963 ns at fast (release 1.2: 2.321 and 0.966 ns).
+In the clock report the top's 465 clk_sym registers average 2.347 ns at slow and 0.996 ns at fast (release 1.2: 2.321 and 0.966 ns).
 Before the tree is built the same delays count from the ideal clock.
 
 The chip should therefore balance its own tree so that the registers on the other side of each port see the clock edge when the block's registers do.
@@ -393,10 +411,11 @@ These have no window in either model.
 Max delay ends are left out of the comparison, and so are the resets in the functional mode, where they end on max delays only.
 In shift and capture the resets form a group of their own.
 
-The table below is release 2.1's (commit 7d79984), because the check writes it only when every difference is within its bound.
-On release 3.0's views (the recorded run of commit ed7f039) 163 of the 168 comparisons are within, and five fail, all on the hold of ``cfg_in_valid``: -0.0397 ns in ``func`` at slow, -0.0403 ns in ``shift`` and ``capture`` at slow and -0.0252 ns in both at typical.
-The sign is negative, so the view asks that input to arrive later than the routed block needs, which is safe for the chip and costs it up to 0.04 ns of hold margin at that port.
-The router's timer, which writes the views, takes a smaller delay than the sign-off timer through a state-dependent arc of one sg13g2_a22oi_1 on that port's path (0.0857 against 0.1188 ns); the layout run record "Layout of the banked partition" gives the path.
+The table below is release 4.0's (commit 05cf0f2), because the check writes it only when every difference is within its bound.
+On release 4.1's views (the recorded run of commit b874950) 165 of the 168 comparisons are within, and three fail, all on the hold of ``cfg_in_valid`` at slow: -0.0318 ns in ``func`` and -0.0337 ns in ``shift`` and ``capture``.
+Release 3.0's views failed on the same port by up to 0.0403 ns.
+The sign is negative, so the view asks that input to arrive later than the routed block needs, which is safe for the chip and costs it up to 0.034 ns of hold margin at that port.
+In release 3.0 the router's timer, which writes the views, took a smaller delay than the sign-off timer through a state-dependent arc of one sg13g2_a22oi_1 on that port's path (the layout run record "Layout of the banked partition" gives it). Release 4.1's worst hold path of that port, read by OpenSTA on the routed top at slow, again passes one sg13g2_a22oi_1 (``_4149_``, 0.123 ns); the router's own delay for it was not read.
 
 .. include:: integration_views.rst
 

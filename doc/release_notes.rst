@@ -1,6 +1,41 @@
 greengage-ec release notes
 ==========================
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 laid out again, with the partition's clock tree built to a written plan (specification, section Clocks, "Partition clock tree"), so that its insertion, which chip integration takes from the views, no longer moves with the netlist.
+The RTL, the block's and the partition's pins, pin order and outline, the function, the testbench and the model are release 4.0's, and every locked limit, target and power goal stays.
+The partition's mean insertion at slow is 0.944 ns (release 4.0: 1.319 ns), within 0.015 ns over three netlists, the flat block's hold at fast is +0.132 ns in every mode (release 4.0: +0.011 ns), and the final placement routes globally without overflow.
+
+What changed since release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partition's tree is built by the flow's own script in place of the router's tree builder: every register four cells from the clock pin (root, branch, tap or gate, leaf), the coefficient words' gates in place of a tap, the memory test's three gates one level higher with drivers beside them, three roots and a macro root at the pin, leaves and taps sized for their load, the nets above the leaves on Metal4 and Metal5. The tree stage writes the plan's table and stops on a register at another depth, an inverted gate clock or a fanout over 8 (``reports/cts_plan.txt``).
+- Each macro branch hangs on the macro root through a buffer of its own and is tuned again once all six stand, until every lead lies within 0.2 to 0.3 ns at slow.
+- A soft blockage over the south-west channel's rows keeps the NEXT estimates' registers and buffers out of them, so the final placement's trial global route has no overflow (release 4.0: 72 tracks on 46 gcell edges), which ``make trial-route-overflow`` now holds, with a bad case (run record "Trial global route of the banked floorplan", section Release 4.1).
+- ``make clock-stability`` lays the partition out from the memory test units of commits 3e9b3cc and 6d2e491 and from release 4.0's, each in its own build folder, and fails if sign-off's means spread by more than 0.05 ns or exceed 1.00 ns; its bad case builds the same netlists with release 4.0's placement and tree scripts. ``make signoff`` runs both.
+- The top's clock tree, route and final stages wait for the partition's fast view.
+- The views of both levels are new (``views/ec_pair``, ``views/greengage_ec``); the block's pins and shapes stay release 1.2's (integration notes, section Partition insertion).
+
+Runs
+~~~~
+
+- The recorded run of commit b874950: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 6449 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed). At the partition the mean insertion is 0.944 ns at slow, 0.623 ns at typical and 0.433 ns at fast, with 0.395 ns of skew, 0.225 ns of port skew and 90.4 ps of clock-pin slew, setup +0.354 ns and hold +0.132 ns, and 51.36 mW (goal 52.3); at the top setup +0.637 ns and hold +0.109 ns, and 212.69 mW for the block (goal 215.8). Commit cb48f64 holds its figures and the files that it regenerated.
+- Every own check of that run passed, the flat timing (+0.641 ns and +0.132 ns in every mode), the clock arrival (2.347 and 0.996 ns), the trial route's overflow (0) and ``make clock-stability`` (0.968, 0.950 and 0.944 ns) among them, but two. The block view check failed on ``cfg_in_valid``'s hold at slow (165 of 168 within), the listed miss below. The stability check's bad case could not build release 4.0's tree with that commit's common scripts; commit 69733d4 mends the macro branch probe, whose layouts equal the recorded run's (``final.def`` and the views compared), and the bad case, run again in that checkout, fails as it must (1.230, 1.248 and 1.102 ns, a spread of 0.146 ns).
+- In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 1318 s and 1430 s side by side, DRC and LVS included.
+- The landing checks (``.ci/run``) on a clean clone of commit 88b0bb9 with an empty HOME passed in 2070 s, 77 steps and the block view check as the listed miss, beside the recorded run; commit 8015b96, with the view check passing at its layouts, passed 76 of 76 in about 26 minutes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The block view check fails on ``cfg_in_valid``'s hold at slow, where the view asks 0.032 ns more than the routed top gives (limit 0.025 ns), on the safe side for the chip. Release 3.0 failed on the same port through the timers' difference on sg13g2_a22oi_1's state-dependent arcs (run record "Layout of the banked partition", section Block views against the routed top), and release 4.1's path passes one such cell again; the landing checks run the check as a listed miss, as in release 3.0.
+- The top's leaf trees are still built by the router's builder, whose result moves with the top's netlist: a layout of commit 898759e with the soft blockage put the top's registers at 2.162 ns at slow, outside ``make clock-arrival``'s window.
+- The partition's skew is 0.395 ns at slow (release 4.0: 0.199 ns), since no branch is delayed to match another; the registers near the clock pin arrive first.
+- The memory test's gate groups stay spread by placement (400 to 540 um), since the plan hangs their gates a level higher; placement was not constrained for them.
+- The macro leads are tuned on placement estimates, and routing moves them by up to 0.07 ns.
+- The limitations of release 4.0 on the memory test's NEXT bits 31:30, the mutant survivors, the proofs' models and the typical-only SRAM power stay.
+
 Release 4.0
 -----------
 

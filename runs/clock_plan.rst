@@ -47,44 +47,95 @@ The soft blockage over the south-west channel's rows (run record "Trial global r
 The plan's layout
 -----------------
 
-Commit 6bdc87c, ``make final-pair views-pair final-top views-top clock-report-top flat-timing clock-arrival macro-paths`` in the working checkout, against release 4.0's recorded run (commit 05cf0f2):
+The recorded run of commit b874950 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, sign-off's figures where sign-off gives them), against release 4.0's recorded run of commit 05cf0f2:
 
 ===================================================  ===================  ===================
 figure                                               release 4.0          release 4.1
 ===================================================  ===================  ===================
-partition mean insertion at slow, routed             1.319 ns             0.946 ns
-partition skew at slow, routed                       0.199 ns             0.406 ns
-partition setup at slow, hold at fast                +0.247, +0.138 ns    +0.399, +0.129 ns
+partition mean insertion at slow, typical, fast      1.319, 0.829, 0.543  0.944, 0.623, 0.433
+partition skew at slow, port skew                    0.199, 0.125 ns      0.395, 0.225 ns
+partition clock-pin slew at typical                  124.0 ps             90.4 ps
+partition setup at slow, hold at fast                +0.247, +0.138 ns    +0.354, +0.132 ns
 tree cells (without the macro branches)              565                  481
-macro leads at slow, routed                          0.112 to 0.448 ns    0.205 to 0.276 ns
-worst ``B_DOUT`` read at slow                        0.792 ns (3e9b3cc)   0.850 ns
-top registers' mean arrival, slow and fast           2.287, 0.963 ns      2.333, 0.992 ns
-block skew and insertion at slow                     0.566, 2.699 ns      0.476, 2.580 ns
-flat setup at slow, hold at fast, every mode         +0.363, +0.011 ns    +0.626, +0.136 ns
+top setup at slow, hold at fast                      +0.629, +0.110 ns    +0.637, +0.109 ns
+top registers' mean arrival, slow and fast           2.287, 0.963 ns      2.347, 0.996 ns
+block skew and insertion at slow                     0.566, 2.699 ns      0.442, 2.599 ns
+flat setup at slow, hold at fast, every mode         +0.363, +0.011 ns    +0.641, +0.132 ns
 ===================================================  ===================  ===================
 
 The top's leaf trees balance against the partition's views as before.
 Release 4.0's flat hold of +0.011 ns at fast was on the ``dec_sample3`` outputs, which the top's registers launch: the flat check counts the block's port budgets from the mean arrival over all 10,509 registers, and with the partitions' registers 0.14 ns after the top's at fast that mean lay about 0.13 ns after the launching registers, so the outputs' hold lost as much.
-With the planned tree the partitions' registers arrive 0.07 ns after the top's at slow and 0.06 ns after at fast, and the flat hold is +0.136 ns in every mode.
+With the planned tree the partitions' registers arrive 0.08 ns after the top's at slow and 0.06 ns after at fast, and the flat hold is +0.132 ns in every mode.
+
+Macro paths
+-----------
+
+``make macro-paths`` at slow on the routed partition (commit b874950's layout), worst setup slack by pin group over the six banks, against release 4.0's (commit 3e9b3cc, the compare isolated):
+
+================  ====================  ====================
+pin group         release 4.0           release 4.1
+================  ====================  ====================
+``B_ADDR``        1.143                 1.477
+``B_REN``         1.050                 0.975
+``B_DOUT`` read   0.792                 0.859
+================  ====================  ====================
+
+The macros lead their capture registers by 0.219 to 0.249 ns at slow at the tree stage and by 0.214 to 0.270 ns on the routed partition.
+
+Power
+-----
+
+Sign-off's power check on the routed layouts of the recorded run, under the workload at typical, split by ``scripts/power_breakdown.py`` (``make power-breakdown``), against release 4.0's recorded run:
+
+=====================================  =============  =============
+figure, mW                             release 4.0    release 4.1
+=====================================  =============  =============
+``ec_pair``                            51.44          51.36
+of which clock buffers                 3.64           3.76
+of which clock gates                   0.55           0.43
+of which repair and hold buffers       2.04           1.97
+of which flops                         14.77          14.73
+of which other logic                   8.61           8.65
+of which the table macros              21.83          21.83
+``u_tail``                             9.70           9.61
+``u_table_coeffs``                     4.03           3.98
+``u_estimate``                         1.03           0.83
+the top's own cells                    7.07           7.25
+of which its clock buffers             1.21           1.30
+of which its hold buffers              0.01           0.08
+``greengage_ec``                       212.83         212.69
+=====================================  =============  =============
+
+The partition draws 0.08 mW less and the block 0.14 mW less, both within their goals of 52.3 and 215.8 mW, and power was not a lever of this release.
+The partition's tree costs 0.12 mW more in its buffers than release 4.0's (481 cells against 565, but buf_16 roots and branches driving the long wires), and its gates 0.12 mW less, since each coefficient word's gate now drives its leaves over a few microns.
+The first planned tree, with buf_8 leaves, drew 53.80 mW (section Building the plan); leaves sized for their load took that back.
+The top's own cells draw 0.18 mW more, in the clock buffers and hold buffers of its rebalanced leaf trees.
+Every figure is from routed, extracted layouts.
 
 Stability
 ---------
 
-``make clock-stability`` builds the partition from the memory test units of commits 3e9b3cc and 6d2e491 and from release 4.0's, each in a folder of its own, and reads sign-off's clocks check on each (commit 8015b96, 3 min 55 s with three builds side by side):
+``make clock-stability`` builds the partition from the memory test units of commits 3e9b3cc and 6d2e491 and from release 4.0's, each in a folder of its own, and reads sign-off's clocks check on each. In the recorded run of commit b874950:
 
-===========  =============  ==============  =======================
-netlist      tree stage     sign-off mean   root, depth
-===========  =============  ==============  =======================
-3e9b3cc      0.918 ns       0.957 ns        3 buf_16, 4 levels
-6d2e491      0.921 ns       0.943 ns        3 buf_16, 4 levels
-release 4.0  0.912 ns       0.946 ns        3 buf_16, 4 levels
-===========  =============  ==============  =======================
+===========  =============  ==============  =======================  ==============
+netlist      tree stage     sign-off mean   root, depth              setup at slow
+===========  =============  ==============  =======================  ==============
+3e9b3cc      0.919 ns       0.968 ns        3 buf_16, 4 levels       +0.157 ns
+6d2e491      0.923 ns       0.950 ns        3 buf_16, 4 levels       +0.239 ns
+release 4.0  0.914 ns       0.944 ns        3 buf_16, 4 levels       +0.357 ns
+===========  =============  ==============  =======================  ==============
 
-The means spread by 0.015 ns (limit 0.05 ns).
-Its bad case, ``make clock-stability-bad``, lays the same netlists out with release 4.0's placement and tree scripts, and read 1.204, 1.134 and 1.749 ns on commit a5018c4's common scripts, a spread of 0.614 ns, so it fails as it must.
+The means spread by 0.025 ns (limit 0.05 ns), and every register of each stands four cells from the pin.
+The tree stage's estimate lies 0.03 to 0.05 ns below sign-off's mean, the routed wires' share.
+Its bad case, ``make clock-stability-bad``, lays the same netlists out with release 4.0's placement and tree scripts and must fail.
+In the recorded run it could not build them: release 4.0's tree script met a probe of today's macro branches on a net that had gone, and the check stopped on the unread builds.
+With that mended (commit 69733d4, whose layouts equal the record's), the bad case run in the recorded run's checkout read 1.230, 1.248 and 1.102 ns, a spread of 0.146 ns, and fails as it must.
 
 Not run or not checked here
 ---------------------------
 
-* The top's leaf trees are still the router's builder, and its result moves with the top's netlist: on the layout of commit 898759e with the soft blockage the top's registers arrived at 2.162 ns at slow, which failed ``make clock-arrival``, where the layouts above read 2.29 to 2.33 ns.
+* The top's leaf trees are still the router's builder, and its result moves with the top's netlist: on the layout of commit 898759e with the soft blockage the top's registers arrived at 2.162 ns at slow, which failed ``make clock-arrival``, where the layouts above read 2.29 to 2.35 ns.
 * The macro leads are tuned on placement estimates; routing moved them by up to 0.05 ns.
+* The block view check fails on ``cfg_in_valid``'s hold at slow by 0.032 ns (limit 0.025 ns), as release 3.0's did (integration notes, section View check); release 4.0's layouts had passed it at 0.023 ns. The router's own delay for the sg13g2_a22oi_1 on that path was not read on release 4.1's layout.
+* Placement keeps the memory test's gate groups spread (400 to 540 um); the plan hangs their gates a level higher instead, and no placement group was tried.
+* The tree-stage figures of section Building the plan come from trial scripts on release 4.0's placement, not from commits.

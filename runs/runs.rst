@@ -477,3 +477,39 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - 33,331
      - 464,652
      - trial_route.rst
+   * - 32
+     - 6bdc87c
+     - ec_pair, greengage_ec
+     - release 4.1, the partition's clock tree built to the plan (three roots and a macro root at the pin, four levels, leaves and taps sized by load) on the soft blockage's floorplan, layouts and own checks in the working checkout: mean insertion 0.946 ns at slow (1.319 in release 4.0), top registers at 2.333 and 0.992 ns, flat hold +0.136 ns in every mode; make clock-stability on 8015b96 read 0.957, 0.943 and 0.946 ns
+     - +0.399, \-
+     - 0
+     - +0.129, \-
+     - 0 (trial route)
+     - 0
+     - \-
+     - \-
+     - clock_plan.rst
+   * - 33
+     - b874950
+     - ec_pair, greengage_ec
+     - release 4.1, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record, 6449 s): SIGNOFF PASS at both, power 51.36 and 212.69 mW, mean insertion 0.944 ns at slow, make clock-stability 0.968, 0.950 and 0.944 ns, flat hold +0.132 ns; own checks passed but the block view check (listed miss) and the stability check's bad case (mended in 69733d4 and run again: fails as it must)
+     - +0.354, +0.637
+     - 0
+     - +0.132, +0.109
+     - 0 (trial route)
+     - 0
+     - 33,267 and 4,992
+     - 459,647 and 75,887
+     - release_notes.rst, clock_plan.rst
+   * - 34
+     - b874950
+     - ec_pair, greengage_ec
+     - release 4.1, signoff run --release at each level in the recorded run's checkout: SIGNOFF PASS at both (32 and 33 checks passed), record 20 of 20, DRC and LVS passed
+     - +0.354, +0.637
+     - 0
+     - +0.132, +0.109
+     - \-
+     - 0
+     - as row 33
+     - as row 33
+     - release_notes.rst
