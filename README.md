@@ -9,7 +9,7 @@ One transmit-pair partition, `ec_pair` (three tables, each a 256-word and a 64-w
 Release 4.1 is release 4.0 laid out again, with the partition's clock tree built to a written plan (specification, section Clocks, "Partition clock tree"), so that its insertion no longer moves with the netlist: 0.944 ns at slow against release 4.0's 1.319 ns, within 0.025 ns over three netlists.
 Release 4.0 added a memory test of the 24 table banks to release 3.0: each partition runs March C- over a solid and a checkerboard background on its three tables, started and read through the configuration registers (MEMTEST, MEMSTATUS, MEMFAIL and a first-fail record), at release 1.2's pins and outline and release 3.0's function when no test runs.
 **Release 4.1 (commit b874950) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`.**
-Its own checks all pass but the block view check, a listed miss (Open, below).
+Its own checks all pass but the block view check, a listed miss (Open, below); the clock tree stability check's bad case passes from commit 69733d4, whose layouts equal the recorded run's.
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
