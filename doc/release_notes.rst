@@ -24,7 +24,7 @@ Runs
 - The recorded run of commit b874950: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 6449 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed). At the partition the mean insertion is 0.944 ns at slow, 0.623 ns at typical and 0.433 ns at fast, with 0.395 ns of skew, 0.225 ns of port skew and 90.4 ps of clock-pin slew, setup +0.354 ns and hold +0.132 ns, and 51.36 mW (goal 52.3); at the top setup +0.637 ns and hold +0.109 ns, and 212.69 mW for the block (goal 215.8). Commit cb48f64 holds its figures and the files that it regenerated.
 - Every own check of that run passed, the flat timing (+0.641 ns and +0.132 ns in every mode), the clock arrival (2.347 and 0.996 ns), the trial route's overflow (0) and ``make clock-stability`` (0.968, 0.950 and 0.944 ns) among them, but two. The block view check failed on ``cfg_in_valid``'s hold at slow (165 of 168 within), the listed miss below. The stability check's bad case could not build release 4.0's tree with that commit's common scripts; commit 69733d4 mends the macro branch probe, whose layouts equal the recorded run's (``final.def`` and the views compared), and the bad case, run again in that checkout, fails as it must (1.230, 1.248 and 1.102 ns, a spread of 0.146 ns).
 - In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 1318 s and 1430 s side by side, DRC and LVS included.
-- The landing checks (``.ci/run``) on a clean clone of commit 88b0bb9 with an empty HOME passed in 2070 s, 77 steps and the block view check as the listed miss, beside the recorded run; commit 8015b96, with the view check passing at its layouts, passed 76 of 76 in about 26 minutes.
+- The landing checks (``.ci/run``) on clean clones with an empty HOME: ffcf744 passed in 1514 s, and 88b0bb9 in 2070 s beside the recorded run, each 77 steps with the block view check as the listed miss; commit 8015b96, whose layouts passed the view check, passed 76 of 76 in about 26 minutes. Later commits change documents only.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

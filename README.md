@@ -87,7 +87,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (77 steps and the block view check as a listed miss; 2070 s on commit 88b0bb9, beside another run) |
+| `make check` | the test command, as CI runs it (77 steps and the block view check as a listed miss; 1514 s on commit ffcf744) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 4.1's routed top, with the partition |
 | `make clock-stability` | the partition laid out from three memory test netlists, and sign-off's mean insertion on each (with `clock-stability-bad`) |
