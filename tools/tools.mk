@@ -25,6 +25,10 @@ PNR_CTS_ARGS = -max_skew 0.15 -max_slew 0.25
 # case builds again; release 4.1's partition builds its own tree.
 PNR_PAIR_CTS_ARGS = -max_skew 0.15 -max_slew 0.20
 
+# The timing rule of the sessions that write the block views: laypnr's own
+# setting that times a gate's inputs one by one, as the sign-off timer does.
+PNR_VIEW_SESSION = tools/view_session.tcl
+
 # SIMULATION
 SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_VERSION = poppy --version
