@@ -10,6 +10,16 @@ read_kit_lefs
 read_kit_libs $corner
 read_db $::env(PAIR_VIEW_DB)
 
+# TIMING RULE
+# The views are written under the sign-off timer's rule for gates whose
+# inputs carry one signal, which the router's own setting gives (see
+# doc/integration.rst, Block views).
+set rule $::env(VIEW_SESSION_TCL)
+if {$rule eq "" || ![file readable $rule]} {
+  error "the views' timing rule VIEW_SESSION_TCL is missing: '$rule'"
+}
+source $rule
+
 # A driving cell on the inputs would be counted into every arc of the view,
 # so the SDC leaves it out under SDC_NO_DRIVERS.
 set ::env(SDC_NO_DRIVERS) 1

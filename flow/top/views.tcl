@@ -13,6 +13,16 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $results/final.odb
 
+# TIMING RULE
+# The views are written under the sign-off timer's rule for gates whose
+# inputs carry one signal, which the router's own setting gives (see
+# doc/integration.rst, Block views).
+set rule $::env(VIEW_SESSION_TCL)
+if {$rule eq "" || ![file readable $rule]} {
+  error "the views' timing rule VIEW_SESSION_TCL is missing: '$rule'"
+}
+source $rule
+
 # CONSTRAINTS
 # A driving cell on the inputs would be counted into every arc of the view,
 # so the SDC leaves it out under SDC_NO_DRIVERS.
