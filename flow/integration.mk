@@ -97,6 +97,53 @@ view-check-top: views-top ## each mode's Liberty views against the routed top, p
 	  --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECK_DIR)/integration_views.rst --make-command "$(VIEW_CHECK_COMMAND)"
 	$(if $(VIEW_TABLE_DOC),cp $(VIEW_CHECK_DIR)/integration_views.rst $(VIEW_TABLE_DOC))
 
+# HOLD PATH READING
+# One port's worst hold path at slow in each mode, read in the router's
+# session as the views are written, without the views' timing rule (as
+# release 4.1 wrote them) and with it, and in the sign-off timer's session of
+# the view check, with every cell's slew, load, delay and Liberty arc side by
+# side (scripts/path_reading.tcl in each session, scripts/path_reading.py for
+# the table). It reads the routed top as built, and its table goes into the
+# run records as the view table goes into the notes.
+VIEW_READING_PORT ?= cfg_in_valid
+VIEW_READING_CORNER = slow
+VIEW_READING_DIR ?= $(INTEGRATION_DIR)/view_reading
+VIEW_READING_DOC ?= runs/paths/view_hold_path.rst
+VIEW_READING_SESSIONS = plain rule check
+view_reading_label_plain = router, no rule
+view_reading_label_rule = router, views' rule
+view_reading_label_check = sign-off timer
+view_reading_timer_plain = $(PNR)
+view_reading_timer_rule = $(PNR)
+view_reading_timer_check = $(STA) -no_init -no_splash -exit
+view_reading_read_plain = views
+view_reading_read_rule = views
+view_reading_read_check = check
+view_reading_setting_rule = $(PNR_VIEW_SESSION)
+
+# view_reading_session: mode, session
+define view_reading_session
+	@echo "hold path from $(VIEW_READING_PORT), $(1), $(view_reading_label_$(2))"
+	@READ_SESSION=$(view_reading_read_$(2)) LIBS="$(TOP_VIEW_LIBS_$(VIEW_READING_CORNER))" \
+	  DB=$(VIEW_CHECK_TOP)/final.odb NETLIST=$(VIEW_CHECK_TOP)/final.v DESIGN=greengage_ec RC_TCL=$(TOP_RC_TCL) \
+	  SPEF=$(VIEW_CHECK_TOP)/final_$(VIEW_READING_CORNER).spef SDC=$(TOP_VIEW_SDC_$(1)) PORT=$(VIEW_READING_PORT) \
+	  SETTING_TCL=$(view_reading_setting_$(2)) OUT=$(VIEW_READING_DIR)/$(1)_$(2) \
+	  $(view_reading_timer_$(2)) scripts/path_reading.tcl > $(VIEW_READING_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEW_READING_DIR)/$(1)_$(2).log; exit 1; }
+
+endef
+
+.PHONY: view-path-reading
+view-path-reading: views-top ## one port's worst hold path at slow per mode, read by the views' session and by the view check's, cell by cell, into runs/paths
+	rm -rf $(VIEW_READING_DIR)
+	mkdir -p $(VIEW_READING_DIR)
+	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach session,$(VIEW_READING_SESSIONS),$(call view_reading_session,$(mode),$(session))))
+	python3 scripts/path_reading.py --corner $(VIEW_READING_CORNER) --port $(VIEW_READING_PORT) \
+	  $(foreach session,$(VIEW_READING_SESSIONS),--label "$(view_reading_label_$(session))") \
+	  $(foreach mode,$(VIEW_CHECK_MODES),--case $(mode) $(foreach session,$(VIEW_READING_SESSIONS),$(VIEW_READING_DIR)/$(mode)_$(session))) \
+	  --command "make view-path-reading" -o $(VIEW_READING_DIR)/view_hold_path.rst > /dev/null
+	$(if $(VIEW_READING_DOC),cp $(VIEW_READING_DIR)/view_hold_path.rst $(VIEW_READING_DOC))
+
 # Three views that must be rejected, each leaving no table: the functional
 # fast view read as the slow one, the capture view at slow as the writer left
 # it, without the derates of its clock-to-output arcs, and the functional view
