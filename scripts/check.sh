@@ -27,32 +27,6 @@ step() {
   fi
 }
 
-# known_miss NAME PATTERN COMMAND...: a check that the README lists as a miss
-# of the release, with its reason. It runs as a step, and its failure counts
-# apart only where every FAIL line of its log matches PATTERN; it fails the
-# landing if it passes, so that the list is mended, or fails otherwise.
-known_misses=()
-known_miss() {
-  local name=$1 pattern=$2
-  shift 2
-  local start=$SECONDS
-  echo "== $name (a listed miss): $*"
-  if "$@" > "$logs/$name.log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name (a listed miss that now passes)")
-    echo "   FAIL ($((SECONDS - start)) s): it passes, so it must leave the list of misses"
-  elif grep -q '^FAIL' "$logs/$name.log" && ! grep '^FAIL' "$logs/$name.log" | grep -qvE "$pattern"; then
-    known_misses+=("$name")
-    echo "   listed miss ($((SECONDS - start)) s), as the README gives it:"
-    grep '^FAIL' "$logs/$name.log" | sed 's/^/   | /'
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), not the listed miss, last lines of $logs/$name.log:"
-    tail -25 "$logs/$name.log" | sed 's/^/   | /'
-  fi
-}
-
 LEFS=(--lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
       --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
       --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_64x32_c2.lef")
@@ -211,11 +185,9 @@ step load-rates-rejects-early-skip make load-rates-skip-bad
 step handoff-rejects-bad-case make handoff-bad
 step handoff-check make handoff-check
 step handoff-check-rejects-bad-case make handoff-check-bad
-# The block's view asks cfg_in_valid for up to 0.04 ns more hold than the
-# routed top gives, at slow and typical (README, Open).
-known_miss view-check-top '^FAIL (func|shift|capture) +(slow|typ) +``cfg_\*`` inputs +hold +-0\.0[0-4][0-9]+ ns at cfg_in_valid, beyond 0\.025 ns$' \
-  make view-check-top VIEW_TABLE_DOC=
+step view-check-top make view-check-top VIEW_TABLE_DOC=
 step view-check-rejects-bad-case make view-check-top-bad
+step view-path-reading make view-path-reading VIEW_READING_DOC=
 step pin-table make pin-table PIN_TABLE_DOC=
 step pin-table-rejects-bad-case make pin-table-bad
 
@@ -238,8 +210,5 @@ echo
 if ((failed)); then
   echo "failed: ${failures[*]}"
 fi
-if ((${#known_misses[@]})); then
-  echo "listed misses: ${known_misses[*]}"
-fi
-echo "$passed passed, $failed failed, ${#known_misses[@]} listed misses"
+echo "$passed passed, $failed failed"
 ((failed == 0))
