@@ -8,7 +8,7 @@ of each cell on the path, underated, with its condition) and PREFIX.dcalc.N.txt
 session, the input slew, the load, the path's delay, the arc that the early
 path takes (the smallest of that transition's arcs; equal arcs are all named)
 and any term that a timer adds to the table value. The last session is the
-reference; a cell whose delay differs from it by 0.0005 ns or more is marked.
+reference; a delay that differs from its own by 0.0005 ns or more is marked.
 
     path_reading.py --corner slow --port cfg_in_valid --label A --label B \
         --case func PREFIX_A PREFIX_B [--case shift ...] -o OUT.rst
@@ -200,11 +200,11 @@ def case(mode, corner, port, labels, prefixes):
     rows = []
     marked = []
     for index, stage in enumerate(reference['stages']):
-        differs = any(abs(s['stages'][index]['delay'] - stage['delay']) >= TOLERANCE for s in sessions[:-1])
-        if differs:
-            marked.append(stage['instance'])
         for session in sessions:
             own = session['stages'][index]
+            differs = abs(own['delay'] - stage['delay']) >= TOLERANCE
+            if differs:
+                marked.append(f'``{stage["instance"]}`` ({session["label"]})')
             arcs = ', '.join(own['taken'])
             if len(own['taken']) > 1:
                 arcs += ' (equal)'
@@ -213,10 +213,10 @@ def case(mode, corner, port, labels, prefixes):
                          f'{own["slew"]:.4f}', f'{own["load"]:.4f}', f'{own["delay"]:.4f}',
                          f'{own["delay"] - stage["delay"]:+.4f}', arcs, joint, 'differs' if differs else '-'])
     lines += table(['cell', 'Liberty cell', 'arc', 'session', 'input slew (ns)', 'load (pF)', 'delay (ns)',
-                    'against last', 'arc taken (condition)', 'router term (ns)', 'cell'], rows)
+                    'against last', 'arc taken (condition)', 'router term (ns)', 'delay'], rows)
     lines.append('')
-    lines.append('Cells whose delay differs from the last session by 0.0005 ns or more: '
-                 + (', '.join(f'``{m}``' for m in marked) if marked else 'none') + '.')
+    lines.append(f'Delays that differ from the {reference["label"]}\'s by 0.0005 ns or more: '
+                 + (', '.join(marked) if marked else 'none') + '.')
     lines.append('')
     return lines
 
