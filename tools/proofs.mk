@@ -134,7 +134,10 @@ prove-table-banks-checker-bad: ## the equivalence checker must find a bank chose
 MEMTEST_IDLE_ROOT = $(shell realpath -m $(or $(BUILD),build))/proofs/memtest_idle
 MEMTEST_IDLE_SRC = proofs/memtest_idle
 MEMTEST_IDLE_THREADS ?= 3
-MEMTEST_IDLE_BUDGET ?= 1200
+# The idle job's search took 3 to 5 minutes in most runs and 666 s at commit
+# 9bc9542, and ran out of a 1200 s budget once on inputs that four other runs
+# proved in 3 to 5 minutes (tools/proofs.rst), so it has 2400 s.
+MEMTEST_IDLE_BUDGET ?= 2400
 MEMTEST_IDLE_LIBS = $(PROOF_CHECKER_LIB) $(SRAM_LIB_SLOW)
 MEMTEST_IDLE_COPIES = ec_pair ec_table_ram ec_table_refresh ec_coeff_access
 MEMTEST_IDLE_RELEASE30 = $(foreach file,$(filter-out rtl/ec_table_test.sv,$(PAIR_RTL)), \
