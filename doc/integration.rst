@@ -6,7 +6,7 @@ Inside it, four copies of the partition ``ec_pair`` stand in the corners, the to
 These notes give what chip integration needs to place, clock, reset and connect the block, and what lies inside it for reference.
 The signals themselves are described in the interface description, and the behaviour behind them in the specification.
 
-Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock and power figures are release 4.1's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit b874950 in a clean checkout, and the scan figures release 4.0's.
+Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock and power figures are release 4.1's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit b874950 in a clean checkout, which release 4.2's recorded run of commit 11f4d0d gave again on the same layouts, and the scan figures release 4.0's.
 Rules and cycle counts come from the specification.
 
 Outline
@@ -361,6 +361,7 @@ Block views
 
 - An abstract LEF, ``greengage_ec.lef``, with the outline, every signal pin on its edge and layer as placed, VDD and VSS on the TopMetal2 straps and the ends of the strip's Metal1 rails, and one obstruction over the whole outline on each layer from Metal1 to TopMetal2.
 - Liberty for each mode at slow, typical and fast. Each view is written in a session that holds only its own corner, from its mode's SDC read with ``SDC_NO_DRIVERS=1`` and the routed top's SPEF of that corner, with the partitions timed by their own views of the same corner.
+  Since release 4.2 that session, and the partition's, times the inputs of a gate one by one where two of them carry one signal (a net and its complement), as the sign-off timer does. The router's timer otherwise takes them as switching together and shortens the gate's early delay; on release 4.1's top that made the view ask ``cfg_in_valid`` for up to 0.034 ns more hold than the routed block needs, beyond the view check's bound (run record "Block views under the sign-off timer's rule"). The setting is the router's own, so it stands with the other tool settings (``tools/``, the make variable ``PNR_VIEW_SESSION``) and is read by ``flow/pair/views.tcl`` and ``flow/top/views.tcl``.
 - The typical SPEF of the routed top. The kit's extraction rules are nominal, so the typical file is the extraction itself, and the slow and fast files scale its capacitance by 1.12 and 0.88.
 
 The chip times each of its modes with the block's view of the matching mode:
@@ -411,11 +412,13 @@ These have no window in either model.
 Max delay ends are left out of the comparison, and so are the resets in the functional mode, where they end on max delays only.
 In shift and capture the resets form a group of their own.
 
-The table below is release 4.0's (commit 05cf0f2), because the check writes it only when every difference is within its bound.
-On release 4.1's views (the recorded run of commit b874950) 165 of the 168 comparisons are within, and three fail, all on the hold of ``cfg_in_valid`` at slow: -0.0318 ns in ``func`` and -0.0337 ns in ``shift`` and ``capture``.
-Release 3.0's views failed on the same port by up to 0.0403 ns.
-The sign is negative, so the view asks that input to arrive later than the routed block needs, which is safe for the chip and costs it up to 0.034 ns of hold margin at that port.
-In release 3.0 the router's timer, which writes the views, took a smaller delay than the sign-off timer through a state-dependent arc of one sg13g2_a22oi_1 on that port's path (the layout run record "Layout of the banked partition" gives it). Release 4.1's worst hold path of that port, read by OpenSTA on the routed top at slow, again passes one sg13g2_a22oi_1 (``_4149_``, 0.123 ns); the router's own delay for it was not read.
+The table below is release 4.2's, from the recorded run of commit 11f4d0d (release 4.1's layouts, with the views written again under the timing rule of section Block views): all 168 comparisons are within their bound.
+On release 4.1's views (the recorded run of commit b874950) three had failed, all on the hold of ``cfg_in_valid`` at slow: -0.0318 ns in ``func`` and -0.0337 ns in ``shift`` and ``capture``, so that those views asked that input to arrive up to 0.034 ns later than the routed block needs.
+That port's worst hold path passes an sg13g2_a22oi_1 whose A1 and B2 carry one signal, a net and its complement; the router's timer, which writes the views, shortened that cell's early delay by 0.031 ns for inputs that switch together, and the sign-off timer does not (run record "Block views under the sign-off timer's rule", with both timers' readings of every cell of the path).
+Release 3.0's views had failed on the same port by up to 0.0403 ns.
+
+What the chip takes again from release 4.1: the Liberty views of both levels, all of whose hold checks ask the same or less than before (``cfg_in_valid`` up to 0.033 ns less at slow and 0.014 ns less at fast, the other ``cfg_in_data`` bits up to 0.008 ns less), and, in the shift views only, the early clock-to-output table of ``cfg_out_data[5]``, which now gives that output up to 0.008 ns later; no other table moved.
+The LEF, GDS, netlists, SPEF and constraints of both levels are release 4.1's, unchanged.
 
 .. include:: integration_views.rst
 

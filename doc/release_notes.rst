@@ -1,6 +1,37 @@
 greengage-ec release notes
 ==========================
 
+Release 4.2
+-----------
+
+Release 4.2 hands release 4.1's layouts off again, with block views that agree with the routed top at every port, mode and corner, from a release commit whose own ``make signoff`` passes every check.
+The RTL (frozen at commit 64b4790), the testbench, the model, the constraints, every locked limit and every layout script are release 4.1's, and so are both levels' layouts: the routed DEFs equal those of release 4.1's recorded run byte for byte, and every figure that sign-off records equals release 4.1's.
+
+What changed since release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views of both levels are written under the sign-off timer's rule for a gate whose inputs carry one signal (a net and its complement): the router's timer, which writes them, took such inputs as switching together and shortened the gate's early delay, which made the block's views ask ``cfg_in_valid`` for up to 0.034 ns more hold at slow than the routed top needs. The setting is the router's own (``tools/view_session.tcl``, make variable ``PNR_VIEW_SESSION``) and both levels' view scripts read it (integration notes, section Block views; run record "Block views under the sign-off timer's rule").
+- ``make view-check-top`` passes all 168 comparisons and is a plain step of ``make check`` again; the landing checks' listed-miss wrapper is gone.
+- ``make view-path-reading`` reads ``cfg_in_valid``'s worst hold path at slow in each mode in the router's session as the views are written (without and with the rule) and in the sign-off timer's session of the view check, with every cell's slew, load, delay, Liberty arc and any term of the router side by side (``runs/paths/view_hold_path.rst``). ``make check`` runs it.
+- Both levels' Liberty views are committed again (``views/ec_pair``, ``views/greengage_ec``); their hold checks ask the same or less than release 4.1's, and the shift views' earliest ``cfg_out_data[5]`` comes up to 0.008 ns later. The LEFs are unchanged.
+- The top's views now wait for the top's SPEF, which their stamp had read without making it.
+- The idle memory test proof's budget is 2400 s (was 1200 s), since the same job ran out of 1200 s once where other runs proved it in 3 to 5 minutes (``tools/proofs.rst``).
+
+Runs
+~~~~
+
+- The recorded run of commit 11f4d0d: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 6896 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed, the view check (168 of 168, largest difference 0.014 ns), the idle memory test proof and the clock tree stability check's bad case among them. Its layouts equal release 4.1's recorded run's byte for byte, sign-off's record was written again unchanged (setup +0.354 and +0.637 ns, hold +0.132 and +0.109 ns, 51.36 and 212.69 mW, mean insertion 0.944 ns at slow), and ``make clock-stability`` read 0.968, 0.950 and 0.944 ns again.
+- A first recorded run, of commit 0d6bd92 with the idle proof's 1200 s budget, ended the same way in 8249 s beside other runs, but for the idle memory test proof, whose search ran out of its budget (``INCONCLUSIVE``) on inputs that four other runs proved in 3 to 5 minutes; commit 11f4d0d doubled the budget.
+- In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 781 s and 961 s side by side, DRC and LVS included.
+- The landing checks (``.ci/run``) on clean clones with an empty HOME: commit 1b50adf passed in 1591 s and the release commit 11f4d0d in 1562 s, each 79 steps with no failure and no listed miss, both beside sign-off runs. Later commits add records and documents only.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The layout stages keep the router's rule for inputs that switch together, so their own timing reads such gates' early delays shorter than sign-off does (0.031 ns at ``cfg_in_valid``'s a22oi_1), which makes their hold repair err on the safe side.
+- The idle memory test proof's search time varies on the same inputs (3 to 5 minutes in most runs, over 1200 s once); a search that runs out of its 2400 s budget fails the target and the landing checks.
+- Release 4.1's other limitations stay: the top's leaf trees are built by the router's builder and move with the top's netlist, the partition's skew is 0.395 ns at slow, the memory test's gate groups stay spread by placement, and the macro leads are tuned on placement estimates; so do release 4.0's on the NEXT bits 31:30, the mutant survivors, the proofs' models and the typical-only SRAM power.
+
 Release 4.1
 -----------
 

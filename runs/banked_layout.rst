@@ -119,4 +119,4 @@ The cause is the timers, not the abstraction. The router's timer writes the view
 Of the 0.039 ns, 0.033 ns is the one cell ``_2695_`` (sg13g2_a22oi_1), 0.0857 ns against 0.1188 ns at the same input slew and load: the kit's Liberty gives that cell state-dependent arcs (``when`` conditions) beside its default arcs, and the router's timer takes the smallest of them for the early path where the sign-off timer does not.
 The sign-off timer's own model writer, tried in its place on the same inputs, is no replacement: its view has one clock-to-output arc an output, without the early arcs, and scalar constraints, whose hold at this port (1.748 ns, fall) lies 0.18 ns below the routed top's.
 Release 4.2 read release 4.1's path on the same port cell by cell in both timers, with its arcs and delay calculation, and found another cause there: both timers take the same arcs, and the router's timer takes a term off the early delay of a gate whose two inputs carry one signal, which the sign-off timer does not (run record "Block views under the sign-off timer's rule"). Whether ``_2695_`` above had two such inputs was not read, so the state-dependent arcs named here as the cause were inferred from the delays, not shown.
-The check stays as it is, and the landing checks run it as a listed miss that must fail on these five lines alone and fails the landing if it passes (``scripts/check.sh``, ``known_miss``). That wrapper was seen to count a matching failure as the miss and to fail the landing on a failure of another line, on a crash and on a pass.
+The check stays as it is, and the landing checks run it as a listed miss that must fail on these five lines alone and fails the landing if it passes (``scripts/check.sh``, ``known_miss``). That wrapper was seen to count a matching failure as the miss and to fail the landing on a failure of another line, on a crash and on a pass. Release 4.2's views pass the check, and the wrapper was removed then.

@@ -513,3 +513,51 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 33
      - as row 33
      - release_notes.rst
+   * - 35
+     - a81dd51 to 70b1b6b
+     - ec_pair, greengage_ec
+     - release 4.1's layouts built again (same DEFs as row 33), views written under the sign-off timer's rule for inputs that carry one signal: make view-check-top 168 of 168 within 0.025 ns (before: 165, cfg_in_valid's hold at slow -0.0318 and -0.0337 ns), top DEF unchanged; make view-path-reading gives the router's term of -0.0306 ns at _4149_ as the whole difference
+     - as row 33
+     - 0
+     - as row 33
+     - \-
+     - \-
+     - as row 33
+     - as row 33
+     - view_rule.rst
+   * - 36
+     - 0d6bd92
+     - ec_pair, greengage_ec
+     - whole sign-off from a clean checkout (make signoff SIGNOFF_ARGS=--record, 8249 s beside other runs): SIGNOFF PASS at both, sign-off's figures equal to row 33's, view check 168 of 168; every own check passed but the idle memory test proof, whose search ran out of its 1200 s budget (INCONCLUSIVE) on inputs that other runs proved in 3 to 5 minutes, so the budget became 2400 s and the run was made again (row 37)
+     - +0.354, +0.637
+     - 0
+     - +0.132, +0.109
+     - 0 (trial route)
+     - 0
+     - as row 33
+     - as row 33
+     - view_rule.rst, tools/proofs.rst
+   * - 37
+     - 11f4d0d
+     - ec_pair, greengage_ec
+     - release 4.2, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record, 6896 s): SIGNOFF PASS at both (31 and 32 checks passed), sign-off's figures equal to release 4.1's (row 33), every own check and bad case passed, the view check (168 of 168), the idle memory test proof and the stability check's bad case among them
+     - +0.354, +0.637
+     - 0
+     - +0.132, +0.109
+     - 0 (trial route)
+     - 0
+     - as row 33
+     - as row 33
+     - release_notes.rst, view_rule.rst
+   * - 38
+     - 11f4d0d
+     - ec_pair, greengage_ec
+     - release 4.2, signoff run --release at each level in the recorded run's checkout: SIGNOFF PASS at both (32 and 33 checks passed, 781 s and 961 s side by side), record 20 of 20, DRC and LVS passed
+     - +0.354, +0.637
+     - 0
+     - +0.132, +0.109
+     - \-
+     - 0
+     - as row 33
+     - as row 33
+     - release_notes.rst

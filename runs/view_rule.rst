@@ -61,8 +61,17 @@ The layout stages keep the router's default: the term lowers early delays only (
 
 The partition's views changed only in their hold checks, which ask up to 0.033 ns less (``coef_req`` at slow; 0.016 ns at fast, ``mu_next[0]``).
 The top was laid out again on them and its routed DEF stayed the same.
-The top's views changed in their hold checks (``cfg_in_valid`` up to 0.033 ns less at slow, 0.014 ns at fast; the other ``cfg_in_data`` bits up to 0.008 ns) and, in the scan views, in the early clock-to-output tables (up to 0.008 ns at ``cfg_out_data[5]``).
+The top's views changed in their hold checks (``cfg_in_valid`` up to 0.033 ns less at slow, 0.014 ns at fast; the other ``cfg_in_data`` bits up to 0.008 ns) and, in the shift views only, in the early clock-to-output table of ``cfg_out_data[5]`` (up to 0.008 ns later); every hold check of both levels asks the same or less than before, and no other table moved (the views compared table by table).
 The LEFs did not change.
 
-``make view-check-top`` on the same layouts then passed all 168 comparisons; the largest difference was 0.0139 ns (``cfg_out_data[6]``'s latest output at slow in shift), and ``cfg_in_valid``'s hold difference at slow moved from -0.0318 to +0.0015 ns (func) and from -0.0337 to +0.0004 ns (shift, capture), and is at most 0.0032 ns at any corner (typical, func).
+``make view-check-top`` on the same layouts then passed all 168 comparisons; the largest difference was 0.014 ns (``cfg_out_data[6]``'s latest output at slow in shift and capture, where the view gives the output later than the routed block, the safe side), and ``cfg_in_valid``'s hold difference at slow moved from -0.0318 to +0.0015 ns (func) and from -0.0337 to -0.0004 ns (shift, capture), and is at most 0.0032 ns at any corner (typical, func).
 ``make view-check-top-bad``, ``make handoff-check`` and its bad case and ``make lef-compare`` passed on them.
+
+The recorded run
+----------------
+
+Release 4.2's recorded run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 11f4d0d with an empty build folder, 6896 s) built the same layouts: both routed DEFs equal those of release 4.1's recorded run byte for byte, the built views equal the ones committed under ``views/``, sign-off's record (``runs/signoff.csv``) was written again unchanged, and the timing figures and paths that it regenerates changed only in their first line.
+It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed: the view check with 168 of 168 (largest difference 0.014 ns, ``doc/integration_views.rst``), the flat timing, the clock arrival, the trial route, the macro paths (B_DOUT 0.859 ns, B_REN 0.975 ns, B_ADDR 1.477 ns, as in release 4.1), ``make clock-stability`` (0.968, 0.950 and 0.944 ns) and its bad case (1.230, 1.248 and 1.102 ns), and the idle memory test proof.
+``make view-path-reading`` in that checkout gave ``runs/paths/view_hold_path.rst`` again, equal to the first reading but for its header. ``signoff run ... --release`` in the same checkout ended in SIGNOFF PASS at both levels (32 and 33 checks passed, record 20 of 20).
+
+An earlier recorded run of commit 0d6bd92, which holds the same flow but the idle proof's 1200 s budget, ended the same way in 8249 s beside other runs, with one exception: the idle memory test proof's search ran out of its budget (``INCONCLUSIVE``) on inputs equal byte for byte to those that four other runs proved in 3 to 5 minutes (``tools/proofs.rst``). The budget became 2400 s at commit 11f4d0d, and the run above was made from that commit.

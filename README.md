@@ -4,17 +4,17 @@ greengage-ec is the echo and near-end crosstalk canceller of a 1000BASE-T PHY, i
 It subtracts echo and NEXT estimates from the four receive pairs' ADC samples, one cancelled sample per pair per cycle, and adapts its coefficients by sign-error LMS on the decoder's errors.
 One transmit-pair partition, `ec_pair` (three tables, each a 256-word and a 64-word two-port SRAM bank, a memory test of its tables, about 33,000 placed cells), is hardened once and placed four times around a central top, `greengage_ec`, which holds the cancel stage, the configuration registers and the reset and clock-stop controller.
 
-![greengage_ec release 4.1, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
+![greengage_ec release 4.2, routed: four mirrored partitions with their stacks of table banks on the outer edges, the strip across the middle and the channel between the partitions (Metal2 to Metal4 shown)](doc/images/greengage_ec_small.png)
 
+Release 4.2 hands release 4.1's layouts off again, with block views written under the sign-off timer's rule for gates whose inputs carry one signal, so that they agree with the routed top at every port, mode and corner (integration notes, section View check).
 Release 4.1 is release 4.0 laid out again, with the partition's clock tree built to a written plan (specification, section Clocks, "Partition clock tree"), so that its insertion no longer moves with the netlist: 0.944 ns at slow against release 4.0's 1.319 ns, within 0.025 ns over three netlists.
 Release 4.0 added a memory test of the 24 table banks to release 3.0: each partition runs March C- over a solid and a checkerboard background on its three tables, started and read through the configuration registers (MEMTEST, MEMSTATUS, MEMFAIL and a first-fail record), at release 1.2's pins and outline and release 3.0's function when no test runs.
-**Release 4.1 (commit b874950) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`.**
-Its own checks all pass but the block view check, a listed miss (Open, below); the clock tree stability check's bad case passes from commit 69733d4, whose layouts equal the recorded run's.
+**Release 4.2 (commit 11f4d0d) is signed off: SIGNOFF PASS at `ec_pair` and `greengage_ec`, in the recorded run and with `--release`, and every own check and bad case of that run passes.**
 Release notes, with the runs of each release, are in `doc/release_notes.rst`, and larger pictures in `doc/layout.rst`.
 
 ## Targets and results
 
-Figures are release 4.1's, from the recorded run of commit b874950 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder), unless the last column names another.
+Figures are release 4.2's, from the recorded run of commit 11f4d0d (`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder), unless the last column names another. Its layouts are release 4.1's, and every figure but the view check equals release 4.1's recorded run of commit b874950.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Figures are release 4.1's, from the recorded run of commit b874950 (`make signof
 | memory test finds each fault in its bank, with the right record | tested | 37 cases pass, 5 bad cases fail | `make unit-table-test` |
 | partition with the test idle equals release 3.0's | proved | equivalent from reset | `make prove-memtest-idle` |
 | refresh write skip and refresh digits, with the test's start free | proved | proved | `make prove-write-skip`, `prove-refresh-digit` |
-| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 165 of 168 within; `cfg_in_valid`'s hold at slow 0.032 to 0.034 ns (listed miss) | `make view-check-top` |
+| block views of every mode against the routed top, slow, typical and fast | within 0.025 ns | 168 of 168 within, at most 0.014 ns (release 4.1: 165; `cfg_in_valid`'s hold at slow 0.032 to 0.034 ns) | `make view-check-top` |
 | router DRC, antennas, DRC and LVS | clean | clean at both levels | sign-off routing, antenna, drc, lvs |
 
 The memory test covers all 320 words of each table, all 32 bits of the echo banks and bits 29:0 of the NEXT banks; bits 31:30 of the 16 NEXT banks are written 0 and not tested.
@@ -62,13 +62,14 @@ The integration notes give the test's procedure (section Memory test).
 | top's own cells | 6.60 mW | 6.67 mW | 6.52 mW | 7.07 mW | 7.25 mW |
 | `greengage_ec` | 239.85 mW | 232.97 mW | 208.67 mW | 212.83 mW | 212.69 mW |
 
-Release 2.1's figures equal release 2.0's, as its layouts do.
+Release 2.1's figures equal release 2.0's, as its layouts do, and release 4.2's equal release 4.1's.
 Release 4.1's partition tree costs 0.12 mW more in its buffers and its gates 0.12 mW less (run record "Partition clock tree plan", section Power).
 In release 4.0 the idle memory test draws about 0.03 mW in the controller and about 0.25 mW in the tables' selects, against a budget of 0.5 mW a partition; the top's registers of the test add 0.36 mW and its clock buffers 0.19 mW, and the rest of the partition's 0.9 mW rise follows its denser placement (run record "Layout of the memory test").
 
 ## Open
 
-- The block view check fails on `cfg_in_valid`'s hold at slow, where the view asks 0.032 ns more than the routed top gives (limit 0.025 ns), on the safe side for the chip. In release 3.0 the same port failed because the router's timer, which writes the views, takes the smallest of sg13g2_a22oi_1's state-dependent arcs on that early path and the sign-off timer does not (run record "Layout of the banked partition", section Block views against the routed top); release 4.1's path passes one such cell again (integration notes, section View check). `make check` runs the check as a listed miss that must fail on these lines alone.
+- The layout stages keep the router's own rule for a gate whose inputs carry one signal, which shortens such a gate's early delay (by 0.03 ns at `cfg_in_valid`'s a22oi_1), so their hold repair reads on the safe side of sign-off; only the views' sessions take the sign-off timer's rule (run record "Block views under the sign-off timer's rule").
+- The idle memory test proof's search takes 3 to 5 minutes in most runs but ran out of 1200 s once on the same inputs; its budget is now 2400 s, and a search that runs out still fails (`tools/proofs.rst`).
 - The top's leaf trees are still built by the router's tree builder, whose result moves with the top's netlist: a layout of commit 898759e with the soft blockage put the top's registers at 2.162 ns at slow, outside `make clock-arrival`'s window (run record "Partition clock tree plan").
 - The partition's skew is 0.395 ns at slow (release 4.0: 0.199 ns), since the planned tree delays no branch to match another; the registers near the clock pin arrive first and the coefficient words in the west last.
 - The memory test's three gate groups stay spread by placement (400 to 540 um); the plan hangs their gates a level higher with drivers instead of constraining placement.
@@ -87,9 +88,11 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (77 steps and the block view check as a listed miss; 1514 s on commit ffcf744) |
+| `make check` | the test command, as CI runs it (79 steps; 1562 s on commit 11f4d0d, beside sign-off runs) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make final-top gds-top` | release 4.1's routed top, with the partition |
+| `make final-top gds-top` | release 4.2's routed top, with the partition |
+| `make view-check-top` | each mode's block views against the routed top, into `doc/integration_views.rst` (with `view-check-top-bad`) |
+| `make view-path-reading` | `cfg_in_valid`'s worst hold path, read cell by cell by the views' session and the view check's, into `runs/paths/view_hold_path.rst` |
 | `make clock-stability` | the partition laid out from three memory test netlists, and sign-off's mean insertion on each (with `clock-stability-bad`) |
 | `make handoff` | the partition and the top, with their views and constraints by mode, in `build/handoff/` |
 | `make help` | every target |
@@ -97,11 +100,11 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 The RTL freeze of release 1.0 was lifted at commit ba94689 for release 2.0 (release 1.2's change in the sources, then the power recovery) and set again at commit 3c331d0.
 It was lifted again at commit 66eb9fc for release 3.0's banked tables, with release 2.0's missed power goals and their breakdown as the reason, and set again at commit 3ff709e, the last change to the RTL.
 It was lifted again at commit 1933c02 for release 4.0's memory test, with the open item of release 3.0's integration notes (the tables could not be reached by a memory test) as the reason, and set again at commit 64b4790, the last change to the RTL.
-Release 4.1 changes the layout only and keeps the freeze: its netlists are proved equal to the RTL of commit 64b4790, which is still the last change to the RTL.
+Releases 4.1 and 4.2 keep the freeze: their netlists are proved equal to the RTL of commit 64b4790, which is still the last change to the RTL.
 
 ## Releases
 
-Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, in a clean checkout with an empty build folder, for release 1.2 at 7b02b0a, release 2.1 at 7d79984, release 3.0 at ed7f039, release 4.0 at 05cf0f2 and release 4.1 at b874950.
+Each release builds from its own commit with the flow and checks of that commit: `git checkout COMMIT && make signoff`, in a clean checkout with an empty build folder, for release 1.2 at 7b02b0a, release 2.1 at 7d79984, release 3.0 at ed7f039, release 4.0 at 05cf0f2, release 4.1 at b874950 and release 4.2 at 11f4d0d.
 Release 4.1's own run at b874950 fails the clock tree stability check's bad case, which could not build release 4.0's tree there; commit 69733d4 mends it and builds the same layouts.
 Release 3.0's landing checks (`make check`) run from commit 63a6020, which lists the block view check as a miss.
 Sign-off compares every checkout with today's locked limits, so an older release's own run now fails the lock item, and its record item compares with the figures recorded at that commit: release 3.0's whole build at ed7f039 in a clean checkout on the build machine (5216 s, four jobs) gave 30 passed checks at `ec_pair` with lock and record failed, and the same at the top with its levels item following the partition's verdict; every other check and own check passed but the block view check, release 3.0's listed miss.
@@ -117,3 +120,4 @@ Release 1.2 was built as an ECO on release 1.1's routed top, and its commit stil
 | 3.0 | ed7f039 (records, documents and the landing checks' listed miss after it) | yes: SIGNOFF PASS at both levels |
 | 4.0 | 05cf0f2 (records and documents after it) | yes: SIGNOFF PASS at both levels, recorded and with `--release` |
 | 4.1 | b874950 (records, documents and 69733d4's repair of the stability check's bad case after it) | yes: SIGNOFF PASS at both levels, recorded and with `--release`; the block view check is a listed miss |
+| 4.2 | 11f4d0d (records and documents after it) | yes: SIGNOFF PASS at both levels, recorded and with `--release`; every own check passes |
