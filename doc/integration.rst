@@ -418,7 +418,7 @@ That port's worst hold path passes an sg13g2_a22oi_1 whose A1 and B2 carry one s
 Release 3.0's views had failed on the same port by up to 0.0403 ns.
 
 What the chip takes again from release 4.1: the Liberty views of both levels, all of whose hold checks ask the same or less than before (``cfg_in_valid`` up to 0.033 ns less at slow and 0.014 ns less at fast, the other ``cfg_in_data`` bits up to 0.008 ns less), and, in the shift views only, the early clock-to-output table of ``cfg_out_data[5]``, which now gives that output up to 0.008 ns later; no other table moved.
-The LEF, GDS, netlists, SPEF and constraints of both levels are release 4.1's, unchanged.
+The LEF, GDS, netlists, SPEF and constraints of both levels are release 4.1's: in the recorded runs of both releases the LEFs and netlists are equal byte for byte, and the GDS and SPEF differ only in their dates.
 
 .. include:: integration_views.rst
 

@@ -70,7 +70,7 @@ The LEFs did not change.
 The recorded run
 ----------------
 
-Release 4.2's recorded run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 11f4d0d with an empty build folder, 6896 s) built the same layouts: both routed DEFs equal those of release 4.1's recorded run byte for byte, the built views equal the ones committed under ``views/``, sign-off's record (``runs/signoff.csv``) was written again unchanged, and the timing figures and paths that it regenerates changed only in their first line.
+Release 4.2's recorded run (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 11f4d0d with an empty build folder, 6896 s) built the same layouts: both routed DEFs, netlists and LEFs equal those of release 4.1's recorded run byte for byte, its GDS and SPEF differ from them only in their dates (the GDS compared record by record, the dates of its library and cells left out), the built views equal the ones committed under ``views/``, sign-off's record (``runs/signoff.csv``) was written again unchanged, and the timing figures and paths that it regenerates changed only in their first line.
 It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed: the view check with 168 of 168 (largest difference 0.014 ns, ``doc/integration_views.rst``), the flat timing, the clock arrival, the trial route, the macro paths (B_DOUT 0.859 ns, B_REN 0.975 ns, B_ADDR 1.477 ns, as in release 4.1), ``make clock-stability`` (0.968, 0.950 and 0.944 ns) and its bad case (1.230, 1.248 and 1.102 ns), and the idle memory test proof.
 ``make view-path-reading`` in that checkout gave ``runs/paths/view_hold_path.rst`` again, equal to the first reading but for its header. ``signoff run ... --release`` in the same checkout ended in SIGNOFF PASS at both levels (32 and 33 checks passed, record 20 of 20).
 
