@@ -23,7 +23,7 @@ Runs
 - The recorded run of commit 11f4d0d: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 6896 s. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed, the view check (168 of 168, largest difference 0.014 ns), the idle memory test proof and the clock tree stability check's bad case among them. Its layouts equal release 4.1's recorded run's byte for byte, sign-off's record was written again unchanged (setup +0.354 and +0.637 ns, hold +0.132 and +0.109 ns, 51.36 and 212.69 mW, mean insertion 0.944 ns at slow), and ``make clock-stability`` read 0.968, 0.950 and 0.944 ns again.
 - A first recorded run, of commit 0d6bd92 with the idle proof's 1200 s budget, ended the same way in 8249 s beside other runs, but for the idle memory test proof, whose search ran out of its budget (``INCONCLUSIVE``) on inputs that four other runs proved in 3 to 5 minutes; commit 11f4d0d doubled the budget.
 - In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 781 s and 961 s side by side, DRC and LVS included.
-- The landing checks (``.ci/run``) on clean clones with an empty HOME: commit 1b50adf passed in 1591 s and the release commit 11f4d0d in 1562 s, each 79 steps with no failure and no listed miss, both beside sign-off runs. Later commits add records and documents only.
+- The landing checks (``.ci/run``) on clean clones with an empty HOME: commit 1b50adf passed in 1591 s and the release commit 11f4d0d in 1562 s, both beside sign-off runs, and commit abbc5f6 (the release's records and documents) in 1282 s alone, each 79 steps with no failure and no listed miss. Later commits add records and documents only.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

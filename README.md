@@ -88,7 +88,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (79 steps; 1562 s on commit 11f4d0d, beside sign-off runs) |
+| `make check` | the test command, as CI runs it (79 steps; 1282 s on commit abbc5f6 alone, 1562 s on the release commit 11f4d0d beside sign-off runs) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 4.2's routed top, with the partition |
 | `make view-check-top` | each mode's block views against the routed top, into `doc/integration_views.rst` (with `view-check-top-bad`) |
