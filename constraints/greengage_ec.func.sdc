@@ -69,8 +69,13 @@ set_output_delay {*}$mgmt -min [expr {-$mgmt_gap}] [get_ports cfg_* -filter "dir
 # RESETS
 # rst_sym_n and rst_pair_n assert asynchronously and release through two-flop synchronizers on clk_sym (top and partitions), so one clk_sym period bounds them.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_sym_n rst_pair_n*}] -to [get_clocks clk_sym]
-# rst_mgmt_n and the clk_mgmt copy of rst_sym_n release through synchronizers on clk_mgmt, so one clk_mgmt period bounds them.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_sym_n rst_mgmt_n}] -to [get_clocks clk_mgmt]
+# rst_sym_n also reaches the clk_mgmt synchronizer behind the configuration decoder's view of it. That view
+# falls at a clk_mgmt edge through one retiming flop, and it must fall before the clk_sym side can leave a
+# 40 ns reset and take up the held request again (specification, Configuration crossing), so one clk_sym
+# period bounds this path too. It times the release; the assertion runs on the same wires.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_sym_n] -to [get_clocks clk_mgmt]
+# rst_mgmt_n releases through its synchronizer on clk_mgmt, so one clk_mgmt period bounds it.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_mgmt_n] -to [get_clocks clk_mgmt]
 # Raw resets are asynchronous at every flop they reach, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_sym_n rst_mgmt_n rst_pair_n*}]
 

@@ -116,6 +116,7 @@ module ec_model
   // ------------------------------------------------------------------
   logic mgmt_sync1, mgmt_sync2;
   logic sym_view1, sym_view2;
+  logic sym_view3;                                 // retiming, no reset
 
   always_ff @(posedge clk_mgmt or negedge rst_mgmt_n)
     if (!rst_mgmt_n) begin
@@ -134,6 +135,10 @@ module ec_model
       sym_view1 <= 1'b1;
       sym_view2 <= sym_view1;
     end
+
+  // The decoder's view asserts and releases at clk_mgmt edges.
+  always_ff @(posedge clk_mgmt)
+    sym_view3 <= sym_view2;
 
   // ------------------------------------------------------------------
   // PACKET DECODER AND ENCODER
@@ -161,7 +166,7 @@ module ec_model
                       ((byte_count == 3'd2 && !collect_write) || byte_count == 3'd5);
   wire response_write = response_status[7];
 
-  assign cfg_in_ready = packet_state == COLLECT && mgmt_sync2 && sym_view2;
+  assign cfg_in_ready = packet_state == COLLECT && mgmt_sync2 && sym_view3;
   assign cfg_out_valid = packet_state == SEND;
 
   // The response byte is driven as 0 outside SEND.
@@ -210,7 +215,7 @@ module ec_model
             end
           end
         WAIT:
-          if (ack_sync2 && sym_view2) begin
+          if (ack_sync2 && sym_view3) begin
             response_status <= sym_held_status;
             response_data <= sym_held_data;
             response_count <= 2'd0;

@@ -48,7 +48,8 @@ module greengage_ec
   logic [3:0] clk_pair;
   logic rst_sym_sync_n;
   logic rst_mgmt_sync_n;
-  logic rst_sym_mgmt_n;
+  logic rst_sym_mgmt_sync_n;
+  logic rst_sym_mgmt_n;                      // the decoder's view, retimed
   logic [3:0] rst_pair_raw_n;
 
   // CONTROLLER
@@ -180,15 +181,25 @@ module greengage_ec
     .rst_sync_n (rst_mgmt_sync_n)
   );
 
-  // cfg_in_ready must also fall while the clk_sym side is in reset.
+  // The configuration decoder's view of rst_sym_n keeps cfg_in_ready low while
+  // the clk_sym side is in reset. The decoder uses it as logic, not on reset
+  // pins, so its assertion too reaches the decoder at a clk_mgmt edge, through
+  // one retiming flop that has the rest of the clk_mgmt period to settle. A
+  // second flop would let the decoder take an acknowledge up to two edges after
+  // rst_sym_n falls, by when the clk_sym side can have left a 40 ns reset and
+  // started the held request again.
   ec_reset_sync #(
     .RETIME (1'b0)
   ) u_rst_sym_mgmt (
     .clk        (clk_mgmt_mux),
     .rst_n      (rst_sym_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (rst_sym_mgmt_n)
+    .rst_sync_n (rst_sym_mgmt_sync_n)
   );
+
+  always_ff @(posedge clk_mgmt_mux) begin
+    rst_sym_mgmt_n <= rst_sym_mgmt_sync_n;
+  end
 
   assign rst_pair_raw_n = rst_pair_n & {4{rst_sym_n}};
 

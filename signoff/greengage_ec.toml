@@ -79,7 +79,7 @@ from = ["rst_sym_n"]
 to = ["u_rst_sym.meta_n", "u_rst_sym.sync_n", "u_rst_sym_mgmt.meta_n", "u_rst_sym_mgmt.sync_n"]
 modes = ["func"]
 stages = 2
-reason = "Specification, Resets: rst_sym_n asserts asynchronously and is released by a two-flop synchronizer on the clk_sym free branch (u_rst_sym) and, for the configuration side, by one on clk_mgmt (u_rst_sym_mgmt); the SDC bounds it by one period of each clock"
+reason = "Specification, Resets and Configuration crossing: rst_sym_n asserts asynchronously and is released by a two-flop synchronizer on the clk_sym free branch (u_rst_sym) and, for the configuration decoder, by one on clk_mgmt (u_rst_sym_mgmt) whose output a retiming flop (rst_sym_mgmt_n) samples, so that the decoder's view of it also asserts at a clk_mgmt edge; the SDC bounds both paths by one clk_sym period"
 
 [[crossing]]
 scheme = "reset"
@@ -188,4 +188,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/w1c_sets_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/async_decoder_view.patch"
 fails = "bench"

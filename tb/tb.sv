@@ -898,8 +898,8 @@ module tb;
     compare_outputs("clk_sym");
     if (cmp_on && c >= valid_chk_from && dut_valid !== predict_valid(c))
       fail($sformatf("dec_sample_valid is %b, the specification gives %b", dut_valid, predict_valid(c)));
-    if (cmp_on && (!rst_sym_n || !rst_mgmt_n) && dut_in_ready)
-      fail("cfg_in_ready is high while a reset is asserted");
+    if (cmp_on && (sym_view_low() || !rst_mgmt_n) && dut_in_ready)
+      fail("cfg_in_ready is high while rst_mgmt_n or the decoder's view of rst_sym_n is asserted");
     if (cmp_on && pred_en && c >= pred_from && dut_valid) predict_and_check(c);
     if (dut_valid && c >= count_from && c < count_to) valid_count++;
     if (dut_valid && c >= resid_from && (c - resid_from) / 500 < 64) begin
@@ -965,6 +965,43 @@ module tb;
     end
   end
 
+  // THE DECODER'S VIEW OF RST_SYM_N
+  // It falls at the first clk_mgmt edge after rst_sym_n falls and rises at the
+  // third after rst_sym_n rises: two synchronizer stages that rst_sym_n clears,
+  // then one retiming stage. cfg_in_ready and the decoder's registers follow it
+  // at clk_mgmt edges only.
+  bit sym_view [3] = '{3{1'b0}};
+  real view_fall_time = 0.0;                 // clk_mgmt edge at which the view last fell
+  real mgmt_edge_time = -1.0;
+
+  always @(negedge rst_sym_n) begin
+    sym_view[0] = 1'b0;
+    sym_view[1] = 1'b0;
+  end
+
+  always @(posedge clk_mgmt) begin
+    mgmt_edge_time = $realtime;
+    if (sym_view[2] && !sym_view[1]) view_fall_time = $realtime;
+    sym_view[2] = sym_view[1];
+    if (rst_sym_n) begin
+      sym_view[1] = sym_view[0];
+      sym_view[0] = 1'b1;
+    end
+  end
+
+  // In scan mode the synchronizers are bypassed and the view is rst_sym_n itself.
+  function automatic bit sym_view_low();
+    return scan_mode ? !rst_sym_n : !sym_view[2];
+  endfunction
+
+  // cfg_in_ready changes at a rising clk_mgmt edge, or at once when rst_mgmt_n
+  // falls, and at no other time: the host and the decoder must agree at each
+  // edge on whether a byte was taken.
+  always @(dut_in_ready) begin
+    if (cmp_on && !scan_mode && rst_mgmt_n && $realtime != mgmt_edge_time)
+      fail($sformatf("cfg_in_ready changed to %b between clk_mgmt edges", dut_in_ready));
+  end
+
   // CONFIGURATION MONITOR
   int mgmt_epoch = 0;
   bit xfer_open = 1'b0;                      // a request was taken and its response is not complete
@@ -997,7 +1034,8 @@ module tb;
 
   always @(mgmt_strobe) begin
     compare_outputs("clk_mgmt");
-    if (cmp_on && (!rst_sym_n || !rst_mgmt_n) && dut_in_ready) fail("cfg_in_ready is high while a reset is asserted");
+    if (cmp_on && (sym_view_low() || !rst_mgmt_n) && dut_in_ready)
+      fail("cfg_in_ready is high while rst_mgmt_n or the decoder's view of rst_sym_n is asserted");
     if (cmp_on && !rst_mgmt_n && dut_out_valid) fail("cfg_out_valid is high while rst_mgmt_n is asserted");
     if (cmp_on && rst_mgmt_n) begin
       if (xfer_open && dut_in_ready) fail("cfg_in_ready is high while a transfer is in flight");
@@ -2005,8 +2043,11 @@ module tb;
     wait_idle();
     responses = resp_count - count0;
     check(responses <= 1, "one request got more than one response");
-    after = done && resp_load_time > fall;
-    replay = after && req_taken_time < fall;
+    // The decoder sees rst_sym_n at the first clk_mgmt edge after the fall: a
+    // response loaded up to that edge is the one performed before the reset, and
+    // a request taken up to that edge is held across it and started again.
+    after = done && resp_load_time > view_fall_time + 0.05;
+    replay = after && req_taken_time < view_fall_time + 0.05;
     margin = resp_load_time - fall;
 
     // A read changes nothing, so the next read of the sweep checks the value and
@@ -2237,7 +2278,7 @@ module tb;
       end
     join
     check(status == OK && data == ID_VALUE, "ID read across rst_sym_n");
-    check(edges == 2, $sformatf("cfg_in_ready rose %0d clk_mgmt edges after rst_sym_n, expected 2", edges));
+    check(edges == 3, $sformatf("cfg_in_ready rose %0d clk_mgmt edges after rst_sym_n, expected 3", edges));
     $display("rst_sym_n alone: cfg_in_ready back after %0d clk_mgmt edges", edges);
     reg_write(A_STATUS, 15);
     check_defaults();
