@@ -120,6 +120,7 @@ versions: ## print the versions of the tools named in tools/tools.mk
 -include flow/table_banks_test.mk
 -include flow/table_test.mk
 -include flow/clock_stability.mk
+-include flow/reset_reach.mk
 -include tools/proofs.mk
 
 # CHECKS

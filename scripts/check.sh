@@ -136,6 +136,8 @@ step scan-shift-greengage_ec make scan-shift-top
 step scan-shift-rejects-bad-case make scan-shift-bad
 step bench-report make bench-report BENCH_REPORT_DOC=build/bench_report/stop_restart_reset_bench.rst
 step bench-report-rejects-bad-case make bench-report-bad
+step reset-reach make reset-reach
+step reset-reach-rejects-bad-cases make reset-reach-bad
 step scan-clock-rtl make scan-clock-rtl
 step scan-clock-rejects-bad-case make scan-clock-bad
 step unit-coef-min make unit-coef-min
