@@ -51,11 +51,13 @@ A symbol code of 3, -4 or -3 is taken as 0, and sets the pair's bit in STATUS if
 A sample's valid bit is accept in its cycle; ``dec_sample_valid`` is the AND of the four pairs' valid bits after their sample delays.
 ``dec_sample_valid`` is low in reset and for samples presented in the drain and in quiet, and high in every other cycle once the pipeline has filled.
 There is no back-pressure: each pair delivers one cancelled sample per cycle.
+A change of d or s moves the tap of a delay line that loads in every cycle, so symbols or samples at the change are repeated or skipped.
 
 ``dec_error*`` are applied in the cycle that E2 holds them, as the specification describes, while ``dec_error_valid`` was high with them.
 
 After ``rst_sym_n`` rises, the top's synchronizer releases at the second clk_sym edge.
 The first cycle that starts after that edge is the first in which a symbol, sample or error is taken.
+With d = 0 the partitions' first symbol is that of the next cycle, since this one reaches them before they leave reset.
 Between the raw reset's fall and that edge nothing is taken, and ``dec_sample_valid`` is low.
 
 Configuration packets
@@ -85,7 +87,7 @@ A response is one byte for a write and four for a read:
 ====  =========================================================
 byte  content
 ====  =========================================================
-0     status: bit 7 repeats the header's bit 7, bits 1:0 give the outcome
+0     status: bit 7 repeats the header's bit 7, bits 6:2 are 0, bits 1:0 give the outcome
 1     read data [23:16] (reads only; 0 unless the status is OK)
 2     read data [15:8]
 3     read data [7:0]
@@ -113,6 +115,7 @@ Registers
 Registers are 24 bits wide and live in the clk_sym domain.
 Unused bits read 0, and writes to them are ignored.
 A written value takes effect in the cycle after the write.
+A write to a read-only register (ID, MEMSTATUS, MEMFAIL) is answered OK and changes nothing.
 
 =======  =========  ======  ==========  =============================================================
 address  name       access  reset       fields
@@ -178,6 +181,7 @@ The injection fields are shared by the four partitions, and a partition under te
 
 A MEMTEST write is performed at the clk_sym edge T0 that ends the cycle in which the access starts, and each named partition starts its test at T0 + 2.
 MEMSTATUS shows those partitions busy from the cycle that starts at T0, and their done and MEMFAIL bits read 0 from then on until the partition reports its own cleared results.
+A busy bit is high in cycles T0 to T0 + 2 and then as the partition reports it, so a partition reset that takes effect before T0 + 2 runs no test and its busy bit reads 0 from the cycle that starts at T0 + 3.
 With the loop delay L, their MEMSTATUS busy bits fall and done bits rise at T0 + 6,722 + L, at most 6,753 edges after T0.
 Done, the fail bits and the record stay as they are until the partition's next start, a partition reset or ``rst_sym_n``.
 

@@ -357,6 +357,7 @@ The drain is also longer than a coefficient access, which is refused outside RUN
 
 At the closing edge every symbol history of the partitions is cleared to zero symbols, because the line is silent in quiet: the S1 line, the loop-delay line and the LMS history, the ready bits of reads in flight, the P47 and N47 chains, the tail pipeline, the estimate registers and E2's valid bit.
 Coefficients, tables, the first-pass flag and the refresh position are kept.
+E1 is not cleared, so the error it holds reaches E2 at the first gated edge after wake.
 
 Wake is honoured in every state.
 During a drain it cancels the stop.
@@ -560,6 +561,7 @@ The record is read through the coefficient read path at indices 120 and 121, and
 
 Injection gives a fault at a chosen place, so that the compare, the fail bits and the record can be checked on sound tables.
 While it is on, the expected bit ``inject_bit`` of table ``inject_bank[2:1]`` is inverted at every read of code ``inject_code`` whose bank bit c[8] equals ``inject_bank[0]``.
+The injection is applied at the compare, so a setting written at edge W meets every read issued from W on.
 Bank values 6 and 7 name no table, an injection whose bank bit differs from bit 8 of its code or whose code is above 319 meets no read, and bits 30 and 31 of a NEXT table cannot be injected, so each of these changes nothing.
 The injection fields are registered in the partition at every edge while the controller's clock gate is open, from E to the edge at which done rises, so a setting written during a test applies from the partition's next edge.
 On sound tables an injection set with the start fails at the ten reads of its code, sets the one fail bit 2t + b, and leaves a record of the injected code, bank and bit with element 1 and the solid background.
@@ -588,7 +590,7 @@ The hold register ``lms_hold_q`` stands beside CONTROL in ``ec_cfg_regs`` and lo
 The echo and NEXT enables at the partition pins are CONTROL's bits AND NOT ``lms_hold_q``, a register through one gate, and CONTROL still reads back what was written.
 The hold is applied on the top's side of ``next_lms_enable`` because that pin starts the partition's worst setup path, which a gate inside the partition would lengthen.
 
-Inside the partition busy stays high for L + 5 edges after the refill has set the first-pass flag.
+Inside the partition busy stays high for L + 5 edges after the refill has set the first-pass flag, with L as it stands in the cycle that starts at F.
 The last read whose estimate misses a table term is the read at F + 4, since its P47 and N47 terms come from the read at F, the last without its ready bit.
 With L matched to the decoder, that read's error meets the LMS at F + L + 4, and busy falls and done rises at F + L + 5.
 At the top the hold register rises at the edge after the MEMTEST write and falls two edges after the last partition's busy, so the LMS is held at every edge from E to that partition's F + L + 7.
@@ -695,7 +697,7 @@ No cell is added, removed, moved or resized, and the grid and the routing over t
 ``ec_pair`` is not changed.
 The change is confined to ``ec_cfg_regs``:
 
-* ID reads 0xEC01 tt, with the metal revision 0x01 in [15:8].
+* ID carries a metal revision field (the interface description's Registers table defines ID).
 * STATUS[14] is the refused-seen flag (section Configuration crossing).
 
 Its logic is one register with reset, the set and clear terms, and the STATUS read multiplexer's new bit.
