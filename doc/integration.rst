@@ -179,8 +179,8 @@ edge   top                                                         partition
 5                                                                  registers load normally, ``pair_alive`` rises
 =====  ==========================================================  ==================================================
 
-``cfg_in_ready`` stays low while either domain is in reset.
-It rises two clk_mgmt edges after ``rst_sym_n`` is released, and after ``rst_mgmt_n`` once the packet decoder has seen the synchronized acknowledge low (specification, section Configuration crossing).
+``cfg_in_ready`` stays low while either domain is in reset, as the packet decoder sees it, and changes only at rising clk_mgmt edges, but for its fall at ``rst_mgmt_n``.
+It falls at the first clk_mgmt edge after ``rst_sym_n`` falls (the second where the fall meets that edge's setup window), and rises at the third clk_mgmt edge after ``rst_sym_n`` is released, and after ``rst_mgmt_n`` once the packet decoder has seen the synchronized acknowledge low (specification, section Configuration crossing).
 Coefficient accesses are answered REFUSED while a partition is in reset (STATUS[11:8] low).
 A partition's table terms are zero until its first refresh pass of 313 cycles has completed, which STATUS[7:4] shows.
 A partition whose clock is stopped in LPI quiet takes its reset at wake.

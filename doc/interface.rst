@@ -107,7 +107,8 @@ outcome  name        meaning
 One transfer is in flight at a time.
 ``cfg_in_ready`` is high while the decoder collects a request and drops after the request's last byte.
 It stays low until the response's last byte has been accepted and the clk_sym side has finished the handshake.
-It is also low while either domain is in reset.
+It is also low while either domain is in reset, as the decoder sees it: it changes only at rising clk_mgmt edges, except that it falls at once when ``rst_mgmt_n`` falls.
+After ``rst_sym_n`` falls it falls at the first clk_mgmt edge, or at the second where the fall meets the first edge's setup window, and after ``rst_sym_n`` rises it rises at the third clk_mgmt edge.
 
 Registers
 ---------
@@ -248,7 +249,7 @@ Where requests meet
    * - rst_mgmt_n alone during a transfer
      - the request is performed exactly or not at all; its response is dropped; ready returns once the clk_sym side is idle; STATUS[14] is kept
    * - rst_sym_n alone during a transfer
-     - registers return to reset values; the request held on the clk_mgmt side is then taken up once more and answered. A coefficient access starts at about the clk_sym edge at which its partition leaves reset, so it is either answered REFUSED and not performed, with STATUS[14] set, or performed once and answered OK, with STATUS[14] clear. Both outcomes are correct
+     - registers return to reset values. A response that the decoder takes up to the clk_mgmt edge at which ``cfg_in_ready`` falls for the reset is that of the access performed before it; otherwise the request held on the clk_mgmt side is taken up once more after the release and answered. Either way it is answered once. A coefficient access starts at about the clk_sym edge at which its partition leaves reset, so it is either answered REFUSED and not performed, with STATUS[14] set, or performed once and answered OK, with STATUS[14] clear. Both outcomes are correct
    * - both resets
      - no transfer is performed; both sides start idle, STATUS[14] clear
    * - memory test start in DRAIN or QUIET, or naming a partition that is in reset or busy

@@ -265,7 +265,7 @@ The partition's reset therefore falls just after the second partition clock edge
 The partition outputs ``pair_alive`` (0 while in reset) so that the top can refuse coefficient accesses.
 
 The top's registers are cleared asynchronously by their synchronized reset.
-The clk_mgmt side also synchronizes ``rst_sym_n`` with its own clock, so that ``cfg_in_ready`` is low while either domain is in reset.
+The clk_mgmt side also synchronizes ``rst_sym_n`` with its own clock and retimes it once more, so that ``cfg_in_ready`` is low while either domain is in reset as the decoder sees it, and changes only at clk_mgmt edges (section Configuration crossing).
 
 Every reset must be held low for at least 40 ns, one clk_mgmt period.
 Each flop's reset pin needs far less, and no reset needs a clock edge while it is low, since every synchronizer asserts asynchronously.
@@ -295,17 +295,19 @@ Where the first level below the root is a repeater, it stands beside the mux, be
      - buf_8 x1, buf_8 x1, buf_16 x8, buf_8 x1, buf_8 x8, buf_4 x8, buf_2 x8
      - 390
    * - top, clk_sym (``u_rst_sym``)
-     - 373
+     - 437
      - buf_16 x8, buf_8 x1, buf_8 x1, buf_8 x8, buf_2 x8
-     - 75
+     - 85
    * - top, clk_mgmt (``u_rst_mgmt``)
-     - 64
-     - buf_8 x8, buf_2 x8
-     - 9
+     - 66
+     - buf_8 x2, buf_8 x6, buf_2 x8
+     - 14
    * - top, clk_mgmt (``u_rst_sym_mgmt``)
-     - 3
-     - buf_2 x8
      - 1
+     - buf_2 x1
+     - 1
+
+The top's rows are read from the final reset tree report of release 4.3's top layout (``build/greengage_ec/reports/final_reset_tree.rpt``).
 
 The levels follow from the sink counts and the die:
 
@@ -314,12 +316,12 @@ The levels follow from the sink counts and the die:
   Its six branches are up to 660 um long, and each gets a repeater halfway.
   Below them buf_8 and buf_4 drive up to eight buffers each over 300 and 230 um, and each buf_2 leaf drives up to eight reset pins (4.8 fF each) within about 110 um.
   At about 0.15 to 0.35 ns a level at slow, the expected insertion is 1.2 to 1.4 ns at slow and about 0.5 ns at fast.
-* Top, clk_sym. The 373 flops lie in three groups: about 40 at the west edge, 220 around the centre of the strip and 115 at the east edge.
-  8\ :sup:`2` = 64 < 373 <= 8\ :sup:`3`, so three branching levels are needed.
+* Top, clk_sym. The 437 flops lie in three groups: at the west edge, around the centre of the strip and at the east edge.
+  8\ :sup:`2` = 64 < 437 <= 8\ :sup:`3`, so three branching levels are needed.
   The branches from the first buffer at the centroid run up to 1,700 um to the edge groups, and two repeater levels cut each into thirds.
   The expected insertion is 0.8 to 1.0 ns at slow.
-* Top, clk_mgmt. The 64 flops of ``rst_mgmt_sync_n`` take exactly 8 x 8, so one buf_8 drives eight buf_2 leaves.
-  ``rst_sym_mgmt_n`` drives three logic inputs of the ``cfg_in_ready`` decode, no reset pins, and gets one buffer.
+* Top, clk_mgmt. The 66 flops of ``rst_mgmt_sync_n`` are more than 8 x 8, so one buf_8 drives two buf_8, which drive eleven buf_2 leaves.
+  The mux behind ``u_rst_sym_mgmt`` drives one D pin, that of the retiming flop ``rst_sym_mgmt_n``, whose output reaches the decoder's logic and no reset pin (section Configuration crossing); its tree is one buffer.
 
 Removal is the check that a faster tree tightens.
 Its slack is the synchronizer's clock-to-output, the mux and the shortest path through the tree, less the clock skew between the synchronizer and the sink, the hold uncertainty and the removal time.
@@ -662,12 +664,22 @@ The clk_mgmt side (``ec_cfg_packet``) has four states.
 * COLLECT: ``cfg_in_ready`` is high while both the clk_mgmt reset and its own view of ``rst_sym_n`` are released.
   At the edge that takes a request's last byte, the held header, address and data load and req rises.
 * WAIT: ``cfg_in_ready`` is low. At the first edge at which the synchronized ack is high and the clk_mgmt view of ``rst_sym_n`` is released, the clk_sym side's held status and read data are copied into the encoder and req falls.
-  The second condition keeps an acknowledge that a ``rst_sym_n`` has already cleared, but that still stands in the synchronizer, from being taken, so that the request is taken up again after the reset.
+  The second condition keeps an acknowledge that a ``rst_sym_n`` has already cleared, but that still stands in the synchronizer once the view has fallen, from being taken, so that the request is taken up again after the reset.
 * SEND: ``cfg_out_valid`` is high with the response's bytes in order, one per accepting edge.
 * DONE: after the last response byte, the decoder waits for the synchronized ack to be low, then returns to COLLECT.
 
 ``rst_mgmt_n`` puts the decoder in DONE with its ack synchronizer set, so it never pairs an old acknowledge with a new request.
-Its view of ``rst_sym_n`` is an ``ec_reset_sync`` on clk_mgmt, so ``cfg_in_ready`` falls as soon as ``rst_sym_n`` falls and rises two clk_mgmt edges after the release.
+Its view of ``rst_sym_n`` is an ``ec_reset_sync`` on clk_mgmt followed by one retiming flop without reset, ``rst_sym_mgmt_n``.
+The decoder uses the view as logic, in ``cfg_in_ready`` and in the load enables of its registers, never on reset pins, so the view must change only at clk_mgmt edges: an assertion between edges would let each register take the old or the new value at the next edge, bit by bit.
+The view falls at the first clk_mgmt edge after ``rst_sym_n`` falls, or at the second where the fall meets the first edge's setup window and the flop settles to the old value, and it rises at the third clk_mgmt edge after ``rst_sym_n`` rises.
+``cfg_in_ready`` falls and rises with it, and, like every output of the decoder, changes only at rising clk_mgmt edges or at once when ``rst_mgmt_n`` falls.
+
+Up to the edge at which the view falls, the decoder may still take an acknowledge that the clk_sym side raised before the reset.
+That response is the access's own, since the held status and read data have no reset, and the reset then returns the registers to their reset values as it would after any completed access.
+Otherwise the request is taken up again after the release, as below.
+One retiming flop, not two, keeps these apart: the clk_sym side samples req again no sooner than the third clk_sym edge after the release, at least 56 ns after the fall (a 40 ns reset and two 8 ns periods), while the view falls at most one clk_mgmt period after the assertion reaches the synchronizer, which the SDC bounds to 8 ns.
+req is therefore low before the clk_sym side can sample it high again, and no request is performed twice; a second flop would put the last acknowledge 40 ns later, past that point.
+The flop has the rest of its clk_mgmt period to settle before any register reads it.
 
 The clk_sym side (``ec_cfg_regs``, free clock) starts an access in a cycle c in which its synchronized req is high, ack is low and no access is running.
 
