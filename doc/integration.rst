@@ -378,7 +378,7 @@ The functional views keep the names under which they were delivered before.
 Each library is named after its file (``greengage_ec_shift_slow``, for example), and its one cell is ``greengage_ec``.
 The functional views time ``clk_sym`` and ``clk_mgmt`` and leave ``clk_scan`` without arcs, and the scan views do the reverse.
 In the functional views the raw resets appear as setup checks against clk_sym and clk_mgmt, which stand for the SDC's max delays, and have no hold check.
-In the scan views they are inputs of clk_scan with recovery and removal (written as setup and hold), and ``rst_sym_n`` also reaches ``cfg_in_ready`` through logic, which the view gives as a combinational arc.
+In the scan views they are inputs of clk_scan with recovery and removal (written as setup and hold), and ``rst_sym_n`` also meets the configuration decoder's retiming flop as a setup and hold check; no reset reaches an output through logic, so the views have no combinational arc.
 
 Every view carries the SDC's derates of 0.95 early and 1.05 late.
 The model writer puts them into the setup, hold, recovery and removal checks and into the pulse widths, but not into the clock-to-output arcs.

@@ -17,11 +17,11 @@ signoff run signoff/greengage_ec.toml "${extra[@]}" -j "$jobs" --out build/signo
 
 # OWN CHECKS, THEN THEIR BAD CASES
 for target in scan-shift-pair scan-shift-top four-state equiv-pair equiv-top flat-timing tm2-spacing utilization spares \
-    trees replay-rtl replay-top replay-bad view-check-top handoff-check timing-figures timing-figures-bad pictures \
+    trees reset-reach replay-rtl replay-top replay-bad view-check-top handoff-check timing-figures timing-figures-bad pictures \
     lef-compare clock-arrival trial-route-overflow macro-paths load-rates power-breakdown power-memtest unit-table-test unit-coef-min unit-coef-rails unit-write-skip unit-table-banks unit-write-skip-survivors unit-table-banks-survivors coef-survivors prove-coef-gating \
     prove-reset-survivors prove-refresh-digit prove-write-skip prove-table-banks prove-table-banks-checker prove-memtest-idle \
     scan-shift-bad four-state-bad equiv-bad flat-timing-bad tm2-spacing-bad utilization-bad spares-bad trees-bad \
-    view-check-top-bad lef-compare-bad clock-arrival-bad trial-route-overflow-bad load-rates-bad load-rates-skip-bad power-breakdown-bad unit-table-test-bad unit-coef-min-bad unit-coef-rails-bad unit-write-skip-bad unit-table-banks-bad coef-survivors-bad prove-coef-gating-bad \
+    reset-reach-bad view-check-top-bad lef-compare-bad clock-arrival-bad trial-route-overflow-bad load-rates-bad load-rates-skip-bad power-breakdown-bad unit-table-test-bad unit-coef-min-bad unit-coef-rails-bad unit-write-skip-bad unit-table-banks-bad coef-survivors-bad prove-coef-gating-bad \
     prove-reset-survivors-bad prove-refresh-digit-bad prove-write-skip-bad prove-table-banks-bad prove-table-banks-checker-bad prove-memtest-idle-bad; do
   make "$target" || status=1
 done
