@@ -22,19 +22,19 @@ greengage_ec,bench_sample_latency_cycles,4
 greengage_ec,bench_samples_per_cycle,1
 greengage_ec,bench_tap0_latency_cycles,8
 greengage_ec,bench_wake_to_valid_cycles,4
-greengage_ec,cell_area_um2,76598.5
+greengage_ec,cell_area_um2,75742.1
 greengage_ec,core_area_um2,5.97427e+06
 greengage_ec,die_area_um2,5.99694e+06
-greengage_ec,excepted_endpoints,332
-greengage_ec,exceptions,13
-greengage_ec,hold_slack_ns,0.108836
+greengage_ec,excepted_endpoints,324
+greengage_ec,exceptions,14
+greengage_ec,hold_slack_ns,0.122493
 greengage_ec,max_delays_ns,48
 greengage_ec,period_ns,8
-greengage_ec,power_mw,212.693
-greengage_ec,setup_slack_ns,0.636883
-greengage_ec,synth_cells,2526
+greengage_ec,power_mw,212.538
+greengage_ec,setup_slack_ns,0.352768
+greengage_ec,synth_cells,2521
 greengage_ec,timed_endpoints,6534
-greengage_ec,wire_length_um,664677
+greengage_ec,wire_length_um,661433
 greengage_ec_eco,bench_sample_latency_cycles,4
 greengage_ec_eco,bench_samples_per_cycle,1
 greengage_ec_eco,bench_tap0_latency_cycles,8
