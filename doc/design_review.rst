@@ -450,3 +450,36 @@ The plan's first version, which also asked for power, was read against the requi
      - serious
      - With power no longer a lever, each layout change is judged at placement and global route by overflow and timing, and power is read on routed layouts only.
      - the run record's power table, from sign-off's power check on routed partitions only
+
+Mutant survivors of release 4.3
+-------------------------------
+
+Release 4.3's RTL adds the configuration decoder's retiming flop at the top, so sign-off drew the top's mutants again.
+The scores and numbers come from the recorded run of commit c9d1887: ``ec_pair`` 29 of 30 (two more proved equivalent by sign-off, one set aside) and 20 of 20 in control logic (one more proved), as in release 4.0; ``greengage_ec`` 26 of 30 (one set aside) and 19 of 20 (one proved equivalent, one set aside).
+The draw numbers its mutants again in each run, so a survivor of release 4.0 may carry another number here, and the release run of the same commit numbered the partition's survivor 30 and the top's control survivor 104, with the same mutants surviving.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - draw
+     - mutant
+     - caught by, or proved by
+   * - ``ec_pair`` all 28
+     - ``u_table_read.next_chain_q`` without reset, as release 4.0's survivor 28
+     - ``make prove-reset-survivors``, as in release 4.0
+   * - ``greengage_ec`` all 0
+     - the memory test's start register ``u_table_test.start_q`` without reset, in partition D
+     - ``make prove-reset-survivors``, case ``start_no_reset``, as in release 4.0
+   * - ``greengage_ec`` all 5
+     - a refresh digit constant bit inverted
+     - ``make prove-refresh-digit``, as in release 4.0
+   * - ``greengage_ec`` all 18
+     - the first stage of the request synchronizer ``u_cfg_regs.u_req_sync`` without reset, which keeps a request held across ``rst_sym_n`` and so starts its replay one clk_sym edge early
+     - ``make replay-rtl``: its early cases (partition released an edge ahead) are then answered REFUSED, where OK is expected; ``make replay-bad`` runs them on the RTL with ``tests/faults/req_sync_first_stage_free.patch`` and requires both to fail
+   * - ``greengage_ec`` all 26
+     - a history bit stuck at 1 in a tail word's ``moving`` term
+     - ``make coef-survivors``, as in release 4.0
+   * - ``greengage_ec`` control 103
+     - the write skip stuck at 0 inside ``ec_table_ram``
+     - ``make prove-write-skip`` and ``make unit-table-banks-survivors``, as release 4.0's control survivor 103

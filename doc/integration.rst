@@ -6,7 +6,7 @@ Inside it, four copies of the partition ``ec_pair`` stand in the corners, the to
 These notes give what chip integration needs to place, clock, reset and connect the block, and what lies inside it for reference.
 The signals themselves are described in the interface description, and the behaviour behind them in the specification.
 
-Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock and power figures are release 4.1's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit b874950 in a clean checkout, which release 4.2's recorded run of commit 11f4d0d gave again on the same layouts, and the scan figures release 4.0's.
+Figures of the layout were read from the builds of the flow at commit 1cc4179, and each names the make target that made it. The outline, pins and grid are unchanged since; the clock and power figures are release 4.3's, from its recorded run (``make signoff SIGNOFF_ARGS=--record``) of commit c9d1887 in a clean checkout, whose partition is release 4.1's and 4.2's layout and whose top is laid out again, and the scan figures release 4.0's.
 Rules and cycle counts come from the specification.
 
 Outline
@@ -93,23 +93,23 @@ The flat clock report times every clk_sym register of the block, the partitions'
 ======  =========  =========  =============  =========  ===========  ===========
 corner  group      registers  earliest (ns)  mean (ns)  latest (ns)  spread (ns)
 ======  =========  =========  =============  =========  ===========  ===========
-slow    top        465        2.251          2.347      2.424        0.173
-slow    each pair  2511       2.157          2.428      2.599        0.437
-fast    top        465        0.959          0.996      1.020        0.061
-fast    each pair  2511       0.906          1.055      1.152        0.243
+slow    top        465        2.324          2.400      2.490        0.166
+slow    each pair  2511       2.098          2.365      2.537        0.437
+fast    top        465        0.970          1.013      1.036        0.066
+fast    each pair  2511       0.886          1.033      1.131        0.243
 ======  =========  =========  =============  =========  ===========  ===========
 
-The four partitions agree to within 0.005 ns.
-The table comes from ``make clock-report-top`` in the recorded run of commit b874950 (release 4.1), whose log closes with these lines.
+The four partitions agree to within 0.002 ns.
+The table comes from ``make clock-report-top`` in the recorded run of commit c9d1887 (release 4.3), whose log closes with these lines.
 
 ::
 
-   slow   insertion 2.599 ns, skew 0.442 ns over 10509 registers
-   fast   insertion 1.152 ns, skew 0.247 ns over 10509 registers
+   slow   insertion 2.537 ns, skew 0.439 ns over 10509 registers
+   fast   insertion 1.131 ns, skew 0.245 ns over 10509 registers
 
 The integration figures of release 1.2 (commit 1cc4179's build) had the top's 401 registers at a mean of 2.321 ns at slow and 0.966 ns at fast, and each partition's 2,391 registers at 2.387 and 1.027 ns.
-Release 4.1 keeps the top's mean within 0.04 ns of those figures (``make clock-arrival``: 2.347 and 0.996 ns), so a chip balanced to release 1.2 needs no change to its tree.
-The partitions' own tree passes the 71 coefficient gates, twelve macro clock pins and the memory test's three gates, and their registers spread 0.437 ns at slow, inside the block's 0.8 ns. They arrive 0.08 ns after the top's registers at slow and 0.06 ns after at fast, which the boundary paths absorb (sign-off's timing of the top, and ``make flat-timing``).
+Release 4.3 keeps the top's mean within 0.08 ns of those figures (``make clock-arrival``: 2.400 and 1.013 ns, against a bound of 0.1 ns), so a chip balanced to release 1.2 needs no change to its tree.
+The partitions' own tree passes the 71 coefficient gates, twelve macro clock pins and the memory test's three gates, and their registers spread 0.437 ns at slow, inside the block's 0.8 ns. On average they arrive 0.035 ns before the top's registers at slow and 0.020 ns after at fast, which the boundary paths absorb (sign-off's timing of the top, and ``make flat-timing``).
 
 Partition insertion
 ~~~~~~~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ The specification allows 5.1 ns of insertion from the pin and 0.8 ns of skew ove
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 Each input and output delay is set against a reference register whose clock arrival is nearest the mean of the clock's registers at every corner.
 At the top the partitions are macros and clock gates are not counted, so the mean is taken over the top's own registers, which are also the registers behind the data ports.
-In the clock report the top's 465 clk_sym registers average 2.347 ns at slow and 0.996 ns at fast (release 1.2: 2.321 and 0.966 ns).
+In the clock report the top's 465 clk_sym registers average 2.400 ns at slow and 1.013 ns at fast (release 1.2: 2.321 and 0.966 ns).
 Before the tree is built the same delays count from the ideal clock.
 
 The chip should therefore balance its own tree so that the registers on the other side of each port see the clock edge when the block's registers do.
@@ -243,7 +243,7 @@ Bits 31:30 of the 16 NEXT banks are written 0 and never read, by the test or the
 While a partition is under test and until the refill that ends its test, its table terms are 0 in every estimate, so the cancelled samples of all four pairs lose its echo and NEXT table terms, and the LMS of all four partitions is held from the write to one edge after the last busy bit falls.
 Coefficient accesses stay allowed, and the coefficients are kept.
 The chip should therefore run the test while the link does not rely on the cancelled samples, for example before training.
-A partition under test draws 29.10 mW at typical, against 51.44 mW under the workload, and its static IR drop stays at 0.083% (``make power-memtest`` in the recorded run of commit 05cf0f2).
+A partition under test draws 29.37 mW at typical, against 51.36 mW under the workload, and its static IR drop stays at 0.228% (``make power-memtest`` in the recorded run of commit c9d1887).
 LPI quiet during a test stops it with the partition's clock and it resumes at wake with the same result; a partition reset abandons it and clears its results, and so does ``rst_sym_n``; ``rst_mgmt_n`` alone leaves it running.
 
 Scan
@@ -320,7 +320,7 @@ TopMetal1   pairs of 4.0 um straps, 2.0 um apart, every 25.2 um    16 pin straps
 TopMetal2   the supply pins above, over the whole die
 ==========  =====================================================  =====================================================
 
-The recorded run of commit 05cf0f2 (release 4.0) gives 212.83 mW for the block, in the functional mode at the typical corner under the testbench's workload: 51.44 mW in each partition and 7.07 mW in the top's own cells. Release 3.0 gave 208.67 mW (50.54 mW a partition), release 2.1 232.97 mW (56.58 mW) and release 1.2 239.85 mW (58.31 mW). Under the memory test's run (``make power-memtest``, the same run's layouts) a partition draws 29.10 mW and the top's own cells 6.47 mW, so the block draws about 122.9 mW while every partition is tested, since each table makes at most one access an edge and the LMS is held. The partition's six table banks take 21.83 mW of it, by the kit's SRAM Liberty, which has typical tables only, so the figure is an estimate at that corner.
+The recorded run of commit c9d1887 (release 4.3) gives 212.54 mW for the block, in the functional mode at the typical corner under the testbench's workload: 51.36 mW in each partition and 7.09 mW in the top's own cells. Releases 4.1 and 4.2 gave 212.69 mW, release 4.0 212.83 mW (51.44 mW a partition), release 3.0 208.67 mW (50.54 mW a partition), release 2.1 232.97 mW (56.58 mW) and release 1.2 239.85 mW (58.31 mW). Under the memory test's run (``make power-memtest``, the same run's layouts) a partition draws 29.37 mW and the top's own cells 6.50 mW, so the block draws about 124.0 mW while every partition is tested, since each table makes at most one access an edge and the LMS is held. The partition's six table banks take 21.83 mW of it, by the kit's SRAM Liberty, which has typical tables only, so the figure is an estimate at that corner.
 The sign-off's IR check feeds every supply pin as an ideal source.
 The specification holds it to 1.5% a rail at each level and 3% for the block (section Power), and the chip's own drop comes on top of that.
 
@@ -407,18 +407,15 @@ A path from an input straight to an output is compared by its longest and shorte
 A difference is positive where the view is optimistic, that is where it accepts data later or earlier than the routed block does, or promises an output or a port-to-port delay sooner (latest, longest) or later (earliest, shortest) than the block gives it.
 The tables give the difference of largest size in each group, with its sign.
 The ``scan_*`` inputs include ``scan_en`` and ``scan_mode``, which case analysis holds.
-In the functional mode they also include the ``scan_in`` bits whose chain starts on a clk_mgmt flop, which only the clk_sym to clk_mgmt max delay bounds there (three in the build of the table).
+In the functional mode they also include the ``scan_in`` bits whose chain starts on a clk_mgmt flop, which only the clk_sym to clk_mgmt max delay bounds there (five in the build of the table).
 These have no window in either model.
 Max delay ends are left out of the comparison, and so are the resets in the functional mode, where they end on max delays only.
 In shift and capture the resets form a group of their own.
 
-The table below is release 4.2's, from the recorded run of commit 11f4d0d (release 4.1's layouts, with the views written again under the timing rule of section Block views): all 168 comparisons are within their bound.
-On release 4.1's views (the recorded run of commit b874950) three had failed, all on the hold of ``cfg_in_valid`` at slow: -0.0318 ns in ``func`` and -0.0337 ns in ``shift`` and ``capture``, so that those views asked that input to arrive up to 0.034 ns later than the routed block needs.
-That port's worst hold path passes an sg13g2_a22oi_1 whose A1 and B2 carry one signal, a net and its complement; the router's timer, which writes the views, shortened that cell's early delay by 0.031 ns for inputs that switch together, and the sign-off timer does not (run record "Block views under the sign-off timer's rule", with both timers' readings of every cell of the path).
-Release 3.0's views had failed on the same port by up to 0.0403 ns.
+The table below is release 4.3's, from the recorded run of commit c9d1887: all 156 comparisons are within their bound, the largest difference is 0.0104 ns (``cfg_out_data[6]``'s latest arrival at slow, in the shift and capture views), and the views committed under ``views/greengage_ec`` equal the ones that run built.
+The shift and capture views have no path from an input straight to an output, since ``rst_sym_n`` reaches ``cfg_in_ready`` only through the configuration decoder's retiming flop, so those modes' port-to-port rows of release 4.2 (``rst_sym_n`` to ``cfg_in_ready``, 12 comparisons) are gone.
 
-What the chip takes again from release 4.1: the Liberty views of both levels, all of whose hold checks ask the same or less than before (``cfg_in_valid`` up to 0.033 ns less at slow and 0.014 ns less at fast, the other ``cfg_in_data`` bits up to 0.008 ns less), and, in the shift views only, the early clock-to-output table of ``cfg_out_data[5]``, which now gives that output up to 0.008 ns later; no other table moved.
-The LEF, GDS, netlists, SPEF and constraints of both levels are release 4.1's: in the recorded runs of both releases the LEFs and netlists are equal byte for byte, and the GDS and SPEF differ only in their dates.
+What the chip takes again from release 4.2: the top's LEF (pins and outline unchanged, ``make lef-compare``), its Liberty views of every mode and corner, GDS, netlist, SPEF and constraints, all from the new top layout; the partition's netlist, layout and views are release 4.2's (the partition's views built in that run equal the committed ones).
 
 .. include:: integration_views.rst
 

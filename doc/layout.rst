@@ -18,4 +18,4 @@ The routed pictures show Metal2 to Metal4 alone, so that the signal wiring stand
    ec_pair, placement density in bins of 15.12 um, from blue (empty) to red (full), the table banks in grey.
 
 The README shows the block at 480 pixels wide (``doc/images/greengage_ec_small.png``), drawn by the same target with a width of 480.
-All four pictures are release 4.1's, from the recorded run of commit b874950 (``make signoff``, which runs ``make pictures``); the memory test's logic stands among the partition's own and is not drawn apart, and the soft blockage over the south-west channel's rows leaves those rows to ties and repair buffers.
+The two pictures of ``greengage_ec`` are release 4.3's, from the recorded run of commit c9d1887; the two of ``ec_pair`` are release 4.1's, from the recorded run of commit b874950, whose partition layout releases 4.2 and 4.3 keep, and that run drew them again unchanged (``make signoff``, which runs ``make pictures``); the memory test's logic stands among the partition's own and is not drawn apart, and the soft blockage over the south-west channel's rows leaves those rows to ties and repair buffers.

@@ -1,6 +1,38 @@
 greengage-ec release notes
 ==========================
 
+Release 4.3
+-----------
+
+Release 4.3 mends the configuration decoder's view of ``rst_sym_n``, which reached the decoder's logic between clk_mgmt edges, and lays out and signs off the top again with it.
+The block's ports, pins, pin order and outline, the partition and its layout, every locked limit, target and power goal are release 4.2's; the function at the ports changes only in when ``cfg_in_ready`` falls and rises after ``rst_sym_n`` (interface description, sections Configuration packets and Where requests meet).
+
+What changed since release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, at commit 8218e10, the last change to the RTL: the decoder (``ec_cfg_packet``) reads ``rst_sym_n`` only through a retiming flop without reset, ``rst_sym_mgmt_n``, behind the clk_mgmt synchronizer ``u_rst_sym_mgmt``, so ``cfg_in_ready`` and the load enables of its state, count, request, collected bytes, held request and response registers change only at clk_mgmt edges. The view falls at the first clk_mgmt edge after ``rst_sym_n`` falls (or the second, where the fall meets that edge's setup window) and rises at the third after ``rst_sym_n`` rises (specification, section Configuration crossing). Before, the synchronizer's cleared stage fed that logic at once, so a retrain during a transfer could hang the port until ``rst_mgmt_n``, answer a read with the previous transfer's data or split the byte count (run record "The configuration decoder's view of rst_sym_n").
+- Functional SDC: ``rst_sym_n`` to clk_mgmt is bounded by 8.0 ns (one clk_sym period; was 40.0 ns, shared with ``rst_mgmt_n``), since the one-flop view relies on it; the top's crossing entry for ``rst_sym_n`` names the retiming flop.
+- Reference model and testbench: the model has the retiming stage; the bench checks that ``cfg_in_ready`` changes only at a rising clk_mgmt edge or at ``rst_mgmt_n``'s fall and stays low while the modelled view or ``rst_mgmt_n`` is asserted, and the reset sweep takes a response loaded up to the view's falling edge as the access performed before the reset. ``tests/faults/async_decoder_view.patch`` puts the old connection back, and sign-off's fault entry requires the bench to fail on it.
+- ``make reset-reach`` follows every raw reset through each level's RTL and fails where one reaches a register's data or enable pin, a black box's pin or an output port through logic, unless the register is cleared at once by the same resets, samples the net directly, or is listed with its reason in ``tests/reset_reach/allowed.toml``; ``make reset-reach-bad`` runs it on the old connection, with a stale list entry and an unreadable netlist. ``make check`` and ``make signoff`` run both.
+- ``make replay-bad`` has a third bad case: the RTL with the request synchronizer's first stage without reset (``tests/faults/req_sync_first_stage_free.patch``), sign-off's top mutant survivor 18 (design review, section Mutant survivors of release 4.3).
+- The top is laid out again; its views are new. The shift and capture views have no combinational arc from ``rst_sym_n`` to ``cfg_in_ready``, so the block view check compares 156 pairs (was 168).
+- Interface and specification: the first symbol after ``rst_sym_n`` with d = 0, no ID value in the metal-only ECO section, and seven behaviours that they had left unstated (a write to a read-only register, byte 0's bits 6:2, MEMSTATUS around a partition reset, a change of d or s in mid-stream, the L of the LMS hold, E1 at wake, and when the memory test's injection applies).
+
+Runs
+~~~~
+
+- The recorded run of commit c9d1887: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 7561 s beside the landing checks. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed. At the top setup is +0.353 ns and hold +0.122 ns, and the block draws 212.54 mW (goal 215.8); the partition's figures are release 4.2's (+0.354 ns, +0.132 ns, 51.36 mW, mean insertion 0.944 ns at slow). The flat block has +0.351 ns of setup and +0.129 ns of hold in every mode, the view check passes 156 of 156 (at most 0.0104 ns), the clock arrival is 2.400 and 1.013 ns, ``make clock-stability`` read 0.968, 0.950 and 0.944 ns, and the idle memory test proof took 536 s. Commit d74d49f holds the files that it regenerated (run record "The configuration decoder's view of rst_sym_n").
+- In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 975 s and 1224 s side by side, DRC and LVS included.
+- A first recorded run, of commit cd7a1d2, reached the clock tree stability check with the same figures in sign-off's record before the machine was shut down, and its build was lost.
+- The landing checks (``.ci/run``) on a clean clone of c9d1887 with an empty HOME passed 81 of 81 steps in 1771 s beside the recorded run; commit cd7a1d2 passed 81 of 81 in 2498 s beside its recorded run.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The top's setup margin at slow is +0.353 ns (release 4.2: +0.637 ns), and the flat block's +0.351 ns: the worst path runs from ``control_echo_q`` through a buf_2 and a buf_1 (0.96 ns, 0.97 ns slew) that repair placed on the LMS enable net to partition C's ``echo_lms_enable``. It meets the limit and was not repaired further.
+- The reset reach check's allowed list rests on reasons read from the RTL (held request and response words that are loaded whole again before they are used, the partitions' reset pins, the clock gates' enables, the configuration and sample outputs), not on a proof. Among them are the clock gates' enables, which ``rst_sym_n`` raises between clk_sym edges when it ends a quiet period, so that one gated pulse may come short; every register that such a pulse reaches is under reset then or cleared within three partition clock edges.
+- Release 4.2's limitations stay: the layout stages keep the router's rule for inputs that switch together, the idle memory test proof's search time varies, the top's leaf trees move with the top's netlist, the partition's skew is 0.395 ns at slow, the memory test's gate groups stay spread by placement, the macro leads are tuned on placement estimates, and so do release 4.0's on the NEXT bits 31:30, the mutant survivors, the proofs' models and the typical-only SRAM power.
+
 Release 4.2
 -----------
 

@@ -561,3 +561,27 @@ A dash means the stage had not been reached, so the figure does not exist yet.
      - as row 33
      - as row 33
      - release_notes.rst
+   * - 39
+     - c9d1887
+     - ec_pair, greengage_ec
+     - release 4.3, whole sign-off from a clean checkout with an empty build folder (make signoff SIGNOFF_ARGS=--record, 7561 s): the top laid out again with the configuration decoder's retimed view of rst_sym_n, the partition as release 4.2; SIGNOFF PASS at both (31 and 32 checks passed), power 51.36 and 212.54 mW, flat setup +0.351 ns and hold +0.129 ns, view check 156 of 156, make clock-stability 0.968, 0.950 and 0.944 ns; every own check and bad case passed, the reset reach check among them
+     - +0.354, +0.353
+     - 0
+     - +0.132, +0.122
+     - 0 (trial route)
+     - 0
+     - 33,267 and 4,972
+     - 459,647 and 75,031
+     - decoder_reset_view.rst, release_notes.rst
+   * - 40
+     - c9d1887
+     - ec_pair, greengage_ec
+     - release 4.3, signoff run --release at each level in the recorded run's checkout: SIGNOFF PASS at both (32 and 33 checks passed, 975 s and 1224 s side by side), record 20 of 20, DRC and LVS passed
+     - +0.354, +0.353
+     - 0
+     - +0.132, +0.122
+     - \-
+     - 0
+     - as row 39
+     - as row 39
+     - decoder_reset_view.rst, release_notes.rst
