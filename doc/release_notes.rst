@@ -24,7 +24,7 @@ Runs
 - The recorded run of commit c9d1887: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, 7561 s beside the landing checks. It ended in SIGNOFF PASS at ``ec_pair`` (31 checks passed) and at ``greengage_ec`` (32 passed), and every own check and bad case passed. At the top setup is +0.353 ns and hold +0.122 ns, and the block draws 212.54 mW (goal 215.8); the partition's figures are release 4.2's (+0.354 ns, +0.132 ns, 51.36 mW, mean insertion 0.944 ns at slow). The flat block has +0.351 ns of setup and +0.129 ns of hold in every mode, the view check passes 156 of 156 (at most 0.0104 ns), the clock arrival is 2.400 and 1.013 ns, ``make clock-stability`` read 0.968, 0.950 and 0.944 ns, and the idle memory test proof took 536 s. Commit d74d49f holds the files that it regenerated (run record "The configuration decoder's view of rst_sym_n").
 - In the same checkout, ``signoff run ... --release`` ended in SIGNOFF PASS at ``ec_pair`` (32 checks passed, record 20 of 20) and at ``greengage_ec`` (33 passed, record 20 of 20), in 975 s and 1224 s side by side, DRC and LVS included.
 - A first recorded run, of commit cd7a1d2, reached the clock tree stability check with the same figures in sign-off's record before the machine was shut down, and its build was lost.
-- The landing checks (``.ci/run``) on a clean clone of c9d1887 with an empty HOME passed 81 of 81 steps in 1771 s beside the recorded run; commit cd7a1d2 passed 81 of 81 in 2498 s beside its recorded run.
+- The landing checks (``.ci/run``) on a clean clone of c9d1887 with an empty HOME passed 81 of 81 steps in 1771 s beside the recorded run, and commit cf3027a (the release's records and documents) in 1551 s alone; commit cd7a1d2 passed 81 of 81 in 2498 s beside its recorded run. Later commits change documents only.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -93,7 +93,7 @@ Synthesis, placement and routing, simulation and equivalence run on the team's t
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, as CI runs it (81 steps; 1771 s on the release commit c9d1887 beside the recorded run) |
+| `make check` | the test command, as CI runs it (81 steps; 1771 s on the release commit c9d1887 beside the recorded run, 1551 s on cf3027a, its documents, alone) |
 | `make signoff` | both levels to GDS, the whole sign-off command at each level and every own check with its bad cases (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make final-top gds-top` | release 4.3's routed top, with the partition |
 | `make reset-reach` | where a raw reset reaches a register's data or enable, a black box or an output through logic, at both levels (with `reset-reach-bad`) |
